@@ -1,0 +1,486 @@
+Benchwork-DBF specification
+===========================
+
+Benchwork-DBF is the receive beamformer of the satcom tile ASIC. It takes 16 element streams of
+8-bit complex samples at 37.5 MS/s from the converter block, delays each stream by its own true
+time delay for each of four beams, interpolates the fractional part of the delay with a cubic
+Farrow filter, multiplies by a complex weight that carries the carrier phase of the delay, and
+sums the elements into four beams. The beams leave toward the link framer at two beam samples per
+clk_half cycle. The block is built in IHP SG13G2 as the top ``dbf_top``, whose outline is an L
+around the converter block, and four instances ``u_part0`` to ``u_part3`` of one hardened
+partition ``dbf_part``.
+
+The ports and registers are specified in the interface specification (``interface.rst``). This
+document gives the structure, the arithmetic, the clocking and the floorplan.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Units
+   * - dbf_top
+     - clk_rst, cnv_in, apb_slave, regs, steer with four ram_1p, beam_sum, beam_out
+   * - dbf_part (u_part0 to u_part3)
+     - part_write, one ram_2p per element, delay_acc, window_reader, farrow, cweight,
+       elem_sum, part_ctrl
+
+The sizing parameter ``ELEMENTS_PER_PART`` (E) is set in the package ``dbf_pkg``. It is 4, and
+the array has 4E = 16 elements. Element g = E·p + j is element j of partition p. The
+partitions are instantiated without parameter overrides, and every difference between them
+comes from their ports.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - clk_rst
+     - clk_bf and pclk root muxes, phase counter, root clock gates g_bf, g_half and g_qtr,
+       reset synchronizers, forwarded clocks cnv_clk and beam_clk
+   * - cnv_in
+     - clk_qtr boundary registers for cnv_data and cnv_valid
+   * - apb_slave
+     - APB3 slave on pclk and the pclk side of the access handshake
+   * - regs
+     - control, status and calibration registers on clk_bf, trajectory RAM access
+   * - steer
+     - steering engine on clk_half, four trajectory RAMs (ram_1p), reload buses
+   * - beam_sum
+     - first register of each partial beam, sum, rounding and saturation
+   * - beam_out
+     - pairing of beams and the clk_half output registers
+   * - part_write
+     - sample index n, fill count, write port of each delay RAM
+   * - delay_acc
+     - running delay D and rate R for each beam and element
+   * - window_reader
+     - read address and three-word window buffer for each beam and element
+   * - farrow
+     - cubic Lagrange Farrow filter, one for each element, shared by the beams in turn
+   * - cweight
+     - complex multiply by the current beam's weight, one for each element
+   * - elem_sum
+     - adder tree over the E elements and the partial-beam port register
+   * - part_ctrl
+     - reload receiver, shadow registers, commit, weight apply, beam activity, per-beam clock
+       gates
+
+SRAMs, clock gates, clock muxes and synchronizers stand behind the wrappers ``ram_2p``,
+``ram_1p``, ``clock_gate``, ``clock_mux`` and ``sync_2ff``. ``ram_2p`` holds one
+RM_IHPSG13_2P_256x32_c2_bm_bist and ``ram_1p`` one RM_IHPSG13_1P_256x64_c2_bm_bist. Both tie the
+BIST inputs inactive and A_DLY and B_DLY to 1. ``clock_gate`` is sg13g2_slgcp_1, ``clock_mux``
+is sg13g2_mux2_2 and ``sync_2ff`` is two flip-flops in series.
+
+Sample formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - element sample
+     - 16 bits, {Q[7:0], I[7:0]}, each two's complement
+   * - delay D
+     - 25 bits unsigned, 9 integer and 16 fraction bits, in samples
+   * - rate R
+     - 17 bits two's complement, 16 fraction bits, in samples per sample
+   * - weight W
+     - 12-bit I and 12-bit Q, two's complement with 11 fraction bits
+   * - Farrow output y6
+     - 14 bits two's complement, six times the interpolated sample
+   * - partial beam
+     - 18-bit I and 18-bit Q, two's complement, 2 fraction bits
+   * - beam sample
+     - 32 bits, {Q[15:0], I[15:0]}, each two's complement
+
+The smallest delay is D_min = 2.0 samples (0x0020000) and the largest is D_max = 508 − 2^-16
+samples (0x1FBFFFF). Both are derived below.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Source
+     - Loads
+   * - clk_bf
+     - 6.666
+     - clk_bf pad, root mux, root gate g_bf
+     - datapath, partitions, RAM read ports, regs, beam_sum
+   * - clk_half
+     - 13.332
+     - root gate g_half
+     - steer, trajectory RAMs, beam_out
+   * - clk_qtr
+     - 26.664
+     - root gate g_qtr
+     - cnv_in, RAM write ports
+   * - pclk
+     - 20.0
+     - pclk pad, root mux
+     - apb_slave
+   * - scan_clk
+     - 40.0
+     - scan_clk pad
+     - every register, in shift mode only
+
+A sample period is four clk_bf cycles. Phase k is the k-th clk_bf cycle of a period, and phase 0
+starts at the clk_qtr edge. The phase counter in clk_rst is an ordinary clk_bf register on the
+balanced tree and holds k during phase k. The three root gates are identical sg13g2_slgcp_1
+cells side by side on one root net. Their latches are transparent while clk_bf is low, so each
+enable is decoded from the phase before the edge that the gate passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Passes the edge that starts
+   * - g_bf
+     - always
+     - every phase
+   * - g_half
+     - counter = 1 or 3
+     - phases 2 and 0
+   * - g_qtr
+     - counter = 3
+     - phase 0
+
+clk_half and clk_qtr are therefore pulses one clk_bf high phase wide that rise with clk_bf. In
+the constraints they are generated clocks on the gate outputs with ``-edges {1 2 5}`` and
+``{1 2 9}``. The counter is reset synchronously by its own synchronized copy of rst_n and is
+held at 2 while that copy is low. Both divided gates are then closed, so clk_half and clk_qtr
+stop during rst_n and restart together at phase 0. No enable changes while its gate latch is
+open, because the enables come from a register that changes only on the rising edge.
+
+The forwarded clocks are made by registers on the balanced clk_bf tree, so that their port
+arrival follows the mean clock arrival at the port registers rather than the root. cnv_clk is
+high in phases 0 and 1 and low in phases 2 and 3. beam_clk is high in phases 0 and 2 and low in
+phases 1 and 3. Both rise one clock-to-output delay after the clk_qtr or clk_half edge at their
+port registers, and both are held low during rst_n. Their port arrival must lie between the mean
+clock arrival at cnv_in (for cnv_clk) or beam_out (for beam_clk) and 2.0 ns after it, at every
+corner. The lower bound keeps the converter's 1.5 ns minimum output delay clear of the cnv_in
+hold time, and the upper bound leaves the 10.5 ns maximum input delay 12 ns inside the clk_qtr
+period.
+
+Modes
+-----
+
+``func`` has scan_mode = 0 and scan_en = 0. ``shift`` has scan_mode = 1 and scan_en = 1. In
+shift the clk_bf and pclk root muxes select scan_clk, the test enables of the three root gates
+hold them open, the reset synchronizer outputs are held inactive, and every register of both
+levels shifts on scan_clk. The pclk registers form a chain of their own, so no chain passes
+between the pclk tree and the core trees. The per-beam clock gates take scan_en as their test
+enable.
+
+Setup uncertainty is 3% of each period, hold uncertainty 0.05 ns, and the derates are 5% early
+and late on cells and nets.
+
+Data flow
+---------
+
+Every period carries a sample-valid bit, the cnv_valid that cnv_in captured with the sample.
+The datapath acts only in periods that carry a sample: D steps, reads, dwell counts and
+beam_valid follow that bit. The description below is for one partition and beam b.
+
+#. Input. On each clk_qtr edge, cnv_in captures cnv_data and cnv_valid.
+#. Write. On the next clk_qtr edge, if the sample is valid, part_write writes each element's
+   sample from the elem_data port into its RAM at word n[8:1], in the half selected by n[0]
+   through the bit mask (n[0] = 0 writes bits 15:0, n[0] = 1 bits 31:16), and n advances. n is
+   the sample index modulo 512 and is cleared by rst_n. A fill count f, cleared by rst_n and
+   saturating at 512, counts the samples written.
+#. Step. In the period P that carries sample n, D(P) = clamp(D(P') + R, D_min, D_max), where
+   P' is the previous period with a sample. In the first sample of a point, D takes the
+   committed value instead.
+#. Read. In beam b's read slot the reader reads one word for each element (below).
+#. Interpolate. The taps are x[m−2] to x[m+1] with m = n − floor(D). Farrow interpolates at the
+   position n − D, which lies between x[m−1] and x[m].
+#. Weight. cweight multiplies by W(b, e).
+#. Sum. elem_sum adds the E contributions into the partial beam, which is registered at the
+   port with its beam index and valid bit.
+#. Transfer. The partial crosses to the top in a clk_bf cycle of its own into beam_sum's first
+   register, with no logic between.
+#. Output. beam_sum adds the four partials, rounds and saturates. beam_out sends beams 0 and 1
+   on a phase-2 clk_half edge and beams 2 and 3 on the following phase-0 edge.
+
+Read slots and the read-after-write rule
+----------------------------------------
+
+Beam b's read slot is the clk_bf edge that ends phase b. The read address is presented during
+phase b, from registers. Port A writes at the edge that starts phase 0, which is beam 3's read
+slot of the period before. Each word is written twice, its low half for an even n and its high
+half for the following odd n, and the macro does not resolve a read and a write of one word at
+one edge. The reader therefore never reads a word at an edge at which port A writes it. The
+ram_2p wrapper asserts this rule at every edge.
+
+In period P the newest written sample is n. Beams 0 to 2 read after that write and can read
+x[n]. Beam 3 reads at the edge that writes n + 1, and when n is even that write goes into the
+word holding x[n]. So beam 3 can rely only on x[n − 1]. The newest tap is x[m + 1] = x[n −
+floor(D) + 1], and it must not be newer than x[n − 1] in any beam, which gives floor(D) ≥ 2 and
+D_min = 2.0. The earliest read of a sample is one clk_bf period after its write, and for beam 3
+it is eight cycles after its first half-write.
+
+The oldest tap is x[n − floor(D) − 2]. At beam 3's read slot, port A writes word (n + 1)[8:1],
+which still holds the samples n − 511 and n − 510 when n + 1 is even. The oldest tap must lie
+above both, so floor(D) ≤ 507 and D_max = 508 − 2^-16.
+
+Window buffer
+-------------
+
+For each beam and element the window holds the three words top − 2, top − 1 and top, where top
+= (m + 1)[8:1] is the word of the newest tap, with a valid bit for each. The four taps always
+lie in these three words. Between periods with a sample, m advances by 0, 1 or 2, because |R| <
+1, so top advances by 0 or 1. When it advances the buffer shifts by one word and the new top is
+invalid. In each period with a sample the reader reads the highest invalid word of the three and
+marks it valid. In steady state that is the new top, and after a jump all three are invalid and
+the buffer is complete after three periods. When no word is invalid the reader does not read.
+
+A tap x[k] whose age n − k is at least f has not been written since reset and reads as zero.
+
+Reloads and commits
+-------------------
+
+The steering engine sends D, R and W for each beam and element into the partition's shadow
+registers over the reload bus, and commits a beam in all four partitions in the same period. The
+commit applies to the point's first sample.
+
+* D and R take the shadow values at the step of the first sample.
+* W takes the shadow value for the first sample. The partition copies it when that sample
+  reaches cweight.
+* A commit whose integer delay floor(D) differs from the running value's by more than one is a
+  jump for that element. The first commit after a beam becomes active is a jump for every
+  element. After a jump the element adds zero to that beam in the first sample of the point and
+  the two samples after it, while the window refills.
+* The steering engine sends no word for a beam from its commit until four periods after it,
+  so the shadows are stable until D, R and W are copied.
+
+A beam that is not active adds zero to every partial beam, and its running bank is not
+clocked. The first commit makes a beam active, and the disable word makes it inactive
+(``interface.rst``, Reload bus).
+
+Farrow filter
+-------------
+
+The taps are a = x[m−2], b = x[m−1], c = x[m] and d = x[m+1], each the I or the Q part. The
+position is μ = 4096 − D[15:4], between 1 and 4096, in units of 2^-12 from x[m−1]. With ``>>>``
+an arithmetic shift right (rounding toward minus infinity):
+
+.. code-block:: text
+
+   k0 = 6b
+   k1 = −2a − 3b + 6c − d
+   k2 = 3a − 6b + 3c
+   k3 = −a + 3b − 3c + d
+   h2 = k2 + ((k3 · μ) >>> 12)
+   h1 = k1 + ((h2 · μ) >>> 12)
+   y6 = k0 + ((h1 · μ) >>> 12)
+
+This is six times the cubic Lagrange interpolation through the four taps, in Horner form. At μ =
+4096 it gives y6 = 6c. The Lagrange weights at μ in [0, 1] add in magnitude to at most 1.25, so
+|y6| stays below 970 and 14 bits hold every intermediate value exactly. The gain of 6 is kept,
+and the output scaling absorbs it.
+
+Complex weight and sums
+-----------------------
+
+For element e with weight W = (wI, wQ) and Farrow outputs (yI, yQ):
+
+.. code-block:: text
+
+   cI = (yI · wI − yQ · wQ) >>> 9
+   cQ = (yI · wQ + yQ · wI) >>> 9
+   partial = sum over the E elements of (cI, cQ)          (18 bits each)
+   beam = sat16((sum over the four partials + 2) >>> 2)   (I and Q each)
+
+sat16 limits to −32768 and 32767. A contribution stays below 7,800 in magnitude, so the 18-bit
+partial cannot overflow for E up to 5, and only the beam sum saturates.
+
+Steering engine
+---------------
+
+Each trajectory RAM entry is one point of its beam's trajectory. For beam b, entry T and element
+g with position (x, y), delay offset O and gain G = (gI, gQ) from the calibration table, and the
+carrier ratio ρ (``interface.rst``, Register map), the engine computes:
+
+.. code-block:: text
+
+   geo   = x · sx + y · sy                       (units 2^-10 sample)
+   Draw  = O + geo · 64                          (units 2^-16 sample)
+   D     = clamp(Draw, D_min, D_max)
+   R     = x · rx + y · ry                       (units 2^-16 sample per sample)
+   Dend  = Draw + R · dwell
+   phase = ((ρ · geo) >>> 6) mod 1024            (units 2^-10 cycle)
+   C, S  = COS[phase], SIN[phase]
+   tI    = (gI · C + gQ · S) >>> 11
+   tQ    = (gQ · C − gI · S) >>> 11
+   wI    = sat12((tI · taper) >>> 7)
+   wQ    = sat12((tQ · taper) >>> 7)
+   drift = |R| · dwell · ρ                       (units 2^-22 cycle)
+
+COS[k] = floor(2047 · cos(2πk/1024) + 0.5) and SIN[k] = floor(2047 · sin(2πk/1024) + 0.5). The
+rotation C − jS is exp(−j2π · ρ · geo), the carrier phase of the geometric delay, which a delay
+of the down-converted samples alone does not restore. sat12 limits to −2048 and 2047. dwell is
+the effective dwell below. The point sets the beam's flags as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Set when, for any element
+   * - RANGE_ERR
+     - Draw or Dend lies outside [D_min, D_max]
+   * - PHASE_ERR
+     - drift exceeds 2^18, a sixteenth of a cycle of carrier phase over the dwell
+   * - DWELL_ERR
+     - the entry's dwell is below the minimum dwell
+
+The points of a beam run from entry 0 upward. After an entry with LAST set, the beam continues
+with entry 0. A point lasts its dwell in samples, counted only in periods with a sample. A dwell
+below the minimum is run as the minimum and sets DWELL_ERR.
+
+Minimum dwell
+-------------
+
+A reload job loads one point of one beam into the shadows of all four partitions. It reads the
+entry, computes the 4E elements one period each, and sends five words for each element over
+that element's partition bus. A job ends at most J = 4E + 8 periods after it starts. A job is
+requested four periods after the beam's commit, and the engine serves requests one at a time in
+the order they arrive, the lower beam first among requests of one period. With N beams enabled
+a job may wait for N − 1 others, and the commit needs two periods of lead, so the minimum dwell
+is
+
+.. code-block:: text
+
+   MIN_DWELL = N · (4E + 8) + 8 samples      (104 for four beams and E = 4)
+
+The first point of a newly enabled beam commits at the first sample after its job has ended.
+START_SAMPLE records that sample.
+
+Latency
+-------
+
+Latency is counted in clk_bf cycles from the clk_qtr edge at which cnv_in captures x[n] to the
+clk_half edge that launches the first beam sample with x[n] as its newest tap, at D_min and for
+the worst beam (beam 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - cnv_in register to the RAM write edge
+     - 4
+   * - write edge to beam 3's read slot, past the second half-write
+     - 8
+   * - B_DOUT register
+     - 1
+   * - window register and tap select
+     - 1
+   * - Farrow, coefficients and three Horner stages
+     - 7
+   * - complex weight
+     - 3
+   * - element sum and port register
+     - 2
+   * - transfer to the top
+     - 1
+   * - beam sum, rounding and saturation
+     - 2
+   * - pairing and clk_half output register
+     - 3
+   * - total
+     - 32
+
+The total must not exceed the specification's limit of 40, and stages may move between steps
+only while it stays at 36 or less.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Release
+     - Minimum low time
+   * - rst_n
+     - datapath, partitions, steering engine, registers, calibration, both sides of the APB
+       handshake; stops clk_half, clk_qtr, cnv_clk and beam_clk
+     - synchronized to clk_bf, core released at the edge that starts phase 3, so clk_bf,
+       clk_half and clk_qtr all run their first edge out of reset at the next phase 0
+     - 80 ns
+   * - presetn
+     - APB slave and both sides of the handshake; the core keeps running with its configuration
+     - synchronized to pclk
+     - 80 ns
+
+Both resets assert asynchronously. A reset of one domain reaches the other through a
+two-register synchronizer, which needs the reset held over at least two pclk edges plus one for
+the sampling uncertainty, 60 ns, and the clear of the handshake needs one more pclk edge. 80 ns
+(four pclk periods, twelve clk_bf periods) covers that and the core's two-stage synchronizer
+and phase alignment, which take at most six clk_bf cycles. The trajectory RAMs and the delay
+RAMs are not cleared. The fill count marks the old samples, and the trajectory RAMs keep their
+points.
+
+No port accepts a transfer while the logic behind it is in reset. cnv_in ignores cnv_valid
+during rst_n, and the APB slave answers PSLVERR (``interface.rst``, Resets and the APB
+handshake).
+
+Floorplan
+---------
+
+The outline is an L around the converter block in the south-west corner. Starting utilization
+is measured at the floorplan on the synthesized netlist before scan replacement, as cell area
+plus RAM area over the core area, and is 62% in the partitions.
+
+The partition holds four RAMs of 702.83 µm by 136.97 µm in two rows, with their pin edges toward
+a central logic band, and each element's logic sits at its RAM's pins. The port edge lies behind
+the row nearest to it, and no wire crosses a RAM below Metal5, so that row leaves a window of at
+least 100 µm between its two RAMs, and every port lies in that window. This fixes the
+partition's width at 2 · 702.83 + 100 ≈ 1,510 µm. The height follows from the cell area at 62%.
+
+u_part0 and u_part1 face the notch's north edge with their port edges south. cnv_in's registers
+for elements 0 to 7 stand in the 60 µm channel between them and the notch, which also carries
+their other ports east to the top region. u_part3 is mirrored (MX) so that its port edge faces
+north toward the top region, and u_part2 stands below it with its port edge south along a 60 µm
+channel at the die's south edge, which holds cnv_in's registers for elements 12 to 15 and runs
+up a 40 µm channel along the east edge. Gaps between partitions are 20 µm. The top region in the
+north-east corner holds clk_rst, regs, steer with the four trajectory RAMs, beam_sum and
+beam_out, and the APB, clock and reset pins on the north edge and the beam pins on the east edge.
+
+Partitions route Metal1 to Metal5. Their grid has Metal1 rails, Metal5 straps (also across the
+RAMs' Metal4 supply pins) and TopMetal1 straps, which are the partition's supply pins. The top
+routes signals up to TopMetal1 and keeps TopMetal2 for its straps, which join the partitions'
+TopMetal1 pins. The static drop is shared as 2.0% inside a partition and 1.0% in the top.
+
+Clock tree budget
+-----------------
+
+.. list-table:: Flat insertion at the slow corner
+   :header-rows: 1
+
+   * - Segment
+     - Insertion (ns)
+   * - clk_bf pad, root mux and root gates
+     - 0.6
+   * - top trunk to each partition's clock pins
+     - 2.3
+   * - partition tree
+     - 1.8
+   * - total, against the limit of 5.1
+     - 4.7
+
+The trunks to the four partitions are matched within 0.1 ns to the longest, which runs around
+the notch. clk_bf and clk_qtr enter a partition on adjacent pins, and the partition balances
+both trees to one insertion within 0.15 ns. The top's registers, cnv_in included, and its
+trajectory RAMs are balanced to the arrival at the partitions' registers. Skew within each clock,
+and between clk_bf and each divided clock at every register and macro where they meet, stays
+within 0.6 ns.
