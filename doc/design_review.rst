@@ -1,0 +1,218 @@
+Benchwork-DBF design review
+===========================
+
+The plan of Benchwork-DBF was reviewed against the requirements before design work started.
+Every row below is a fault shown on a concrete case that was worked through the plan, in
+ordinary operation, at a limit, across a reset or a mode change, or against one of its budgets.
+The specification and the interface specification carry the fix of every row, and no
+requirement was relaxed. Rows R1 to R12 come from the first review of the plan. Rows R13 to R17
+come from a second reading of the same plan against the same requirements. A later change to
+the architecture is reviewed in the same way and adds its rows to this table.
+
+A high fault breaks the function or a limit in normal operation. A medium fault appears only at
+a limit, after a reset or in scan, or it costs accuracy or margin that the plan had not counted.
+
+Findings
+--------
+
+The section names in the fix column are those of the specification unless the interface
+specification is named. Bench runs are named as in the design description, and model checks
+are those of the reference model's self-test. The verification plan describes both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 28 16 6
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The plan opened every per-beam clock gate in its beam's phase. clk_half has edges only
+       at phases 0 and 2, so steer's banks for beams 1 and 3 were never clocked. The reload
+       words reach a partition on two edges of each period while a shadow bank was clocked on
+       one, so half of each beam's D, R and W words were lost.
+     - high
+     - Only the running bank of a beam is gated in its phase. The reload receiver and the
+       shadow registers are ungated and take each word on arrival. steer gates each beam on
+       the clk_half edge that serves it. Enabling a beam is a jump (Reloads and commits,
+       interface specification Reload bus).
+     - workload with four beams through several points, enable
+     - not run yet
+   * - R2
+     - A delay RAM word is written in two halves on successive clk_qtr edges. At the plan's
+       smallest delay, beam 3, whose read slot falls on the write edge, read a word while its
+       second half was written, which the macro does not resolve. This happens at R = 0
+       already. The plan's latency of 29 was odd, although a clk_qtr edge to a clk_half edge
+       is always an even count.
+     - high
+     - The read slots keep every read off the edge that writes its word, and D_min = 2.0
+       follows from beam 3's slot for all beams. Latency is recounted to 32 cycles, with
+       stages free to move up to 36 (Read slots and the read-after-write rule, Latency).
+     - ram_2p assertion in every run, latency (latency_cycles)
+     - not run yet
+   * - R3
+     - The plan's toggle handshake between pclk and the core lost step when one side was
+       reset alone. After rst_n alone the core repeated the last access, and after presetn
+       alone it ran an access that no master had issued.
+     - high
+     - A four-phase request and acknowledge handshake. Each reset is synchronized into the
+       other domain and clears both sides, and the slave answers PSLVERR until both sides are
+       idle (interface specification, Resets and the APB handshake).
+     - reset_core, reset_apb, reset_both
+     - not run yet
+   * - R4
+     - The plan sized the partition at 13 to 15 µm² a cell, but its per-beam state alone is
+       about 3,650 flip-flops at E = 4, and at least 5,000 with the pipeline. At 49 to 64 µm²
+       a flip-flop a partition at 62% needs 1.36 to 1.59 mm², and the L grows to 7.35 to
+       8.5 mm², over the limit of 7 mm².
+     - high
+     - Starting utilization is taken on the synthesized netlist before scan. The budget is
+       recounted from the flip-flops, about 1.32 mm² for a partition and 6.9 to 7.1 mm² for
+       the L, so E is confirmed at trial synthesis as the value nearest the cell estimate
+       whose L stays under 7 mm². The per-beam state and the pipeline depth are the first
+       levers, and a fallback floorplan saves about 0.2 mm² (Floorplan).
+     - trial synthesis cell and area report, L area and utilization script at every
+       placement
+     - not run yet
+   * - R5
+     - cnv_data went straight to the partitions' pins. Sign-off counts a port budget from the
+       mean clock arrival at the registers but skips hardened blocks, so the 1.5 ns minimum
+       input delay counted from the clock source. Hold at the partition pins then failed by
+       about 2.2 ns on 257 inputs, and repairing it would have taken about 5.6% of the top's
+       cell area in delay cells, against the 2% limit on hold buffers.
+     - high
+     - cnv_in holds boundary registers on clk_qtr at the notch edges, on the balanced tree.
+       The partition writes elem_data into its RAMs with no further register, so the latency
+       does not change (Levels and units, Data flow).
+     - early constraint check of the top, top hold slack in func at the fast corner,
+       hold-buffer share script
+     - not run yet
+   * - R6
+     - The delay stepped in every period rather than every sample. A cnv_valid gap of four
+       periods at R = 0.75 moved D by three samples with nothing written, which steered the
+       beam wrongly and made the next commit a jump. After rst_n the windows read words that
+       had never been written while beam_valid was high.
+     - medium
+     - Every period carries the sample-valid bit that cnv_in captured. D steps, reads, dwell
+       counts and beam_valid follow it. A tap older than the fill count reads as zero (Data
+       flow, Window buffer).
+     - gaps, reset_core, model zero-tap check, four-state reset simulation
+     - not run yet
+   * - R7
+     - The phase counter that enables the root gates had no workable reset. Without one it
+       stays unknown in four-state simulation. An asynchronous reset can change a gate enable
+       while the gate latch is open and cut a clk_qtr pulse below the RAM's 0.4 ns minimum
+       pulse width. Placed on the root net it also shifts clk_bf by about 4 ns.
+     - medium
+     - The counter is an ordinary clk_bf register on the balanced tree, reset synchronously
+       by its own synchronized copy of rst_n. The divided and forwarded clocks stop during
+       rst_n. The value it is held at was corrected again in R16 (Clocks).
+     - phase, four-state reset simulation, sign-off pulse-width slack and skew
+     - not run yet
+   * - R8
+     - pclk had no root mux, so in shift the APB registers either stayed on pclk or shared a
+       chain with registers of an unrelated clock.
+     - medium
+     - A pclk root mux selects scan_clk in shift. The pclk registers form scan chain 0 of
+       their own, and the shift constraints time that tree (Modes, interface specification
+       Top-level ports).
+     - scan shift simulation, sign-off slack in shift
+     - not run yet
+   * - R9
+     - The Farrow taps were x[m−1] to x[m+2]. The wanted point n − D = m − frac(D) then lies
+       in the outer interval of the cubic, which for a tone at a quarter of the sample rate
+       is about 4.6 dB less accurate, unless the delay is shifted by a sample.
+     - medium
+     - Taps x[m−2] to x[m+1], interpolated at 1 − frac(D) from x[m−1] (Farrow filter).
+     - model interpolation-error check, every case run against the model
+     - not run yet
+   * - R10
+     - The port edge lay behind a row of RAMs, which block Metal1 to Metal4, while the
+       partition has only horizontal Metal5 above them. About 140 ports then had to pass
+       between two RAMs 44 to 94 µm apart, and at 44 µm only about 110 vertical tracks were
+       usable.
+     - medium
+     - The RAM row at the port edge leaves a window of at least 100 µm and every port lies
+       in it. The partition is 1,510 µm wide, and the notch's element pins sit below the
+       windows (Floorplan).
+     - floorplan-rules script, partition placement and global route without overflow
+     - not run yet
+   * - R11
+     - The minimum dwell counted the reload traffic of one beam, but one bus serves all of
+       them. Four beams at a dwell of 10 samples need 32 periods of bus time per point, so the
+       commits slipped by 22 samples and nothing was flagged.
+     - medium
+     - MIN_DWELL = N · (4E + 8) + 8 samples for N enabled beams, 104 for four. A shorter
+       dwell runs as the minimum and sets DWELL_ERR (Minimum dwell, Steering engine).
+     - dwell with four beams (DWELL_ERR, START_SAMPLE, POINT)
+     - not run yet
+   * - R12
+     - A partition had no status port and steer never saw the running delay, so a delay that
+       ran past D_max was not reported, and without a clamp the read pointer wrapped.
+     - medium
+     - The partition saturates D at D_min and D_max. steer predicts Dend = Draw + R · dwell
+       for every element of a point and sets RANGE_ERR when Draw or Dend leaves the range
+       (Data flow, Steering engine).
+     - range at both ends (outputs and STATUS), model saturation check
+     - not run yet
+   * - R13
+     - The weights carried no carrier phase of the steering delay, so down-converted beams
+       did not steer. With a 12 GHz carrier, 12.5 mm element spacing and a beam at 30°,
+       neighbours differ by 90° of carrier, while the delay corrects only 0.0008 sample.
+     - high
+     - The CARRIER_RATIO register holds ρ, and steer computes
+       W = G · taper · exp(−j2π · ρ · geo) with geo = x · sx + y · sy. PHASE_ERR is set when
+       the rate would drift the phase by more than a sixteenth of a cycle over the dwell
+       (Steering engine, interface specification Register map).
+     - model plane-wave check, phase, workload
+     - not run yet
+   * - R14
+     - Nothing tied cnv_clk and beam_clk to the clock arrival that the port budgets count
+       from. Taken from the root gate, a forwarded clock leaves about 3.5 ns before the clock
+       reaches cnv_in, so the converter's data can change before cnv_in has captured it.
+     - high
+     - Both forwarded clocks are made by registers on the balanced clk_bf tree, and their
+       port arrival lies between the mean clock arrival at cnv_in or beam_out and 2.0 ns after
+       it, at every corner (Clocks).
+     - flat skew script, written with the clock tree
+     - not run yet
+   * - R15
+     - presetn in the middle of an access could clear the held address and data just as the
+       core used them, so a wrong register was written. rst_n could likewise clear the read
+       data while the slave was taking it.
+     - medium
+     - The held address, write data, direction and read data have no reset and load only
+       when the handshake allows. Only the request, acknowledge and control state are reset
+       (interface specification, Resets and the APB handshake).
+     - reset_apb, reset_core, reset_both
+     - not run yet
+   * - R16
+     - Holding the phase counter at 3 during reset opens both divided gates, because a gate
+       latches its enable in the phase before the edge it passes. clk_half, clk_qtr and the
+       forwarded clocks would then run at 150 MHz during reset.
+     - medium
+     - The counter is held at 2. g_qtr is enabled at 3 and g_half at 1 and 3, so both stay
+       closed during reset and open together at the first phase 0 (Clocks).
+     - bench assertion that the forwarded clocks stop during rst_n, in reset_core and phase
+     - not run yet
+   * - R17
+     - A commit changed W while older samples were still on their way to the multiplier, so
+       the last samples of a point took the next point's weight. The shadows could also be
+       overwritten by the next job before the commit had copied them.
+     - high
+     - The new W is applied when the point's first sample reaches cweight. steer sends no
+       word for a beam until four periods after its commit, and the minimum dwell includes
+       that wait (Reloads and commits, Minimum dwell).
+     - commit timing of the model in workload, dwell and jumps
+     - not run yet
+
+Open budgets
+------------
+
+The area budget of R4 spans the limit (6.9 to 7.1 mm² against 7 mm²). It stays open until trial
+synthesis gives the real areas and the floorplan is fixed at RTL freeze. R14 has no check until
+the flat skew script exists, because sign-off does not hold the forwarded clocks to that
+window.
