@@ -56,7 +56,7 @@ are those of the reference model's self-test. The verification plan describes bo
    * - R3
      - The plan's toggle handshake between pclk and the core lost step when one side was
        reset alone. After rst_n alone the core repeated the last access, and after presetn
-       alone it ran an access that no master had issued.
+       alone it ran an access that no master had started.
      - high
      - A four-phase request and acknowledge handshake. Each reset is synchronized into the
        other domain and clears both sides, and the slave answers PSLVERR until both sides are
@@ -113,7 +113,7 @@ are those of the reference model's self-test. The verification plan describes bo
      - phase, four-state reset simulation, sign-off pulse-width slack and skew
      - not run yet
    * - R8
-     - pclk had no root mux, so in shift the APB registers either stayed on pclk or shared a
+     - pclk had no root mux, so in shift the APB registers either stayed on pclk or joined a
        chain with registers of an unrelated clock.
      - medium
      - A pclk root mux selects scan_clk in shift. The pclk registers form scan chain 0 of

@@ -105,7 +105,7 @@ holds nothing.
      - after the stream has ended and the pipeline has drained, APB read of the address,
        passed when (read & mask) = (data & mask)
    * - 03
-     - APB write issued when the stream reaches the given line of NAME.in
+     - APB write started when the stream reaches the given line of NAME.in
 
 The testbench applies every op 01 write, then waits at least 600 clk_bf cycles with cnv_valid
 low, so that every first reload job has ended, and then streams NAME.in at one line per sample
