@@ -56,9 +56,9 @@ The port arrival of both forwarded clocks holds at every corner. Both are held l
 is low and rise again at the first phase 0 after the reset ends.
 
 clk_half and clk_qtr are pulses one clk_bf high phase wide, and clk_qtr clocks the write ports
-of the delay RAMs. The high time of clk_bf is therefore the pulse width at those RAMs, whose
-minimum is 0.4 ns, and the constraints take clk_bf at a 50% duty cycle. The clock trees insert
-up to 5.1 ns from the clk_bf pin at the slow corner. The port budgets below count from the mean
+of the delay RAMs. The high time of clk_bf therefore sets the width of every divided pulse, and
+the chip must deliver clk_bf at a duty cycle near 50%. The clock trees insert up to 5.1 ns from
+the clk_bf pin at the slow corner. The port budgets below count from the mean
 clock arrival at the port registers, so chip-level timing of the block's pins must use its
 timing views, which contain that insertion.
 
