@@ -417,5 +417,5 @@ sides of the handshake.
 * When rst_n falls during an access, the core forgets it. The slave answers PSLVERR unless it
   had already taken the acknowledge, in which case it completes normally with the held read
   data.
-* In the first cycle after either reset has been released and both sides are idle, an access is
-  served normally.
+* Both sides are idle again at most four pclk cycles and six clk_bf cycles after the later reset
+  has been released. In the first access cycle after that, an access is served normally.

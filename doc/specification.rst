@@ -10,7 +10,7 @@ clk_half cycle. The block is built in IHP SG13G2 as the top ``dbf_top``, whose o
 around the converter block, and four instances ``u_part0`` to ``u_part3`` of one hardened
 partition ``dbf_part``.
 
-The ports and registers are specified in the interface specification (``interface.rst``). This
+The ports and registers are specified in the Benchwork-DBF interface specification. This
 document gives the structure, the arithmetic, the clocking and the floorplan.
 
 Levels and units
@@ -167,8 +167,9 @@ phases 1 and 3. Both rise one clock-to-output delay after the clk_qtr or clk_hal
 port registers, and both are held low during rst_n. Their port arrival must lie between the mean
 clock arrival at cnv_in (for cnv_clk) or beam_out (for beam_clk) and 2.0 ns after it, at every
 corner. The lower bound keeps the converter's 1.5 ns minimum output delay clear of the cnv_in
-hold time, and the upper bound leaves the 10.5 ns maximum input delay 12 ns inside the clk_qtr
-period.
+hold time. With the upper bound the converter's data arrives at most 12.5 ns after the mean clock
+arrival at cnv_in, which leaves 14 ns of the clk_qtr period, and the constraints count the input
+delay up to that 12.5 ns.
 
 Modes
 -----
@@ -263,7 +264,7 @@ commit applies to the point's first sample.
 
 A beam that is not active adds zero to every partial beam, and its running bank is not
 clocked. The first commit makes a beam active, and the disable word makes it inactive
-(``interface.rst``, Reload bus).
+(interface specification, Reload bus).
 
 Farrow filter
 -------------
@@ -307,7 +308,7 @@ Steering engine
 
 Each trajectory RAM entry is one point of its beam's trajectory. For beam b, entry T and element
 g with position (x, y), delay offset O and gain G = (gI, gQ) from the calibration table, and the
-carrier ratio ρ (``interface.rst``, Register map), the engine computes:
+carrier ratio ρ (interface specification, Register map), the engine computes:
 
 .. code-block:: text
 
@@ -431,7 +432,7 @@ RAMs are not cleared. The fill count marks the old samples, and the trajectory R
 points.
 
 No port accepts a transfer while the logic behind it is in reset. cnv_in ignores cnv_valid
-during rst_n, and the APB slave answers PSLVERR (``interface.rst``, Resets and the APB
+during rst_n, and the APB slave answers PSLVERR (interface specification, Resets and the APB
 handshake).
 
 Floorplan
@@ -451,7 +452,7 @@ u_part0 and u_part1 face the notch's north edge with their port edges south. cnv
 for elements 0 to 7 stand in the 60 µm channel between them and the notch, which also carries
 their other ports east to the top region. u_part3 is mirrored (MX) so that its port edge faces
 north toward the top region, and u_part2 stands below it with its port edge south along a 60 µm
-channel at the die's south edge, which holds cnv_in's registers for elements 12 to 15 and runs
+channel at the die's south edge, which holds cnv_in's registers for elements 8 to 11 and runs
 up a 40 µm channel along the east edge. Gaps between partitions are 20 µm. The top region in the
 north-east corner holds clk_rst, regs, steer with the four trajectory RAMs, beam_sum and
 beam_out, and the APB, clock and reset pins on the north edge and the beam pins on the east edge.
@@ -459,7 +460,7 @@ beam_out, and the APB, clock and reset pins on the north edge and the beam pins 
 Partitions route Metal1 to Metal5. Their grid has Metal1 rails, Metal5 straps (also across the
 RAMs' Metal4 supply pins) and TopMetal1 straps, which are the partition's supply pins. The top
 routes signals up to TopMetal1 and keeps TopMetal2 for its straps, which join the partitions'
-TopMetal1 pins. The static drop is shared as 2.0% inside a partition and 1.0% in the top.
+TopMetal1 pins. The static drop is split as 2.0% inside a partition and 1.0% in the top.
 
 Clock tree budget
 -----------------
