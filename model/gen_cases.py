@@ -1,0 +1,519 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import dbf_model as dbf
+
+MAX_LINES = 1500
+GRID = (-48, -16, 16, 48)
+OP_END = 0x00
+OP_WRITE = 0x01
+OP_READ = 0x02
+OP_WRITE_AT_LINE = 0x03
+
+
+class Random:
+    def __init__(self, seed):
+        self.state = seed & (1 << 64) - 1
+
+    def next(self):
+        mask = (1 << 64) - 1
+        self.state = (self.state + 0x9E3779B97F4A7C15) & mask
+        z = self.state
+        z = ((z ^ (z >> 30)) * 0xBF58476D1CE4E5B9) & mask
+        z = ((z ^ (z >> 27)) * 0x94D049BB133111EB) & mask
+        return z ^ (z >> 31)
+
+    def integer(self, low, high):
+        return low + self.next() % (high - low + 1)
+
+    def choice(self, values):
+        return values[self.integer(0, len(values) - 1)]
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = Random(seed)
+        self.setup = []
+        self.events = []
+        self.lines = []
+        self.elements = None
+        self.trajectories = {}
+
+    # configuration
+
+    def calibrate(self, elements):
+        self.elements = elements
+        for g, element in enumerate(elements):
+            position, offset, gain = element.words()
+            self.setup.append((dbf.cal_pos_addr(g), position))
+            self.setup.append((dbf.cal_offset_addr(g), offset))
+            self.setup.append((dbf.cal_gain_addr(g), gain))
+
+    def carrier(self, rho):
+        self.rho = rho
+        self.setup.append((dbf.ADDR_CARRIER_RATIO, rho))
+
+    def trajectory(self, beam, entries):
+        entries[-1].last = 1
+        self.trajectories[beam] = entries
+        self.setup.append((dbf.ADDR_TRAJ_ADDR, beam << 8))
+        for entry in entries:
+            word = entry.pack()
+            self.setup.append((dbf.ADDR_TRAJ_LO, word & 0xFFFFFFFF))
+            self.setup.append((dbf.ADDR_TRAJ_HI, word >> 32))
+
+    def enable(self, beams):
+        self.setup.append((dbf.ADDR_CTRL, beams))
+
+    def enable_at_line(self, beams):
+        self.events.append((len(self.lines), dbf.ADDR_CTRL, beams))
+
+    # sample stream
+
+    def sample(self, samples):
+        self.lines.append((1, samples))
+
+    def gap(self, periods):
+        for _ in range(periods):
+            self.lines.append((0, None))
+
+    def random_samples(self, low=-128, high=127):
+        return [(self.random.integer(low, high), self.random.integer(low, high))
+                for _ in range(dbf.ELEMENTS)]
+
+    # model run
+
+    def run(self, ram_contents=None):
+        model = dbf.Model(ram_contents=ram_contents)
+        for addr, data in self.setup:
+            model.write(addr, data)
+        events = {}
+        for line, addr, data in self.events:
+            events.setdefault(line, []).append((addr, data))
+        outputs = []
+        for line, (valid, samples) in enumerate(self.lines):
+            for addr, data in events.get(line, []):
+                model.write(addr, data)
+            output = model.period(valid, samples)
+            if output is not None:
+                outputs.append(output)
+        model.finish()
+        self.model = model
+        self.outputs = outputs
+        return model
+
+    def check(self):
+        require(self.lines and self.lines[0][0] == 1, "the stream starts with a valid line")
+        require(len(self.lines) <= MAX_LINES, "at most %d lines" % MAX_LINES)
+        require(not self.model.ambiguities, "; ".join(self.model.ambiguities[:4]))
+
+    # files
+
+    def files(self):
+        config = []
+        for addr, data in self.setup:
+            config.append(config_line(OP_WRITE, 0, addr, data, 0))
+        for line, addr, data in self.events:
+            config.append(config_line(OP_WRITE_AT_LINE, line, addr, data, 0))
+        for addr, data, mask in self.model.expected_reads():
+            config.append(config_line(OP_READ, 0, addr, data, mask))
+        config.append(config_line(OP_END, 0, 0, 0, 0))
+        stream = []
+        for valid, samples in self.lines:
+            word = 0
+            if valid:
+                for g, (i, q) in enumerate(samples):
+                    word |= dbf.pack_element(i, q) << (16 * g)
+            stream.append("%x%064x" % (valid, word))
+        expected = []
+        for output in self.outputs:
+            word = 0
+            for b, (i, q) in enumerate(output):
+                word |= ((q & 0xFFFF) << 16 | (i & 0xFFFF)) << (32 * b)
+            expected.append("%032x" % word)
+        return {self.name + ".cfg": config, self.name + ".in": stream,
+                self.name + ".exp": expected}
+
+
+def config_line(op, line, addr, data, mask):
+    return "%02x%06x%08x%08x%08x" % (op, line, addr & 0xFFFFFFFF, data & 0xFFFFFFFF,
+                                     mask & 0xFFFFFFFF)
+
+
+def require(condition, text):
+    if not condition:
+        raise AssertionError(text)
+
+
+# calibration and signals
+
+def gain(magnitude, angle):
+    return ((magnitude * dbf.COS[angle % 1024]) // 2047,
+            (magnitude * dbf.SIN[angle % 1024]) // 2047)
+
+
+def grid_elements(case, offset, jitter=3, offsets=None, angle_spread=40):
+    elements = []
+    for g in range(dbf.ELEMENTS):
+        x = GRID[g % 4] + case.random.integer(-jitter, jitter)
+        y = GRID[g // 4] + case.random.integer(-jitter, jitter)
+        base = offset if offsets is None else offsets(x, y)
+        g_i, g_q = gain(case.random.integer(1700, 1950),
+                        case.random.integer(-angle_spread, angle_spread))
+        elements.append(dbf.Element(x, y, (base << 16) + case.random.integer(0, 0xFFFF),
+                                    g_i, g_q))
+    return elements
+
+
+def plane_wave(case, sx, sy, tone, amplitude, arrival, phases, noise=2):
+    # element g sees the wave delayed by arrival - geo/1024 samples, with its carrier phase,
+    # built from the model's own tables so that the files do not rest on the host's libm
+    rho = case.rho
+    samples = []
+    n = sum(valid for valid, _ in case.lines)
+    for g, element in enumerate(case.elements):
+        geo = element.x * sx + element.y * sy
+        delay = arrival * 1024 - geo
+        angle = (tone * (1024 * n - delay) + 512) >> 10
+        angle += (-rho * delay + 32) >> 6
+        angle = (angle - phases[g]) % 1024
+        i = (amplitude * dbf.COS[angle] + 1023) // 2047 + case.random.integer(-noise, noise)
+        q = (amplitude * dbf.SIN[angle] + 1023) // 2047 + case.random.integer(-noise, noise)
+        samples.append((max(-128, min(127, i)), max(-128, min(127, q))))
+    return samples
+
+
+def random_entry(case, steer=700, rate=60, dwell=(104, 190)):
+    return dbf.Entry(sx=case.random.integer(-steer, steer), sy=case.random.integer(-steer, steer),
+                     rx=case.random.integer(-rate, rate), ry=case.random.integer(-rate, rate),
+                     taper=case.random.integer(64, 220),
+                     dwell=case.random.integer(*dwell))
+
+
+def smooth_track(case, points):
+    # each point's rate carries the delays to the next point's start, so its commits are steps
+    # of at most one sample and not jumps
+    rx = case.random.integer(-60, 60)
+    ry = case.random.integer(-60, 60)
+    sx = case.random.integer(-400, 400)
+    sy = case.random.integer(-400, 400)
+    entries = []
+    for _ in range(points):
+        entry = dbf.Entry(sx=sx, sy=sy, rx=rx, ry=ry, taper=case.random.integer(64, 220),
+                          dwell=case.random.integer(104, 190))
+        entries.append(entry)
+        sx += (rx * entry.dwell) // 64
+        sy += (ry * entry.dwell) // 64
+    return entries
+
+
+def commits_of(model, beam):
+    return [commit for commit in model.commits if commit.beam == beam]
+
+
+def power(outputs, beam, first, last):
+    return sum(i * i + q * q for i, q in (output[beam] for output in outputs[first:last]))
+
+
+# cases
+
+def workload():
+    case = Case("workload", 101)
+    case.calibrate(grid_elements(case, 100))
+    case.carrier(19232)
+    for beam in range(dbf.BEAMS):
+        if beam < 2:
+            entries = smooth_track(case, 4 + beam)
+        else:
+            entries = [random_entry(case) for _ in range(4 + beam % 2)]
+        entries[0].dwell = dbf.min_dwell(4)
+        case.trajectory(beam, entries)
+    case.enable(0xF)
+    for _ in range(1400):
+        case.sample(case.random_samples())
+    model = case.run()
+    smooth = [commit for commit in model.commits
+              if commit.beam < 2 and commit.load.entry_index > 0 and not commit.jumps]
+    require(len(smooth) >= 6, "workload commits along a track without a jump")
+    for beam in range(dbf.BEAMS):
+        entries = [commit.load.entry_index for commit in commits_of(model, beam)]
+        require(entries.count(0) >= 2, "workload beam %d wraps to entry 0" % beam)
+        require(len(set(entries)) >= 4, "workload beam %d runs four points" % beam)
+    require(model.range_err == 0 and model.dwell_err == 0, "workload stays in range")
+    return case
+
+
+def short():
+    case = Case("short", 102)
+    case.calibrate(grid_elements(case, 40))
+    case.carrier(5400)
+    for beam in range(dbf.BEAMS):
+        entries = [random_entry(case, steer=300, rate=20, dwell=(104, 104)) for _ in range(2)]
+        case.trajectory(beam, entries)
+    case.enable(0xF)
+    for _ in range(300):
+        case.sample(case.random_samples())
+    model = case.run()
+    require(len(model.commits) == 12, "short commits three points in each beam")
+    return case
+
+
+def gaps():
+    case = Case("gaps", 103)
+    corners = (-128, -43, 43, 127)
+    elements = []
+    for g in range(dbf.ELEMENTS):
+        g_i, g_q = gain(case.random.integer(1700, 1950), case.random.integer(-40, 40))
+        elements.append(dbf.Element(corners[g % 4], corners[g // 4],
+                                    (140 << 16) + case.random.integer(0, 0xFFFF), g_i, g_q))
+    case.calibrate(elements)
+    case.carrier(2300)
+    rates = ((-128, -128), (127, 127), (-128, 127), (90, -40))
+    for beam in range(dbf.BEAMS):
+        entries = []
+        for k in range(4):
+            entry = random_entry(case, steer=100, rate=127, dwell=(104, 112))
+            if k % 2 == 0:
+                entry.rx, entry.ry = rates[(beam + k // 2) % 4]
+            entries.append(entry)
+        case.trajectory(beam, entries)
+    case.enable(0xF)
+    case.sample(case.random_samples())
+    lengths = [1, 2, 3, 4, 5, 6]
+    while len(case.lines) < MAX_LINES - 30:
+        for _ in range(case.random.integer(1, 20)):
+            case.sample(case.random_samples())
+        case.gap(lengths.pop(0) if lengths else case.random.integer(1, 6))
+    for _ in range(10):
+        case.sample(case.random_samples())
+    model = case.run()
+    valid = sum(valid for valid, _ in case.lines)
+    require(0.70 <= valid / len(case.lines) <= 0.80, "gaps keeps about 0.75 samples per period")
+    fastest = max(abs(rate) for commit in model.commits for _, rate, _, _ in commit.load.loads)
+    require(fastest == 32768, "gaps reaches a rate of 0.5 sample per sample")
+    require(model.range_err == 0, "gaps stays in range")
+    return case
+
+
+def jumps():
+    case = Case("jumps", 104)
+    positions = (-8, -4, 4, 8)
+    elements = []
+    for g in range(dbf.ELEMENTS):
+        g_i, g_q = gain(case.random.integer(1700, 1950), case.random.integer(-60, 60))
+        elements.append(dbf.Element(positions[g % 4], positions[g // 4],
+                                    (150 << 16) + case.random.integer(0, 0xFFFF), g_i, g_q))
+    # element 15 ends beam 1's entry 0 just below an integer delay (R = 320 for 69 steps),
+    # so that the next commit is a jump against the last delay but not against its step
+    elements[15].offset = (150 << 16) + 0x10000 - 69 * 320 - 100
+    case.calibrate(elements)
+    case.carrier(3100)
+    case.trajectory(0, [
+        dbf.Entry(sx=0, sy=0, taper=128, dwell=60),
+        dbf.Entry(sx=256, sy=0, taper=120, dwell=64),
+        dbf.Entry(sx=256, sy=256, taper=136, dwell=60),
+        dbf.Entry(sx=448, sy=256, taper=110, dwell=70),
+        dbf.Entry(sx=8191, sy=-8191, taper=128, dwell=60),
+        dbf.Entry(sx=-4000, sy=3000, taper=150, dwell=66)])
+    case.trajectory(1, [
+        dbf.Entry(sx=0, sy=0, rx=100, ry=-60, taper=128, dwell=70),
+        dbf.Entry(sx=256, sy=0, rx=-90, ry=127, taper=100, dwell=62),
+        dbf.Entry(sx=0, sy=256, rx=-127, ry=127, taper=140, dwell=80),
+        dbf.Entry(sx=256, sy=256, rx=127, ry=127, taper=128, dwell=58)])
+    case.enable(0x3)
+    for _ in range(1400):
+        case.sample(case.random_samples())
+    model = case.run()
+    changes = [(step, commit.jumps >> g & 1, committed, stepped)
+               for commit in model.commits if not commit.first
+               for g, (step, committed, stepped) in enumerate(commit.steps)]
+    require(any(abs(step) == 2 and jump for step, jump, _, _ in changes), "a jump of exactly 2")
+    require(any(abs(step) == 1 and not jump for step, jump, _, _ in changes),
+            "a step of exactly 1")
+    require(any(abs(step) >= 16 and jump for step, jump, _, _ in changes),
+            "a jump of many samples")
+    require(any((abs(committed) > 1) != bool(jump) for _, jump, committed, _ in changes),
+            "a commit decided by the running value and not the committed one")
+    require(any((abs(stepped) > 1) != bool(jump) for _, jump, _, stepped in changes),
+            "a commit decided by the last delay and not the stepped one")
+    require(all(output[2] == output[3] == (0, 0) for output in case.outputs),
+            "beams 2 and 3 stay silent")
+    return case
+
+
+def quadrant_offset(x, y):
+    return 406 if x * y > 0 else 106
+
+
+def range_case():
+    case = Case("range", 105)
+    case.calibrate(grid_elements(case, 0, jitter=0, offsets=quadrant_offset))
+    case.carrier(1500)
+    case.trajectory(0, [
+        dbf.Entry(taper=128, dwell=500),
+        dbf.Entry(sx=700, sy=700, rx=127, ry=127, taper=128, dwell=400),
+        dbf.Entry(sx=1200, sy=1200, taper=128, dwell=300),
+        dbf.Entry(taper=100, dwell=104)])
+    case.trajectory(1, [
+        dbf.Entry(taper=128, dwell=200),
+        dbf.Entry(sx=600, sy=-600, rx=127, ry=-127, taper=128, dwell=400),
+        dbf.Entry(sx=1300, sy=-1300, taper=128, dwell=300),
+        dbf.Entry(taper=100, dwell=104)])
+    case.trajectory(2, [
+        dbf.Entry(sx=200, sy=-100, taper=128, dwell=250),
+        dbf.Entry(sx=-150, sy=50, rx=20, ry=-10, taper=90, dwell=180),
+        dbf.Entry(sx=0, sy=300, taper=160, dwell=220)])
+    case.trajectory(3, [
+        dbf.Entry(taper=128, dwell=520),
+        dbf.Entry(sx=3000, sy=-3000, rx=127, taper=128, dwell=300),
+        dbf.Entry(sx=100, sy=100, taper=110, dwell=200)])
+    case.enable(0xF)
+    for _ in range(1400):
+        case.sample(case.random_samples())
+    model = case.run()
+    limits = [model.beams[beam].limits for beam in range(dbf.BEAMS)]
+    require(limits == [{dbf.D_MAX}, {dbf.D_MIN}, set(), {dbf.D_MIN, dbf.D_MAX}],
+            "range reaches D_MAX in beam 0, D_MIN in beam 1 and both in beam 3")
+    require(model.range_err == 0b1011, "RANGE_ERR in beams 0, 1 and 3")
+    for beam, entry in ((0, 2), (1, 2)):
+        draws = [element.offset + 64 * (element.x * case.trajectories[beam][entry].sx
+                                        + element.y * case.trajectories[beam][entry].sy)
+                 for element in case.elements]
+        require(any(not dbf.D_MIN <= draw <= dbf.D_MAX for draw in draws),
+                "beam %d entry 2 commits a clamped delay" % beam)
+    return case
+
+
+def dwell():
+    case = Case("dwell", 106)
+    case.calibrate(grid_elements(case, 60))
+    case.carrier(10000)
+    dwells = ([10, 104, 60, 150], [80, 103, 200], [104, 110, 130], [0, 1, 120])
+    tapers = (40, 220, 100, 170)
+    for beam in range(dbf.BEAMS):
+        entries = []
+        for k, length in enumerate(dwells[beam]):
+            entries.append(dbf.Entry(sx=case.random.integer(-500, 500),
+                                     sy=case.random.integer(-500, 500),
+                                     taper=tapers[(beam + k) % 4], dwell=length))
+        case.trajectory(beam, entries)
+    case.enable(0xF)
+    for _ in range(1000):
+        case.sample(case.random_samples())
+    model = case.run()
+    require(model.dwell_err == 0b1011, "DWELL_ERR in beams 0, 1 and 3")
+    minimum = dbf.min_dwell(4)
+    for beam in range(dbf.BEAMS):
+        expected = 0
+        for k, commit in enumerate(commits_of(model, beam)):
+            require(commit.sample == expected, "dwell commit time of beam %d" % beam)
+            length = dwells[beam][k % len(dwells[beam])]
+            expected += max(length, minimum)
+    return case
+
+
+def enable():
+    case = Case("enable", 107)
+    case.calibrate(grid_elements(case, 50))
+    case.carrier(160)
+    for beam in range(dbf.BEAMS):
+        entries = [random_entry(case, steer=400, rate=0, dwell=(110, 130)) for _ in range(3)]
+        case.trajectory(beam, entries)
+    case.enable(0x3)
+    segments = ((260, 0xF), (260, 0x5), (200, 0xB), (240, None))
+    starts = []
+    for length, beams in segments:
+        starts.append(sum(valid for valid, _ in case.lines))
+        for _ in range(length):
+            case.sample(case.random_samples())
+        if beams is not None:
+            case.gap(2)
+            case.enable_at_line(beams)
+            case.gap(168)
+    model = case.run()
+    silent = {0: (2, 3), 1: (), 2: (1, 3), 3: (2,)}
+    for segment, beams in silent.items():
+        first = starts[segment]
+        last = first + segments[segment][0]
+        for beam in beams:
+            require(all(output[beam] == (0, 0) for output in case.outputs[first:last]),
+                    "enable beam %d silent in segment %d" % (beam, segment))
+    firsts = [(commit.beam, commit.sample) for commit in model.commits if commit.first]
+    require(firsts == [(0, 0), (1, 0), (2, starts[1]), (3, starts[1]), (1, starts[3]),
+                       (3, starts[3])], "enable starts each beam at the first sample after a gap")
+    for commit in model.commits:
+        if commit.first:
+            require(commit.load.entry_index == 0, "enable restarts at entry 0")
+    require(model.range_err == 0 and model.dwell_err == 0 and model.phase_err == 0,
+            "enable sets no flag")
+    return case
+
+
+def phase():
+    case = Case("phase", 108)
+    positions = grid_elements(case, 60, jitter=2)
+    phases = [case.random.integer(-60, 60) for _ in range(dbf.ELEMENTS)]
+    elements = []
+    for element, angle in zip(positions, phases):
+        g_i, g_q = gain(1900, angle)
+        elements.append(dbf.Element(element.x, element.y, 60 << 16, g_i, g_q))
+    case.calibrate(elements)
+    case.carrier(787)
+    source = (300, -200)
+    off = (500, -350)
+    case.trajectory(0, [
+        dbf.Entry(sx=source[0], sy=source[1], taper=128, dwell=200),
+        dbf.Entry(sx=off[0], sy=off[1], taper=128, dwell=200),
+        dbf.Entry(sx=source[0], sy=source[1], taper=128, dwell=200)])
+    case.trajectory(1, [
+        dbf.Entry(sx=source[0], sy=source[1], taper=128, dwell=200),
+        dbf.Entry(sx=source[0], sy=source[1], rx=3, ry=-2, taper=128, dwell=200),
+        dbf.Entry(sx=source[0], sy=source[1], taper=128, dwell=200)])
+    case.trajectory(2, [dbf.Entry(sx=-source[0], sy=-source[1], taper=128, dwell=300)])
+    case.trajectory(3, [
+        dbf.Entry(sx=source[0], sy=source[1], taper=64, dwell=250),
+        dbf.Entry(sx=source[0], sy=source[1], taper=200, dwell=250)])
+    case.enable(0xF)
+    for _ in range(1200):
+        case.sample(plane_wave(case, source[0], source[1], 20, 60, 30, phases))
+    model = case.run()
+    require(model.phase_err == 0b0010, "PHASE_ERR in beam 1 only")
+    on = power(case.outputs, 0, 100, 200)
+    away = power(case.outputs, 0, 240, 400)
+    mirror = power(case.outputs, 2, 100, 200)
+    require(on > 10 * away and on > 10 * mirror, "phase beam 0 gains 10 dB on the source")
+    return case
+
+
+CASES = (workload, gaps, jumps, range_case, dwell, enable, phase, short)
+
+
+def generate(directory):
+    written = []
+    for build in CASES:
+        case = build()
+        case.check()
+        for name, lines in case.files().items():
+            with open(os.path.join(directory, name), "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+            written.append(name)
+    return written
+
+
+def main():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+    for name in generate(arguments.out):
+        print(os.path.join(arguments.out, name))
+
+
+if __name__ == "__main__":
+    main()
