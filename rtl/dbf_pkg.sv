@@ -30,6 +30,27 @@ package dbf_pkg;
   localparam logic [2:0] FIELD_R_LOW = 3'd2;
   localparam logic [2:0] FIELD_W_I = 3'd3;
   localparam logic [2:0] FIELD_W_Q = 3'd4;
+  localparam logic [2:0] FIELD_BEAM_OFF = 3'd5;
+
+  // partition delay memory and window
+  localparam int RAM_ADDR_W = 8;
+  localparam int RAM_DATA_W = 2 * ELEM_W;
+  localparam int INDEX_W = RAM_ADDR_W + 1;
+  localparam int FILL_W = INDEX_W + 1;
+  localparam int DELAY_INT_W = DELAY_W - DELAY_FRAC_W;
+  localparam int MU_W = 13;
+
+  // interpolator output, six times a sample, which stays within +-963
+  localparam int FARROW_W = SAMPLE_W + 3;
+
+  // weighted element sample, below 7,700 in magnitude
+  localparam int CONTRIB_W = 14;
+
+  // integer delay change at a step, as seen by the window
+  localparam logic [1:0] STEP_RISE = 2'd0;
+  localparam logic [1:0] STEP_HOLD = 2'd1;
+  localparam logic [1:0] STEP_FALL = 2'd2;
+  localparam logic [1:0] STEP_JUMP = 2'd3;
 
   // scan chains
   localparam int PART_CHAINS = 4;
