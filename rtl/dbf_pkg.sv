@@ -57,4 +57,8 @@ package dbf_pkg;
   localparam int TOP_CHAINS = 4;
   localparam int SCAN_CHAINS = TOP_CHAINS + PARTS * PART_CHAINS;
 
+  // steering engine
+  localparam int ELEMENT_INDEX_W = $clog2(ELEMENTS);
+  localparam int JOB_PERIODS = 4 * ELEMENTS_PER_PART + 8;
+
 endpackage
