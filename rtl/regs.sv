@@ -1,0 +1,309 @@
+module regs
+  import dbf_pkg::*;
+(
+  input  logic                          clk_bf,
+  input  logic                          rst_n,
+  input  logic                          apb_rst_n,
+  input  logic                          access_req,
+  input  logic [11:0]                   access_addr,
+  input  logic [31:0]                   access_wdata,
+  input  logic                          access_write,
+  output logic                          access_ack,
+  output logic [31:0]                   access_rdata,
+  output logic [BEAMS-1:0]              beam_enable,
+  output logic [15:0]                   carrier_ratio,
+  input  logic [ELEMENT_INDEX_W-1:0]        cal_index,
+  output logic [7:0]                    cal_x,
+  output logic [7:0]                    cal_y,
+  output logic [DELAY_W-1:0]            cal_offset,
+  output logic [WEIGHT_W-1:0]           cal_gain_i,
+  output logic [WEIGHT_W-1:0]           cal_gain_q,
+  input  logic                          job_busy,
+  output logic                          traj_req,
+  output logic                          traj_write,
+  output logic [1:0]                    traj_beam,
+  output logic [7:0]                    traj_entry,
+  output logic [63:0]                   traj_wdata,
+  input  logic                          traj_done,
+  input  logic [63:0]                   traj_rdata,
+  input  logic [BEAMS-1:0]              running,
+  input  logic [BEAMS-1:0]              range_set,
+  input  logic [BEAMS-1:0]              dwell_set,
+  input  logic [BEAMS-1:0]              phase_set,
+  input  logic [15:0]                   sample_count,
+  input  logic [BEAMS-1:0][15:0]        start_sample,
+  input  logic [BEAMS-1:0][7:0]         point
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h44424601;
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_CARRIER_RATIO = 12'h008;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_SAMPLE_COUNT = 12'h010;
+  localparam logic [11:0] ADDR_START_SAMPLE = 12'h014;
+  localparam logic [11:0] ADDR_POINT = 12'h024;
+  localparam logic [11:0] ADDR_CAL = 12'h100;
+  localparam logic [11:0] ADDR_TRAJ_ADDR = 12'h400;
+  localparam logic [11:0] ADDR_TRAJ_LO = 12'h404;
+  localparam logic [11:0] ADDR_TRAJ_HI = 12'h408;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    EXECUTE,
+    MEMORY,
+    ACKNOWLEDGE
+  } state_t;
+
+  // pclk side through synchronizers
+  logic req_sync;
+  logic apb_in_reset;
+
+  sync_2ff u_req_sync (
+    .clk(clk_bf),
+    .rst_n(rst_n),
+    .d(access_req),
+    .q(req_sync)
+  );
+
+  sync_2ff u_apb_reset_sync (
+    .clk(clk_bf),
+    .rst_n(rst_n),
+    .d(!apb_rst_n),
+    .q(apb_in_reset)
+  );
+
+  // command registers, loaded from the held access once it is synchronized
+  state_t      state;
+  logic        start;
+  logic [11:0] command_addr;
+  logic [31:0] command_wdata;
+  logic        command_write;
+
+  assign start = state == IDLE && req_sync && !apb_in_reset;
+
+  always_ff @(posedge clk_bf) begin
+    if (start) begin
+      command_addr <= access_addr;
+      command_wdata <= access_wdata;
+      command_write <= access_write;
+    end
+  end
+
+  // address decode
+  logic [11:0] cal_address;
+  logic [7:0]  cal_element;
+  logic        hit_cal;
+  logic        hit_ctrl;
+  logic        hit_ratio;
+  logic        hit_status;
+  logic        hit_traj_addr;
+  logic        hit_traj_lo;
+  logic        hit_traj_hi;
+
+  assign cal_address = command_addr - ADDR_CAL;
+  assign cal_element = cal_address[11:4];
+  assign hit_cal = command_addr >= ADDR_CAL && cal_element < 8'(ELEMENTS)
+                   && cal_address[3:2] != 2'd3 && cal_address[1:0] == 2'd0;
+  assign hit_ctrl = command_addr == ADDR_CTRL;
+  assign hit_ratio = command_addr == ADDR_CARRIER_RATIO;
+  assign hit_status = command_addr == ADDR_STATUS;
+  assign hit_traj_addr = command_addr == ADDR_TRAJ_ADDR;
+  assign hit_traj_lo = command_addr == ADDR_TRAJ_LO;
+  assign hit_traj_hi = command_addr == ADDR_TRAJ_HI;
+
+  // access steps
+  // A write of the steering configuration waits while a job runs, so that every job sees one
+  // configuration from its start to its end.
+  logic memory_access;
+  logic stall;
+  logic complete_now;
+  logic memory_done;
+  logic complete;
+  logic write_strobe;
+
+  assign memory_access = command_write ? hit_traj_hi : hit_traj_lo;
+  assign stall = command_write && (hit_ratio || hit_cal) && job_busy;
+  assign complete_now = state == EXECUTE && !memory_access && !stall;
+  assign memory_done = state == MEMORY && traj_done;
+  assign complete = complete_now || memory_done;
+  assign write_strobe = complete_now && command_write;
+
+  always_ff @(posedge clk_bf or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      access_ack <= 1'b0;
+      traj_req <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= EXECUTE;
+          end
+        end
+        EXECUTE,
+        MEMORY: begin
+          if (state == EXECUTE && memory_access) begin
+            state <= MEMORY;
+            traj_req <= 1'b1;
+          end
+          if (memory_done) begin
+            traj_req <= 1'b0;
+          end
+          // the core finishes an access even when presetn has cleared the request meanwhile
+          if (complete) begin
+            if (req_sync && !apb_in_reset) begin
+              state <= ACKNOWLEDGE;
+              access_ack <= 1'b1;
+            end else begin
+              state <= IDLE;
+            end
+          end
+        end
+        default: begin
+          if (!req_sync || apb_in_reset) begin
+            state <= IDLE;
+            access_ack <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // control and configuration
+  logic [BEAMS-1:0]                 range_err;
+  logic [BEAMS-1:0]                 dwell_err;
+  logic [BEAMS-1:0]                 phase_err;
+  logic [BEAMS-1:0]                 range_clear;
+  logic [BEAMS-1:0]                 dwell_clear;
+  logic [BEAMS-1:0]                 phase_clear;
+  logic [ELEMENTS-1:0][15:0]        cal_position;
+  logic [ELEMENTS-1:0][DELAY_W-1:0] cal_delay;
+  logic [ELEMENTS-1:0][23:0]        cal_gain;
+
+  assign range_clear = write_strobe && hit_status ? command_wdata[11:8] : '0;
+  assign dwell_clear = write_strobe && hit_status ? command_wdata[15:12] : '0;
+  assign phase_clear = write_strobe && hit_status ? command_wdata[19:16] : '0;
+
+  always_ff @(posedge clk_bf or negedge rst_n) begin
+    if (!rst_n) begin
+      beam_enable <= '0;
+      carrier_ratio <= '0;
+    end else if (write_strobe) begin
+      if (hit_ctrl) begin
+        beam_enable <= command_wdata[BEAMS-1:0];
+      end
+      if (hit_ratio) begin
+        carrier_ratio <= command_wdata[15:0];
+      end
+    end
+  end
+
+  // sticky flags, setting wins over clearing
+  always_ff @(posedge clk_bf or negedge rst_n) begin
+    if (!rst_n) begin
+      range_err <= '0;
+      dwell_err <= '0;
+      phase_err <= '0;
+    end else begin
+      range_err <= (range_err & ~range_clear) | range_set;
+      dwell_err <= (dwell_err & ~dwell_clear) | dwell_set;
+      phase_err <= (phase_err & ~phase_clear) | phase_set;
+    end
+  end
+
+  // calibration table
+  always_ff @(posedge clk_bf or negedge rst_n) begin
+    if (!rst_n) begin
+      cal_position <= '0;
+      cal_delay <= '0;
+      cal_gain <= '0;
+    end else if (write_strobe && hit_cal) begin
+      case (cal_address[3:2])
+        2'd0: cal_position[cal_element] <= command_wdata[15:0];
+        2'd1: cal_delay[cal_element] <= command_wdata[DELAY_W-1:0];
+        default: cal_gain[cal_element] <= {command_wdata[27:16], command_wdata[11:0]};
+      endcase
+    end
+  end
+
+  assign cal_x = cal_position[cal_index][7:0];
+  assign cal_y = cal_position[cal_index][15:8];
+  assign cal_offset = cal_delay[cal_index];
+  assign cal_gain_i = cal_gain[cal_index][11:0];
+  assign cal_gain_q = cal_gain[cal_index][23:12];
+
+  // trajectory access window
+  logic [9:0]  traj_addr;
+  logic [31:0] traj_staging;
+  logic [31:0] traj_held;
+  logic        traj_advance;
+
+  assign traj_advance = complete && hit_traj_hi;
+  assign traj_write = command_write;
+  assign traj_beam = traj_addr[9:8];
+  assign traj_entry = traj_addr[7:0];
+  assign traj_wdata = {command_wdata, traj_staging};
+
+  always_ff @(posedge clk_bf or negedge rst_n) begin
+    if (!rst_n) begin
+      traj_addr <= '0;
+      traj_staging <= '0;
+      traj_held <= '0;
+    end else begin
+      if (write_strobe && hit_traj_addr) begin
+        traj_addr <= command_wdata[9:0];
+      end
+      if (write_strobe && hit_traj_lo) begin
+        traj_staging <= command_wdata;
+      end
+      if (memory_done && !command_write) begin
+        traj_held <= traj_rdata[63:32];
+      end
+      if (traj_advance) begin
+        traj_addr[7:0] <= traj_addr[7:0] + 8'd1;
+      end
+    end
+  end
+
+  // read data
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    case (command_addr)
+      ADDR_ID: read_value = ID_VALUE;
+      ADDR_CTRL: read_value[BEAMS-1:0] = beam_enable;
+      ADDR_CARRIER_RATIO: read_value[15:0] = carrier_ratio;
+      ADDR_STATUS: read_value = {12'd0, phase_err, dwell_err, range_err, 4'd0, running};
+      ADDR_SAMPLE_COUNT: read_value[15:0] = sample_count;
+      ADDR_TRAJ_ADDR: read_value[9:0] = traj_addr;
+      ADDR_TRAJ_HI: read_value = traj_held;
+      default: read_value = '0;
+    endcase
+    for (int b = 0; b < BEAMS; b++) begin
+      if (command_addr == ADDR_START_SAMPLE + 12'(4 * b)) begin
+        read_value[15:0] = start_sample[b];
+      end
+      if (command_addr == ADDR_POINT + 12'(4 * b)) begin
+        read_value[7:0] = point[b];
+      end
+    end
+    if (hit_cal) begin
+      case (cal_address[3:2])
+        2'd0: read_value[15:0] = cal_position[cal_element];
+        2'd1: read_value[DELAY_W-1:0] = cal_delay[cal_element];
+        default: read_value = {4'd0, cal_gain[cal_element][23:12], 4'd0, cal_gain[cal_element][11:0]};
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_bf) begin
+    if (complete_now && !command_write) begin
+      access_rdata <= read_value;
+    end else if (memory_done && !command_write) begin
+      access_rdata <= traj_rdata[31:0];
+    end
+  end
+
+endmodule
