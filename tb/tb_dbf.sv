@@ -1,0 +1,1221 @@
+`timescale 1ns/1ps
+
+module tb_dbf;
+
+  localparam int ELEMENTS = 4 * dbf_pkg::ELEMENTS_PER_PART;
+  localparam int IN_BITS = 4 + 16 * ELEMENTS;
+  localparam int MAX_LINES = 4096;
+  localparam int MAX_OPS = 512;
+
+  localparam logic [31:0] ID_VALUE = 32'h4442_4601;
+  localparam logic [31:0] D_MIN = 32'h0002_0000;
+  localparam int JOB_PERIODS = ELEMENTS + 8;
+  localparam int MIN_DWELL_FOUR = 4 * JOB_PERIODS + 8;
+  localparam int LATENCY_CYCLES = 32;
+  localparam int LATENCY_LIMIT = 40;
+  localparam int LOW_WORD_CYCLES = 26;
+  localparam int HIGH_WORD_CYCLES = 28;
+  localparam int RESTART_CYCLES = 6;
+  localparam int IDLE_PCLK_CYCLES = 4;
+  localparam int IDLE_BF_CYCLES = 6;
+  localparam int APB_TIMEOUT = 64;
+  localparam int THROUGHPUT_MIN = 2000;
+
+  localparam real RESET_MIN_NS = 80.0;
+  localparam real PCLK_PERIOD_NS = 20.0;
+  localparam real PCLK_OFFSET_NS = 2.9;
+  localparam real LAUNCH_NS = 1.5;
+  localparam real DRIVE_NS = 1.0;
+
+  localparam logic [11:0] A_ID = 12'h000;
+  localparam logic [11:0] A_CTRL = 12'h004;
+  localparam logic [11:0] A_RATIO = 12'h008;
+  localparam logic [11:0] A_STATUS = 12'h00C;
+  localparam logic [11:0] A_COUNT = 12'h010;
+  localparam logic [11:0] A_START = 12'h014;
+  localparam logic [11:0] A_POINT = 12'h024;
+  localparam logic [11:0] A_TRAJ_ADDR = 12'h400;
+  localparam logic [11:0] A_TRAJ_LO = 12'h404;
+  localparam logic [11:0] A_TRAJ_HI = 12'h408;
+
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_SETUP = 8'h01;
+  localparam logic [7:0] OP_READ = 8'h02;
+  localparam logic [7:0] OP_STREAM = 8'h03;
+
+  // ports
+  logic clk_bf = 1'b0;
+  logic rst_n = 1'b1;
+  logic pclk = 1'b0;
+  logic presetn = 1'b1;
+  logic psel = 1'b0;
+  logic penable = 1'b0;
+  logic pwrite = 1'b0;
+  logic [11:0] paddr = '0;
+  logic [31:0] pwdata = '0;
+  wire [31:0] prdata;
+  wire pready;
+  wire pslverr;
+  logic scan_clk = 1'b0;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [19:0] scan_in = '0;
+  wire [19:0] scan_out;
+  logic [16*ELEMENTS-1:0] cnv_data = '0;
+  logic cnv_valid = 1'b0;
+  wire cnv_clk;
+  wire [63:0] beam_data;
+  wire [1:0] beam_index;
+  wire beam_valid;
+  wire beam_clk;
+
+  dbf_top dut (
+    .clk_bf(clk_bf),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .paddr(paddr),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .cnv_data(cnv_data),
+    .cnv_valid(cnv_valid),
+    .cnv_clk(cnv_clk),
+    .beam_data(beam_data),
+    .beam_index(beam_index),
+    .beam_valid(beam_valid),
+    .beam_clk(beam_clk)
+  );
+
+  // run state
+  string test_name = "";
+  string case_dir = "tests/cases";
+  string case_name = "";
+  real period_ns = 6.666;
+  real deadline_ns = 0.0;
+  real release_time = 0.0;
+
+  // case data
+  logic [IN_BITS-1:0] in_mem [MAX_LINES];
+  logic [127:0] exp_mem [MAX_LINES];
+  logic [127:0] cfg_mem [MAX_OPS];
+  int in_count = 0;
+  int exp_count = 0;
+  int cfg_count = 0;
+  int valid_count = 0;
+
+  // converter model
+  int stream_line = -1;
+  bit stream_abort = 1'b0;
+  int mark_line = -1;
+  real mark_capture = -1.0;
+  int samples_since_reset = 0;
+  real capture_queue [$];
+
+  // framer model
+  bit framer_on = 1'b0;
+  bit compare_on = 1'b0;
+  real rise_time = 0.0;
+  bit have_low = 1'b0;
+  logic [63:0] low_data = '0;
+  logic low_valid = 1'b0;
+  real low_time = 0.0;
+  int out_count = 0;
+  int mismatches = 0;
+  bit measure_on = 1'b0;
+  int word_count = 0;
+  int first_valid_word = -1;
+  int last_valid_word = -1;
+  int valid_words = 0;
+  bit latency_on = 1'b0;
+  real first_change [4];
+
+  // clock monitor
+  typedef enum logic [1:0] {CLOCKS_IDLE, CLOCKS_RESET, CLOCKS_WAIT, CLOCKS_RUN} clocks_t;
+  clocks_t clocks = CLOCKS_IDLE;
+  logic [1:0] phase_now = 2'd0;
+  int restart_edges = 0;
+  int restart_seen = -1;
+
+  // apb master
+  bit apb_busy = 1'b0;
+  bit apb_checks = 1'b0;
+  logic [9:0] traj_addr_model = '0;
+  logic [31:0] traj_staging_model = '0;
+  logic [63:0] traj_model [int];
+
+  bit run_failed = 1'b0;
+
+  // the calling process runs on to its next wait after $finish, so the pass line checks the flag
+  function automatic void fail(input string reason);
+    if (!run_failed) $display("BENCH FAIL %s: %s (at %0.3f ns)", test_name, reason, $realtime);
+    run_failed = 1'b1;
+    $finish;
+  endfunction
+
+  function automatic int cycles_between(input real from_time, input real to_time);
+    return $rtoi((to_time - from_time) / period_ns + 0.5);
+  endfunction
+
+  function automatic real edge_after(input real at, input real first_edge, input real period, input int count);
+    real edges;
+    edges = $floor((at - first_edge) / period) + 1.0;
+    if (edges < 0.0) edges = 0.0;
+    return first_edge + (edges + real'(count - 1)) * period;
+  endfunction
+
+  function automatic void extend_deadline(input real duration_ns);
+    if ($realtime + duration_ns > deadline_ns) deadline_ns = $realtime + duration_ns;
+  endfunction
+
+  function automatic logic [11:0] cal_address(input int element, input int field);
+    return 12'h100 + 12'(16 * element) + 12'(4 * field);
+  endfunction
+
+  function automatic logic [63:0] traj_entry(input int sx, input int sy, input int rx, input int ry,
+                                             input int taper, input int dwell, input bit last);
+    logic [63:0] entry;
+    entry = '0;
+    entry[13:0] = 14'(sx);
+    entry[27:14] = 14'(sy);
+    entry[35:28] = 8'(rx);
+    entry[43:36] = 8'(ry);
+    entry[51:44] = 8'(taper);
+    entry[62:52] = 11'(dwell);
+    entry[63] = last;
+    return entry;
+  endfunction
+
+  function automatic bit is_hex(input byte c);
+    return (c >= "0" && c <= "9") || (c >= "a" && c <= "f") || (c >= "A" && c <= "F");
+  endfunction
+
+  function automatic int count_lines(input string path);
+    int fd;
+    int count;
+    string text;
+    fd = $fopen(path, "r");
+    if (fd == 0) return -1;
+    count = 0;
+    while ($fgets(text, fd) > 0) begin
+      if (text.len() > 0 && is_hex(text.getc(0))) count++;
+    end
+    $fclose(fd);
+    return count;
+  endfunction
+
+  // spec arithmetic for the latency run
+  function automatic int farrow6(input int a, input int b, input int c, input int d, input int mu);
+    int k0;
+    int k1;
+    int k2;
+    int k3;
+    int h1;
+    int h2;
+    k0 = 6 * b;
+    k1 = -2 * a - 3 * b + 6 * c - d;
+    k2 = 3 * a - 6 * b + 3 * c;
+    k3 = -a + 3 * b - 3 * c + d;
+    h2 = k2 + ((k3 * mu) >>> 12);
+    h1 = k1 + ((h2 * mu) >>> 12);
+    return k0 + ((h1 * mu) >>> 12);
+  endfunction
+
+  function automatic logic [15:0] sat16(input int value);
+    if (value > 32767) return 16'h7FFF;
+    if (value < -32768) return 16'h8000;
+    return 16'(value);
+  endfunction
+
+  // clocks and watchdog
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("cases=%s", case_dir));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    $display("tb_dbf: test %s, clk_bf period %0.3f ns, cases in %s", test_name, period_ns, case_dir);
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        clk_bf = ~clk_bf;
+      end
+      begin
+        #(PCLK_OFFSET_NS);
+        forever begin
+          pclk = ~pclk;
+          #(PCLK_PERIOD_NS / 2.0);
+        end
+      end
+      forever begin
+        #(1000.0);
+        if (deadline_ns > 0.0 && $realtime > deadline_ns) fail("watchdog: the run did not finish in time");
+      end
+    join_none
+    extend_deadline(50000.0);
+    run_test();
+    if (!run_failed) $display("BENCH PASS");
+    $finish;
+  end
+
+  // clock and reset monitor
+  always @(posedge clk_bf) begin
+    if (clocks == CLOCKS_WAIT) restart_edges++;
+  end
+
+  always @(negedge clk_bf) begin
+    case (clocks)
+      CLOCKS_RESET: begin
+        if (cnv_clk !== 1'b0 || beam_clk !== 1'b0)
+          fail($sformatf("cnv_clk %b and beam_clk %b during rst_n, expected both low", cnv_clk, beam_clk));
+        if (beam_valid !== 1'b0 || beam_index !== 2'b00 || beam_data !== '0)
+          fail("beam_valid, beam_index or beam_data not low during rst_n");
+      end
+      CLOCKS_WAIT: begin
+        if ({cnv_clk, beam_clk} === 2'b11) begin
+          if (restart_edges > RESTART_CYCLES)
+            fail($sformatf("cnv_clk and beam_clk restarted %0d clk_bf cycles after rst_n rose, limit %0d",
+                           restart_edges, RESTART_CYCLES));
+          restart_seen = restart_edges;
+          clocks = CLOCKS_RUN;
+          phase_now = 2'd0;
+        end else if ({cnv_clk, beam_clk} !== 2'b00) begin
+          fail($sformatf("after rst_n the forwarded clocks restarted with cnv_clk %b and beam_clk %b, not at phase 0",
+                         cnv_clk, beam_clk));
+        end else if (restart_edges > RESTART_CYCLES) begin
+          fail($sformatf("cnv_clk and beam_clk still stopped %0d clk_bf cycles after rst_n rose", restart_edges));
+        end
+      end
+      CLOCKS_RUN: begin
+        phase_now = phase_now + 2'd1;
+        if (cnv_clk !== (phase_now <= 2'd1) || beam_clk !== !phase_now[0])
+          fail($sformatf("cnv_clk %b and beam_clk %b in phase %0d", cnv_clk, beam_clk, phase_now));
+      end
+      default: ;
+    endcase
+    if (clocks == CLOCKS_RUN || clocks == CLOCKS_WAIT) begin
+      if ($isunknown({beam_valid, beam_index, cnv_clk, beam_clk}))
+        fail("beam_valid, beam_index, cnv_clk or beam_clk unknown after reset");
+    end
+  end
+
+  // apb protocol monitor
+  always @(negedge pclk) begin
+    if (apb_checks) begin
+      if (presetn !== 1'b1) begin
+        if (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== '0)
+          fail("pready, pslverr or prdata not low during presetn");
+      end else begin
+        if ($isunknown({pready, pslverr})) fail("pready or pslverr unknown after reset");
+        if (pready && !(psel && penable)) fail("PREADY high outside the access phase");
+        if (pslverr && !pready) fail("PSLVERR high without PREADY");
+      end
+    end
+  end
+
+  // framer model
+  always @(posedge beam_clk) rise_time = $realtime;
+
+  always @(negedge beam_clk) begin
+    if (framer_on && rst_n === 1'b1) take_word();
+  end
+
+  function automatic void take_word();
+    logic [1:0] index_expected;
+    index_expected = (cnv_clk === 1'b1) ? 2'd2 : 2'd0;
+    if ($isunknown({beam_valid, beam_index})) fail("beam_valid or beam_index unknown");
+    if (beam_index !== index_expected)
+      fail($sformatf("beam_index %0d on the word launched at phase %0d, expected %0d",
+                     beam_index, index_expected == 2'd2 ? 0 : 2, index_expected));
+    if (!beam_valid && beam_data !== '0)
+      fail($sformatf("beam_data 0x%016h with beam_valid low, expected zero", beam_data));
+    if (measure_on) begin
+      word_count++;
+      if (beam_valid) begin
+        if (first_valid_word < 0) first_valid_word = word_count;
+        last_valid_word = word_count;
+        valid_words++;
+      end
+    end
+    if (beam_index == 2'd0) begin
+      have_low = 1'b1;
+      low_data = beam_data;
+      low_valid = beam_valid;
+      low_time = rise_time;
+    end else begin
+      if (have_low) begin
+        if (beam_valid !== low_valid) fail("beam_valid differs between the two words of one sample");
+        if (beam_valid) take_sample({beam_data, low_data}, low_time, rise_time);
+      end else if (beam_valid) begin
+        fail("beam_valid high on a beam 2 and 3 word without its beam 0 and 1 word");
+      end
+      have_low = 1'b0;
+    end
+  endfunction
+
+  function automatic void take_sample(input logic [127:0] sample, input real low_launch, input real high_launch);
+    real capture;
+    int low_cycles;
+    int high_cycles;
+    if (capture_queue.size() == 0) fail($sformatf("beam sample %0d with beam_valid high but no valid sample captured", out_count));
+    capture = capture_queue.pop_front();
+    low_cycles = cycles_between(capture, low_launch);
+    high_cycles = cycles_between(capture, high_launch);
+    if (low_cycles != LOW_WORD_CYCLES || high_cycles != HIGH_WORD_CYCLES)
+      fail($sformatf("beam sample %0d launched %0d and %0d clk_bf cycles after its capture, expected %0d and %0d",
+                     out_count, low_cycles, high_cycles, LOW_WORD_CYCLES, HIGH_WORD_CYCLES));
+    if (compare_on) begin
+      if (out_count >= exp_count) fail($sformatf("case %s: more than the %0d beam samples expected", case_name, exp_count));
+      for (int beam = 0; beam < 4; beam++) begin
+        if (sample[32*beam +: 32] !== exp_mem[out_count][32*beam +: 32])
+          note_mismatch(beam, exp_mem[out_count][32*beam +: 32], sample[32*beam +: 32], beam < 2 ? low_launch : high_launch);
+      end
+    end
+    if (latency_on) begin
+      for (int beam = 0; beam < 4; beam++) begin
+        if (first_change[beam] < 0.0 && sample[32*beam +: 32] != '0) first_change[beam] = beam < 2 ? low_launch : high_launch;
+      end
+    end
+    out_count++;
+  endfunction
+
+  function automatic void note_mismatch(input int beam, input logic [31:0] expected, input logic [31:0] seen, input real launch);
+    mismatches++;
+    if (mismatches <= 6)
+      $display("mismatch: case %s sample %0d beam %0d launched at %0.3f ns: expected I %0d Q %0d, seen I %0d Q %0d",
+               case_name, out_count, beam, launch, $signed(expected[15:0]), $signed(expected[31:16]),
+               $signed(seen[15:0]), $signed(seen[31:16]));
+  endfunction
+
+  // resets
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    clocks = CLOCKS_RESET;
+    stream_abort = 1'b1;
+    compare_on = 1'b0;
+    capture_queue.delete();
+    have_low = 1'b0;
+    samples_since_reset = 0;
+    traj_addr_model = '0;
+    traj_staging_model = '0;
+  endtask
+
+  task automatic apb_reset_assert();
+    presetn = 1'b0;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = '0;
+    pwdata = '0;
+  endtask
+
+  // the converter holds its outputs while cnv_clk is stopped and drops cnv_valid halfway through rst_n
+  task automatic pulse_reset(input bit core, input bit apb, input real length);
+    if (core) core_reset_assert();
+    if (apb) apb_reset_assert();
+    #(length / 2.0);
+    if (core) begin
+      cnv_valid = 1'b0;
+      cnv_data = '0;
+    end
+    #(length / 2.0);
+    if (core) begin
+      rst_n = 1'b1;
+      restart_edges = 0;
+      clocks = CLOCKS_WAIT;
+    end
+    if (apb) presetn = 1'b1;
+    release_time = $realtime;
+  endtask
+
+  // apb master
+  task automatic apb_lock();
+    while (apb_busy) @(posedge pclk);
+    apb_busy = 1'b1;
+  endtask
+
+  task automatic apb_unlock();
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic apb_transfer(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output logic error, output int cycles,
+                              output bit aborted, output real access_start);
+    rdata = '0;
+    error = 1'b0;
+    cycles = 0;
+    aborted = 1'b0;
+    access_start = 0.0;
+    @(posedge pclk);
+    #(DRIVE_NS);
+    if (presetn !== 1'b1) begin
+      aborted = 1'b1;
+    end else begin
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = write;
+      paddr = addr;
+      pwdata = write ? wdata : '0;
+      @(posedge pclk);
+      access_start = $realtime;
+      #(DRIVE_NS);
+      if (presetn !== 1'b1) begin
+        aborted = 1'b1;
+      end else begin
+        penable = 1'b1;
+        while (!aborted) begin
+          @(negedge pclk);
+          cycles++;
+          if (presetn !== 1'b1) begin
+            aborted = 1'b1;
+          end else if (pready === 1'b1) begin
+            break;
+          end else if (cycles >= APB_TIMEOUT) begin
+            fail($sformatf("APB %s of 0x%03h got no PREADY in %0d cycles", write ? "write" : "read", addr, cycles));
+          end
+        end
+        if (!aborted) begin
+          rdata = prdata;
+          error = pslverr;
+          @(posedge pclk);
+          #(DRIVE_NS);
+        end
+      end
+      psel = 1'b0;
+      penable = 1'b0;
+      pwrite = 1'b0;
+      paddr = '0;
+      pwdata = '0;
+    end
+  endtask
+
+  function automatic void note_access(input logic write, input logic [11:0] addr, input logic [31:0] data);
+    if (write) begin
+      if (addr == A_TRAJ_ADDR) traj_addr_model = data[9:0];
+      if (addr == A_TRAJ_LO) traj_staging_model = data;
+      if (addr == A_TRAJ_HI) begin
+        traj_model[int'(traj_addr_model)] = {data, traj_staging_model};
+        traj_addr_model[7:0] = traj_addr_model[7:0] + 8'd1;
+      end
+    end else if (addr == A_TRAJ_HI) begin
+      traj_addr_model[7:0] = traj_addr_model[7:0] + 8'd1;
+    end
+  endfunction
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    logic error;
+    int cycles;
+    bit aborted;
+    real start;
+    apb_lock();
+    apb_transfer(1'b1, addr, data, rdata, error, cycles, aborted, start);
+    apb_unlock();
+    if (aborted || error) fail($sformatf("APB write of 0x%08h to 0x%03h answered PSLVERR", data, addr));
+    note_access(1'b1, addr, data);
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data);
+    logic error;
+    int cycles;
+    bit aborted;
+    real start;
+    apb_lock();
+    apb_transfer(1'b0, addr, '0, data, error, cycles, aborted, start);
+    apb_unlock();
+    if (aborted || error) fail($sformatf("APB read of 0x%03h answered PSLVERR", addr));
+    if ($isunknown(data)) fail($sformatf("APB read of 0x%03h returned unknown bits 0x%08h", addr, data));
+    note_access(1'b0, addr, '0);
+  endtask
+
+  task automatic apb_expect(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    apb_read(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: read 0x%08h from 0x%03h, expected 0x%08h under mask 0x%08h", what, data, addr, expected, mask));
+  endtask
+
+  task automatic write_entry(input int beam, input int entry, input logic [63:0] value);
+    apb_write(A_TRAJ_ADDR, 32'(beam * 256 + entry));
+    apb_write(A_TRAJ_LO, value[31:0]);
+    apb_write(A_TRAJ_HI, value[63:32]);
+  endtask
+
+  // both sides of the handshake are idle by the later of these edges
+  task automatic wait_apb_ready(input real released);
+    logic [31:0] rdata;
+    logic error;
+    int cycles;
+    bit aborted;
+    real start;
+    real idle_pclk;
+    real idle_bf;
+    idle_pclk = edge_after(released, PCLK_OFFSET_NS, PCLK_PERIOD_NS, IDLE_PCLK_CYCLES);
+    idle_bf = edge_after(released, period_ns / 2.0, period_ns, IDLE_BF_CYCLES);
+    forever begin
+      apb_lock();
+      apb_transfer(1'b0, A_ID, '0, rdata, error, cycles, aborted, start);
+      apb_unlock();
+      if (aborted) fail("APB read of ID aborted outside presetn");
+      if (!error) begin
+        if (rdata !== ID_VALUE) fail($sformatf("ID read 0x%08h after reset", rdata));
+        break;
+      end
+      if (cycles != 1) fail($sformatf("PSLVERR after %0d access cycles, expected in the first", cycles));
+      if (start > idle_pclk + 0.001 && start > idle_bf + 0.001)
+        fail($sformatf("PSLVERR in an access that began %0.3f ns after the reset ended, when both sides must be idle",
+                       start - released));
+    end
+  endtask
+
+  task automatic start_run(input real length);
+    #(1.0);
+    framer_on = 1'b1;
+    apb_checks = 1'b1;
+    fork
+      pulse_reset(1'b1, 1'b1, length);
+    join
+    wait_apb_ready(release_time);
+  endtask
+
+  // cases
+  task automatic load_case(input string name);
+    string base;
+    base = {case_dir, "/", name};
+    case_name = name;
+    in_count = count_lines({base, ".in"});
+    exp_count = count_lines({base, ".exp"});
+    cfg_count = count_lines({base, ".cfg"});
+    if (in_count < 0 || exp_count < 0 || cfg_count < 0)
+      fail($sformatf("case %s: %s.cfg, .in or .exp cannot be read", name, base));
+    if (in_count > MAX_LINES || exp_count > MAX_LINES || cfg_count > MAX_OPS)
+      fail($sformatf("case %s is longer than the bench holds", name));
+    for (int i = 0; i < MAX_OPS; i++) cfg_mem[i] = '0;
+    $readmemh({base, ".cfg"}, cfg_mem);
+    $readmemh({base, ".in"}, in_mem);
+    $readmemh({base, ".exp"}, exp_mem);
+    valid_count = 0;
+    for (int i = 0; i < in_count; i++) begin
+      if (in_mem[i][IN_BITS-1 -: 4] > 4'd1) fail($sformatf("case %s line %0d: cnv_valid digit is not 0 or 1", name, i));
+      valid_count += int'(in_mem[i][IN_BITS-4]);
+    end
+    if (exp_count != valid_count)
+      fail($sformatf("case %s: %0d lines in .exp for %0d valid samples in .in", name, exp_count, valid_count));
+    for (int i = 0; i < cfg_count && cfg_mem[i][127:120] != OP_END; i++) begin
+      if (cfg_mem[i][127:120] > OP_STREAM) fail($sformatf("case %s: unknown op %0h in line %0d of .cfg", name, cfg_mem[i][127:120], i));
+    end
+    extend_deadline(real'(cfg_count) * 2.0 * APB_TIMEOUT * PCLK_PERIOD_NS + real'(600 + 4 * in_count + 400) * period_ns);
+  endtask
+
+  task automatic arm_compare();
+    out_count = 0;
+    mismatches = 0;
+    compare_on = 1'b1;
+  endtask
+
+  task automatic case_configure(input string name);
+    load_case(name);
+    for (int i = 0; i < cfg_count && cfg_mem[i][127:120] != OP_END; i++) begin
+      if (cfg_mem[i][127:120] == OP_SETUP) apb_write(cfg_mem[i][75:64], cfg_mem[i][63:32]);
+    end
+    cnv_valid = 1'b0;
+    cnv_data = '0;
+    repeat (600) @(posedge clk_bf);
+    arm_compare();
+  endtask
+
+  task automatic stream_lines();
+    real launch_edge;
+    logic valid;
+    for (int i = 0; i < in_count; i++) begin
+      @(posedge cnv_clk);
+      if (stream_abort) break;
+      launch_edge = $realtime;
+      stream_line = i;
+      #(LAUNCH_NS);
+      if (stream_abort) break;
+      valid = in_mem[i][IN_BITS-4];
+      cnv_valid = valid;
+      cnv_data = in_mem[i][16*ELEMENTS-1:0];
+      if (valid) begin
+        capture_queue.push_back(launch_edge + 4.0 * period_ns);
+        samples_since_reset++;
+        if (i == mark_line) mark_capture = launch_edge + 4.0 * period_ns;
+      end
+    end
+    if (!stream_abort) begin
+      @(posedge cnv_clk);
+      #(LAUNCH_NS);
+      cnv_valid = 1'b0;
+      cnv_data = '0;
+    end
+    stream_line = in_count;
+  endtask
+
+  // an op 03 write starts in the first pclk cycle after cnv_clk launches its line
+  task automatic stream_writes();
+    int line;
+    for (int i = 0; i < cfg_count && cfg_mem[i][127:120] != OP_END; i++) begin
+      if (cfg_mem[i][127:120] == OP_STREAM) begin
+        line = int'(cfg_mem[i][119:96]);
+        wait (stream_line >= line || stream_abort);
+        if (stream_abort) break;
+        apb_write(cfg_mem[i][75:64], cfg_mem[i][63:32]);
+      end
+    end
+  endtask
+
+  task automatic case_stream();
+    stream_abort = 1'b0;
+    stream_line = -1;
+    fork
+      stream_lines();
+      stream_writes();
+    join
+  endtask
+
+  task automatic case_finish();
+    logic [31:0] data;
+    repeat (HIGH_WORD_CYCLES + 16) @(posedge clk_bf);
+    if (mismatches > 0)
+      fail($sformatf("case %s: %0d beam values in %0d samples differ from the model", case_name, mismatches, out_count));
+    if (out_count != exp_count)
+      fail($sformatf("case %s: %0d beam samples seen, %0d expected", case_name, out_count, exp_count));
+    $display("case %s: %0d beam samples match", case_name, out_count);
+    for (int i = 0; i < cfg_count && cfg_mem[i][127:120] != OP_END; i++) begin
+      if (cfg_mem[i][127:120] == OP_READ) begin
+        apb_read(cfg_mem[i][75:64], data);
+        if ((data & cfg_mem[i][31:0]) !== (cfg_mem[i][63:32] & cfg_mem[i][31:0]))
+          fail($sformatf("case %s: read 0x%08h from 0x%03h, expected 0x%08h under mask 0x%08h",
+                         case_name, data, cfg_mem[i][75:64], cfg_mem[i][63:32], cfg_mem[i][31:0]));
+      end
+    end
+    apb_expect(A_COUNT, 32'(samples_since_reset) & 32'hFFFF, 32'hFFFF, "SAMPLE_COUNT after the stream");
+  endtask
+
+  task automatic test_case(input string name);
+    start_run(200.0);
+    case_configure(name);
+    case_stream();
+    case_finish();
+  endtask
+
+  task automatic test_workload();
+    int span;
+    int figure;
+    start_run(200.0);
+    case_configure("workload");
+    word_count = 0;
+    first_valid_word = -1;
+    last_valid_word = -1;
+    valid_words = 0;
+    measure_on = 1'b1;
+    case_stream();
+    repeat (HIGH_WORD_CYCLES + 16) @(posedge clk_bf);
+    measure_on = 1'b0;
+    case_finish();
+    if (valid_words == 0) fail("no valid beam word in the workload");
+    span = last_valid_word - first_valid_word + 1;
+    figure = (2 * valid_words * 1000 + span / 2) / span;
+    $display("workload: %0d valid words in %0d clk_half cycles", valid_words, span);
+    $display("FIGURE beam_samples_per_kcycle %0d", figure);
+    if (figure < THROUGHPUT_MIN) fail($sformatf("throughput %0d beam samples per 1000 clk_half cycles, expected %0d", figure, THROUGHPUT_MIN));
+  endtask
+
+  // every beam at D_min + 0.5 with unit gain and taper, one impulse on every element
+  task automatic test_latency();
+    int impulse;
+    int taps_i [4];
+    int taps_q [4];
+    int y_i;
+    int y_q;
+    int c_i;
+    int c_q;
+    int worst;
+    int latency [4];
+    logic [31:0] word;
+    start_run(200.0);
+    for (int g = 0; g < ELEMENTS; g++) begin
+      apb_write(cal_address(g, 1), D_MIN + 32'h8000);
+      apb_write(cal_address(g, 2), 32'h0000_07FF);
+    end
+    for (int b = 0; b < 4; b++) write_entry(b, 0, traj_entry(0, 0, 0, 0, 128, 256, 1'b1));
+    apb_write(A_CTRL, 32'hF);
+
+    case_name = "latency";
+    impulse = 48;
+    in_count = 80;
+    cfg_count = 0;
+    for (int i = 0; i < in_count; i++) in_mem[i] = {4'h1, (i == impulse) ? {ELEMENTS{16'hE040}} : {16*ELEMENTS{1'b0}}};
+    for (int k = 0; k < in_count; k++) begin
+      for (int t = 0; t < 4; t++) begin
+        taps_i[t] = (k - 4 + t == impulse) ? 64 : 0;
+        taps_q[t] = (k - 4 + t == impulse) ? -32 : 0;
+      end
+      y_i = farrow6(taps_i[0], taps_i[1], taps_i[2], taps_i[3], 2048);
+      y_q = farrow6(taps_q[0], taps_q[1], taps_q[2], taps_q[3], 2048);
+      c_i = (y_i * 2046) >>> 9;
+      c_q = (y_q * 2046) >>> 9;
+      word = {sat16((ELEMENTS * c_q + 2) >>> 2), sat16((ELEMENTS * c_i + 2) >>> 2)};
+      exp_mem[k] = {4{word}};
+    end
+    exp_count = in_count;
+    valid_count = in_count;
+    extend_deadline(real'(600 + 4 * in_count + 400) * period_ns);
+
+    repeat (600) @(posedge clk_bf);
+    arm_compare();
+    for (int b = 0; b < 4; b++) first_change[b] = -1.0;
+    mark_line = impulse;
+    latency_on = 1'b1;
+    case_stream();
+    case_finish();
+    latency_on = 1'b0;
+    worst = 0;
+    for (int b = 0; b < 4; b++) begin
+      if (first_change[b] < 0.0) fail($sformatf("beam %0d never changed after the impulse", b));
+      latency[b] = cycles_between(mark_capture, first_change[b]);
+      if (latency[b] > worst) worst = latency[b];
+    end
+    $display("latency: beams 0 to 3 at %0d, %0d, %0d and %0d clk_bf cycles", latency[0], latency[1], latency[2], latency[3]);
+    $display("FIGURE latency_cycles %0d", worst);
+    if (worst > LATENCY_LIMIT) fail($sformatf("latency %0d cycles exceeds the limit of %0d", worst, LATENCY_LIMIT));
+    if (worst != LATENCY_CYCLES) fail($sformatf("latency %0d cycles, the specification gives %0d", worst, LATENCY_CYCLES));
+    apb_expect(A_STATUS, 32'h0000_000F, 32'hFFFF_FFFF, "STATUS after the latency stream");
+    for (int b = 0; b < 4; b++) apb_expect(A_START + 12'(4 * b), 32'h0, 32'hFFFF, "START_SAMPLE of a beam enabled before the stream");
+  endtask
+
+  // rst_n alone in mid-traffic, with a write during it and one in the first cycle after it
+  task automatic test_reset_core();
+    logic [31:0] rdata;
+    logic error;
+    int cycles;
+    bit aborted;
+    real start;
+    bit follow_done;
+    int compared;
+    logic [31:0] low_word;
+    logic [31:0] high_word;
+    int checked;
+    start_run(200.0);
+    case_configure("short");
+    follow_done = 1'b0;
+    compared = 0;
+    fork
+      case_stream();
+      begin
+        wait (stream_line >= in_count / 2);
+        @(posedge clk_bf);
+        #(period_ns / 4.0);
+        apb_lock();
+        compared = out_count;
+        if (mismatches > 0) fail($sformatf("case short: %0d beam values differ before rst_n", mismatches));
+        fork
+          pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+          begin
+            @(posedge pclk);
+            apb_transfer(1'b1, cal_address(0, 1), 32'h0012_3456, rdata, error, cycles, aborted, start);
+            if (aborted || !error || cycles != 1)
+              fail($sformatf("write during rst_n: PSLVERR %b after %0d access cycles, expected PSLVERR in the first", error, cycles));
+          end
+        join
+        apb_transfer(1'b1, cal_address(1, 1), 32'h0065_4321, rdata, error, cycles, aborted, start);
+        if (aborted) fail("write after rst_n aborted");
+        if (error && cycles != 1) fail($sformatf("write after rst_n: PSLVERR after %0d access cycles, expected in the first", cycles));
+        follow_done = !error;
+        $display("reset_core: %0d samples matched before rst_n, write in the first cycle after it %s",
+                 compared, follow_done ? "served" : "answered PSLVERR");
+        apb_unlock();
+        wait_apb_ready(release_time);
+      end
+    join
+    apb_expect(cal_address(0, 1), 32'h0, 32'hFFFF_FFFF, "CAL_OFFSET 0 written during rst_n");
+    apb_expect(cal_address(1, 1), follow_done ? 32'h0065_4321 : 32'h0, 32'hFFFF_FFFF, "CAL_OFFSET 1 written after rst_n");
+    apb_expect(A_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after rst_n");
+    apb_expect(A_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after rst_n");
+    apb_expect(A_COUNT, 32'h0, 32'hFFFF_FFFF, "SAMPLE_COUNT after rst_n with cnv_valid high at its start");
+    apb_expect(A_TRAJ_ADDR, 32'h0, 32'hFFFF_FFFF, "TRAJ_ADDR after rst_n");
+    checked = 0;
+    foreach (traj_model[key]) begin
+      if (checked < 6) begin
+        apb_write(A_TRAJ_ADDR, 32'(key));
+        apb_read(A_TRAJ_LO, low_word);
+        apb_read(A_TRAJ_HI, high_word);
+        if ({high_word, low_word} !== traj_model[key])
+          fail($sformatf("trajectory entry 0x%03h reads 0x%016h after rst_n, written 0x%016h", key, {high_word, low_word}, traj_model[key]));
+        checked++;
+      end
+    end
+    if (checked == 0) fail("case short writes no trajectory entry to check after rst_n");
+    case_configure("short");
+    case_stream();
+    case_finish();
+  endtask
+
+  // presetn alone in mid-traffic, in the last access cycle but one of a write
+  task automatic test_reset_apb();
+    logic [31:0] rdata;
+    logic [31:0] old_addr;
+    logic error;
+    int cycles;
+    int normal_cycles;
+    bit aborted;
+    real start;
+    bit follow_done;
+    start_run(200.0);
+    case_configure("short");
+    fork
+      case_stream();
+      begin
+        wait (stream_line >= in_count / 2);
+        apb_lock();
+        apb_transfer(1'b0, A_TRAJ_ADDR, '0, old_addr, error, cycles, aborted, start);
+        if (aborted || error) fail("TRAJ_ADDR read before presetn answered PSLVERR");
+        apb_transfer(1'b1, A_TRAJ_ADDR, old_addr, rdata, error, normal_cycles, aborted, start);
+        if (aborted || error) fail("TRAJ_ADDR write before presetn answered PSLVERR");
+        if (normal_cycles < 2) fail($sformatf("a write took %0d access cycles, too few to interrupt", normal_cycles));
+        fork
+          apb_transfer(1'b1, A_TRAJ_ADDR, 32'h0000_02A5, rdata, error, cycles, aborted, start);
+          begin
+            @(posedge pclk);
+            repeat (normal_cycles - 1) @(posedge pclk);
+            #(5.0);
+            pulse_reset(1'b0, 1'b1, RESET_MIN_NS);
+          end
+        join
+        if (!aborted) fail("the write interrupted by presetn completed at the master");
+        apb_transfer(1'b1, A_TRAJ_ADDR, 32'h0000_015A, rdata, error, cycles, aborted, start);
+        if (aborted) fail("write after presetn aborted");
+        if (error && cycles != 1) fail($sformatf("write after presetn: PSLVERR after %0d access cycles, expected in the first", cycles));
+        follow_done = !error;
+        apb_unlock();
+        wait_apb_ready(release_time);
+        apb_expect(A_TRAJ_ADDR, follow_done ? 32'h0000_015A : 32'h0000_02A5, 32'hFFFF_FFFF,
+                   follow_done ? "TRAJ_ADDR written in the first cycle after presetn" : "TRAJ_ADDR written by the access that presetn interrupted");
+        $display("reset_apb: interrupted write done in the core, write in the first cycle after presetn %s",
+                 follow_done ? "served" : "answered PSLVERR");
+        apb_write(A_TRAJ_ADDR, old_addr);
+      end
+    join
+    case_finish();
+  endtask
+
+  // a reset in each pclk cycle of a transfer, each followed by an access in the first cycle after it
+  task automatic reset_sweep(input bit core, input bit apb, input bit write, input int last_cycle);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] result;
+    logic error;
+    int cycles;
+    int normal_cycles;
+    bit aborted;
+    real start;
+    bit served;
+    bit seen_served;
+    bit kept;
+    bit seen_kept;
+    string kind;
+    string outcome;
+    kind = core ? (apb ? "both resets" : "rst_n") : "presetn";
+    seen_served = 1'b0;
+    seen_kept = 1'b0;
+    for (int k = 0; k <= last_cycle; k++) begin
+      apb_lock();
+      apb_transfer(1'b0, A_TRAJ_ADDR, '0, old_value, error, cycles, aborted, start);
+      if (aborted || error) fail("TRAJ_ADDR read ahead of a reset answered PSLVERR");
+      value = (old_value + 32'h0A5 + 32'(37 * k)) & 32'h3FF;
+      apb_transfer(write, write ? A_TRAJ_ADDR : A_ID, old_value, rdata, error, normal_cycles, aborted, start);
+      if (aborted || error) fail("access ahead of a reset answered PSLVERR");
+      fork
+        apb_transfer(write, write ? A_TRAJ_ADDR : A_ID, value, rdata, error, cycles, aborted, start);
+        begin
+          @(posedge pclk);
+          repeat (k) @(posedge pclk);
+          #(5.0);
+          pulse_reset(core, apb, RESET_MIN_NS);
+        end
+      join
+      served = !error && !aborted;
+      kept = 1'b0;
+      if (k <= normal_cycles) begin
+        if (apb) begin
+          if (!aborted) fail($sformatf("%s in cycle %0d: the transfer completed at the master", kind, k));
+        end else begin
+          if (aborted) fail($sformatf("%s in cycle %0d: the transfer was aborted", kind, k));
+          if (k == 0 && served) fail($sformatf("%s in the setup cycle: the access was served", kind));
+          if (k == normal_cycles && !served) fail($sformatf("%s in the cycle with PREADY: PSLVERR", kind));
+          if (seen_served && !served) fail($sformatf("%s in cycle %0d: PSLVERR where an earlier cycle was served", kind, k));
+          if (served) seen_served = 1'b1;
+          if (!write && served && rdata !== ID_VALUE) fail($sformatf("%s in cycle %0d: ID read 0x%08h", kind, k, rdata));
+        end
+      end
+
+      apb_transfer(1'b0, A_TRAJ_ADDR, '0, result, error, cycles, aborted, start);
+      if (aborted) fail($sformatf("read following %s aborted", kind));
+      if (error && cycles != 1)
+        fail($sformatf("read following %s: PSLVERR in access cycle %0d, expected in the first", kind, cycles));
+      apb_unlock();
+      if (error) begin
+        wait_apb_ready(release_time);
+        apb_read(A_TRAJ_ADDR, result);
+      end
+      if (core) begin
+        if (result !== 32'h0) fail($sformatf("%s in cycle %0d: TRAJ_ADDR 0x%03h once it ended, expected 0", kind, k, result));
+      end else begin
+        kept = (result === value);
+        if (!kept && result !== old_value)
+          fail($sformatf("%s in cycle %0d: TRAJ_ADDR 0x%03h, expected 0x%03h or 0x%03h", kind, k, result, old_value, value));
+        if (k == 0 && kept) fail($sformatf("%s in the setup cycle: the write was done", kind));
+        if (k == normal_cycles && !kept) fail($sformatf("%s in the cycle with PREADY: the write was lost", kind));
+        if (seen_kept && !kept) fail($sformatf("%s in cycle %0d: the write was lost where an earlier cycle kept it", kind, k));
+        if (kept) seen_kept = 1'b1;
+      end
+      if (apb) outcome = core ? "cleared" : (kept ? "write done" : "write lost");
+      else outcome = served ? "served" : "PSLVERR";
+      $display("reset_both: %s in cycle %0d of a %0d-cycle %s: %s", kind, k, normal_cycles, write ? "write" : "read", outcome);
+    end
+  endtask
+
+  task automatic test_reset_both();
+    logic [31:0] rdata;
+    logic error;
+    int cycles;
+    bit aborted;
+    real start;
+    start_run(RESET_MIN_NS);
+    apb_lock();
+    apb_transfer(1'b1, A_TRAJ_ADDR, 32'h0, rdata, error, cycles, aborted, start);
+    apb_unlock();
+    if (aborted || error) fail("write after the first reset answered PSLVERR");
+    extend_deadline(real'(4 * (cycles + 1) * 60) * PCLK_PERIOD_NS);
+    reset_sweep(1'b1, 1'b0, 1'b1, cycles);
+    reset_sweep(1'b1, 1'b0, 1'b0, cycles);
+    reset_sweep(1'b0, 1'b1, 1'b1, cycles);
+    reset_sweep(1'b1, 1'b1, 1'b1, cycles);
+    case_configure("short");
+    case_stream();
+    case_finish();
+  endtask
+
+  task automatic test_phase();
+    start_run(200.0);
+    case_configure("phase");
+    case_stream();
+    case_finish();
+    for (int p = 0; p < 4; p++) begin
+      @(posedge cnv_clk);
+      repeat (p) @(posedge clk_bf);
+      #(period_ns / 4.0);
+      pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+      repeat (RESTART_CYCLES + 12) @(posedge clk_bf);
+      if (clocks != CLOCKS_RUN) fail($sformatf("forwarded clocks not running after rst_n in phase %0d", p));
+      $display("phase: rst_n asserted in phase %0d, clocks restarted at phase 0, %0d clk_bf edges after it rose", p, restart_seen);
+    end
+    wait_apb_ready(release_time);
+  endtask
+
+  // register map
+  task automatic test_regs();
+    logic [31:0] data;
+    logic [31:0] starts [4];
+    logic [11:0] unmapped [10];
+    int enable_line;
+    int now_line;
+    logic [63:0] entries [6];
+    start_run(200.0);
+    extend_deadline(200000.0);
+
+    // reset values
+    apb_expect(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    apb_expect(A_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after reset");
+    apb_expect(A_RATIO, 32'h0, 32'hFFFF_FFFF, "CARRIER_RATIO after reset");
+    apb_expect(A_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after reset");
+    apb_expect(A_COUNT, 32'h0, 32'hFFFF_FFFF, "SAMPLE_COUNT after reset");
+    for (int b = 0; b < 4; b++) begin
+      apb_expect(A_START + 12'(4 * b), 32'h0, 32'hFFFF_FFFF, "START_SAMPLE after reset");
+      apb_expect(A_POINT + 12'(4 * b), 32'h0, 32'hFFFF_FFFF, "POINT after reset");
+    end
+    apb_expect(A_TRAJ_ADDR, 32'h0, 32'hFFFF_FFFF, "TRAJ_ADDR after reset");
+    for (int f = 0; f < 3; f++) begin
+      apb_expect(cal_address(0, f), 32'h0, 32'hFFFF_FFFF, "calibration after reset");
+      apb_expect(cal_address(ELEMENTS - 1, f), 32'h0, 32'hFFFF_FFFF, "calibration after reset");
+    end
+
+    // field widths
+    apb_write(A_CTRL, 32'hFFFF_FFF0);
+    apb_expect(A_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL reserved bits");
+    apb_write(A_RATIO, 32'hFFFF_FFFF);
+    apb_expect(A_RATIO, 32'h0000_FFFF, 32'hFFFF_FFFF, "CARRIER_RATIO width");
+    apb_write(A_TRAJ_ADDR, 32'hFFFF_FFFF);
+    apb_expect(A_TRAJ_ADDR, 32'h0000_03FF, 32'hFFFF_FFFF, "TRAJ_ADDR width");
+    apb_write(cal_address(0, 0), 32'hFFFF_FFFF);
+    apb_write(cal_address(0, 1), 32'hFFFF_FFFF);
+    apb_write(cal_address(0, 2), 32'hFFFF_FFFF);
+    apb_expect(cal_address(0, 0), 32'h0000_FFFF, 32'hFFFF_FFFF, "CAL_POS width");
+    apb_expect(cal_address(0, 1), 32'h01FF_FFFF, 32'hFFFF_FFFF, "CAL_OFFSET width");
+    apb_expect(cal_address(0, 2), 32'h0FFF_0FFF, 32'hFFFF_FFFF, "CAL_GAIN width");
+
+    // every calibration register holds its own value
+    for (int g = 0; g < ELEMENTS; g++) begin
+      apb_write(cal_address(g, 0), {16'h0, 8'(3 * g - 20), 8'(100 - 9 * g)});
+      apb_write(cal_address(g, 1), 32'h0010_0000 + 32'(g * 32'h1111));
+      apb_write(cal_address(g, 2), {4'h0, 12'(100 + 50 * g), 4'h0, 12'(2047 - 60 * g)});
+    end
+
+    // unmapped addresses read zero and ignore writes
+    unmapped = '{12'h034, 12'h038, 12'h0FC, 12'h10C, 12'h10C + 12'(16 * (ELEMENTS - 1)),
+                 12'h100 + 12'(16 * ELEMENTS), 12'h3FC, 12'h40C, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) apb_write(unmapped[i], 32'hFFFF_FFFF);
+    foreach (unmapped[i]) apb_expect(unmapped[i], 32'h0, 32'hFFFF_FFFF, "unmapped address");
+    for (int g = 0; g < ELEMENTS; g++) begin
+      apb_expect(cal_address(g, 0), {16'h0, 8'(3 * g - 20), 8'(100 - 9 * g)}, 32'hFFFF_FFFF, "CAL_POS readback");
+      apb_expect(cal_address(g, 1), 32'h0010_0000 + 32'(g * 32'h1111), 32'hFFFF_FFFF, "CAL_OFFSET readback");
+      apb_expect(cal_address(g, 2), {4'h0, 12'(100 + 50 * g), 4'h0, 12'(2047 - 60 * g)}, 32'hFFFF_FFFF, "CAL_GAIN readback");
+    end
+    apb_expect(A_RATIO, 32'h0000_FFFF, 32'hFFFF_FFFF, "CARRIER_RATIO after unmapped writes");
+    apb_expect(A_TRAJ_ADDR, 32'h0000_03FF, 32'hFFFF_FFFF, "TRAJ_ADDR after unmapped writes");
+
+    // read-only registers ignore writes
+    apb_write(A_ID, 32'h0);
+    apb_write(A_COUNT, 32'hFFFF_FFFF);
+    apb_write(A_STATUS, 32'h0000_000F);
+    for (int b = 0; b < 4; b++) begin
+      apb_write(A_START + 12'(4 * b), 32'hFFFF_FFFF);
+      apb_write(A_POINT + 12'(4 * b), 32'hFFFF_FFFF);
+    end
+    apb_expect(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    apb_expect(A_COUNT, 32'h0, 32'hFFFF_FFFF, "SAMPLE_COUNT after a write");
+    apb_expect(A_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a write of RUNNING");
+    for (int b = 0; b < 4; b++) begin
+      apb_expect(A_START + 12'(4 * b), 32'h0, 32'hFFFF_FFFF, "START_SAMPLE after a write");
+      apb_expect(A_POINT + 12'(4 * b), 32'h0, 32'hFFFF_FFFF, "POINT after a write");
+    end
+
+    // trajectory writes with staging and auto-increment across the entry wrap
+    for (int i = 0; i < 6; i++) entries[i] = {32'h8000_0000 ^ 32'(i * 32'h0135_7913), 32'h2468_ACE0 + 32'(i * 32'h1021_0408)};
+    apb_write(A_TRAJ_ADDR, 32'h0000_02FE);
+    apb_write(A_TRAJ_LO, entries[0][31:0]);
+    apb_write(A_TRAJ_HI, entries[0][63:32]);
+    apb_write(A_TRAJ_LO, 32'hDEAD_BEEF);
+    apb_write(A_TRAJ_LO, entries[1][31:0]);
+    apb_write(A_TRAJ_HI, entries[1][63:32]);
+    apb_write(A_TRAJ_LO, entries[2][31:0]);
+    apb_write(A_TRAJ_HI, entries[2][63:32]);
+    apb_expect(A_TRAJ_ADDR, 32'h0000_0201, 32'hFFFF_FFFF, "TRAJ_ADDR after three entries across the wrap");
+    apb_write(A_TRAJ_ADDR, 32'h0000_01FE);
+    apb_write(A_TRAJ_LO, entries[3][31:0]);
+    apb_write(A_TRAJ_HI, entries[3][63:32]);
+    apb_expect(A_TRAJ_ADDR, 32'h0000_01FF, 32'hFFFF_FFFF, "TRAJ_ADDR after an entry of beam 1");
+
+    // readback with auto-increment
+    apb_write(A_TRAJ_ADDR, 32'h0000_02FE);
+    for (int i = 0; i < 3; i++) begin
+      apb_expect(A_TRAJ_LO, entries[i][31:0], 32'hFFFF_FFFF, "TRAJ_LO readback");
+      apb_expect(A_TRAJ_HI, entries[i][63:32], 32'hFFFF_FFFF, "TRAJ_HI readback");
+    end
+    apb_expect(A_TRAJ_ADDR, 32'h0000_0201, 32'hFFFF_FFFF, "TRAJ_ADDR after three reads");
+    apb_write(A_TRAJ_ADDR, 32'h0000_01FE);
+    apb_expect(A_TRAJ_LO, entries[3][31:0], 32'hFFFF_FFFF, "TRAJ_LO of beam 1");
+    apb_expect(A_TRAJ_ADDR, 32'h0000_01FE, 32'hFFFF_FFFF, "TRAJ_ADDR after a read of TRAJ_LO");
+    apb_expect(A_TRAJ_HI, entries[3][63:32], 32'hFFFF_FFFF, "TRAJ_HI of beam 1");
+    apb_expect(A_TRAJ_ADDR, 32'h0000_01FF, 32'hFFFF_FFFF, "TRAJ_ADDR after a read of TRAJ_HI");
+
+    // the staging register keeps a TRAJ_LO write across reads
+    apb_write(A_TRAJ_ADDR, 32'h0000_02FF);
+    apb_write(A_TRAJ_LO, entries[4][31:0]);
+    apb_expect(A_TRAJ_LO, entries[1][31:0], 32'hFFFF_FFFF, "TRAJ_LO read with a write staged");
+    apb_expect(A_TRAJ_HI, entries[1][63:32], 32'hFFFF_FFFF, "TRAJ_HI read with a write staged");
+    apb_write(A_TRAJ_ADDR, 32'h0000_02FF);
+    apb_write(A_TRAJ_HI, entries[4][63:32]);
+    apb_write(A_TRAJ_ADDR, 32'h0000_02FF);
+    apb_expect(A_TRAJ_LO, entries[4][31:0], 32'hFFFF_FFFF, "TRAJ_LO of an entry staged across reads");
+    apb_expect(A_TRAJ_HI, entries[4][63:32], 32'hFFFF_FFFF, "TRAJ_HI of an entry staged across reads");
+
+    // one flag for each of beams 0 to 2, none for beam 3, which moves to its second point
+    write_entry(0, 0, traj_entry(0, 0, 0, 0, 128, 10, 1'b1));
+    write_entry(1, 0, traj_entry(8191, 0, 0, 0, 128, 200, 1'b1));
+    write_entry(2, 0, traj_entry(0, 0, 1, 0, 128, 200, 1'b1));
+    write_entry(3, 0, traj_entry(0, 0, 0, 0, 128, MIN_DWELL_FOUR, 1'b0));
+    write_entry(3, 1, traj_entry(0, 0, 0, 0, 128, 200, 1'b1));
+    apb_write(A_RATIO, 32'h0000_FFFF);
+
+    case_name = "regs";
+    in_count = 8 + 2 * JOB_PERIODS + 4 * JOB_PERIODS + MIN_DWELL_FOUR + 40;
+    cfg_count = 0;
+    for (int i = 0; i < in_count; i++) begin
+      in_mem[i] = {4'h1, {16*ELEMENTS{1'b0}}};
+      exp_mem[i] = '0;
+    end
+    exp_count = in_count;
+    valid_count = in_count;
+    extend_deadline(real'(4 * in_count + 1000) * period_ns);
+    arm_compare();
+    fork
+      case_stream();
+      begin
+        wait (stream_line >= 8);
+        apb_write(A_CTRL, 32'h0000_000F);
+        enable_line = stream_line;
+        wait (stream_line >= in_count - 24);
+        apb_expect(A_CTRL, 32'h0000_000F, 32'hFFFF_FFFF, "CTRL with four beams enabled");
+        apb_expect(A_STATUS, 32'h0004_120F, 32'hFFFF_FFFF, "STATUS with four beams running");
+        for (int b = 0; b < 4; b++) apb_read(A_START + 12'(4 * b), starts[b]);
+        now_line = stream_line;
+        if (starts[0] + 1 < enable_line || starts[0] > enable_line + JOB_PERIODS + 2)
+          fail($sformatf("START_SAMPLE 0 is %0d for BEAM_EN set at sample %0d", starts[0], enable_line));
+        for (int b = 1; b < 4; b++) begin
+          if (starts[b] <= starts[b-1] || starts[b] > starts[b-1] + JOB_PERIODS + 1)
+            fail($sformatf("START_SAMPLE %0d is %0d after START_SAMPLE %0d at %0d", b, starts[b], b - 1, starts[b-1]));
+        end
+        if (starts[3] + MIN_DWELL_FOUR + 2 > now_line) fail("stream too short for the second point of beam 3");
+        for (int b = 0; b < 3; b++) apb_expect(A_POINT + 12'(4 * b), 32'h0, 32'hFFFF_FFFF, "POINT of a beam with one entry");
+        apb_expect(A_POINT + 12'h00C, 32'h1, 32'hFFFF_FFFF, "POINT 3 after its first dwell");
+        apb_write(A_CTRL, 32'h0);
+      end
+    join
+    case_finish();
+    repeat (200) @(posedge clk_bf);
+
+    // write-one-to-clear
+    apb_expect(A_STATUS, 32'h0004_1200, 32'hFFFF_FFFF, "STATUS after the beams were disabled");
+    apb_write(A_STATUS, 32'h0000_0200);
+    apb_expect(A_STATUS, 32'h0004_1000, 32'hFFFF_FFFF, "STATUS after clearing RANGE_ERR 1");
+    apb_write(A_STATUS, 32'h0);
+    apb_expect(A_STATUS, 32'h0004_1000, 32'hFFFF_FFFF, "STATUS after a write of zero");
+    apb_write(A_STATUS, 32'hFFFF_FFFF);
+    apb_expect(A_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after clearing every flag");
+    $display("regs: START_SAMPLE %0d %0d %0d %0d for BEAM_EN at sample %0d", starts[0], starts[1], starts[2], starts[3], enable_line);
+  endtask
+
+  task automatic run_test();
+    string name;
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "reset_both": test_reset_both();
+      "gaps": test_case("gaps");
+      "jumps": test_case("jumps");
+      "range": test_case("range");
+      "dwell": test_case("dwell");
+      "enable": test_case("enable");
+      "regs": test_regs();
+      "phase": test_phase();
+      "case": begin
+        if (!$value$plusargs("case=%s", name)) fail("+test=case needs +case=NAME");
+        test_case(name);
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+endmodule
