@@ -98,6 +98,7 @@ module part_ctrl
   end
 
   // beam activity for the coming period
+  // a disable counts from the next sample, so the beams still to step in this period keep running
   logic [BEAMS-1:0] beam_off;
   logic [BEAMS-1:0] off_seen;
   logic [BEAMS-1:0] live;
