@@ -239,8 +239,9 @@ For each beam and element the window holds the three words top − 2, top − 1 
 = (m + 1)[8:1] is the word of the newest tap, with a valid bit for each. The four taps always
 lie in these three words. Between periods with a sample, m advances by 0, 1 or 2, because |R| <
 1, so top advances by 0 or 1. When it advances the buffer shifts by one word and the new top is
-invalid. In each period with a sample the reader reads the highest invalid word of the three and
-marks it valid. In steady state that is the new top, and after a jump all three are invalid and
+invalid. In each period with a sample the reader reads the highest invalid word of the three that holds
+a tap and marks it valid. Word top − 2 holds a tap only when x[m + 1] is in the low half of top,
+and reading it otherwise could meet port A's write near D_max. In steady state that is the new top, and after a jump all three are invalid and
 the buffer is complete after three periods. When no word is invalid the reader does not read.
 
 A tap x[k] whose age n − k is at least f has not been written since reset and reads as zero.
