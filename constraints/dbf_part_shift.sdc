@@ -1,0 +1,26 @@
+# scan_clk
+# the top's root muxes put scan_clk on both clock pins in shift, so every register is on one clock
+create_clock -name scan_clk -period 40.0 [get_ports {clk_bf clk_qtr}]
+set_clock_uncertainty -setup 1.20 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# shift mode: every register shifts and the beam gates are held open
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# tester budgets
+source /opt/signoff/sdc.tcl
+set tester [at_mean_arrival scan_clk]
+set_input_delay {*}$tester -max 10.0 [all_inputs -no_clocks]
+set_input_delay {*}$tester -min 0.0 [all_inputs -no_clocks]
+set_output_delay {*}$tester -max 10.0 [all_outputs]
+set_output_delay {*}$tester -min 0.0 [all_outputs]
