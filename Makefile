@@ -1,0 +1,92 @@
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+BUILD := build
+PDK_ROOT ?= /opt/pdk
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+include tools/tools.mk
+
+# design description
+design_info = $(shell python3 scripts/design_info.py $(1) $(2))
+TOP_FILES := $(call design_info,design.json,files)
+TOP_MACROS := $(call design_info,design.json,macros)
+TOP_CLOCKS := $(call design_info,design.json,clocks)
+TOP_RESETS := $(call design_info,design.json,resets)
+PART_FILES := $(call design_info,designs/dbf_part.json,files)
+PART_MACROS := $(call design_info,designs/dbf_part.json,macros)
+PART_CLOCKS := $(call design_info,designs/dbf_part.json,clocks)
+PART_RESETS := $(call design_info,designs/dbf_part.json,resets)
+
+SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+slow_macro_libs = $(foreach macro,$(1),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# synthesis outputs
+PART_SYNTH := $(BUILD)/synth/dbf_part
+TOP_SYNTH := $(BUILD)/synth/dbf_top
+PART_NETLIST := $(PART_SYNTH)/synth.v
+TOP_NETLIST := $(TOP_SYNTH)/synth.v
+SYNTH_SCRIPTS := tools/synth.tcl tools/tools.mk
+
+# the flow may set PART_PLACED_DEF and TOP_PLACED_DEF, and the netlists and scan settings that
+# the equivalence check takes once the chains are stitched
+-include flow/flow.mk
+
+PART_EQ_NETLIST ?= $(PART_NETLIST)
+TOP_EQ_NETLIST ?= $(TOP_NETLIST)
+PART_EQ_CONSTANTS ?=
+TOP_EQ_CONSTANTS ?=
+PART_EQ_REMOVE ?=
+TOP_EQ_REMOVE ?=
+
+.PHONY: synth synth-part synth-top eqcheck-part eqcheck-top early-part early-top
+.PHONY: test test-four-state ci ci-signoff
+
+synth: synth-part synth-top
+
+synth-part: $(PART_NETLIST)
+	python3 scripts/synth_report.py $(PART_SYNTH)
+
+synth-top: $(TOP_NETLIST)
+	python3 scripts/synth_report.py $(TOP_SYNTH)
+
+$(PART_NETLIST): $(PART_FILES) constraints/dbf_part_func.sdc $(SYNTH_SCRIPTS)
+	$(call synthesize,dbf_part,$(PART_SYNTH),constraints/dbf_part_func.sdc,$(PART_FILES),$(PART_MACROS),,$(PART_RESETS))
+
+$(TOP_NETLIST): $(TOP_FILES) constraints/dbf_top_func.sdc $(SYNTH_SCRIPTS)
+	$(call synthesize,dbf_top,$(TOP_SYNTH),constraints/dbf_top_func.sdc,$(TOP_FILES),$(TOP_MACROS),dbf_part,$(TOP_RESETS))
+
+# equivalence with the RTL; the top takes its partitions as black boxes
+eqcheck-part: $(PART_EQ_NETLIST)
+	$(call equivalence,$(BUILD)/eqcheck/dbf_part,dbf_part,$(PART_FILES),,$(SLOW_LIB) $(call slow_macro_libs,$(PART_MACROS)),$(PART_EQ_NETLIST),$(PART_SYNTH)/stages,$(PART_CLOCKS),$(PART_EQ_CONSTANTS),$(PART_EQ_REMOVE))
+
+eqcheck-top: $(TOP_EQ_NETLIST)
+	$(call equivalence,$(BUILD)/eqcheck/dbf_top,dbf_top,$(TOP_FILES),dbf_part,$(SLOW_LIB) $(call slow_macro_libs,$(TOP_MACROS)),$(TOP_EQ_NETLIST),$(TOP_SYNTH)/stages,$(TOP_CLOCKS),$(TOP_EQ_CONSTANTS),$(TOP_EQ_REMOVE))
+
+# constraints and taps before routing, on the placed DEF where the flow gives one
+PART_EARLY = $(or $(PART_PLACED_DEF),$(PART_NETLIST))
+TOP_EARLY = $(or $(TOP_PLACED_DEF),$(TOP_NETLIST))
+
+early-part: $(PART_EARLY)
+	signoff run signoff/dbf_part.toml --early $(PART_EARLY)
+
+early-top: $(TOP_EARLY)
+	signoff run signoff/dbf_top.toml --early $(TOP_EARLY)
+
+# testbench and reference model
+test:
+	tb/run_bench.sh
+	python3 model/test_model.py
+
+test-four-state:
+	$(FOUR_STATE_BENCH)
+
+# continuous integration
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_FLOW_TARGETS ?= place-part place-top check-floorplan
+
+ci-signoff:
+	signoff run signoff/dbf_top.toml --only $(CI_SIGNOFF_CHECKS)
+	signoff run signoff/dbf_part.toml --only $(CI_SIGNOFF_CHECKS)
+
+ci: ci-signoff synth $(CI_FLOW_TARGETS) eqcheck-part eqcheck-top early-part early-top
