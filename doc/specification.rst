@@ -1,7 +1,7 @@
 Benchwork-DBF specification
 ===========================
 
-Benchwork-DBF is the receive beamformer of the satcom tile ASIC. It takes 16 element streams of
+Benchwork-DBF is the receive beamformer of the satcom tile ASIC. It takes 4E element streams of
 8-bit complex samples at 37.5 MS/s from the converter block, delays each stream by its own true
 time delay for each of four beams, interpolates the fractional part of the delay with a cubic
 Farrow filter, multiplies by a complex weight that carries the carrier phase of the delay, and
@@ -28,7 +28,10 @@ Levels and units
        elem_sum, part_ctrl
 
 The sizing parameter ``ELEMENTS_PER_PART`` (E) is set in the package ``dbf_pkg``. It is 4, and
-the array has 4E = 16 elements. Element g = E·p + j is element j of partition p. The
+the array has 4E = 12 elements. The trial synthesis set E from the
+range of 2 to 5 that the specification allows: at E = 4 the L would reach about 8.6 mm² at the
+starting utilization, over the limit of 7 mm², and E = 3 comes nearest to the cell estimates among
+the values that fit (about 6.8 mm²). Element g = E·p + j is element j of partition p. The
 partitions are instantiated without parameter overrides, and every difference between them
 comes from their ports.
 
@@ -360,7 +363,7 @@ is
 
 .. code-block:: text
 
-   MIN_DWELL = N · (4E + 8) + 8 samples      (104 for four beams and E = 4)
+   MIN_DWELL = N · (4E + 8) + 8 samples      (88 for four beams and E = 3)
 
 The first point of a newly enabled beam commits at the first sample after its job has ended.
 START_SAMPLE records that sample.
@@ -443,20 +446,42 @@ The outline is an L around the converter block in the south-west corner. Startin
 is measured at the floorplan on the synthesized netlist before scan replacement, as cell area
 plus RAM area over the core area, and is 62% in the partitions.
 
-The partition holds four RAMs of 702.83 µm by 136.97 µm in two rows, with their pin edges toward
+The partition holds E RAMs of 702.83 µm by 136.97 µm in two rows, with their pin edges toward
 a central logic band, and each element's logic sits at its RAM's pins. The port edge lies behind
 the row nearest to it, and no wire crosses a RAM below Metal5, so that row leaves a window of at
 least 100 µm between its two RAMs, and every port lies in that window. This fixes the
-partition's width at 2 · 702.83 + 100 ≈ 1,510 µm. The height follows from the cell area at 62%.
+partition's width at 2 · 702.83 + 100 ≈ 1,510 µm. At E = 3 the row at the port edge holds two RAMs
+with the window between them, and the far row holds one. The height follows from the cell area at
+62%.
 
 u_part0 and u_part1 face the notch's north edge with their port edges south. cnv_in's registers
-for elements 0 to 7 stand in the 60 µm channel between them and the notch, which also carries
+for elements 0 to 5 stand in the 60 µm channel between them and the notch, which also carries
 their other ports east to the top region. u_part3 is mirrored (MX) so that its port edge faces
 north toward the top region, and u_part2 stands below it with its port edge south along a 60 µm
-channel at the die's south edge, which holds cnv_in's registers for elements 8 to 11 and runs
+channel at the die's south edge, which holds cnv_in's registers for elements 6 to 8 and runs
 up a 40 µm channel along the east edge. Gaps between partitions are 20 µm. The top region in the
 north-east corner holds clk_rst, regs, steer with the four trajectory RAMs, beam_sum and
 beam_out, and the APB, clock and reset pins on the north edge and the beam pins on the east edge.
+u_part3's elements 9 to 11 enter at the top of the notch's east edge into cnv_in registers in the
+top region.
+
+.. list-table:: Outline at 62% starting utilization, from the trial synthesis at E = 3
+   :header-rows: 1
+
+   * - Region
+     - Size
+   * - partition
+     - 1,510 µm by 868 µm
+   * - top region
+     - 1,510 µm by 695 µm
+   * - die, bounding box
+     - 4,610 µm by 2,531 µm
+   * - notch
+     - 3,040 µm by 1,603 µm
+   * - L
+     - 6.79 mm², against the limit of 7 mm²
+
+The outline is fixed at RTL freeze from the synthesized areas then.
 
 Partitions route Metal1 to Metal5. Their grid has Metal1 rails, Metal5 straps (also across the
 RAMs' Metal4 supply pins) and TopMetal1 straps, which are the partition's supply pins. The top

@@ -1,7 +1,7 @@
 package dbf_pkg;
 
   // sizing
-  localparam int ELEMENTS_PER_PART = 4;
+  localparam int ELEMENTS_PER_PART = 3;
   localparam int PARTS = 4;
   localparam int BEAMS = 4;
   localparam int ELEMENTS = PARTS * ELEMENTS_PER_PART;

@@ -23,3 +23,41 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# port budgets, derived from the top's in the partition's func constraints
+[[timing.port]]
+name = ["reload_data*", "reload_addr*", "reload_valid", "commit*", "phase*", "rst_n"]
+modes = ["func"]
+input_ns = [0.1, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["elem_data*", "elem_valid"]
+modes = ["func"]
+input_ns = [0.1, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["part_i*", "part_q*", "part_beam*", "part_valid"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 1.67]
+output_ns = [0.0, 1.67]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0

@@ -15,6 +15,15 @@ sdc = ["constraints/dbf_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/dbf_top_shift.sdc"]
 
+# scan ports in func: a quarter of the clk_bf period, the tester's share in shift
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 1.67]
+output_ns = [0.0, 1.67]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
