@@ -8,7 +8,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import dbf_model as dbf
 
 MAX_LINES = 1500
-GRID = (-48, -16, 16, 48)
+ROWS = (-48, -16, 16, 48)
+MINIMUM_DWELL = dbf.min_dwell(dbf.BEAMS)
+# cnv_data keeps room for 16 elements, and the elements above the array stay zero
+DATA_DIGITS = 4 * max(16, dbf.ELEMENTS)
 OP_END = 0x00
 OP_WRITE = 0x01
 OP_READ = 0x02
@@ -129,7 +132,7 @@ class Case:
             if valid:
                 for g, (i, q) in enumerate(samples):
                     word |= dbf.pack_element(i, q) << (16 * g)
-            stream.append("%x%064x" % (valid, word))
+            stream.append("%x%0*x" % (valid, DATA_DIGITS, word))
         expected = []
         for output in self.outputs:
             word = 0
@@ -157,11 +160,27 @@ def gain(magnitude, angle):
             (magnitude * dbf.SIN[angle % 1024]) // 2047)
 
 
-def grid_elements(case, offset, jitter=3, offsets=None, angle_spread=40):
+def columns(spacing):
+    # element j of every partition, centred on x = 0
+    return [spacing * (2 * j - dbf.ELEMENTS_PER_PART + 1) // 2
+            for j in range(dbf.ELEMENTS_PER_PART)]
+
+
+def spread(low, high, count):
+    return [low + ((high - low) * k + (count - 1) // 2) // (count - 1) for k in range(count)]
+
+
+def grid(xs, ys):
+    # partition p is row p, so element g = E * p + j stands at (xs[j], ys[p])
+    return [(xs[g % dbf.ELEMENTS_PER_PART], ys[g // dbf.ELEMENTS_PER_PART])
+            for g in range(dbf.ELEMENTS)]
+
+
+def grid_elements(case, offset, jitter=3, offsets=None, angle_spread=40, xs=None):
     elements = []
-    for g in range(dbf.ELEMENTS):
-        x = GRID[g % 4] + case.random.integer(-jitter, jitter)
-        y = GRID[g // 4] + case.random.integer(-jitter, jitter)
+    for column, row in grid(xs or columns(32), ROWS):
+        x = column + case.random.integer(-jitter, jitter)
+        y = row + case.random.integer(-jitter, jitter)
         base = offset if offsets is None else offsets(x, y)
         g_i, g_q = gain(case.random.integer(1700, 1950),
                         case.random.integer(-angle_spread, angle_spread))
@@ -188,7 +207,7 @@ def plane_wave(case, sx, sy, tone, amplitude, arrival, phases, noise=2):
     return samples
 
 
-def random_entry(case, steer=700, rate=60, dwell=(104, 190)):
+def random_entry(case, steer=700, rate=60, dwell=(MINIMUM_DWELL, MINIMUM_DWELL + 86)):
     return dbf.Entry(sx=case.random.integer(-steer, steer), sy=case.random.integer(-steer, steer),
                      rx=case.random.integer(-rate, rate), ry=case.random.integer(-rate, rate),
                      taper=case.random.integer(64, 220),
@@ -205,7 +224,7 @@ def smooth_track(case, points):
     entries = []
     for _ in range(points):
         entry = dbf.Entry(sx=sx, sy=sy, rx=rx, ry=ry, taper=case.random.integer(64, 220),
-                          dwell=case.random.integer(104, 190))
+                          dwell=case.random.integer(MINIMUM_DWELL, MINIMUM_DWELL + 86))
         entries.append(entry)
         sx += (rx * entry.dwell) // 64
         sy += (ry * entry.dwell) // 64
@@ -231,7 +250,7 @@ def workload():
             entries = smooth_track(case, 4 + beam)
         else:
             entries = [random_entry(case) for _ in range(4 + beam % 2)]
-        entries[0].dwell = dbf.min_dwell(4)
+        entries[0].dwell = MINIMUM_DWELL
         case.trajectory(beam, entries)
     case.enable(0xF)
     for _ in range(1400):
@@ -252,8 +271,10 @@ def short():
     case = Case("short", 102)
     case.calibrate(grid_elements(case, 40))
     case.carrier(5400)
+    length = max(104, MINIMUM_DWELL)
     for beam in range(dbf.BEAMS):
-        entries = [random_entry(case, steer=300, rate=20, dwell=(104, 104)) for _ in range(2)]
+        entries = [random_entry(case, steer=300, rate=20, dwell=(length, length))
+                   for _ in range(2)]
         case.trajectory(beam, entries)
     case.enable(0xF)
     for _ in range(300):
@@ -265,19 +286,19 @@ def short():
 
 def gaps():
     case = Case("gaps", 103)
-    corners = (-128, -43, 43, 127)
     elements = []
-    for g in range(dbf.ELEMENTS):
+    for x, y in grid(spread(-128, 127, dbf.ELEMENTS_PER_PART), (-128, -43, 43, 127)):
         g_i, g_q = gain(case.random.integer(1700, 1950), case.random.integer(-40, 40))
-        elements.append(dbf.Element(corners[g % 4], corners[g // 4],
-                                    (140 << 16) + case.random.integer(0, 0xFFFF), g_i, g_q))
+        offset = (140 << 16) + case.random.integer(0, 0xFFFF)
+        elements.append(dbf.Element(x, y, offset, g_i, g_q))
     case.calibrate(elements)
     case.carrier(2300)
     rates = ((-128, -128), (127, 127), (-128, 127), (90, -40))
     for beam in range(dbf.BEAMS):
         entries = []
         for k in range(4):
-            entry = random_entry(case, steer=100, rate=127, dwell=(104, 112))
+            entry = random_entry(case, steer=100, rate=127,
+                                 dwell=(MINIMUM_DWELL, MINIMUM_DWELL + 8))
             if k % 2 == 0:
                 entry.rx, entry.ry = rates[(beam + k // 2) % 4]
             entries.append(entry)
@@ -302,15 +323,20 @@ def gaps():
 
 def jumps():
     case = Case("jumps", 104)
-    positions = (-8, -4, 4, 8)
+    # a step of 256 in sx or sy moves the delay of an element at 4 by one sample and at 8 by
+    # two, and the last column and row stay at 8 for every E
+    xs = sorted((0, -8, -4, 4, 8)[-dbf.ELEMENTS_PER_PART:])
     elements = []
-    for g in range(dbf.ELEMENTS):
+    for x, y in grid(xs, (-8, -4, 4, 8)):
         g_i, g_q = gain(case.random.integer(1700, 1950), case.random.integer(-60, 60))
-        elements.append(dbf.Element(positions[g % 4], positions[g // 4],
-                                    (150 << 16) + case.random.integer(0, 0xFFFF), g_i, g_q))
-    # element 15 ends beam 1's entry 0 just below an integer delay (R = 320 for 69 steps),
-    # so that the next commit is a jump against the last delay but not against its step
-    elements[15].offset = (150 << 16) + 0x10000 - 69 * 320 - 100
+        offset = (150 << 16) + case.random.integer(0, 0xFFFF)
+        elements.append(dbf.Element(x, y, offset, g_i, g_q))
+    # the last element, at (8, 8), ends beam 1's entry 0 just below an integer delay (R = 320
+    # for 69 steps), so that the next commit is a jump against the last delay but not against
+    # its step
+    last = elements[-1]
+    require((last.x, last.y) == (8, 8), "jumps has its last element at (8, 8)")
+    last.offset = (150 << 16) + 0x10000 - 69 * 320 - 100
     case.calibrate(elements)
     case.carrier(3100)
     case.trajectory(0, [
@@ -329,6 +355,7 @@ def jumps():
     for _ in range(1400):
         case.sample(case.random_samples())
     model = case.run()
+    require(commits_of(model, 1)[1].sample == 70, "jumps beam 1 runs entry 0 for 70 samples")
     changes = [(step, commit.jumps >> g & 1, committed, stepped)
                for commit in model.commits if not commit.first
                for g, (step, committed, stepped) in enumerate(commit.steps)]
@@ -352,18 +379,21 @@ def quadrant_offset(x, y):
 
 def range_case():
     case = Case("range", 105)
-    case.calibrate(grid_elements(case, 0, jitter=0, offsets=quadrant_offset))
+    # the outer columns stay at x = -48 and 48 for every E, where the steering below reaches
+    # the limits
+    xs = spread(-48, 48, dbf.ELEMENTS_PER_PART)
+    case.calibrate(grid_elements(case, 0, jitter=0, offsets=quadrant_offset, xs=xs))
     case.carrier(1500)
     case.trajectory(0, [
         dbf.Entry(taper=128, dwell=500),
         dbf.Entry(sx=700, sy=700, rx=127, ry=127, taper=128, dwell=400),
         dbf.Entry(sx=1200, sy=1200, taper=128, dwell=300),
-        dbf.Entry(taper=100, dwell=104)])
+        dbf.Entry(taper=100, dwell=MINIMUM_DWELL)])
     case.trajectory(1, [
         dbf.Entry(taper=128, dwell=200),
         dbf.Entry(sx=600, sy=-600, rx=127, ry=-127, taper=128, dwell=400),
         dbf.Entry(sx=1300, sy=-1300, taper=128, dwell=300),
-        dbf.Entry(taper=100, dwell=104)])
+        dbf.Entry(taper=100, dwell=MINIMUM_DWELL)])
     case.trajectory(2, [
         dbf.Entry(sx=200, sy=-100, taper=128, dwell=250),
         dbf.Entry(sx=-150, sy=50, rx=20, ry=-10, taper=90, dwell=180),
@@ -393,7 +423,10 @@ def dwell():
     case = Case("dwell", 106)
     case.calibrate(grid_elements(case, 60))
     case.carrier(10000)
-    dwells = ([10, 104, 60, 150], [80, 103, 200], [104, 110, 130], [0, 1, 120])
+    minimum = MINIMUM_DWELL
+    three = dbf.min_dwell(3)
+    dwells = ([10, minimum, 60, 150], [three, minimum - 1, 200], [minimum, minimum + 6, 130],
+              [0, 1, 120])
     tapers = (40, 220, 100, 170)
     for beam in range(dbf.BEAMS):
         entries = []
@@ -407,7 +440,7 @@ def dwell():
         case.sample(case.random_samples())
     model = case.run()
     require(model.dwell_err == 0b1011, "DWELL_ERR in beams 0, 1 and 3")
-    minimum = dbf.min_dwell(4)
+    minimum = MINIMUM_DWELL
     for beam in range(dbf.BEAMS):
         expected = 0
         for k, commit in enumerate(commits_of(model, beam)):
@@ -422,7 +455,9 @@ def enable():
     case.calibrate(grid_elements(case, 50))
     case.carrier(160)
     for beam in range(dbf.BEAMS):
-        entries = [random_entry(case, steer=400, rate=0, dwell=(110, 130)) for _ in range(3)]
+        entries = [random_entry(case, steer=400, rate=0,
+                                dwell=(MINIMUM_DWELL + 6, MINIMUM_DWELL + 26))
+                   for _ in range(3)]
         case.trajectory(beam, entries)
     case.enable(0x3)
     segments = ((260, 0xF), (260, 0x5), (200, 0xB), (240, None))
@@ -456,7 +491,7 @@ def enable():
 
 def phase():
     case = Case("phase", 108)
-    positions = grid_elements(case, 60, jitter=2)
+    positions = grid_elements(case, 60, jitter=0)
     phases = [case.random.integer(-60, 60) for _ in range(dbf.ELEMENTS)]
     elements = []
     for element, angle in zip(positions, phases):
@@ -464,8 +499,11 @@ def phase():
         elements.append(dbf.Element(element.x, element.y, 60 << 16, g_i, g_q))
     case.calibrate(elements)
     case.carrier(787)
-    source = (300, -200)
-    off = (500, -350)
+    # on the exact grid, the off direction and the mirror image differ from the source by sy
+    # steps that turn the carrier phase from row to row by about a quarter cycle, so the four
+    # rows cancel for every E
+    source = (300, -201)
+    off = (500, -351)
     case.trajectory(0, [
         dbf.Entry(sx=source[0], sy=source[1], taper=128, dwell=200),
         dbf.Entry(sx=off[0], sy=off[1], taper=128, dwell=200),

@@ -27,7 +27,7 @@ def expect(condition, text):
 
 
 def single_element_model(offset, rate_x=0, samples=None, dwell=400, sx=0, g_i=2047):
-    # one element with unit gain and the other fifteen at zero weight
+    # one element with unit gain and every other at zero weight
     model = dbf.Model()
     for g in range(dbf.ELEMENTS):
         element = dbf.Element(127 if g == 0 else 0, 0, offset, g_i if g == 0 else 0, 0)
@@ -141,9 +141,12 @@ def carrier_phase_steers_the_beam():
     ideal = dbf.ELEMENTS * 6 * 60 * weight / 512 / 4
     gain = 10 * math.log10(with_power / without_power)
     loss = 10 * math.log10(ideal ** 2 / with_power)
-    print("    coherent gain with the carrier phase over without it: %.1f dB, "
-          "%.2f dB under the ideal sum" % (gain, loss))
-    expect(gain > 10.0, "the carrier phase must add at least 10 dB")
+    # without the carrier phase the elements add with scattered phases, about N times below
+    # the coherent sum, so the margin is taken from the element count
+    least = 10 * math.log10(dbf.ELEMENTS) - 3.0
+    print("    coherent gain with the carrier phase over without it: %.1f dB (at least %.1f dB), "
+          "%.2f dB under the ideal sum" % (gain, least, loss))
+    expect(gain > least, "the carrier phase must add at least %.1f dB" % least)
     expect(abs(loss) < 0.25, "the steered beam must reach the coherent sum within 0.25 dB")
 
 
