@@ -3,7 +3,7 @@ Benchwork-DBF interface specification
 
 This document specifies what is seen at the ports and registers of ``dbf_top`` and of the
 partition ``dbf_part``, and the outcome wherever two requests can meet on one address or
-resource. E is ELEMENTS_PER_PART (4), and element g = E·p + j.
+resource. E is ELEMENTS_PER_PART (3), and element g = E·p + j.
 
 Top-level ports
 ---------------

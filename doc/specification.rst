@@ -27,7 +27,7 @@ Levels and units
      - part_write, one ram_2p per element, delay_acc, window_reader, farrow, cweight,
        elem_sum, part_ctrl
 
-The sizing parameter ``ELEMENTS_PER_PART`` (E) is set in the package ``dbf_pkg``. It is 4, and
+The sizing parameter ``ELEMENTS_PER_PART`` (E) is set in the package ``dbf_pkg``. It is 3, and
 the array has 4E = 12 elements. The trial synthesis set E from the
 range of 2 to 5 that the specification allows: at E = 4 the L would reach about 8.6 mm² at the
 starting utilization, over the limit of 7 mm², and E = 3 comes nearest to the cell estimates among

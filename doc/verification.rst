@@ -85,8 +85,8 @@ holds nothing.
      - 32 hex digits: op[127:120], line[119:96], byte address[95:64] (bits 11:0 used),
        data[63:32], mask[31:0]
    * - NAME.in
-     - 65 hex digits for one sample period: cnv_valid, then cnv_data with element 15 most
-       significant
+     - 65 hex digits for one sample period: cnv_valid, then 64 digits of element data, element g
+       in bits 16g + 15 to 16g and the digits above element 4E − 1 zero
    * - NAME.exp
      - 32 hex digits for one valid sample: beam 3, beam 2, beam 1 and beam 0, each as
        {Q[15:0], I[15:0]}
