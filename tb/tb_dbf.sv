@@ -3,7 +3,8 @@
 module tb_dbf;
 
   localparam int ELEMENTS = 4 * dbf_pkg::ELEMENTS_PER_PART;
-  localparam int IN_BITS = 4 + 16 * ELEMENTS;
+  localparam int LINE_ELEMENTS = 16;
+  localparam int IN_BITS = 4 + 16 * LINE_ELEMENTS;
   localparam int MAX_LINES = 4096;
   localparam int MAX_OPS = 512;
 
@@ -100,6 +101,7 @@ module tb_dbf;
   string test_name = "";
   string case_dir = "tests/cases";
   string case_name = "";
+  string reset_case = "short";
   real period_ns = 6.666;
   real deadline_ns = 0.0;
   real release_time = 0.0;
@@ -199,15 +201,22 @@ module tb_dbf;
     return (c >= "0" && c <= "9") || (c >= "a" && c <= "f") || (c >= "A" && c <= "F");
   endfunction
 
-  function automatic int count_lines(input string path);
+  function automatic int count_lines(input string path, input int digits);
     int fd;
     int count;
+    int length;
     string text;
     fd = $fopen(path, "r");
     if (fd == 0) return -1;
     count = 0;
     while ($fgets(text, fd) > 0) begin
-      if (text.len() > 0 && is_hex(text.getc(0))) count++;
+      if (text.len() > 0 && is_hex(text.getc(0))) begin
+        length = 0;
+        while (length < text.len() && is_hex(text.getc(length))) length++;
+        if (length != digits)
+          fail($sformatf("%s line %0d has %0d hex digits, expected %0d", path, count, length, digits));
+        count++;
+      end
     end
     $fclose(fd);
     return count;
@@ -240,6 +249,7 @@ module tb_dbf;
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("reset_case=%s", reset_case));
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     $display("tb_dbf: test %s, clk_bf period %0.3f ns, cases in %s", test_name, period_ns, case_dir);
     fork
@@ -448,6 +458,8 @@ module tb_dbf;
   task automatic apb_transfer(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata, output logic error, output int cycles,
                               output bit aborted, output real access_start);
+    string direction;
+    direction = write ? "write" : "read";
     rdata = '0;
     error = 1'b0;
     cycles = 0;
@@ -478,7 +490,8 @@ module tb_dbf;
           end else if (pready === 1'b1) begin
             break;
           end else if (cycles >= APB_TIMEOUT) begin
-            fail($sformatf("APB %s of 0x%03h got no PREADY in %0d cycles", write ? "write" : "read", addr, cycles));
+            fail($sformatf("APB %s of 0x%03h got no PREADY in %0d cycles, its setup phase began %0.3f ns after the last reset ended",
+                           direction, addr, cycles, access_start - PCLK_PERIOD_NS - release_time));
           end
         end
         if (!aborted) begin
@@ -575,13 +588,13 @@ module tb_dbf;
     end
   endtask
 
-  task automatic start_run(input real length);
+  // the reset runs access in the first cycle after release, the others once both sides must be idle
+  task automatic start_run(input real length, input bit first_cycle);
     #(1.0);
     framer_on = 1'b1;
     apb_checks = 1'b1;
-    fork
-      pulse_reset(1'b1, 1'b1, length);
-    join
+    pulse_reset(1'b1, 1'b1, length);
+    if (!first_cycle) repeat (IDLE_PCLK_CYCLES) @(posedge pclk);
     wait_apb_ready(release_time);
   endtask
 
@@ -590,9 +603,9 @@ module tb_dbf;
     string base;
     base = {case_dir, "/", name};
     case_name = name;
-    in_count = count_lines({base, ".in"});
-    exp_count = count_lines({base, ".exp"});
-    cfg_count = count_lines({base, ".cfg"});
+    in_count = count_lines({base, ".in"}, IN_BITS / 4);
+    exp_count = count_lines({base, ".exp"}, 32);
+    cfg_count = count_lines({base, ".cfg"}, 32);
     if (in_count < 0 || exp_count < 0 || cfg_count < 0)
       fail($sformatf("case %s: %s.cfg, .in or .exp cannot be read", name, base));
     if (in_count > MAX_LINES || exp_count > MAX_LINES || cfg_count > MAX_OPS)
@@ -604,6 +617,8 @@ module tb_dbf;
     valid_count = 0;
     for (int i = 0; i < in_count; i++) begin
       if (in_mem[i][IN_BITS-1 -: 4] > 4'd1) fail($sformatf("case %s line %0d: cnv_valid digit is not 0 or 1", name, i));
+      if ((in_mem[i][16*LINE_ELEMENTS-1:0] >> (16 * ELEMENTS)) != '0)
+        fail($sformatf("case %s line %0d: data for elements beyond the %0d of the design", name, i, ELEMENTS));
       valid_count += int'(in_mem[i][IN_BITS-4]);
     end
     if (exp_count != valid_count)
@@ -701,7 +716,7 @@ module tb_dbf;
   endtask
 
   task automatic test_case(input string name);
-    start_run(200.0);
+    start_run(200.0, 1'b0);
     case_configure(name);
     case_stream();
     case_finish();
@@ -710,7 +725,7 @@ module tb_dbf;
   task automatic test_workload();
     int span;
     int figure;
-    start_run(200.0);
+    start_run(200.0, 1'b0);
     case_configure("workload");
     word_count = 0;
     first_valid_word = -1;
@@ -741,7 +756,7 @@ module tb_dbf;
     int worst;
     int latency [4];
     logic [31:0] word;
-    start_run(200.0);
+    start_run(200.0, 1'b0);
     for (int g = 0; g < ELEMENTS; g++) begin
       apb_write(cal_address(g, 1), D_MIN + 32'h8000);
       apb_write(cal_address(g, 2), 32'h0000_07FF);
@@ -753,7 +768,11 @@ module tb_dbf;
     impulse = 48;
     in_count = 80;
     cfg_count = 0;
-    for (int i = 0; i < in_count; i++) in_mem[i] = {4'h1, (i == impulse) ? {ELEMENTS{16'hE040}} : {16*ELEMENTS{1'b0}}};
+    for (int i = 0; i < in_count; i++) begin
+      in_mem[i] = '0;
+      in_mem[i][IN_BITS-4] = 1'b1;
+      if (i == impulse) for (int g = 0; g < ELEMENTS; g++) in_mem[i][16*g +: 16] = 16'hE040;
+    end
     for (int k = 0; k < in_count; k++) begin
       for (int t = 0; t < 4; t++) begin
         taps_i[t] = (k - 4 + t == impulse) ? 64 : 0;
@@ -800,12 +819,13 @@ module tb_dbf;
     bit aborted;
     real start;
     bit follow_done;
+    string outcome;
     int compared;
     logic [31:0] low_word;
     logic [31:0] high_word;
     int checked;
-    start_run(200.0);
-    case_configure("short");
+    start_run(200.0, 1'b0);
+    case_configure(reset_case);
     follow_done = 1'b0;
     compared = 0;
     fork
@@ -816,7 +836,7 @@ module tb_dbf;
         #(period_ns / 4.0);
         apb_lock();
         compared = out_count;
-        if (mismatches > 0) fail($sformatf("case short: %0d beam values differ before rst_n", mismatches));
+        if (mismatches > 0) fail($sformatf("case %s: %0d beam values differ before rst_n", reset_case, mismatches));
         fork
           pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
           begin
@@ -830,8 +850,8 @@ module tb_dbf;
         if (aborted) fail("write after rst_n aborted");
         if (error && cycles != 1) fail($sformatf("write after rst_n: PSLVERR after %0d access cycles, expected in the first", cycles));
         follow_done = !error;
-        $display("reset_core: %0d samples matched before rst_n, write in the first cycle after it %s",
-                 compared, follow_done ? "served" : "answered PSLVERR");
+        outcome = follow_done ? "served" : "answered PSLVERR";
+        $display("reset_core: %0d samples matched before rst_n, write in the first cycle after it %s", compared, outcome);
         apb_unlock();
         wait_apb_ready(release_time);
       end
@@ -853,8 +873,8 @@ module tb_dbf;
         checked++;
       end
     end
-    if (checked == 0) fail("case short writes no trajectory entry to check after rst_n");
-    case_configure("short");
+    if (checked == 0) fail($sformatf("case %s writes no trajectory entry to check after rst_n", reset_case));
+    case_configure(reset_case);
     case_stream();
     case_finish();
   endtask
@@ -869,8 +889,9 @@ module tb_dbf;
     bit aborted;
     real start;
     bit follow_done;
-    start_run(200.0);
-    case_configure("short");
+    string outcome;
+    start_run(200.0, 1'b0);
+    case_configure(reset_case);
     fork
       case_stream();
       begin
@@ -899,8 +920,8 @@ module tb_dbf;
         wait_apb_ready(release_time);
         apb_expect(A_TRAJ_ADDR, follow_done ? 32'h0000_015A : 32'h0000_02A5, 32'hFFFF_FFFF,
                    follow_done ? "TRAJ_ADDR written in the first cycle after presetn" : "TRAJ_ADDR written by the access that presetn interrupted");
-        $display("reset_apb: interrupted write done in the core, write in the first cycle after presetn %s",
-                 follow_done ? "served" : "answered PSLVERR");
+        outcome = follow_done ? "served" : "answered PSLVERR";
+        $display("reset_apb: interrupted write done in the core, write in the first cycle after presetn %s", outcome);
         apb_write(A_TRAJ_ADDR, old_addr);
       end
     join
@@ -980,7 +1001,7 @@ module tb_dbf;
       end
       if (apb) outcome = core ? "cleared" : (kept ? "write done" : "write lost");
       else outcome = served ? "served" : "PSLVERR";
-      $display("reset_both: %s in cycle %0d of a %0d-cycle %s: %s", kind, k, normal_cycles, write ? "write" : "read", outcome);
+      $display("reset_both: %s in cycle %0d of a %0d-cycle %s: %s", kind, k, normal_cycles, write ? "write" : " read", outcome);
     end
   endtask
 
@@ -990,7 +1011,7 @@ module tb_dbf;
     int cycles;
     bit aborted;
     real start;
-    start_run(RESET_MIN_NS);
+    start_run(RESET_MIN_NS, 1'b1);
     apb_lock();
     apb_transfer(1'b1, A_TRAJ_ADDR, 32'h0, rdata, error, cycles, aborted, start);
     apb_unlock();
@@ -1000,13 +1021,13 @@ module tb_dbf;
     reset_sweep(1'b1, 1'b0, 1'b0, cycles);
     reset_sweep(1'b0, 1'b1, 1'b1, cycles);
     reset_sweep(1'b1, 1'b1, 1'b1, cycles);
-    case_configure("short");
+    case_configure(reset_case);
     case_stream();
     case_finish();
   endtask
 
   task automatic test_phase();
-    start_run(200.0);
+    start_run(200.0, 1'b0);
     case_configure("phase");
     case_stream();
     case_finish();
@@ -1024,13 +1045,12 @@ module tb_dbf;
 
   // register map
   task automatic test_regs();
-    logic [31:0] data;
     logic [31:0] starts [4];
     logic [11:0] unmapped [10];
     int enable_line;
     int now_line;
     logic [63:0] entries [6];
-    start_run(200.0);
+    start_run(200.0, 1'b0);
     extend_deadline(200000.0);
 
     // reset values
@@ -1151,7 +1171,8 @@ module tb_dbf;
     in_count = 8 + 2 * JOB_PERIODS + 4 * JOB_PERIODS + MIN_DWELL_FOUR + 40;
     cfg_count = 0;
     for (int i = 0; i < in_count; i++) begin
-      in_mem[i] = {4'h1, {16*ELEMENTS{1'b0}}};
+      in_mem[i] = '0;
+      in_mem[i][IN_BITS-4] = 1'b1;
       exp_mem[i] = '0;
     end
     exp_count = in_count;
@@ -1182,7 +1203,7 @@ module tb_dbf;
       end
     join
     case_finish();
-    repeat (200) @(posedge clk_bf);
+    repeat (600) @(posedge clk_bf);
 
     // write-one-to-clear
     apb_expect(A_STATUS, 32'h0004_1200, 32'hFFFF_FFFF, "STATUS after the beams were disabled");
