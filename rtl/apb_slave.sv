@@ -27,6 +27,7 @@ module apb_slave (
 
   // core side through synchronizers
   logic ack_sync;
+  logic core_alive;
   logic core_in_reset;
 
   sync_2ff u_ack_sync (
@@ -36,12 +37,15 @@ module apb_slave (
     .q(ack_sync)
   );
 
+  // after presetn the core counts as in reset until its own reset is seen released
   sync_2ff u_core_reset_sync (
     .clk(pclk),
     .rst_n(rst_n),
-    .d(!core_rst_n),
-    .q(core_in_reset)
+    .d(core_rst_n),
+    .q(core_alive)
   );
+
+  assign core_in_reset = !core_alive;
 
   // handshake state
   state_t state;
