@@ -25,4 +25,5 @@ run() {
   done
 }
 run steer_tb rtl/clk_rst.sv rtl/ram_1p.sv rtl/trig_table.sv rtl/steer.sv
+run apb_tb rtl/clk_rst.sv rtl/apb_slave.sv rtl/regs.sv
 exit $status
