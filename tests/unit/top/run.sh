@@ -26,4 +26,5 @@ run() {
 }
 run steer_tb rtl/clk_rst.sv rtl/ram_1p.sv rtl/trig_table.sv rtl/steer.sv
 run apb_tb rtl/clk_rst.sv rtl/apb_slave.sv rtl/regs.sv
+run output_tb rtl/clk_rst.sv rtl/beam_sum.sv rtl/beam_out.sv
 exit $status
