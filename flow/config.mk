@@ -1,0 +1,87 @@
+# kit
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export SLOW_CORNER = slow_1p08V_125C
+export TYP_CORNER = typ_1p20V_25C
+export FAST_CORNER = fast_1p32V_m40C
+export SRAM_FAST_CORNER = fast_1p32V_m55C
+export PLACE_SITE = CoreSite
+export ROW_HEIGHT = 3.78
+export SITE_WIDTH = 0.48
+export THREADS = 8
+
+# macros
+export PART_RAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+export TOP_RAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+export PART_MASTER = dbf_part
+export TOP_MASTER = dbf_top
+export CNV_MASTER = cnv_block
+
+# floorplan, partition
+export PART_WIDTH = 1510.08
+export PART_CORE_MARGIN_X = 1.92
+export PART_CORE_MARGIN_Y = 0
+export CORE_UTILIZATION = 62
+export PORT_WINDOW_MIN = 100
+export PART_RAM_HALO_X = 4.8
+export PART_RAM_HALO_Y = 7.56
+
+# floorplan, top
+export TOP_CORE_MARGIN_X = 3.84
+export TOP_CORE_MARGIN_Y = 3.78
+export TOP_UTILIZATION = 62
+export NOTCH_CHANNEL = 60
+export SOUTH_CHANNEL = 60
+export EAST_CHANNEL = 40
+export PART_GAP = 20
+export NOTCH_GAP = 40
+export MAX_CHANNEL = 40
+export TOP_RAM_BAND = 75.6
+export TOP_RAM_BACK_GAP = 7.56
+export PART_HALO = 3.78
+export CHANNEL_DENSITY = 25
+export SUM_REGISTERS = u_beam_sum.*
+export SUM_REGION_OFFSET = 240
+export SUM_REGION_WIDTH = 300
+export SUM_REGION_HEIGHT = 120.96
+export MAX_L_AREA = 7.0
+
+# routing layers
+export PART_MIN_ROUTING_LAYER = Metal2
+export PART_MAX_ROUTING_LAYER = Metal5
+export TOP_MIN_ROUTING_LAYER = Metal2
+export TOP_MAX_ROUTING_LAYER = TopMetal1
+export PART_SUPPLY_LAYER = TopMetal1
+export TOP_SUPPLY_LAYER = TopMetal2
+
+# pins
+export PIN_VER_LAYERS = Metal2 Metal4
+export PIN_HOR_LAYERS = Metal3 Metal5
+export PIN_LENGTH = 0.72
+
+# power grid
+export RAIL_WIDTH = 0.44
+export PART_STRAP_WIDTH = 2.2
+export PART_STRAP_PITCH = 75.6
+export RAM_STRAP_WIDTH = 1.6
+export RAM_STRAP_PITCH = 20.16
+export TOP_STRAP_WIDTH = 4.0
+export TOP_STRAP_PITCH = 75.6
+
+# scan
+export SCAN_PAIRS = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+export SCAN_BUFFER = sg13g2_buf_2
+export SYNC_FIRST_STAGE = *_sync.meta*
+export PART_CHAINS = 4
+export TOP_CHAINS = 4
+
+# placement
+export OCV_DERATE = 0.05
+export PLACE_DENSITY = 0.70
+export TOP_PLACE_DENSITY = 0.55
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export SETUP_MARGIN = 0.05

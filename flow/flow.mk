@@ -1,0 +1,133 @@
+include flow/config.mk
+
+export FLOW_DIR := flow
+PNR_DIR := build/pnr
+PART_DIR := $(PNR_DIR)/part
+TOP_DIR := $(PNR_DIR)/top
+export PART_VIEWS := $(PART_DIR)/views
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+PART_NETLIST ?= build/synth/dbf_part/synth.v
+TOP_NETLIST ?= build/synth/dbf_top/synth.v
+PART_SDC ?= constraints/dbf_part_func.sdc
+TOP_SDC ?= constraints/dbf_top_func.sdc
+
+PART_STAGES := 2_1_floorplan 2_2_pins 2_3_scan_replace 2_4_pdn 3_1_global_place 3_2_scan_stitch 3_3_detail_place
+TOP_STAGES := 2_1_floorplan 2_2_pins 2_3_scan_replace 2_4_pdn 3_1_global_place 3_2_scan_stitch 3_3_detail_place
+VIEW_STAGE ?= 3_3_detail_place
+PART_VIEW_FILES := $(PART_VIEWS)/$(PART_MASTER).lef $(foreach corner,slow typ fast,$(PART_VIEWS)/$(PART_MASTER)_$(corner).lib)
+
+# placed views for the early sign-off run, and the netlists that the equivalence check takes once
+# the chains are stitched (scan data is then open in func, and the scan outputs carry no function)
+PART_PLACED_DEF := $(PART_DIR)/3_3_detail_place.def
+TOP_PLACED_DEF := $(TOP_DIR)/3_3_detail_place.def
+PART_EQ_NETLIST := $(PART_DIR)/3_3_detail_place.v
+TOP_EQ_NETLIST := $(TOP_DIR)/3_3_detail_place.v
+PART_EQ_CONSTANTS := scan_en: 0
+TOP_EQ_CONSTANTS := scan_en: 0, scan_mode: 0
+PART_EQ_REMOVE := scan_out
+TOP_EQ_REMOVE := scan_out
+
+.PHONY: floorplan-part place-part views-part floorplan-top place-top pictures check-floorplan check-floorplan-cases
+
+floorplan-part: $(PART_DIR)/2_4_pdn.odb
+place-part: $(PART_DIR)/3_3_detail_place.odb
+views-part: $(PART_VIEW_FILES)
+floorplan-top: $(TOP_DIR)/2_4_pdn.odb $(TOP_DIR)/cnv_abstract.lef
+place-top: $(TOP_DIR)/3_3_detail_place.odb
+
+# the router is named by the tool include, so that this file stays with any tool of OpenROAD's interface
+pnr_command = $(if $(PNR),$(PNR),$(error PNR is not set; the tool include defines it))
+
+part_env = LEVEL=part RESULTS_DIR=$(PART_DIR) NETLIST=$(PART_NETLIST) SDC_FILE=$(PART_DIR)/constraints.sdc
+top_env = LEVEL=top RESULTS_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_DIR)/constraints.sdc
+
+# run one stage: script, environment, log
+define run_stage
+	@mkdir -p $(dir $@)logs
+	@echo "stage $(notdir $(basename $@))"
+	@start=$$(date +%s); \
+	$(2) $(pnr_command) -no_init -exit $(1) > $(dir $@)logs/$(notdir $(basename $@)).log 2>&1 \
+	  || { tail -30 $(dir $@)logs/$(notdir $(basename $@)).log; exit 1; }; \
+	echo "  $$(( $$(date +%s) - start )) s"
+endef
+
+# Placement times the functional constraints. The copy drops set_driving_cell, which names the slow
+# library and would also enter the partition's timing views.
+$(PART_DIR)/constraints.sdc: $(wildcard $(PART_SDC))
+	@mkdir -p $(dir $@)
+	@if [ -f $(PART_SDC) ]; then grep -v '^\s*set_driving_cell' $(PART_SDC) > $@; else : > $@; fi
+$(TOP_DIR)/constraints.sdc: $(wildcard $(TOP_SDC))
+	@mkdir -p $(dir $@)
+	@if [ -f $(TOP_SDC) ]; then cp $(TOP_SDC) $@; else : > $@; fi
+
+$(PART_DIR)/2_1_floorplan.odb: flow/part/2_1_floorplan.tcl flow/common.tcl flow/tracks.tcl flow/config.mk $(PART_NETLIST)
+	$(call run_stage,$<,$(part_env))
+$(PART_DIR)/2_2_pins.odb: flow/part/2_2_pins.tcl $(PART_DIR)/2_1_floorplan.odb
+	$(call run_stage,$<,$(part_env))
+$(PART_DIR)/2_3_scan_replace.odb: flow/part/2_3_scan_replace.tcl flow/scan.tcl $(PART_DIR)/2_2_pins.odb
+	$(call run_stage,$<,$(part_env))
+$(PART_DIR)/2_4_pdn.odb: flow/part/2_4_pdn.tcl $(PART_DIR)/2_3_scan_replace.odb
+	$(call run_stage,$<,$(part_env))
+$(PART_DIR)/3_1_global_place.odb: flow/part/3_1_global_place.tcl $(PART_DIR)/2_4_pdn.odb $(PART_DIR)/constraints.sdc
+	$(call run_stage,$<,$(part_env))
+$(PART_DIR)/3_2_scan_stitch.odb: flow/part/3_2_scan_stitch.tcl flow/scan.tcl $(PART_DIR)/3_1_global_place.odb
+	$(call run_stage,$<,$(part_env))
+$(PART_DIR)/3_3_detail_place.odb: flow/part/3_3_detail_place.tcl $(PART_DIR)/3_2_scan_stitch.odb $(PART_DIR)/constraints.sdc
+	$(call run_stage,$<,$(part_env))
+
+# timing views, one corner a session
+$(PART_VIEWS)/$(PART_MASTER).lef: flow/part/4_abstract.tcl $(PART_DIR)/$(VIEW_STAGE).odb
+	$(call run_stage,$<,$(part_env) VIEW_STAGE=$(VIEW_STAGE))
+$(PART_VIEWS)/$(PART_MASTER)_%.lib: flow/part/4_timing_model.tcl $(PART_DIR)/$(VIEW_STAGE).odb $(PART_DIR)/constraints.sdc
+	$(call run_stage,$<,$(part_env) VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$*)
+
+$(TOP_DIR)/2_1_floorplan.odb: flow/top/2_1_floorplan.tcl flow/common.tcl flow/tracks.tcl flow/config.mk $(TOP_NETLIST) $(PART_VIEW_FILES)
+	$(call run_stage,$<,$(top_env))
+$(TOP_DIR)/2_2_pins.odb: flow/top/2_2_pins.tcl $(TOP_DIR)/2_1_floorplan.odb
+	$(call run_stage,$<,$(top_env))
+$(TOP_DIR)/cnv_abstract.lef: flow/top/cnv_abstract.tcl $(TOP_DIR)/2_2_pins.odb
+	$(call run_stage,$<,$(top_env))
+$(TOP_DIR)/cnv_pin_order.txt: $(TOP_DIR)/cnv_abstract.lef ;
+$(TOP_DIR)/2_3_scan_replace.odb: flow/top/2_3_scan_replace.tcl flow/scan.tcl $(TOP_DIR)/2_2_pins.odb
+	$(call run_stage,$<,$(top_env))
+$(TOP_DIR)/2_4_pdn.odb: flow/top/2_4_pdn.tcl $(TOP_DIR)/2_3_scan_replace.odb
+	$(call run_stage,$<,$(top_env))
+$(TOP_DIR)/3_1_global_place.odb: flow/top/3_1_global_place.tcl $(TOP_DIR)/2_4_pdn.odb $(TOP_DIR)/constraints.sdc
+	$(call run_stage,$<,$(top_env))
+$(TOP_DIR)/3_2_scan_stitch.odb: flow/top/3_2_scan_stitch.tcl flow/scan.tcl $(TOP_DIR)/3_1_global_place.odb
+	$(call run_stage,$<,$(top_env))
+$(TOP_DIR)/3_3_detail_place.odb: flow/top/3_3_detail_place.tcl $(TOP_DIR)/3_2_scan_stitch.odb $(TOP_DIR)/constraints.sdc
+	$(call run_stage,$<,$(top_env))
+
+# pictures from the DEF, in the open tool
+pictures: $(PART_DIR)/3_3_detail_place.odb $(TOP_DIR)/3_3_detail_place.odb
+	@mkdir -p $(PNR_DIR)/pictures
+	LEVEL=part DEF=$(PART_DIR)/3_3_detail_place.def IMAGE=$(PNR_DIR)/pictures/dbf_part_place.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/pictures/dbf_part.log 2>&1
+	LEVEL=top DEF=$(TOP_DIR)/3_3_detail_place.def IMAGE=$(PNR_DIR)/pictures/dbf_top_place.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/pictures/dbf_top.log 2>&1
+
+# floorplan and scan rules on the placed design
+check-floorplan: $(PART_DIR)/2_1_floorplan.def $(PART_DIR)/3_3_detail_place.def $(TOP_DIR)/3_3_detail_place.def
+	$(PYTHON) scripts/check_floorplan.py --level part --config flow/config.mk \
+	  --floorplan $(PART_DIR)/2_1_floorplan.def --placed $(PART_DIR)/3_3_detail_place.def
+	$(PYTHON) scripts/check_floorplan.py --level top --config flow/config.mk \
+	  --part-lef $(PART_VIEWS)/$(PART_MASTER).lef --placed $(TOP_DIR)/3_3_detail_place.def
+
+# each case breaks one rule, and the check must name it
+check-floorplan-cases:
+	@for case in tests/cases/floorplan_*.def; do \
+	  rule=$$(sed -n 's/^# breaks: //p' $$case); \
+	  level=$$(sed -n 's/^# level: //p' $$case); \
+	  if $(PYTHON) scripts/check_floorplan.py --level $$level --config flow/config.mk --placed $$case > $(PNR_DIR)/case.log 2>&1; then \
+	    echo "$$case: passed, but it breaks $$rule"; exit 1; fi; \
+	  grep -q "^FAIL $$rule" $(PNR_DIR)/case.log || { echo "$$case: $$rule not reported"; cat $(PNR_DIR)/case.log; exit 1; }; \
+	  echo "$$case: fails $$rule as it should"; \
+	done
+
+$(PART_DIR)/%.def: $(PART_DIR)/%.odb ;
+$(TOP_DIR)/%.def: $(TOP_DIR)/%.odb ;
+$(PART_DIR)/3_3_detail_place.v: $(PART_DIR)/3_3_detail_place.odb ;
+$(TOP_DIR)/3_3_detail_place.v: $(TOP_DIR)/3_3_detail_place.odb ;

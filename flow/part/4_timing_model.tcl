@@ -1,0 +1,16 @@
+source $::env(FLOW_DIR)/common.tcl
+
+# One corner a session: with several loaded, every view takes the slow clock-to-output, which
+# would hide hold misses at the top.
+set corner $::env(VIEW_CORNER)
+read_libraries $corner
+read_db $::results/$::env(VIEW_STAGE).odb
+read_timing
+if {[file exists $::results/$::env(VIEW_STAGE).spef]} {
+  read_spef $::results/$::env(VIEW_STAGE).spef
+} else {
+  estimate_parasitics -placement
+}
+
+file mkdir $::env(PART_VIEWS)
+write_timing_model -library_name $::env(PART_MASTER)_$corner $::env(PART_VIEWS)/$::env(PART_MASTER)_$corner.lib

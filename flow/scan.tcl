@@ -1,0 +1,214 @@
+proc scan_twins {} {
+  set twins {}
+  foreach pair $::env(SCAN_PAIRS) {
+    lassign [split $pair :] plain scan
+    dict set twins $plain $scan
+  }
+  return $twins
+}
+
+proc scan_enable_net {} {
+  set term [[block] findBTerm scan_en]
+  if {$term eq "NULL"} { error "the design has no scan_en port" }
+  $term getNet
+}
+
+# Swap every plain flip-flop for its scan twin under the same name, so that register names stay as
+# synthesis gave them. Scan data stays open until the chains are stitched after global placement.
+proc replace_scan_flops {} {
+  set twins [scan_twins]
+  set lib [[ord::get_db] findLib sg13g2_stdcell]
+  set enable [scan_enable_net]
+  set count 0
+  foreach inst [[block] getInsts] {
+    set plain [[$inst getMaster] getName]
+    if {![dict exists $twins $plain]} continue
+    set master [[ord::get_db] findMaster [dict get $twins $plain]]
+    set name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} { dict set nets [[$iterm getMTerm] getName] $net }
+    }
+    odb::dbInst_destroy $inst
+    set twin [odb::dbInst_create [block] $master $name]
+    dict for {pin net} $nets {
+      [$twin findITerm $pin] connect $net
+    }
+    [$twin findITerm SCE] connect $enable
+    incr count
+  }
+  puts "replaced $count flip-flops by scan flip-flops"
+  return $count
+}
+
+proc is_scan_flop {inst} {
+  expr {[lsearch -exact [dict values [scan_twins]] [[$inst getMaster] getName]] >= 0}
+}
+
+# clock of each scan flop in the functional constraints
+proc scan_domains {} {
+  set domains {}
+  foreach inst [[block] getInsts] {
+    if {![is_scan_flop $inst]} continue
+    set clocks [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] clocks]
+    set names [lsort [lmap clock $clocks { get_name $clock }]]
+    if {![llength $names]} { set names unclocked }
+    dict lappend domains [join $names +] $inst
+  }
+  return $domains
+}
+
+# Order a chain by nearest neighbour from the flop closest to its scan input. Each link then stays
+# short, which matters because the link loads the flop's functional output.
+proc nearest_order {insts start_x start_y} {
+  set left {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend left [list $x $y $inst]
+  }
+  set order {}
+  set x0 $start_x
+  set y0 $start_y
+  while {[llength $left]} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach item $left {
+      set distance [expr {abs([lindex $item 0] - $x0) + abs([lindex $item 1] - $y0)}]
+      if {$distance < $best_distance} { set best $index; set best_distance $distance }
+      incr index
+    }
+    lassign [lindex $left $best] x0 y0 inst
+    lappend order $inst
+    set left [lreplace $left $best $best]
+  }
+  return $order
+}
+
+# Split a domain's flops into vertical slices of equal count, one chain each.
+proc slices {insts count} {
+  set by_x [lsort -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+  }}} $insts]
+  set size [expr {int(ceil(double([llength $by_x]) / $count))}]
+  set result {}
+  for {set start 0} {$start < [llength $by_x]} {incr start $size} {
+    lappend result [lrange $by_x $start [expr {$start + $size - 1}]]
+  }
+  return $result
+}
+
+# Chains share out among the domains by flop count, at least one each. A chain never mixes clocks,
+# so it needs no lockup latch.
+proc plan_chains {domains chain_count} {
+  set total 0
+  dict for {clock insts} $domains { incr total [llength $insts] }
+  if {[dict size $domains] > $chain_count} { error "[dict size $domains] clock domains for $chain_count chains" }
+  set shares {}
+  set left $chain_count
+  dict for {clock insts} $domains {
+    dict set shares $clock 1
+    incr left -1
+  }
+  while {$left > 0} {
+    set worst ""
+    set worst_length 0
+    dict for {clock insts} $domains {
+      set length [expr {double([llength $insts]) / [dict get $shares $clock]}]
+      if {$length > $worst_length} { set worst $clock; set worst_length $length }
+    }
+    dict incr shares $worst
+    incr left -1
+  }
+  return $shares
+}
+
+proc avoid_sync_ending {chain pattern} {
+  set last [lindex $chain end]
+  if {![string match $pattern [$last getName]]} { return $chain }
+  for {set index [expr {[llength $chain] - 2}]} {$index >= 0} {incr index -1} {
+    if {![string match $pattern [[lindex $chain $index] getName]]} {
+      return [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
+    }
+  }
+  error "chain holds only first synchronizer stages"
+}
+
+proc port_net {term} {
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] [$term getName]]
+    $term connect $net
+  }
+  return $net
+}
+
+proc connect_chain {chain in_term out_term} {
+  set net [port_net $in_term]
+  foreach inst $chain {
+    [$inst findITerm SCD] connect $net
+    set q [$inst findITerm Q]
+    set net [$q getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create [block] "scan_[$inst getName]_q"]
+      $q connect $net
+    }
+  }
+
+  # Synthesis drives each scan output from a buffer on a constant. That buffer now takes the last
+  # flop, so that the port does not load the flop's functional net.
+  set out_net [port_net $out_term]
+  set driver ""
+  foreach iterm [$out_net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    if {[[$iterm getInst] findITerm A] ne "NULL"} { set driver [$iterm getInst] } else { $iterm disconnect }
+  }
+  if {$driver eq ""} {
+    regsub -all {[][]} "scan_out_buf_[$out_term getName]" _ name
+    set driver [odb::dbInst_create [block] [[ord::get_db] findMaster $::env(SCAN_BUFFER)] $name]
+    [$driver findITerm X] connect $out_net
+  }
+  set input [$driver findITerm A]
+  set old [$input getNet]
+  $input disconnect
+  $input connect $net
+  lassign [[lindex $chain end] getLocation] x y
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  if {$old ne "NULL"} { remove_dangling $old }
+}
+
+# a constant that no longer drives anything goes, with its tie cell
+proc remove_dangling {net} {
+  set sinks 0
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend ties [$iterm getInst] } else { incr sinks }
+  }
+  if {$sinks || [llength [$net getBTerms]]} return
+  foreach tie $ties { odb::dbInst_destroy $tie }
+  odb::dbNet_destroy $net
+}
+
+proc stitch_chains {chain_count {first {}}} {
+  set found [scan_domains]
+  set domains {}
+  foreach clock [concat $first [lsort [dict keys $found]]] {
+    if {[dict exists $found $clock] && ![dict exists $domains $clock]} { dict set domains $clock [dict get $found $clock] }
+  }
+  set shares [plan_chains $domains $chain_count]
+  set chain_index 0
+  dict for {clock insts} $domains {
+    foreach slice [slices $insts [dict get $shares $clock]] {
+      set in_term [[block] findBTerm "scan_in\[$chain_index\]"]
+      set start [[lindex [$in_term getBPins] 0] getBBox]
+      set chain [nearest_order $slice [$start xCenter] [$start yCenter]]
+      set chain [avoid_sync_ending $chain $::env(SYNC_FIRST_STAGE)]
+      set out_term [[block] findBTerm "scan_out\[$chain_index\]"]
+      connect_chain $chain $in_term $out_term
+      puts [format "chain %d: %s, %d flops" $chain_index $clock [llength $chain]]
+      incr chain_index
+    }
+  }
+}
