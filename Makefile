@@ -50,10 +50,21 @@ synth-part: $(PART_NETLIST)
 synth-top: $(TOP_NETLIST)
 	python3 scripts/synth_report.py $(TOP_SYNTH)
 
-$(PART_NETLIST): $(PART_FILES) constraints/dbf_part_func.sdc $(SYNTH_SCRIPTS)
+# stamps hold the inputs' content digests, and stages depend on the stamps
+STAMPS := $(BUILD)/stamps
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth-part.sum: FORCE
+	@scripts/stamp.sh $@ $(PART_FILES) constraints/dbf_part_func.sdc $(SYNTH_SCRIPTS)
+
+$(STAMPS)/synth-top.sum: FORCE
+	@scripts/stamp.sh $@ $(TOP_FILES) constraints/dbf_top_func.sdc $(SYNTH_SCRIPTS)
+
+$(PART_NETLIST): $(STAMPS)/synth-part.sum
 	$(call synthesize,dbf_part,$(PART_SYNTH),constraints/dbf_part_func.sdc,$(PART_FILES),$(PART_MACROS),,$(PART_RESETS))
 
-$(TOP_NETLIST): $(TOP_FILES) constraints/dbf_top_func.sdc $(SYNTH_SCRIPTS)
+$(TOP_NETLIST): $(STAMPS)/synth-top.sum
 	$(call synthesize,dbf_top,$(TOP_SYNTH),constraints/dbf_top_func.sdc,$(TOP_FILES),$(TOP_MACROS),dbf_part,$(TOP_RESETS))
 
 # equivalence with the RTL; the top takes its partitions as black boxes
