@@ -744,29 +744,17 @@ module tb_dbf;
     if (figure < THROUGHPUT_MIN) fail($sformatf("throughput %0d beam samples per 1000 clk_half cycles, expected %0d", figure, THROUGHPUT_MIN));
   endtask
 
-  // every beam at D_min + 0.5 with unit gain and taper, one impulse on every element
-  task automatic test_latency();
-    int impulse;
+  // impulse stream at D_min + 0.5 with unit gain and taper, zero from the beams outside the mask
+  task automatic impulse_stream(input int count, input int impulse, input logic [3:0] beams);
     int taps_i [4];
     int taps_q [4];
     int y_i;
     int y_q;
     int c_i;
     int c_q;
-    int worst;
-    int latency [4];
     logic [31:0] word;
-    start_run(200.0, 1'b0);
-    for (int g = 0; g < ELEMENTS; g++) begin
-      apb_write(cal_address(g, 1), D_MIN + 32'h8000);
-      apb_write(cal_address(g, 2), 32'h0000_07FF);
-    end
-    for (int b = 0; b < 4; b++) write_entry(b, 0, traj_entry(0, 0, 0, 0, 128, 256, 1'b1));
-    apb_write(A_CTRL, 32'hF);
-
     case_name = "latency";
-    impulse = 48;
-    in_count = 80;
+    in_count = count;
     cfg_count = 0;
     for (int i = 0; i < in_count; i++) begin
       in_mem[i] = '0;
@@ -783,19 +771,34 @@ module tb_dbf;
       c_i = (y_i * 2046) >>> 9;
       c_q = (y_q * 2046) >>> 9;
       word = {sat16((ELEMENTS * c_q + 2) >>> 2), sat16((ELEMENTS * c_i + 2) >>> 2)};
-      exp_mem[k] = {4{word}};
+      for (int b = 0; b < 4; b++) exp_mem[k][32*b +: 32] = beams[b] ? word : 32'h0;
     end
     exp_count = in_count;
     valid_count = in_count;
     extend_deadline(real'(600 + 4 * in_count + 400) * period_ns);
-
     repeat (600) @(posedge clk_bf);
     arm_compare();
-    for (int b = 0; b < 4; b++) first_change[b] = -1.0;
-    mark_line = impulse;
-    latency_on = 1'b1;
     case_stream();
     case_finish();
+  endtask
+
+  // every beam at D_min + 0.5 with unit gain and taper, one impulse on every element
+  task automatic test_latency();
+    int worst;
+    int latency [4];
+    int first_sample;
+    start_run(200.0, 1'b0);
+    for (int g = 0; g < ELEMENTS; g++) begin
+      apb_write(cal_address(g, 1), D_MIN + 32'h8000);
+      apb_write(cal_address(g, 2), 32'h0000_07FF);
+    end
+    for (int b = 0; b < 4; b++) write_entry(b, 0, traj_entry(0, 0, 0, 0, 128, 256, 1'b1));
+    apb_write(A_CTRL, 32'hF);
+
+    for (int b = 0; b < 4; b++) first_change[b] = -1.0;
+    mark_line = 48;
+    latency_on = 1'b1;
+    impulse_stream(80, 48, 4'hF);
     latency_on = 1'b0;
     worst = 0;
     for (int b = 0; b < 4; b++) begin
@@ -809,6 +812,17 @@ module tb_dbf;
     if (worst != LATENCY_CYCLES) fail($sformatf("latency %0d cycles, the specification gives %0d", worst, LATENCY_CYCLES));
     apb_expect(A_STATUS, 32'h0000_000F, 32'hFFFF_FFFF, "STATUS after the latency stream");
     for (int b = 0; b < 4; b++) apb_expect(A_START + 12'(4 * b), 32'h0, 32'hFFFF, "START_SAMPLE of a beam enabled before the stream");
+
+    // disabled beams send zero, and beams enabled again restart with a jump
+    apb_write(A_CTRL, 32'h0);
+    impulse_stream(40, 20, 4'h0);
+    apb_expect(A_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS with every beam disabled");
+    apb_write(A_CTRL, 32'h5);
+    first_sample = samples_since_reset;
+    impulse_stream(40, 20, 4'h5);
+    apb_expect(A_STATUS, 32'h0000_0005, 32'hFFFF_FFFF, "STATUS with beams 0 and 2 enabled again");
+    apb_expect(A_START, 32'(first_sample), 32'hFFFF, "START_SAMPLE 0 after it was enabled again");
+    apb_expect(A_START + 12'h008, 32'(first_sample), 32'hFFFF, "START_SAMPLE 2 after it was enabled again");
   endtask
 
   // rst_n alone in mid-traffic, with a write during it and one in the first cycle after it
@@ -1041,6 +1055,9 @@ module tb_dbf;
       $display("phase: rst_n asserted in phase %0d, clocks restarted at phase 0, %0d clk_bf edges after it rose", p, restart_seen);
     end
     wait_apb_ready(release_time);
+    case_configure(reset_case);
+    case_stream();
+    case_finish();
   endtask
 
   // register map
