@@ -7,14 +7,12 @@ module beam_sum
   input  logic [PARTS-1:0][PART_W-1:0] part_q,
   input  logic [PARTS-1:0][1:0]        part_beam,
   input  logic [PARTS-1:0]             part_valid,
-  output logic [2*BEAM_W-1:0]          beam_word,
+  output logic [1:0][PART_W-1:0]       beam_rounded,
   output logic                         beam_valid
 );
 
   localparam int SUM_W = PART_W + 2;
-  localparam logic signed [SUM_W-1:0] ROUND = SUM_W'(2);
-  localparam logic signed [SUM_W-1:0] BEAM_MAX = SUM_W'(32767);
-  localparam logic signed [SUM_W-1:0] BEAM_MIN = -SUM_W'(32768);
+  localparam logic [SUM_W-1:0] ROUND = SUM_W'(2);
 
   // first registers, straight from the partition ports
   logic [PARTS-1:0][PART_W-1:0] first_i;
@@ -44,53 +42,60 @@ module beam_sum
       else $error("beam_sum: partition %0d out of step with partition 0", p);
   end
 
-  // sum of the partials
-  logic signed [SUM_W-1:0] sum_i;
-  logic signed [SUM_W-1:0] sum_q;
-  logic                    sum_valid;
+  // carry-save sum of the four partials and the rounding constant, so that the next cycle
+  // holds a single carry-propagate add
+  function automatic logic [1:0][SUM_W-1:0] carry_save(logic [SUM_W-1:0] a, logic [SUM_W-1:0] b,
+                                                      logic [SUM_W-1:0] c);
+    logic [1:0][SUM_W-1:0] result;
+    result[0] = a ^ b ^ c;
+    result[1] = ((a & b) | (a & c) | (b & c)) << 1;
+    return result;
+  endfunction
+
+  logic [1:0][SUM_W-1:0] save_i;
+  logic [1:0][SUM_W-1:0] save_q;
+  logic                  save_valid;
 
   always_ff @(posedge clk_bf) begin
-    logic signed [SUM_W-1:0] total_i;
-    logic signed [SUM_W-1:0] total_q;
-    total_i = '0;
-    total_q = '0;
-    for (int p = 0; p < PARTS; p++) begin
-      total_i = total_i + SUM_W'($signed(first_i[p]));
-      total_q = total_q + SUM_W'($signed(first_q[p]));
-    end
-    sum_i <= total_i;
-    sum_q <= total_q;
+    logic [1:0][SUM_W-1:0] level_i;
+    logic [1:0][SUM_W-1:0] level_q;
+    level_i = carry_save(SUM_W'($signed(first_i[0])), SUM_W'($signed(first_i[1])),
+                         SUM_W'($signed(first_i[2])));
+    level_q = carry_save(SUM_W'($signed(first_q[0])), SUM_W'($signed(first_q[1])),
+                         SUM_W'($signed(first_q[2])));
+    level_i = carry_save(level_i[0], level_i[1], SUM_W'($signed(first_i[3])));
+    level_q = carry_save(level_q[0], level_q[1], SUM_W'($signed(first_q[3])));
+    save_i <= carry_save(level_i[0], level_i[1], ROUND);
+    save_q <= carry_save(level_q[0], level_q[1], ROUND);
   end
 
   always_ff @(posedge clk_bf or negedge rst_n) begin
     if (!rst_n) begin
-      sum_valid <= 1'b0;
+      save_valid <= 1'b0;
     end else begin
-      sum_valid <= first_valid[0];
+      save_valid <= first_valid[0];
     end
   end
 
-  // rounding and saturation
-  function automatic logic [BEAM_W-1:0] round_saturate(logic signed [SUM_W-1:0] sum);
-    logic signed [SUM_W-1:0] rounded;
-    rounded = (sum + ROUND) >>> 2;
-    if (rounded > BEAM_MAX) begin
-      return 16'h7FFF;
-    end else if (rounded < BEAM_MIN) begin
-      return 16'h8000;
-    end
-    return rounded[BEAM_W-1:0];
-  endfunction
+  // sum and rounding; beam_out saturates to 16 bits
+  // verilator lint_off UNUSEDSIGNAL
+  logic [SUM_W-1:0] sum_i;
+  logic [SUM_W-1:0] sum_q;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign sum_i = save_i[0] + save_i[1];
+  assign sum_q = save_q[0] + save_q[1];
 
   always_ff @(posedge clk_bf) begin
-    beam_word <= {round_saturate(sum_q), round_saturate(sum_i)};
+    beam_rounded[0] <= sum_i[SUM_W-1:2];
+    beam_rounded[1] <= sum_q[SUM_W-1:2];
   end
 
   always_ff @(posedge clk_bf or negedge rst_n) begin
     if (!rst_n) begin
       beam_valid <= 1'b0;
     end else begin
-      beam_valid <= sum_valid;
+      beam_valid <= save_valid;
     end
   end
 

@@ -168,7 +168,6 @@ module dbf_top
     .clk_half(clk_half),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .phase(phase),
     .next_valid(next_valid),
     .beam_enable(beam_enable),
     .carrier_ratio(carrier_ratio),
@@ -286,8 +285,8 @@ module dbf_top
   );
 
   // beam sum and output
-  logic [2*BEAM_W-1:0] beam_word;
-  logic                beam_word_valid;
+  logic [1:0][PART_W-1:0] beam_rounded;
+  logic                   beam_rounded_valid;
 
   beam_sum u_beam_sum (
     .clk_bf(clk_bf_gated),
@@ -296,8 +295,8 @@ module dbf_top
     .part_q(part_q),
     .part_beam(part_beam),
     .part_valid(part_valid),
-    .beam_word(beam_word),
-    .beam_valid(beam_word_valid)
+    .beam_rounded(beam_rounded),
+    .beam_valid(beam_rounded_valid)
   );
 
   beam_out u_beam_out (
@@ -305,8 +304,8 @@ module dbf_top
     .clk_half(clk_half),
     .rst_n(core_rst_n),
     .phase(phase),
-    .beam_word(beam_word),
-    .beam_word_valid(beam_word_valid),
+    .beam_rounded(beam_rounded),
+    .beam_rounded_valid(beam_rounded_valid),
     .beam_data(beam_data),
     .beam_index(beam_index),
     .beam_valid(beam_valid)

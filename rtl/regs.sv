@@ -227,11 +227,23 @@ module regs
     end
   end
 
-  assign cal_x = cal_position[cal_index][7:0];
-  assign cal_y = cal_position[cal_index][15:8];
-  assign cal_offset = cal_delay[cal_index];
-  assign cal_gain_i = cal_gain[cal_index][11:0];
-  assign cal_gain_q = cal_gain[cal_index][23:12];
+  // element selected by the steering engine, which never asks past the last element
+  always_comb begin
+    cal_x = '0;
+    cal_y = '0;
+    cal_offset = '0;
+    cal_gain_i = '0;
+    cal_gain_q = '0;
+    for (int g = 0; g < ELEMENTS; g++) begin
+      if (cal_index == ELEMENT_INDEX_W'(g)) begin
+        cal_x = cal_position[g][7:0];
+        cal_y = cal_position[g][15:8];
+        cal_offset = cal_delay[g];
+        cal_gain_i = cal_gain[g][11:0];
+        cal_gain_q = cal_gain[g][23:12];
+      end
+    end
+  end
 
   // trajectory access window
   logic [9:0]  traj_addr;

@@ -4,7 +4,6 @@ module steer
   input  logic                                clk_half,
   input  logic                                rst_n,
   input  logic                                scan_en,
-  input  logic [1:0]                          phase,
   input  logic                                next_valid,
   input  logic [BEAMS-1:0]                    beam_enable,
   input  logic [15:0]                         carrier_ratio,
@@ -57,13 +56,23 @@ module steer
     logic [2:0] element;
   } tag_t;
 
-  // the counter reads 3 before a clk_half edge that starts phase 0, and 1 before one that
-  // starts phase 2
+  // Which edge comes next is kept by a clk_half register of its own and not decoded from the
+  // phase counter, because the counter's clk_bf paths into the operand selects would have one
+  // clk_bf period only. The first clk_half edge after reset starts phase 0.
+  logic last_phase0;
   logic edge_phase0;
   logic edge_phase2;
 
-  assign edge_phase0 = phase == 2'd3;
-  assign edge_phase2 = phase == 2'd1;
+  always_ff @(posedge clk_half or negedge rst_n) begin
+    if (!rst_n) begin
+      last_phase0 <= 1'b0;
+    end else begin
+      last_phase0 <= edge_phase0;
+    end
+  end
+
+  assign edge_phase0 = !last_phase0;
+  assign edge_phase2 = last_phase0;
 
   // sample index, counted at the edge that writes the sample
   always_ff @(posedge clk_half or negedge rst_n) begin
@@ -212,6 +221,7 @@ module steer
   // job engine
   logic [5:0]         job_cycle;
   logic [2:0]         job_beams;
+  logic [15:0]        job_ratio;
   logic [2:0]         enabled_beams;
   logic [COUNT_W-1:0] element_count;
   logic               element_entry;
@@ -244,11 +254,13 @@ module steer
       job_beam <= '0;
       job_cycle <= '0;
       job_beams <= '0;
+      job_ratio <= '0;
     end else if (job_start) begin
       job_active <= 1'b1;
       job_beam <= grant_beam;
       job_cycle <= '0;
       job_beams <= enabled_beams;
+      job_ratio <= carrier_ratio;
     end else if (job_abort || job_finish) begin
       job_active <= 1'b0;
     end else if (job_active) begin
@@ -310,7 +322,6 @@ module steer
   tag_t               stage2_tag;
   tag_t               stage3_tag;
   tag_t               stage4_tag;
-  logic signed [7:0]  element_x;
   logic signed [7:0]  element_y;
   logic [DELAY_W-1:0] element_offset;
   logic signed [11:0] element_gain_i;
@@ -342,7 +353,6 @@ module steer
 
   always_ff @(posedge clk_half) begin
     if (element_entry) begin
-      element_x <= cal_x;
       element_y <= cal_y;
       element_offset <= cal_offset;
       element_gain_i <= cal_gain_i;
@@ -364,9 +374,18 @@ module steer
   logic signed [11:0] stage1_gain_i;
   logic signed [11:0] stage1_gain_q;
 
-  assign position = edge_phase0 ? element_x : element_y;
-  assign slope = edge_phase0 ? job_sx : job_sy;
-  assign slope_rate = edge_phase0 ? job_rx : job_ry;
+  // operands registered a cycle ahead, x and the x slopes after a phase-2 edge and y and the y
+  // slopes after a phase-0 edge, so that no select sits in front of the multipliers
+  always_ff @(posedge clk_half) begin
+    if (element_entry) begin
+      position <= cal_x;
+    end else if (edge_phase0 && element_tag.valid) begin
+      position <= element_y;
+    end
+    slope <= edge_phase2 ? job_sx : job_sy;
+    slope_rate <= edge_phase2 ? job_rx : job_ry;
+  end
+
   assign geo_product = position * slope;
   assign rate_product = position * slope_rate;
 
@@ -392,22 +411,28 @@ module steer
   // verilator lint_on UNUSEDSIGNAL
   logic signed [29:0] half_draw;
   logic signed [27:0] half_rate_dwell;
-  logic [9:0]         half_angle;
   logic               drift_cycle;
 
   // the multiplier forms dwell times carrier ratio once per job, in the cycle before the
-  // first element reaches it
-  assign drift_cycle = job_active && job_cycle == 6'd2;
-  assign rate_operand = drift_cycle ? $signed({1'b0, carrier_ratio}) : stage1_rate;
+  // first element reaches it; the select is a register to keep the job counter's decode off
+  // the multiplier path
+  always_ff @(posedge clk_half or negedge rst_n) begin
+    if (!rst_n) begin
+      drift_cycle <= 1'b0;
+    end else begin
+      drift_cycle <= job_active && !job_abort && job_cycle == 6'd1;
+    end
+  end
+
+  assign rate_operand = drift_cycle ? $signed({1'b0, job_ratio}) : stage1_rate;
   assign rate_dwell = rate_operand * $signed({1'b0, job_dwell});
   assign draw_sum = $signed({5'd0, stage1_offset}) + (30'(stage1_geo) <<< 6);
-  assign angle_product = carrier_ratio * stage1_geo[15:0];
+  assign angle_product = job_ratio * stage1_geo[15:0];
 
   always_ff @(posedge clk_half) begin
     if (edge_phase0 && (stage1_tag.valid || drift_cycle)) begin
       half_draw <= draw_sum;
       half_rate_dwell <= rate_dwell;
-      half_angle <= angle_product[15:6];
     end
     if (job_active && job_cycle == 6'd3) begin
       drift_rate <= half_rate_dwell >= 28'sd524288 ? DRIFT_CAP : half_rate_dwell[19:0];
@@ -422,14 +447,20 @@ module steer
   logic               delay_outside;
   logic [DELAY_W-1:0] stage2_delay;
   logic               stage2_range;
-  logic signed [11:0] stage2_cos;
-  logic [9:0]         stage2_angle;
+  logic signed [11:0] trig_latest;
   logic signed [11:0] stage2_gain_i;
   logic signed [11:0] stage2_gain_q;
   logic               stage2_rate_sign;
 
-  // SIN[k] equals COS[k - 256], which the table generator checks
-  assign trig_angle = edge_phase0 ? stage2_angle - 10'd256 : half_angle;
+  // SIN[k] equals COS[k - 256], which the table generator checks; the angle register holds
+  // the carrier phase for C and then the phase less 256 for S
+  always_ff @(posedge clk_half) begin
+    if (edge_phase0 && stage1_tag.valid) begin
+      trig_angle <= angle_product[15:6];
+    end else if (edge_phase2 && stage1_tag.valid) begin
+      trig_angle <= trig_angle - 10'd256;
+    end
+  end
 
   trig_table u_trig_table (
     .angle(trig_angle),
@@ -454,8 +485,6 @@ module steer
     if (edge_phase2 && stage1_tag.valid) begin
       stage2_delay <= delay_clamped;
       stage2_range <= delay_outside;
-      stage2_cos <= trig_value;
-      stage2_angle <= half_angle;
       stage2_gain_i <= stage1_gain_i;
       stage2_gain_q <= stage1_gain_q;
       stage2_rate_sign <= stage1_rate[16];
@@ -463,38 +492,40 @@ module steer
   end
 
   // rotation, products with C on phase 0 and with S on phase 2
-  logic signed [11:0] trig_operand;
+  // One register takes every table value, C on phase 2 and S on phase 0, so that it holds the
+  // operand each multiplier cycle needs and no select sits in front of the multipliers.
   logic signed [23:0] gain_i_product;
   logic signed [23:0] gain_q_product;
-  logic signed [11:0] half_sin;
   logic signed [23:0] half_i_cos;
   logic signed [23:0] half_q_cos;
   // verilator lint_off UNUSEDSIGNAL
   logic signed [24:0] rotate_i;
   logic signed [24:0] rotate_q;
   // verilator lint_on UNUSEDSIGNAL
-  logic signed [13:0] stage3_i;
   logic signed [13:0] stage3_q;
 
-  assign trig_operand = edge_phase0 ? stage2_cos : half_sin;
-  assign gain_i_product = stage2_gain_i * trig_operand;
-  assign gain_q_product = stage2_gain_q * trig_operand;
+  always_ff @(posedge clk_half) begin
+    if ((edge_phase2 && stage1_tag.valid) || (edge_phase0 && stage2_tag.valid)) begin
+      trig_latest <= trig_value;
+    end
+  end
+
+  assign gain_i_product = stage2_gain_i * trig_latest;
+  assign gain_q_product = stage2_gain_q * trig_latest;
   assign rotate_i = 25'(half_i_cos) + 25'(gain_q_product);
   assign rotate_q = 25'(half_q_cos) - 25'(gain_i_product);
 
   always_ff @(posedge clk_half) begin
     if (edge_phase0 && stage2_tag.valid) begin
-      half_sin <= trig_value;
       half_i_cos <= gain_i_product;
       half_q_cos <= gain_q_product;
     end
     if (edge_phase2 && stage2_tag.valid) begin
-      stage3_i <= rotate_i[24:11];
       stage3_q <= rotate_q[24:11];
     end
   end
 
-  // taper, wI on phase 0 and wQ on phase 2
+  // taper, wI on phase 0 and wQ on phase 2, with the operand registered as for the rotation
   logic signed [13:0] taper_operand;
   // verilator lint_off UNUSEDSIGNAL
   logic signed [21:0] taper_product;
@@ -504,7 +535,14 @@ module steer
   logic [11:0]        half_weight_i;
   logic [11:0]        stage4_weight_q;
 
-  assign taper_operand = edge_phase0 ? stage3_i : stage3_q;
+  always_ff @(posedge clk_half) begin
+    if (edge_phase2 && stage2_tag.valid) begin
+      taper_operand <= rotate_i[24:11];
+    end else if (edge_phase0 && stage3_tag.valid) begin
+      taper_operand <= stage3_q;
+    end
+  end
+
   assign taper_product = taper_operand * $signed({1'b0, job_taper});
   assign tapered = taper_product[21:7];
 

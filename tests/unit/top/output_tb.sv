@@ -45,8 +45,8 @@ module output_tb;
   logic [PARTS-1:0][PART_W-1:0] part_q;
   logic [PARTS-1:0][1:0]        part_beam;
   logic [PARTS-1:0]             part_valid;
-  logic [2*BEAM_W-1:0]          beam_word;
-  logic                         beam_word_valid;
+  logic [1:0][PART_W-1:0]       beam_rounded;
+  logic                         beam_rounded_valid;
   logic [63:0]                  beam_data;
   logic [1:0]                   beam_index;
   logic                         beam_valid;
@@ -58,8 +58,8 @@ module output_tb;
     .part_q(part_q),
     .part_beam(part_beam),
     .part_valid(part_valid),
-    .beam_word(beam_word),
-    .beam_valid(beam_word_valid)
+    .beam_rounded(beam_rounded),
+    .beam_valid(beam_rounded_valid)
   );
 
   beam_out u_beam_out (
@@ -67,8 +67,8 @@ module output_tb;
     .clk_half(clk_half),
     .rst_n(core_rst_n),
     .phase(phase),
-    .beam_word(beam_word),
-    .beam_word_valid(beam_word_valid),
+    .beam_rounded(beam_rounded),
+    .beam_rounded_valid(beam_rounded_valid),
     .beam_data(beam_data),
     .beam_index(beam_index),
     .beam_valid(beam_valid)

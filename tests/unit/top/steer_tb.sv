@@ -81,7 +81,6 @@ module steer_tb;
     .clk_half(clk_half),
     .rst_n(core_rst_n),
     .scan_en(1'b0),
-    .phase(phase),
     .next_valid(next_valid),
     .beam_enable(beam_enable),
     .carrier_ratio(carrier_ratio),
