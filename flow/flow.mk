@@ -104,9 +104,9 @@ $(TOP_DIR)/3_3_detail_place.odb: flow/top/3_3_detail_place.tcl $(TOP_DIR)/3_2_sc
 # pictures from the DEF, in the open tool
 pictures: $(PART_DIR)/3_3_detail_place.odb $(TOP_DIR)/3_3_detail_place.odb
 	@mkdir -p $(PNR_DIR)/pictures
-	LEVEL=part DEF=$(PART_DIR)/3_3_detail_place.def IMAGE=$(PNR_DIR)/pictures/dbf_part_place.png QT_QPA_PLATFORM=offscreen \
+	LEVEL=part RESOLUTION=1.0 DEF=$(PART_DIR)/3_3_detail_place.def IMAGE=$(PNR_DIR)/pictures/dbf_part_place.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/pictures/dbf_part.log 2>&1
-	LEVEL=top DEF=$(TOP_DIR)/3_3_detail_place.def IMAGE=$(PNR_DIR)/pictures/dbf_top_place.png QT_QPA_PLATFORM=offscreen \
+	LEVEL=top RESOLUTION=3.0 DEF=$(TOP_DIR)/3_3_detail_place.def IMAGE=$(PNR_DIR)/pictures/dbf_top_place.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/pictures/dbf_top.log 2>&1
 
 # floorplan and scan rules on the placed design

@@ -1,0 +1,110 @@
+source $::env(FLOW_DIR)/common.tcl
+load_stage 2_1_floorplan
+
+proc place_row {terms layers start step edge position} {
+  set index 0
+  foreach term $terms {
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    set along [expr {$start + $index * $step}]
+    if {$edge eq "horizontal"} { set location [list $along $position] } else { set location [list $position $along] }
+    place_pin -pin_name [$term getName] -layer $layer -location $location
+    incr index
+  }
+}
+
+proc ports {patterns} {
+  set terms {}
+  foreach pattern $patterns { lappend terms {*}[bus_bits $pattern] }
+  return $terms
+}
+
+set die [[block] getDieArea]
+set die_ux [microns [$die xMax]]
+set die_uy [microns [$die yMax]]
+set parts [insts_of_master $::env(PART_MASTER)]
+set rams [insts_of_master $::env(TOP_RAM)]
+set ver_step $::env(SITE_WIDTH)
+set hor_step [expr {$::env(ROW_HEIGHT) / 9}]
+
+# The placer's pull to the boundary goes by the bounding box and would move notch pins to the outer
+# edges, so each pin is given its centre half a pin length inside its own edge.
+set inset [expr {$::env(PIN_LENGTH) / 2}]
+
+# notch corner, from the die polygon
+set notch_x 0
+set notch_y 0
+set polygon [[[block] getDieAreaPolygon] getPoints]
+foreach point $polygon {
+  lassign $point x y
+  if {$x > 0 && $x < [$die xMax] && $y > 0 && $y < [$die yMax]} {
+    set notch_x [microns $x]
+    set notch_y [microns $y]
+  }
+}
+puts [format "notch corner at %.2f %.2f um" $notch_x $notch_y]
+
+# north edge: clocks, resets and scan at the west end of the top region, then the APB
+set north_row_ux 0
+foreach part $parts {
+  set box [$part getBBox]
+  if {[microns [$box yMax]] > $notch_y + 1 && [microns [$box xMax]] < $notch_x + 1} {
+    set north_row_ux [expr {max($north_row_ux, [microns [$box xMax]])}]
+  }
+}
+set north [ports {clk_bf rst_n scan_clk scan_mode scan_en scan_in* scan_out* pclk presetn psel penable pwrite
+  paddr* pwdata* prdata* pready pslverr}]
+set start [snap_up [expr {$north_row_ux + $::env(PART_GAP) + 20}] $ver_step]
+place_row $north $::env(PIN_VER_LAYERS) $start $ver_step horizontal [expr {$die_uy - $inset}]
+
+# east edge: beam outputs between the top region's floor and the lowest trajectory RAM
+set ram_ly [tcl::mathfunc::min {*}[lmap ram $rams { microns [[$ram getBBox] yMin] }]]
+set east [ports {beam_data* beam_index* beam_valid beam_clk}]
+set span [expr {([llength $east] - 1) * $hor_step}]
+set start [snap_down [expr {($notch_y + $ram_ly - $span) / 2}] $hor_step]
+place_row $east $::env(PIN_HOR_LAYERS) $start $hor_step vertical [expr {$die_ux - $inset}]
+
+# Notch, north edge: each element bit stands right below the partition pin that takes it, on the
+# same layer, so that the channel carries straight wires through the converter registers.
+set bits_per_part [expr {[llength [bus_bits cnv_data*]] / [llength $parts]}]
+foreach part $parts index [lsort -integer [lmap part $parts { regexp -inline {\d+$} [$part getName] }]] {
+  set box [$part getBBox]
+  if {[microns [$box yMin]] < $notch_y} continue
+  foreach bit [lsearch -all -inline -glob [lmap term [[$part getMaster] getMTerms] { $term getName }] elem_data*] {
+    set mterm [[$part getMaster] findMTerm $bit]
+    set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set layer [[$shape getTechLayer] getName]
+    set x [microns [expr {[$box xMin] + ([$shape xMin] + [$shape xMax]) / 2}]]
+    regexp {\[(\d+)\]} $bit -> element_bit
+    set global [expr {$index * $bits_per_part + $element_bit}]
+    place_pin -pin_name "cnv_data\[$global\]" -layer $layer -location [list $x [expr {$notch_y + $inset}]]
+  }
+}
+
+# Notch, east edge: u_part2's elements at the bottom, beside the south channel; u_part3's at the top,
+# beside the gap that leads to the top region; valid and forwarded clock above them
+set south_parts {}
+foreach part $parts index [lsort -integer [lmap part $parts { regexp -inline {\d+$} [$part getName] }]] {
+  set box [$part getBBox]
+  if {[microns [$box yMin]] > $notch_y} continue
+  lappend south_parts [list [microns [$box yMin]] $index]
+}
+set south_parts [lsort -real -index 0 $south_parts]
+lassign [lindex $south_parts 0] - low_index
+lassign [lindex $south_parts 1] - high_index
+set low [lrange [bus_bits cnv_data*] [expr {$low_index * $bits_per_part}] [expr {($low_index + 1) * $bits_per_part - 1}]]
+set high [lrange [bus_bits cnv_data*] [expr {$high_index * $bits_per_part}] [expr {($high_index + 1) * $bits_per_part - 1}]]
+lappend high {*}[ports {cnv_valid cnv_clk}]
+set start [snap_up [expr {$::env(TOP_CORE_MARGIN_Y) + 4}] $hor_step]
+place_row $low $::env(PIN_HOR_LAYERS) $start $hor_step vertical [expr {$notch_x + $inset}]
+set start [snap_down [expr {$notch_y - 4 - ([llength $high] - 1) * $hor_step}] $hor_step]
+place_row $high $::env(PIN_HOR_LAYERS) $start $hor_step vertical [expr {$notch_x + $inset}]
+
+# every signal port must have been placed
+foreach term [[block] getBTerms] {
+  if {[[$term getNet] getSigType] ne "SIGNAL"} continue
+  if {[$term getFirstPinPlacementStatus] eq "NONE" || [$term getFirstPinPlacementStatus] eq "UNPLACED"} {
+    error "port [$term getName] has no place"
+  }
+}
+
+save_stage 2_2_pins

@@ -1,0 +1,31 @@
+source $::env(FLOW_DIR)/common.tcl
+load_stage 3_2_scan_stitch
+read_timing
+set_thread_count $::env(THREADS)
+set_routing_layers -signal $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
+
+# Buffers for slew, load and fanout. The functional constraints hold scan_en at 0, and a port under
+# case analysis keeps all its loads, so the case is lifted while the scan enable tree is built.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+
+# setup repair by placement estimates, so that the figures below show what the tree stage inherits
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_utilization placed
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+file mkdir $::results/reports
+global_route -verbose -congestion_report_file $::results/reports/congestion.rpt -allow_congestion
+
+write_verilog $::results/3_3_detail_place.v
+save_stage 3_3_detail_place
