@@ -91,9 +91,9 @@ module regs
   end
 
   // address decode
-  logic [11:0] cal_address;
-  logic [7:0]  cal_element;
-  logic        hit_cal;
+  logic [ELEMENTS-1:0] hit_element;
+  logic [1:0]          cal_field;
+  logic                hit_cal;
   logic        hit_ctrl;
   logic        hit_ratio;
   logic        hit_status;
@@ -101,10 +101,17 @@ module regs
   logic        hit_traj_lo;
   logic        hit_traj_hi;
 
-  assign cal_address = command_addr - ADDR_CAL;
-  assign cal_element = cal_address[11:4];
-  assign hit_cal = command_addr >= ADDR_CAL && cal_element < 8'(ELEMENTS)
-                   && cal_address[3:2] != 2'd3 && cal_address[1:0] == 2'd0;
+  // element g at ADDR_CAL + 16g, compared as a constant to keep the write enables shallow
+  assign cal_field = command_addr[3:2];
+
+  always_comb begin
+    for (int g = 0; g < ELEMENTS; g++) begin
+      hit_element[g] = command_addr[11:4] == ADDR_CAL[11:4] + 8'(g) && cal_field != 2'd3
+                       && command_addr[1:0] == 2'd0;
+    end
+  end
+
+  assign hit_cal = |hit_element;
   assign hit_ctrl = command_addr == ADDR_CTRL;
   assign hit_ratio = command_addr == ADDR_CARRIER_RATIO;
   assign hit_status = command_addr == ADDR_STATUS;
@@ -218,12 +225,16 @@ module regs
       cal_position <= '0;
       cal_delay <= '0;
       cal_gain <= '0;
-    end else if (write_strobe && hit_cal) begin
-      case (cal_address[3:2])
-        2'd0: cal_position[cal_element] <= command_wdata[15:0];
-        2'd1: cal_delay[cal_element] <= command_wdata[DELAY_W-1:0];
-        default: cal_gain[cal_element] <= {command_wdata[27:16], command_wdata[11:0]};
-      endcase
+    end else if (write_strobe) begin
+      for (int g = 0; g < ELEMENTS; g++) begin
+        if (hit_element[g]) begin
+          case (cal_field)
+            2'd0: cal_position[g] <= command_wdata[15:0];
+            2'd1: cal_delay[g] <= command_wdata[DELAY_W-1:0];
+            default: cal_gain[g] <= {command_wdata[27:16], command_wdata[11:0]};
+          endcase
+        end
+      end
     end
   end
 
@@ -301,12 +312,14 @@ module regs
         read_value[7:0] = point[b];
       end
     end
-    if (hit_cal) begin
-      case (cal_address[3:2])
-        2'd0: read_value[15:0] = cal_position[cal_element];
-        2'd1: read_value[DELAY_W-1:0] = cal_delay[cal_element];
-        default: read_value = {4'd0, cal_gain[cal_element][23:12], 4'd0, cal_gain[cal_element][11:0]};
-      endcase
+    for (int g = 0; g < ELEMENTS; g++) begin
+      if (hit_element[g]) begin
+        case (cal_field)
+          2'd0: read_value[15:0] = cal_position[g];
+          2'd1: read_value[DELAY_W-1:0] = cal_delay[g];
+          default: read_value = {4'd0, cal_gain[g][23:12], 4'd0, cal_gain[g][11:0]};
+        endcase
+      end
     end
   end
 

@@ -301,6 +301,9 @@ module apb_tb;
     read_check(12'h034, 32'h0);
     read_check(12'h10C, 32'h0);
     read_check(12'h7FC, 32'h0);
+    write_ok(12'h100 + 12'(16 * ELEMENTS), 32'hFFFF_FFFF);
+    read_check(12'h100 + 12'(16 * ELEMENTS), 32'h0);
+    read_check(12'h102, 32'h0);
     write_ok(12'h7FC, 32'hFFFF_FFFF);
     read_check(12'h000, 32'h44424601);
     for (int k = 0; k < 12; k++) begin
