@@ -32,7 +32,10 @@ module dbf_top
   logic                  clk_half;
   logic                  clk_qtr;
   logic                  pclk_root;
+  // the core reset also reaches the pclk domain as a level, through a synchronizer
+  // verilator lint_off SYNCASYNCNET
   logic                  core_rst_n;
+  // verilator lint_on SYNCASYNCNET
   logic                  apb_rst_n;
   logic [1:0]            phase;
   logic [PARTS-1:0][1:0] part_phase;
