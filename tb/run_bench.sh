@@ -1,6 +1,5 @@
 #!/bin/bash
-# Builds tb_dbf in Verilator and runs every run of design.json's bench list.
-# Usage: tb/run_bench.sh [-j JOBS] [-k] [RUN_NAME ...]   (-k keeps the previous build)
+# usage: tb/run_bench.sh [-j JOBS] [-k] [TEST ...], where -k keeps the last build
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
