@@ -1,6 +1,5 @@
 #!/bin/bash
-# Runs every run of design.json's bench list in poppy, four-state, one compile and run each.
-# Usage: tools/sim_bench.sh [-s SEED] [RUN_NAME ...]
+# usage: tools/sim_bench.sh [-s SEED] [TEST ...]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
