@@ -10,7 +10,8 @@ include tools/tools.mk
 # design description
 design_info = $(shell python3 scripts/design_info.py $(1) $(2))
 TOP_FILES := $(call design_info,design.json,files)
-TOP_MACROS := $(call design_info,design.json,macros)
+# the kit's RAMs only; the partition is a black box of the top
+TOP_MACROS := $(filter RM_IHPSG13_%,$(call design_info,design.json,macros))
 TOP_CLOCKS := $(call design_info,design.json,clocks)
 TOP_RESETS := $(call design_info,design.json,resets)
 PART_FILES := $(call design_info,designs/dbf_part.json,files)
