@@ -94,11 +94,13 @@ test-four-state:
 	$(FOUR_STATE_BENCH)
 
 # continuous integration
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+# the partition's bench passes, so its mutants run too; the top's join when its reset runs pass
+CI_TOP_CHECKS ?= lock,design,bench
+CI_PART_CHECKS ?= lock,design,bench,mutants
 CI_FLOW_TARGETS ?= place-part place-top check-floorplan
 
 ci-signoff:
-	signoff run signoff/dbf_top.toml --only $(CI_SIGNOFF_CHECKS)
-	signoff run signoff/dbf_part.toml --only $(CI_SIGNOFF_CHECKS)
+	signoff run signoff/dbf_top.toml --only $(CI_TOP_CHECKS) --out $(BUILD)/signoff/ci_top
+	signoff run signoff/dbf_part.toml --only $(CI_PART_CHECKS) -j 4 --out $(BUILD)/signoff/ci_part
 
-ci: ci-signoff synth $(CI_FLOW_TARGETS) eqcheck-part eqcheck-top early-part early-top
+ci: ci-signoff test synth $(CI_FLOW_TARGETS) check-floorplan-cases eqcheck-part eqcheck-top early-part early-top
