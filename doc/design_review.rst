@@ -40,7 +40,7 @@ are those of the reference model's self-test. The verification plan describes bo
        the clk_half edge that serves it. Enabling a beam is a jump (Reloads and commits,
        interface specification Reload bus).
      - workload with four beams through several points, enable
-     - not run yet
+     - passes (fb831df)
    * - R2
      - A delay RAM word is written in two halves on successive clk_qtr edges. At the plan's
        smallest delay, beam 3, whose read slot falls on the write edge, read a word while its
@@ -52,7 +52,7 @@ are those of the reference model's self-test. The verification plan describes bo
        follows from beam 3's slot for all beams. Latency is recounted to 32 cycles, with
        stages free to move up to 36 (Read slots and the read-after-write rule, Latency).
      - ram_2p assertion in every run, latency (latency_cycles)
-     - not run yet
+     - passes, latency 32 (fb831df)
    * - R3
      - The plan's toggle handshake between pclk and the core lost step when one side was
        reset alone. After rst_n alone the core repeated the last access, and after presetn
@@ -62,7 +62,7 @@ are those of the reference model's self-test. The verification plan describes bo
        other domain and clears both sides, and the slave answers PSLVERR until both sides are
        idle (interface specification, Resets and the APB handshake).
      - reset_core, reset_apb, reset_both
-     - not run yet
+     - fails, listed: reset_apb, reset_both
    * - R4
      - The plan sized the partition at 13 to 15 µm² a cell, but its per-beam state alone is
        about 3,650 flip-flops at E = 4, and at least 5,000 with the pipeline. At 49 to 64 µm²
@@ -76,7 +76,7 @@ are those of the reference model's self-test. The verification plan describes bo
        levers, and a fallback floorplan saves about 0.2 mm² (Floorplan).
      - trial synthesis cell and area report, L area and utilization script at every
        placement
-     - not run yet
+     - L 6.921 mm² placed (fb831df)
    * - R5
      - cnv_data went straight to the partitions' pins. Sign-off counts a port budget from the
        mean clock arrival at the registers but skips hardened blocks, so the 1.5 ns minimum
@@ -89,7 +89,7 @@ are those of the reference model's self-test. The verification plan describes bo
        does not change (Levels and units, Data flow).
      - early constraint check of the top, top hold slack in func at the fast corner,
        hold-buffer share script
-     - not run yet
+     - early run passes; fast-corner hold not run
    * - R6
      - The delay stepped in every period rather than every sample. A cnv_valid gap of four
        periods at R = 0.75 moved D by three samples with nothing written, which steered the
@@ -100,7 +100,7 @@ are those of the reference model's self-test. The verification plan describes bo
        counts and beam_valid follow it. A tap older than the fill count reads as zero (Data
        flow, Window buffer).
      - gaps, reset_core, model zero-tap check, four-state reset simulation
-     - not run yet
+     - gaps passes; reset_core fails, listed
    * - R7
      - The phase counter that enables the root gates had no workable reset. Without one it
        stays unknown in four-state simulation. An asynchronous reset can change a gate enable
@@ -111,7 +111,7 @@ are those of the reference model's self-test. The verification plan describes bo
        by its own synchronized copy of rst_n. The divided and forwarded clocks stop during
        rst_n. The value it is held at was corrected again in R16 (Clocks).
      - phase, four-state reset simulation, sign-off pulse-width slack and skew
-     - not run yet
+     - phase passes; four-state run not written
    * - R8
      - pclk had no root mux, so in shift the APB registers either stayed on pclk or joined a
        chain with registers of an unrelated clock.
@@ -128,7 +128,7 @@ are those of the reference model's self-test. The verification plan describes bo
      - medium
      - Taps x[m−2] to x[m+1], interpolated at 1 − frac(D) from x[m−1] (Farrow filter).
      - model interpolation-error check, every case run against the model
-     - not run yet
+     - passes, 4.6 dB (model check)
    * - R10
      - The port edge lay behind a row of RAMs, which block Metal1 to Metal4, while the
        partition has only horizontal Metal5 above them. About 140 ports then had to pass
@@ -139,7 +139,7 @@ are those of the reference model's self-test. The verification plan describes bo
        in it. The partition is 1,510 µm wide, and the notch's element pins sit below the
        windows (Floorplan).
      - floorplan-rules script, partition placement and global route without overflow
-     - not run yet
+     - passes; partition overflow 1 track
    * - R11
      - The minimum dwell counted the reload traffic of one beam, but one bus serves all of
        them. Four beams at a dwell of 10 samples need 32 periods of bus time per point, so the
@@ -148,7 +148,7 @@ are those of the reference model's self-test. The verification plan describes bo
      - MIN_DWELL = N · (4E + 8) + 8 samples for N enabled beams, 104 for four. A shorter
        dwell runs as the minimum and sets DWELL_ERR (Minimum dwell, Steering engine).
      - dwell with four beams (DWELL_ERR, START_SAMPLE, POINT)
-     - not run yet
+     - passes (fb831df)
    * - R12
      - A partition had no status port and steer never saw the running delay, so a delay that
        ran past D_max was not reported, and without a clamp the read pointer wrapped.
@@ -157,7 +157,7 @@ are those of the reference model's self-test. The verification plan describes bo
        for every element of a point and sets RANGE_ERR when Draw or Dend leaves the range
        (Data flow, Steering engine).
      - range at both ends (outputs and STATUS), model saturation check
-     - not run yet
+     - passes (fb831df)
    * - R13
      - The weights carried no carrier phase of the steering delay, so down-converted beams
        did not steer. With a 12 GHz carrier, 12.5 mm element spacing and a beam at 30°,
@@ -168,7 +168,7 @@ are those of the reference model's self-test. The verification plan describes bo
        the rate would drift the phase by more than a sixteenth of a cycle over the dwell
        (Steering engine, interface specification Register map).
      - model plane-wave check, phase, workload
-     - not run yet
+     - passes (model check, phase)
    * - R14
      - Nothing tied cnv_clk and beam_clk to the clock arrival that the port budgets count
        from. Taken from the root gate, a forwarded clock leaves about 3.5 ns before the clock
@@ -188,7 +188,7 @@ are those of the reference model's self-test. The verification plan describes bo
        when the handshake allows. Only the request, acknowledge and control state are reset
        (interface specification, Resets and the APB handshake).
      - reset_apb, reset_core, reset_both
-     - not run yet
+     - fails, listed: reset runs
    * - R16
      - Holding the phase counter at 3 during reset opens both divided gates, because a gate
        latches its enable in the phase before the edge it passes. clk_half, clk_qtr and the
@@ -197,7 +197,7 @@ are those of the reference model's self-test. The verification plan describes bo
      - The counter is held at 2. g_qtr is enabled at 3 and g_half at 1 and 3, so both stay
        closed during reset and open together at the first phase 0 (Clocks).
      - bench assertion that the forwarded clocks stop during rst_n, in reset_core and phase
-     - not run yet
+     - passes (phase, reset_core assertion)
    * - R17
      - A commit changed W while older samples were still on their way to the multiplier, so
        the last samples of a point took the next point's weight. The shadows could also be
@@ -207,12 +207,12 @@ are those of the reference model's self-test. The verification plan describes bo
        word for a beam until four periods after its commit, and the minimum dwell includes
        that wait (Reloads and commits, Minimum dwell).
      - commit timing of the model in workload, dwell and jumps
-     - not run yet
+     - passes (workload, dwell, jumps)
 
 Open budgets
 ------------
 
-The area budget of R4 spans the limit (6.9 to 7.1 mm² against 7 mm²). It stays open until trial
-synthesis gives the real areas and the floorplan is fixed at RTL freeze. R14 has no check until
-the flat skew script exists, because sign-off does not hold the forwarded clocks to that
-window.
+The trial synthesis set E = 3, and the placed L is 6.921 mm² against the limit of 7 mm²
+(First placement of both levels at E = 3). R14 has no check until the flat skew script exists,
+because sign-off does not hold the forwarded clocks to that window. The statuses name the commit
+whose bench and flow runs gave them.
