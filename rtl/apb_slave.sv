@@ -57,6 +57,8 @@ module apb_slave (
   logic   refuse;
   logic   launch;
   logic   finish;
+  logic   ready_state;
+  logic   error_state;
 
   assign idle = !access_req && !ack_sync;
   assign setup = psel && !penable;
@@ -71,8 +73,8 @@ module apb_slave (
     if (!rst_n) begin
       state <= IDLE;
       access_req <= 1'b0;
-      pready <= 1'b0;
-      pslverr <= 1'b0;
+      ready_state <= 1'b0;
+      error_state <= 1'b0;
       read_response <= 1'b0;
     end else begin
       case (state)
@@ -80,8 +82,8 @@ module apb_slave (
         HOLD: begin
           if (refuse) begin
             state <= RESPOND;
-            pready <= 1'b1;
-            pslverr <= 1'b1;
+            ready_state <= 1'b1;
+            error_state <= 1'b1;
           end else if (launch) begin
             state <= REQUEST;
             access_req <= 1'b1;
@@ -93,19 +95,19 @@ module apb_slave (
           if (core_in_reset) begin
             state <= RESPOND;
             access_req <= 1'b0;
-            pready <= 1'b1;
-            pslverr <= 1'b1;
+            ready_state <= 1'b1;
+            error_state <= 1'b1;
           end else if (ack_sync) begin
             state <= RESPOND;
             access_req <= 1'b0;
-            pready <= 1'b1;
+            ready_state <= 1'b1;
             read_response <= !access_write;
           end
         end
         default: begin
           state <= IDLE;
-          pready <= 1'b0;
-          pslverr <= 1'b0;
+          ready_state <= 1'b0;
+          error_state <= 1'b0;
           read_response <= 1'b0;
         end
       endcase
@@ -140,5 +142,18 @@ module apb_slave (
   end
 
   assign prdata = read_response ? read_data : '0;
+
+  // missed setup
+  // The reset synchronizer still holds the slave at the second pclk edge after presetn, so an
+  // access whose setup is sampled there is refused from this flop. It has no reset because it
+  // must load at that edge, and the synchronized reset masks it while presetn is low.
+  logic missed;
+
+  always_ff @(posedge pclk) begin
+    missed <= psel && !rst_n;
+  end
+
+  assign pready = ready_state || (missed && rst_n);
+  assign pslverr = error_state || (missed && rst_n);
 
 endmodule
