@@ -37,15 +37,23 @@ module beam_out
     end
   end
 
-  always_ff @(posedge clk_bf) begin
-    if (take_0) begin
-      hold_0 <= beam_rounded;
-    end
-    if (take_odd) begin
-      hold_odd <= beam_rounded;
-    end
-    if (take_2) begin
-      hold_2 <= beam_rounded;
+  // The holds are cleared by rst_n because no capture runs while the phase counter is held,
+  // and the first words after the reset send them with beam_valid low.
+  always_ff @(posedge clk_bf or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_0 <= '0;
+      hold_odd <= '0;
+      hold_2 <= '0;
+    end else begin
+      if (take_0) begin
+        hold_0 <= beam_rounded;
+      end
+      if (take_odd) begin
+        hold_odd <= beam_rounded;
+      end
+      if (take_2) begin
+        hold_2 <= beam_rounded;
+      end
     end
   end
 
