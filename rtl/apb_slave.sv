@@ -1,6 +1,8 @@
 module apb_slave (
   input  logic        pclk,
+  // verilator lint_off SYNCASYNCNET
   input  logic        rst_n,
+  // verilator lint_on SYNCASYNCNET
   input  logic        core_rst_n,
   input  logic        psel,
   input  logic        penable,

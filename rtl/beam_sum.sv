@@ -2,7 +2,9 @@ module beam_sum
   import dbf_pkg::*;
 (
   input  logic                         clk_bf,
+  // verilator lint_off SYNCASYNCNET
   input  logic                         rst_n,
+  // verilator lint_on SYNCASYNCNET
   input  logic [PARTS-1:0][PART_W-1:0] part_i,
   input  logic [PARTS-1:0][PART_W-1:0] part_q,
   input  logic [PARTS-1:0][1:0]        part_beam,
