@@ -62,7 +62,7 @@ are those of the reference model's self-test. The verification plan describes bo
        other domain and clears both sides, and the slave answers PSLVERR until both sides are
        idle (interface specification, Resets and the APB handshake).
      - reset_core, reset_apb, reset_both
-     - fails, listed: reset_apb, reset_both
+     - passes (8e7b0aa)
    * - R4
      - The plan sized the partition at 13 to 15 µm² a cell, but its per-beam state alone is
        about 3,650 flip-flops at E = 4, and at least 5,000 with the pipeline. At 49 to 64 µm²
@@ -100,7 +100,7 @@ are those of the reference model's self-test. The verification plan describes bo
        counts and beam_valid follow it. A tap older than the fill count reads as zero (Data
        flow, Window buffer).
      - gaps, reset_core, model zero-tap check, four-state reset simulation
-     - gaps passes; reset_core fails, listed
+     - passes (8e7b0aa)
    * - R7
      - The phase counter that enables the root gates had no workable reset. Without one it
        stays unknown in four-state simulation. An asynchronous reset can change a gate enable
@@ -188,7 +188,7 @@ are those of the reference model's self-test. The verification plan describes bo
        when the handshake allows. Only the request, acknowledge and control state are reset
        (interface specification, Resets and the APB handshake).
      - reset_apb, reset_core, reset_both
-     - fails, listed: reset runs
+     - passes (8e7b0aa)
    * - R16
      - Holding the phase counter at 3 during reset opens both divided gates, because a gate
        latches its enable in the phase before the edge it passes. clk_half, clk_qtr and the
