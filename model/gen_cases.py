@@ -528,7 +528,60 @@ def phase():
     return case
 
 
-CASES = (workload, gaps, jumps, range_case, dwell, enable, phase, short)
+def restart():
+    case = Case("restart", 109)
+    case.calibrate(grid_elements(case, 70))
+    case.carrier(6100)
+    # beams 0 and 2 hold one point with no rate, so their restarts commit the delays that they
+    # already run, and only the first-commit rule mutes their elements
+    for beam in range(dbf.BEAMS):
+        if beam % 2 == 0:
+            entries = [random_entry(case, steer=500, rate=0,
+                                    dwell=(MINIMUM_DWELL + 4, MINIMUM_DWELL + 20))]
+        else:
+            entries = [random_entry(case, steer=500, rate=40) for _ in range(3)]
+        case.trajectory(beam, entries)
+    case.enable(0xF)
+    segments = ((150, 0x0), (100, 0xF), (150, 0xE), (120, 0x5), (150, None))
+    starts = []
+    for length, beams in segments:
+        starts.append(sum(valid for valid, _ in case.lines))
+        for _ in range(length):
+            case.sample(case.random_samples())
+        if beams is not None:
+            case.gap(2)
+            case.enable_at_line(beams)
+            case.gap(168)
+    model = case.run()
+    enabled = [0xF] + [beams for _, beams in segments[:-1]]
+    for segment, beams in enumerate(enabled):
+        first = starts[segment]
+        last = first + segments[segment][0]
+        for beam in range(dbf.BEAMS):
+            if not beams >> beam & 1:
+                require(all(output[beam] == (0, 0) for output in case.outputs[first:last]),
+                        "restart beam %d silent in segment %d" % (beam, segment))
+    firsts = sorted((commit.sample, commit.beam) for commit in model.commits if commit.first)
+    expected = ([(0, beam) for beam in range(dbf.BEAMS)]
+                + [(starts[2], beam) for beam in range(dbf.BEAMS)]
+                + [(starts[4], 0)])
+    require(firsts == sorted(expected), "restart starts each beam at the first sample after a gap")
+    for commit in model.commits:
+        if commit.first and commit.sample > 0:
+            beam = commit.beam
+            muted = case.outputs[commit.sample:commit.sample + dbf.MUTE_SAMPLES]
+            require(all(output[beam] == (0, 0) for output in muted),
+                    "restart beam %d mutes its first three samples" % beam)
+            require(case.outputs[commit.sample + dbf.MUTE_SAMPLES][beam] != (0, 0),
+                    "restart beam %d sends its fourth sample" % beam)
+            if beam % 2 == 0:
+                require(all(step == 0 for step, _, _ in commit.steps),
+                        "restart beam %d commits the delays that it already runs" % beam)
+    require(model.range_err == 0 and model.dwell_err == 0, "restart stays in range")
+    return case
+
+
+CASES = (workload, gaps, jumps, range_case, dwell, enable, phase, short, restart)
 
 
 def generate(directory):
