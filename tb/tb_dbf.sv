@@ -732,9 +732,11 @@ module tb_dbf;
     last_valid_word = -1;
     valid_words = 0;
     measure_on = 1'b1;
+    $display("FIGURE workload_start_ns %0d", $rtoi($realtime));
     case_stream();
     repeat (HIGH_WORD_CYCLES + 16) @(posedge clk_bf);
     measure_on = 1'b0;
+    $display("FIGURE workload_end_ns %0d", $rtoi($realtime));
     case_finish();
     if (valid_words == 0) fail("no valid beam word in the workload");
     span = last_valid_word - first_valid_word + 1;
@@ -742,6 +744,12 @@ module tb_dbf;
     $display("workload: %0d valid words in %0d clk_half cycles", valid_words, span);
     $display("FIGURE beam_samples_per_kcycle %0d", figure);
     if (figure < THROUGHPUT_MIN) fail($sformatf("throughput %0d beam samples per 1000 clk_half cycles, expected %0d", figure, THROUGHPUT_MIN));
+
+    // disable and restart every beam here too, because the partition's bench runs only the workload
+    start_run(200.0, 1'b0);
+    case_configure("restart");
+    case_stream();
+    case_finish();
   endtask
 
   // impulse stream at D_min + 0.5 with unit gain and taper, zero from the beams outside the mask
