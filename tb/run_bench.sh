@@ -1,21 +1,23 @@
 #!/bin/bash
-# usage: tb/run_bench.sh [-j JOBS] [-k] [TEST ...], where -k keeps the last build
+# usage: tb/run_bench.sh [-j JOBS] [-k] [-o FOLDER] [TEST ...], where -k keeps the last build
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=1
 keep=0
-while getopts "j:k" option; do
+work=build/tb
+while getopts "j:ko:" option; do
   case "$option" in
     j) jobs="$OPTARG" ;;
     k) keep=1 ;;
+    o) work="$OPTARG" ;;
     *) exit 2 ;;
   esac
 done
 shift $((OPTIND - 1))
 
-build=build/tb/verilator
-logs=build/tb/logs
+build=$work/verilator
+logs=$work/logs
 mkdir -p "$build" "$logs"
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -39,7 +41,7 @@ runs=("${settings[@]:3}")
 if [ "$keep" -eq 0 ] || [ ! -x "$build/Vtb_dbf" ]; then
   echo "building tb_dbf in $build"
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-      --top-module tb_dbf +define+FUNCTIONAL --build-jobs 4 -Mdir "$build" -o Vtb_dbf \
+      --top-module tb_dbf +define+FUNCTIONAL --build-jobs "${BUILD_JOBS:-4}" -Mdir "$build" -o Vtb_dbf \
       tb/cells/sg13g2_slgcp_1.v tb/cells/sg13g2_mux2_2.v \
       "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
       "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
