@@ -1,18 +1,19 @@
 #!/bin/bash
-# usage: tools/sim_bench.sh [-s SEED] [TEST ...]
+# usage: tools/sim_bench.sh [-s SEED] [-o FOLDER] [TEST ...]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 seed=1
-while getopts "s:" option; do
+work=build/tb/poppy
+while getopts "s:o:" option; do
   case "$option" in
     s) seed="$OPTARG" ;;
+    o) work="$OPTARG" ;;
     *) exit 2 ;;
   esac
 done
 shift $((OPTIND - 1))
 
-work=build/tb/poppy
 logs=$work/logs
 mkdir -p "$logs" "$work/cache"
 
@@ -43,7 +44,7 @@ for plusargs in "${runs[@]}"; do
   log="$logs/$name.log"
   start=$(date +%s%N)
   # shellcheck disable=SC2086
-  poppy sim -f "$work/files.f" --top tb_dbf --seed "$seed" --threads 1 --build-threads 4 \
+  poppy sim -f "$work/files.f" --top tb_dbf --seed "$seed" --threads 1 --build-threads "${BUILD_JOBS:-4}" \
     --cache "$work/cache" $plusargs "+period_ns=$period" > "$log" 2>&1
   status=$?
   seconds=$(awk -v ns=$(( $(date +%s%N) - start )) 'BEGIN { printf "%.1f", ns / 1e9 }')
