@@ -207,6 +207,8 @@ module dbf_top
   logic [PARTS-1:0][1:0]        part_beam;
   logic [PARTS-1:0]             part_valid;
 
+  logic [PARTS*PART_CHAINS-1:0] part_scan_out;
+
   dbf_part u_part0 (
     .clk_bf(clk_bf_gated),
     .clk_qtr(clk_qtr),
@@ -224,7 +226,7 @@ module dbf_top
     .part_valid(part_valid[0]),
     .scan_en(scan_en),
     .scan_in(scan_in[TOP_CHAINS + 0*PART_CHAINS +: PART_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS + 0*PART_CHAINS +: PART_CHAINS])
+    .scan_out(part_scan_out[0*PART_CHAINS +: PART_CHAINS])
   );
 
   dbf_part u_part1 (
@@ -244,7 +246,7 @@ module dbf_top
     .part_valid(part_valid[1]),
     .scan_en(scan_en),
     .scan_in(scan_in[TOP_CHAINS + 1*PART_CHAINS +: PART_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS + 1*PART_CHAINS +: PART_CHAINS])
+    .scan_out(part_scan_out[1*PART_CHAINS +: PART_CHAINS])
   );
 
   dbf_part u_part2 (
@@ -264,7 +266,7 @@ module dbf_top
     .part_valid(part_valid[2]),
     .scan_en(scan_en),
     .scan_in(scan_in[TOP_CHAINS + 2*PART_CHAINS +: PART_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS + 2*PART_CHAINS +: PART_CHAINS])
+    .scan_out(part_scan_out[2*PART_CHAINS +: PART_CHAINS])
   );
 
   dbf_part u_part3 (
@@ -284,7 +286,7 @@ module dbf_top
     .part_valid(part_valid[3]),
     .scan_en(scan_en),
     .scan_in(scan_in[TOP_CHAINS + 3*PART_CHAINS +: PART_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS + 3*PART_CHAINS +: PART_CHAINS])
+    .scan_out(part_scan_out[3*PART_CHAINS +: PART_CHAINS])
   );
 
   // beam sum and output
@@ -321,5 +323,9 @@ module dbf_top
 
   assign scan_unused = scan_in[TOP_CHAINS-1:0];
   assign scan_out[TOP_CHAINS-1:0] = '0;
+
+  // The partitions' chains reach the scan outputs only in scan mode. In func their last flops toggle
+  // with the data, and the route from the far partitions to the east edge would take most of a period.
+  assign scan_out[SCAN_CHAINS-1:TOP_CHAINS] = part_scan_out & {(PARTS * PART_CHAINS){scan_mode}};
 
 endmodule
