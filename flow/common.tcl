@@ -1,7 +1,9 @@
 set results $::env(RESULTS_DIR)
 file mkdir $results
 
-proc read_libraries {{corner slow}} {
+# Layout stages time the slow and the fast corner together, so that hold is repaired where it binds.
+# A timing view takes one corner a session.
+proc read_libraries {{corners {slow fast}}} {
   read_lef $::env(TECH_LEF)
   read_lef $::env(SC_LEF)
   foreach ram [list $::env(PART_RAM) $::env(TOP_RAM)] {
@@ -11,15 +13,20 @@ proc read_libraries {{corner slow}} {
     read_lef $::env(PART_VIEWS)/$::env(PART_MASTER).lef
   }
 
-  set name $::env([string toupper $corner]_CORNER)
-  set ram_name $name
-  if {$corner eq "fast"} { set ram_name $::env(SRAM_FAST_CORNER) }
-  read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$name.lib
-  foreach ram [list $::env(PART_RAM) $::env(TOP_RAM)] {
-    read_liberty $::env(SRAM_DIR)/lib/${ram}_$ram_name.lib
-  }
-  if {$::env(LEVEL) eq "top"} {
-    read_liberty $::env(PART_VIEWS)/$::env(PART_MASTER)_$corner.lib
+  set several [expr {[llength $corners] > 1}]
+  if {$several} { define_corners {*}$corners }
+  foreach corner $corners {
+    set option [expr {$several ? [list -corner $corner] : {}}]
+    set name $::env([string toupper $corner]_CORNER)
+    set ram_name $name
+    if {$corner eq "fast"} { set ram_name $::env(SRAM_FAST_CORNER) }
+    read_liberty {*}$option $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$name.lib
+    foreach ram [list $::env(PART_RAM) $::env(TOP_RAM)] {
+      read_liberty {*}$option $::env(SRAM_DIR)/lib/${ram}_$ram_name.lib
+    }
+    if {$::env(LEVEL) eq "top"} {
+      read_liberty {*}$option $::env(PART_VIEWS)/$::env(PART_MASTER)_$corner.lib
+    }
   }
 }
 
@@ -44,6 +51,7 @@ proc read_timing {} {
   set_timing_derate -late [expr {1 + $::env(OCV_DERATE)}]
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
 }
 
 proc block {} { ord::get_db_block }

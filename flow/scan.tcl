@@ -30,8 +30,10 @@ proc replace_scan_flops {} {
       set net [$iterm getNet]
       if {$net ne "NULL"} { dict set nets [[$iterm getMTerm] getName] $net }
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set twin [odb::dbInst_create [block] $master $name]
+    if {$group ne "NULL"} { $group addInst $twin }
     dict for {pin net} $nets {
       [$twin findITerm $pin] connect $net
     }

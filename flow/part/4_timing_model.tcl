@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/common.tcl
 set corner $::env(VIEW_CORNER)
 read_libraries $corner
 read_db $::results/$::env(VIEW_STAGE).odb
+set ::clock_tree_built 1
 read_timing
 if {[file exists $::results/$::env(VIEW_STAGE).spef]} {
   read_spef $::results/$::env(VIEW_STAGE).spef

@@ -6,6 +6,15 @@ set_routing_layers -signal $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_
 
 # Buffers for slew, load and fanout. The functional constraints hold scan_en at 0, and a port under
 # case analysis keeps all its loads, so the case is lifted while the scan enable tree is built.
+# The channels' partial blockages served global placement. Port buffers, repair buffers and clock
+# taps may now stand in the channels.
+foreach blockage [[block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+}
+
+# every port that switches meets a buffer of its own
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
