@@ -10,8 +10,9 @@ from pathlib import Path
 
 ORIENTS = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
 NORTH_PORTS = ["clk_bf", "rst_n", "pclk", "presetn", "psel", "penable", "pwrite", "paddr*", "pwdata*",
-               "prdata*", "pready", "pslverr", "scan_clk", "scan_en", "scan_mode", "scan_in*", "scan_out*"]
-EAST_PORTS = ["beam_data*", "beam_index*", "beam_valid", "beam_clk"]
+               "prdata*", "pready", "pslverr"]
+EAST_PORTS = ["beam_data*", "beam_index*", "beam_valid", "beam_clk", "scan_clk", "scan_en", "scan_mode", "scan_in*",
+              "scan_out*"]
 NOTCH_PORTS = ["cnv_data*", "cnv_valid", "cnv_clk"]
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 

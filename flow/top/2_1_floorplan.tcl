@@ -22,28 +22,38 @@ foreach inst [[block] getInsts] {
   if {[$master isBlock]} { set ram_area [expr {$ram_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
 }
 set region_height [expr {($cell_area + $ram_area) / ($::env(TOP_UTILIZATION) / 100.0) / $part_width}]
+
+# The trajectory RAMs are wider than half a partition, so their stack keeps a clearance above and
+# below it, through which the buses from u_part3's and u_part2's port windows turn west.
+set ram_master [[lindex [insts_of_master $::env(TOP_RAM)] 0] getMaster]
+set ram_height [microns [$ram_master getHeight]]
+set clearance $::env(TOP_RAM_CLEARANCE)
+set stack_height [expr {4 * $ram_height + 2 * $::env(TOP_RAM_BAND) + $::env(TOP_RAM_BACK_GAP)}]
+set region_height [expr {max($region_height, $stack_height + 2 * $clearance + 4 * $::env(ROW_HEIGHT))}]
 puts [format "top region %.2f x %.2f um, cells %.0f um2, RAMs %.0f um2" $part_width $region_height $cell_area $ram_area]
 
 # outline
-# u_part0 and u_part1 stand in the north row above the notch. The east column holds u_part2 on the
-# south channel, u_part3 above it and the top region in the north-east corner. Channels: 60 um
-# between the north row and the notch, 60 um along the south edge, 40 um up the east edge; gaps of
-# 20 um between partitions and between the notch and the east column.
+# u_part0, u_part1 and u_part3 stand in the north row, u_part3 in the north-east corner above the notch's
+# east edge. The top region lies below u_part3 and above u_part2, whose ports face it, so that no bus
+# passes a neck. The 60 um channel between the north row and the notch takes u_part0's and u_part1's
+# ports east into the top region, and the 40 um gap between u_part1 and u_part3 takes the APB, clock
+# and reset pins of the north edge down to it.
 set margin_x $::env(TOP_CORE_MARGIN_X)
 set margin_y $::env(TOP_CORE_MARGIN_Y)
 set row $::env(ROW_HEIGHT)
 set site $::env(SITE_WIDTH)
-set part1_x [snap_up [expr {$margin_x + $part_width + $::env(PART_GAP)}] $site]
+set gap $::env(PART_GAP)
+set part1_x [snap_up [expr {$margin_x + $part_width + $gap}] $site]
 set notch_x [expr {$part1_x + $part_width}]
-set east_x [snap_down [expr {$notch_x + $::env(NOTCH_GAP)}] $site]
-set die_ux [snap_up [expr {$east_x + $part_width + $::env(EAST_CHANNEL) + $margin_x}] $site]
-set part2_y [snap_up [expr {$margin_y + $::env(SOUTH_CHANNEL)}] $row]
-set part3_y [snap_up [expr {$part2_y + $part_height + $::env(PART_GAP)}] $row]
-set region_y [snap_up [expr {$part3_y + $part_height + $::env(PART_GAP)}] $row]
-set die_uy [snap_up [expr {$region_y + $region_height + $margin_y}] $row]
-set north_y [expr {$die_uy - $margin_y - $part_height}]
+set east_x [snap_up [expr {$notch_x + $::env(NORTH_GAP)}] $site]
+set die_ux [snap_up [expr {$east_x + $part_width + $margin_x}] $site]
+set part2_y $margin_y
+set region_y [snap_up [expr {$part2_y + $part_height + $gap}] $row]
+set region_uy [snap_up [expr {$region_y + $region_height}] $row]
+set north_y [snap_up [expr {$region_uy + $gap}] $row]
+set die_uy [snap_up [expr {$north_y + $part_height + $margin_y}] $row]
 set notch_y [snap_down [expr {$north_y - $::env(NOTCH_CHANNEL)}] $row]
-if {$notch_y < $part2_y} { error "the east column is shorter than the north row and its channel" }
+if {$notch_y < $region_y} { error "the notch's east edge does not reach the top region" }
 
 set die [list $notch_x 0 $die_ux 0 $die_ux $die_uy 0 $die_uy 0 $notch_y $notch_x $notch_y]
 set core_lx $margin_x
@@ -59,31 +69,38 @@ puts [format "die %.2f x %.2f um less the notch %.2f x %.2f um: %.3f mm2 against
 initialize_floorplan -site $::env(PLACE_SITE) -die_area $die -core_area $core
 source $::env(FLOW_DIR)/tracks.tcl
 
-# partitions, port edges toward their channels
+# The router takes the die's bounding box as its grid, so every layer is obstructed over the notch,
+# where the converter block stands. The obstruction stops short of the notch's edges, since the
+# converter pins abut them.
+set inside $::env(NOTCH_OBSTRUCTION_GAP)
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  odb::dbObstruction_create [block] $layer 0 0 [dbu [expr {$notch_x - $inside}]] [dbu [expr {$notch_y - $inside}]]
+}
+
+# partitions, port edges toward the top region or the notch channel
 set slots [list \
   [list $margin_x $north_y R0] \
   [list $part1_x $north_y R0] \
-  [list $east_x $part2_y R0] \
-  [list $east_x $part3_y MX]]
+  [list $east_x $part2_y MX] \
+  [list $east_x $north_y R0]]
 foreach part $parts slot $slots {
   lassign $slot x y orient
   place_macro -macro_name [$part getName] -location [list $x $y] -orientation $orient -exact
   $part setPlacementStatus FIRM
 }
 
-# trajectory RAMs in the north-east corner, stacked in two pairs whose pin edges face a logic band
+# trajectory RAMs along the top region's east edge, in two pairs whose pin edges face a logic band
 set rams [insts_of_master $::env(TOP_RAM)]
-set ram_master [[lindex $rams 0] getMaster]
 set ram_width [microns [$ram_master getWidth]]
-set ram_height [microns [$ram_master getHeight]]
 set ram_x [snap_down [expr {$core_ux - $ram_width}] $site]
 set band $::env(TOP_RAM_BAND)
 set back $::env(TOP_RAM_BACK_GAP)
-set top $core_uy
-set ram0_y [snap_down [expr {$top - $ram_height}] $row]
+set ram0_y [snap_down [expr {$region_uy - $clearance - $ram_height}] $row]
 set ram1_y [snap_down [expr {$ram0_y - $band - $ram_height}] $row]
 set ram2_y [snap_down [expr {$ram1_y - $back - $ram_height}] $row]
 set ram3_y [snap_down [expr {$ram2_y - $band - $ram_height}] $row]
+if {$ram3_y < $region_y + $clearance - 0.01} { error "the trajectory RAMs do not fit in the top region" }
 set ram_slots [list [list $ram0_y R0] [list $ram1_y MX] [list $ram2_y R0] [list $ram3_y MX]]
 foreach ram $rams slot $ram_slots {
   lassign $slot y orient
@@ -91,25 +108,64 @@ foreach ram $rams slot $ram_slots {
   $ram setPlacementStatus FIRM
 }
 
-# Channels carry wires, the converter registers and repeaters. A partial blockage below the top
-# region's floor keeps the top's logic out of them, so that the 40 um column between u_part1 and the
-# east column is left to the buses that must pass it.
+# Channels carry wires, the converter registers and repeaters, so a partial blockage keeps the top's
+# other logic out of them.
+# The element registers of u_part0 and u_part1 stand in a fence in front of their partition's port
+# window, between the converter pins and the partition pins that they join, and the channel's
+# partial blockage leaves those fences out.
 set density $::env(CHANNEL_DENSITY)
-create_blockage -region [list $notch_x 0 $die_ux $region_y] -max_density $density
-create_blockage -region [list 0 $notch_y $notch_x $region_y] -max_density $density
+set bits_per_part [expr {[llength [bus_bits cnv_data*]] / [llength $parts]}]
+set channel_lx 0
+set fence_ly [expr {$notch_y + $margin_y}]
+set fence_uy [expr {$north_y - $::env(PART_HALO)}]
+foreach part [lrange $parts 0 1] index {0 1} {
+  set window_lx inf
+  set window_ux -inf
+  foreach mterm [[$part getMaster] getMTerms] {
+    if {![string match elem_* [$mterm getName]]} continue
+    set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set x [microns [expr {[[$part getBBox] xMin] + [$shape xMin]}]]
+    set window_lx [expr {min($window_lx, $x)}]
+    set window_ux [expr {max($window_ux, $x)}]
+  }
+  set fence_lx [snap_down [expr {$window_lx - $::env(CNV_FENCE_MARGIN)}] $site]
+  set fence_ux [snap_up [expr {$window_ux + $::env(CNV_FENCE_MARGIN)}] $site]
+  create_blockage -region [list $channel_lx $notch_y $fence_lx $north_y] -max_density $density
+  set channel_lx $fence_ux
 
-# The 20 um gaps between partitions that no port faces carry nothing, and repeaters placed there
-# would pull wires into them, so they get no cells at all.
+  set fence [odb::dbRegion_create [block] cnv_part$index]
+  $fence setRegionType INCLUSIVE
+  odb::dbBox_create $fence [dbu $fence_lx] [dbu $fence_ly] [dbu $fence_ux] [dbu $fence_uy]
+  set group [odb::dbGroup_create $fence cnv_part$index]
+  set first [expr {$index * $bits_per_part}]
+  set last [expr {$first + $bits_per_part - 1}]
+  set members 0
+  foreach inst [[block] getInsts] {
+    if {[regexp {^u_cnv_in\.elem_data\\?\[(\d+)\\?\]} [$inst getName] -> bit] && $bit >= $first && $bit <= $last} {
+      $group addInst $inst
+      incr members
+    } elseif {[regexp {^u_cnv_in\.elem_valid\\?\[(\d+)\\?\]} [$inst getName] -> part_index] && $part_index == $index} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts [format "cnv_part%d fence %.2f to %.2f um holds %d registers" $index $fence_lx $fence_ux $members]
+}
+create_blockage -region [list $channel_lx $notch_y $notch_x $north_y] -max_density $density
+create_blockage -region [list $notch_x $north_y $east_x $die_uy] -max_density $density
+create_blockage -region [list $notch_x 0 $east_x $notch_y] -max_density $density
+
+# The 20 um gap between u_part0 and u_part1 faces no port and carries nothing, and repeaters placed
+# there would pull wires into it, so it gets no cells at all.
 create_blockage -region [list [expr {$margin_x + $part_width}] $north_y $part1_x $core_uy]
-create_blockage -region [list $east_x [expr {$part2_y + $part_height}] [expr {$east_x + $part_width}] $part3_y]
 
 # The partial beams cross to the top in a cycle of their own, so beam_sum's registers are held in one
-# box on the top region's floor, where the partials of all four partitions meet, and the adder tree
-# between them stays short.
+# box in the middle of the top region, between the port windows of u_part2 below and u_part3 above
+# and the channel from u_part0 and u_part1.
 set sum_width $::env(SUM_REGION_WIDTH)
 set sum_height $::env(SUM_REGION_HEIGHT)
 set sum_lx [snap_down [expr {$east_x + $::env(SUM_REGION_OFFSET)}] $site]
-set sum_ly $region_y
+set sum_ly [snap_down [expr {($region_y + $region_uy - $sum_height) / 2}] $row]
 set region [odb::dbRegion_create [block] beam_sum]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [dbu $sum_lx] [dbu $sum_ly] [dbu [expr {$sum_lx + $sum_width}]] [dbu [expr {$sum_ly + $sum_height}]]

@@ -43,32 +43,59 @@ foreach point $polygon {
 }
 puts [format "notch corner at %.2f %.2f um" $notch_x $notch_y]
 
-# north edge: clocks, resets and scan at the west end of the top region, then the APB
+# North edge: APB, clocks and resets in the gap between u_part1 and u_part3, which leads down to the
+# top region. Two pins share each position, one on each vertical layer, so that the row fits the gap.
 set north_row_ux 0
+set east_lx $die_ux
 foreach part $parts {
   set box [$part getBBox]
-  if {[microns [$box yMax]] > $notch_y + 1 && [microns [$box xMax]] < $notch_x + 1} {
+  if {[microns [$box yMax]] < $die_uy - $::env(TOP_CORE_MARGIN_Y) - 1} continue
+  if {[microns [$box xMax]] < $notch_x + 1} {
     set north_row_ux [expr {max($north_row_ux, [microns [$box xMax]])}]
+  } else {
+    set east_lx [expr {min($east_lx, [microns [$box xMin]])}]
   }
 }
-set north [ports {clk_bf rst_n scan_clk scan_mode scan_en scan_in* scan_out* pclk presetn psel penable pwrite
-  paddr* pwdata* prdata* pready pslverr}]
-set start [snap_up [expr {$north_row_ux + $::env(PART_GAP) + 20}] $ver_step]
-place_row $north $::env(PIN_VER_LAYERS) $start $ver_step horizontal [expr {$die_uy - $inset}]
+set north [ports {clk_bf rst_n pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr}]
+set layers $::env(PIN_VER_LAYERS)
+set span [expr {(([llength $north] + [llength $layers] - 1) / [llength $layers] - 1) * $ver_step}]
+set start [snap_down [expr {($north_row_ux + $east_lx - $span) / 2}] $ver_step]
+if {$start < $north_row_ux + $::env(PART_HALO) || $start + $span > $east_lx - $::env(PART_HALO)} {
+  error "the north pins do not fit the gap between the partitions"
+}
+set index 0
+foreach term $north {
+  set layer [lindex $layers [expr {$index % [llength $layers]}]]
+  set x [expr {$start + ($index / [llength $layers]) * $ver_step}]
+  place_pin -pin_name [$term getName] -layer $layer -location [list $x [expr {$die_uy - $inset}]]
+  incr index
+}
 
-# east edge: beam outputs between the top region's floor and the lowest trajectory RAM
+# East edge: beam outputs below the trajectory RAMs, scan ports above them
 set ram_ly [tcl::mathfunc::min {*}[lmap ram $rams { microns [[$ram getBBox] yMin] }]]
+set ram_uy [tcl::mathfunc::max {*}[lmap ram $rams { microns [[$ram getBBox] yMax] }]]
+set region_ly 0
+set region_uy $die_uy
+foreach part $parts {
+  set box [$part getBBox]
+  if {[microns [$box xMin]] < $notch_x} continue
+  if {[microns [$box yMax]] < $ram_ly} { set region_ly [microns [$box yMax]] } else { set region_uy [microns [$box yMin]] }
+}
 set east [ports {beam_data* beam_index* beam_valid beam_clk}]
 set span [expr {([llength $east] - 1) * $hor_step}]
-set start [snap_down [expr {($notch_y + $ram_ly - $span) / 2}] $hor_step]
+set start [snap_down [expr {($region_ly + $ram_ly - $span) / 2}] $hor_step]
 place_row $east $::env(PIN_HOR_LAYERS) $start $hor_step vertical [expr {$die_ux - $inset}]
+set scan [ports {scan_clk scan_mode scan_en scan_in* scan_out*}]
+set span [expr {([llength $scan] - 1) * $hor_step}]
+set start [snap_down [expr {($ram_uy + $region_uy - $span) / 2}] $hor_step]
+place_row $scan $::env(PIN_HOR_LAYERS) $start $hor_step vertical [expr {$die_ux - $inset}]
 
 # Notch, north edge: each element bit stands right below the partition pin that takes it, on the
 # same layer, so that the channel carries straight wires through the converter registers.
 set bits_per_part [expr {[llength [bus_bits cnv_data*]] / [llength $parts]}]
 foreach part $parts index [lsort -integer [lmap part $parts { regexp -inline {\d+$} [$part getName] }]] {
   set box [$part getBBox]
-  if {[microns [$box yMin]] < $notch_y} continue
+  if {[microns [$box yMin]] < $notch_y || [microns [$box xMax]] > $notch_x + 1} continue
   foreach bit [lsearch -all -inline -glob [lmap term [[$part getMaster] getMTerms] { $term getName }] elem_data*] {
     set mterm [[$part getMaster] findMTerm $bit]
     set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
@@ -80,21 +107,21 @@ foreach part $parts index [lsort -integer [lmap part $parts { regexp -inline {\d
   }
 }
 
-# Notch, east edge: u_part2's elements at the bottom, beside the south channel; u_part3's at the top,
-# beside the gap that leads to the top region; valid and forwarded clock above them
-set south_parts {}
+# Notch, east edge, beside the top region: u_part2's elements at the bottom, u_part3's at the top, with
+# valid and the forwarded clock above them
+set east_parts {}
 foreach part $parts index [lsort -integer [lmap part $parts { regexp -inline {\d+$} [$part getName] }]] {
   set box [$part getBBox]
-  if {[microns [$box yMin]] > $notch_y} continue
-  lappend south_parts [list [microns [$box yMin]] $index]
+  if {[microns [$box xMin]] < $notch_x} continue
+  lappend east_parts [list [microns [$box yMin]] $index]
 }
-set south_parts [lsort -real -index 0 $south_parts]
-lassign [lindex $south_parts 0] - low_index
-lassign [lindex $south_parts 1] - high_index
+set east_parts [lsort -real -index 0 $east_parts]
+lassign [lindex $east_parts 0] - low_index
+lassign [lindex $east_parts 1] - high_index
 set low [lrange [bus_bits cnv_data*] [expr {$low_index * $bits_per_part}] [expr {($low_index + 1) * $bits_per_part - 1}]]
 set high [lrange [bus_bits cnv_data*] [expr {$high_index * $bits_per_part}] [expr {($high_index + 1) * $bits_per_part - 1}]]
 lappend high {*}[ports {cnv_valid cnv_clk}]
-set start [snap_up [expr {$::env(TOP_CORE_MARGIN_Y) + 4}] $hor_step]
+set start [snap_up [expr {$region_ly + $::env(PART_GAP) + 4}] $hor_step]
 place_row $low $::env(PIN_HOR_LAYERS) $start $hor_step vertical [expr {$notch_x + $inset}]
 set start [snap_down [expr {$notch_y - 4 - ([llength $high] - 1) * $hor_step}] $hor_step]
 place_row $high $::env(PIN_HOR_LAYERS) $start $hor_step vertical [expr {$notch_x + $inset}]
