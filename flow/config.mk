@@ -22,7 +22,7 @@ export CNV_MASTER = cnv_block
 # floorplan, partition
 export PART_WIDTH = 1510.08
 export PART_CORE_MARGIN_X = 1.92
-export PART_CORE_MARGIN_Y = 0
+export PART_CORE_MARGIN_Y = 1.89
 export CORE_UTILIZATION = 62
 export PORT_WINDOW_MIN = 100
 export PART_RAM_HALO_X = 4.8
@@ -32,18 +32,18 @@ export PART_RAM_HALO_Y = 7.56
 export TOP_CORE_MARGIN_X = 3.84
 export TOP_CORE_MARGIN_Y = 3.78
 export TOP_UTILIZATION = 62
-export NOTCH_CHANNEL = 60
-export SOUTH_CHANNEL = 60
-export EAST_CHANNEL = 40
+export NOTCH_CHANNEL = 80
+
+export NORTH_GAP = 40
 export PART_GAP = 20
-export NOTCH_GAP = 40
+
 export MAX_CHANNEL = 40
 export TOP_RAM_BAND = 75.6
 export TOP_RAM_BACK_GAP = 7.56
 export PART_HALO = 3.78
 export CHANNEL_DENSITY = 25
 export SUM_REGISTERS = u_beam_sum.*
-export SUM_REGION_OFFSET = 240
+export SUM_REGION_OFFSET = 400
 export SUM_REGION_WIDTH = 300
 export SUM_REGION_HEIGHT = 120.96
 export MAX_L_AREA = 7.0
@@ -85,3 +85,30 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export SETUP_MARGIN = 0.05
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUFFER = sg13g2_buf_16
+export CTS_MAX_SKEW = 0.15
+export HOLD_MARGIN = 0.1
+
+# routing
+export PART_GRT_ADJUSTMENTS = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
+export TOP_GRT_ADJUSTMENTS = Metal2:0.5 Metal3:0.25 Metal4:0.15 Metal5:0.15 TopMetal1:0.15
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export ANTENNA_DIODE = sg13g2_antennanp
+export ROUTE_ITERATIONS = 64
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export PART_CTS_BALANCE = clk_qtr:clk_bf
+export CTS_BALANCE_BUFFER = sg13g2_buf_4
+export CTS_BALANCE_STEP = 0.08
+export TOP_RAM_CLEARANCE = 40
+export TOP_CTS_BALANCE =
+export TOP_CTS_TAP_MASTERS = dbf_part
+export CTS_TAP_PINS = clk_bf clk_qtr
+export CTS_TAP_OFFSET = 30
+export CTS_TAP_SPACING = 12
+export CNV_FENCE_MARGIN = 20
+export PORT_BUFFER = sg13g2_buf_4
+export NOTCH_OBSTRUCTION_GAP = 0.5

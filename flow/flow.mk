@@ -15,7 +15,7 @@ TOP_SDC ?= constraints/dbf_top_func.sdc
 
 PART_STAGES := 2_1_floorplan 2_2_pins 2_3_scan_replace 2_4_pdn 3_1_global_place 3_2_scan_stitch 3_3_detail_place
 TOP_STAGES := 2_1_floorplan 2_2_pins 2_3_scan_replace 2_4_pdn 3_1_global_place 3_2_scan_stitch 3_3_detail_place
-VIEW_STAGE ?= 3_3_detail_place
+VIEW_STAGE ?= final
 PART_VIEW_FILES := $(PART_VIEWS)/$(PART_MASTER).lef $(foreach corner,slow typ fast,$(PART_VIEWS)/$(PART_MASTER)_$(corner).lib)
 
 # placed views for the early sign-off run, and the netlists that the equivalence check takes once
@@ -29,19 +29,28 @@ TOP_EQ_CONSTANTS := scan_en: 0, scan_mode: 0
 PART_EQ_REMOVE := scan_out
 TOP_EQ_REMOVE := scan_out
 
-.PHONY: floorplan-part place-part views-part floorplan-top place-top pictures check-floorplan check-floorplan-cases
+.PHONY: floorplan-part place-part cts-part route-part gds-part gds-top views-part floorplan-top place-top cts-top route-top
+.PHONY: pictures check-floorplan check-floorplan-cases
 
 floorplan-part: $(PART_DIR)/2_4_pdn.odb
 place-part: $(PART_DIR)/3_3_detail_place.odb
+cts-part: $(PART_DIR)/4_1_cts.odb
+route-part: $(PART_DIR)/final.odb
+gds-part: $(PART_DIR)/final.gds
+gds-top: $(TOP_DIR)/final.gds
 views-part: $(PART_VIEW_FILES)
 floorplan-top: $(TOP_DIR)/2_4_pdn.odb $(TOP_DIR)/cnv_abstract.lef
 place-top: $(TOP_DIR)/3_3_detail_place.odb
+cts-top: $(TOP_DIR)/4_1_cts.odb
+route-top: $(TOP_DIR)/final.odb
 
 # the router is named by the tool include, so that this file stays with any tool of OpenROAD's interface
 pnr_command = $(if $(PNR),$(PNR),$(error PNR is not set; the tool include defines it))
 
-part_env = LEVEL=part RESULTS_DIR=$(PART_DIR) NETLIST=$(PART_NETLIST) SDC_FILE=$(PART_DIR)/constraints.sdc
-top_env = LEVEL=top RESULTS_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_DIR)/constraints.sdc
+part_env = LEVEL=part GRT_ADJUSTMENTS="$(PART_GRT_ADJUSTMENTS)" CTS_BALANCE="$(PART_CTS_BALANCE)" CTS_TAP_MASTERS="" RESULTS_DIR=$(PART_DIR) NETLIST=$(PART_NETLIST) SDC_FILE=$(PART_DIR)/constraints.sdc \
+  MIN_ROUTING_LAYER=$(PART_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(PART_MAX_ROUTING_LAYER)
+top_env = LEVEL=top GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" CTS_BALANCE="$(TOP_CTS_BALANCE)" CTS_TAP_MASTERS="$(TOP_CTS_TAP_MASTERS)" RESULTS_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_DIR)/constraints.sdc \
+  MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER)
 
 # run one stage: script, environment, log
 define run_stage
@@ -77,6 +86,35 @@ $(PART_DIR)/3_2_scan_stitch.odb: flow/part/3_2_scan_stitch.tcl flow/scan.tcl $(P
 $(PART_DIR)/3_3_detail_place.odb: flow/part/3_3_detail_place.tcl $(PART_DIR)/3_2_scan_stitch.odb $(PART_DIR)/constraints.sdc
 	$(call run_stage,$<,$(part_env))
 
+$(PART_DIR)/4_1_cts.odb: flow/4_1_cts.tcl $(PART_DIR)/3_3_detail_place.odb $(PART_DIR)/constraints.sdc
+	$(call run_stage,$<,$(part_env))
+$(PART_DIR)/5_1_global_route.odb: flow/5_1_global_route.tcl $(PART_DIR)/4_1_cts.odb
+	$(call run_stage,$<,$(part_env))
+$(PART_DIR)/5_2_detail_route.odb: flow/5_2_detail_route.tcl $(PART_DIR)/5_1_global_route.odb
+	$(call run_stage,$<,$(part_env))
+$(PART_DIR)/final.odb: flow/6_1_final.tcl $(PART_DIR)/5_2_detail_route.odb
+	$(call run_stage,$<,$(part_env))
+
+# GDS, streamed from the routed DEF with the kit's cell layouts merged in
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+RAM_GDS = $(SRAM_DIR)/gds/$(1).gds
+RAM_LEF = $(SRAM_DIR)/lef/$(1).lef
+GDS_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+GDS_MAP := $(PLATFORM_DIR)/sg13g2.map
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+
+$(PART_DIR)/final.gds: scripts/gds_merge.py $(PART_DIR)/final.odb
+	$(PYTHON_KLAYOUT) scripts/gds_merge.py --def $(PART_DIR)/final.def --tech $(GDS_TECH) --map $(GDS_MAP) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(call RAM_LEF,$(PART_RAM)) \
+	  --gds $(KIT_GDS) $(call RAM_GDS,$(PART_RAM)) --out $@
+$(PART_DIR)/final.def: $(PART_DIR)/final.odb ;
+
+$(TOP_DIR)/final.gds: scripts/gds_merge.py $(TOP_DIR)/final.odb $(PART_DIR)/final.gds
+	$(PYTHON_KLAYOUT) scripts/gds_merge.py --def $(TOP_DIR)/final.def --tech $(GDS_TECH) --map $(GDS_MAP) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(call RAM_LEF,$(TOP_RAM)) $(PART_VIEWS)/$(PART_MASTER).lef \
+	  --gds $(KIT_GDS) $(call RAM_GDS,$(TOP_RAM)) $(call RAM_GDS,$(PART_RAM)) $(PART_DIR)/final.gds --out $@
+$(TOP_DIR)/final.def: $(TOP_DIR)/final.odb ;
+
 # timing views, one corner a session
 $(PART_VIEWS)/$(PART_MASTER).lef: flow/part/4_abstract.tcl $(PART_DIR)/$(VIEW_STAGE).odb
 	$(call run_stage,$<,$(part_env) VIEW_STAGE=$(VIEW_STAGE))
@@ -99,6 +137,14 @@ $(TOP_DIR)/3_1_global_place.odb: flow/top/3_1_global_place.tcl $(TOP_DIR)/2_4_pd
 $(TOP_DIR)/3_2_scan_stitch.odb: flow/top/3_2_scan_stitch.tcl flow/scan.tcl $(TOP_DIR)/3_1_global_place.odb
 	$(call run_stage,$<,$(top_env))
 $(TOP_DIR)/3_3_detail_place.odb: flow/top/3_3_detail_place.tcl $(TOP_DIR)/3_2_scan_stitch.odb $(TOP_DIR)/constraints.sdc
+	$(call run_stage,$<,$(top_env))
+$(TOP_DIR)/4_1_cts.odb: flow/4_1_cts.tcl $(TOP_DIR)/3_3_detail_place.odb $(TOP_DIR)/constraints.sdc
+	$(call run_stage,$<,$(top_env))
+$(TOP_DIR)/5_1_global_route.odb: flow/5_1_global_route.tcl $(TOP_DIR)/4_1_cts.odb
+	$(call run_stage,$<,$(top_env))
+$(TOP_DIR)/5_2_detail_route.odb: flow/5_2_detail_route.tcl $(TOP_DIR)/5_1_global_route.odb
+	$(call run_stage,$<,$(top_env))
+$(TOP_DIR)/final.odb: flow/6_1_final.tcl $(TOP_DIR)/5_2_detail_route.odb
 	$(call run_stage,$<,$(top_env))
 
 # pictures from the DEF, in the open tool
@@ -131,3 +177,10 @@ $(PART_DIR)/%.def: $(PART_DIR)/%.odb ;
 $(TOP_DIR)/%.def: $(TOP_DIR)/%.odb ;
 $(PART_DIR)/3_3_detail_place.v: $(PART_DIR)/3_3_detail_place.odb ;
 $(TOP_DIR)/3_3_detail_place.v: $(TOP_DIR)/3_3_detail_place.odb ;
+
+# a script of one's own on a level's results, for analysis: make run-part SCRIPT=file.tcl
+.PHONY: run-part run-top
+run-part:
+	$(part_env) $(pnr_command) -no_init -exit $(SCRIPT)
+run-top:
+	$(top_env) $(pnr_command) -no_init -exit $(SCRIPT)
