@@ -22,8 +22,8 @@ PART_VIEW_FILES := $(PART_VIEWS)/$(PART_MASTER).lef $(foreach corner,slow typ fa
 # the chains are stitched (scan data is then open in func, and the scan outputs carry no function)
 PART_PLACED_DEF := $(PART_DIR)/3_3_detail_place.def
 TOP_PLACED_DEF := $(TOP_DIR)/3_3_detail_place.def
-PART_EQ_NETLIST := $(PART_DIR)/3_3_detail_place.v
-TOP_EQ_NETLIST := $(TOP_DIR)/3_3_detail_place.v
+PART_EQ_NETLIST := $(PART_DIR)/final.v
+TOP_EQ_NETLIST := $(TOP_DIR)/final.v
 PART_EQ_CONSTANTS := scan_en: 0
 TOP_EQ_CONSTANTS := scan_en: 0, scan_mode: 0
 PART_EQ_REMOVE := scan_out
@@ -147,12 +147,13 @@ $(TOP_DIR)/5_2_detail_route.odb: flow/5_2_detail_route.tcl $(TOP_DIR)/5_1_global
 $(TOP_DIR)/final.odb: flow/6_1_final.tcl $(TOP_DIR)/5_2_detail_route.odb
 	$(call run_stage,$<,$(top_env))
 
-# pictures from the DEF, in the open tool
-pictures: $(PART_DIR)/3_3_detail_place.odb $(TOP_DIR)/3_3_detail_place.odb
+# pictures from the routed DEF, in the open tool
+PICTURE_ENV = QT_QPA_PLATFORM=offscreen
+pictures: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb
 	@mkdir -p $(PNR_DIR)/pictures
-	LEVEL=part RESOLUTION=1.0 DEF=$(PART_DIR)/3_3_detail_place.def IMAGE=$(PNR_DIR)/pictures/dbf_part_place.png QT_QPA_PLATFORM=offscreen \
+	LEVEL=part RESOLUTION=1.0 DEF=$(PART_DIR)/final.def IMAGE=$(PNR_DIR)/pictures/dbf_part.png $(PICTURE_ENV) \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/pictures/dbf_part.log 2>&1
-	LEVEL=top RESOLUTION=3.0 DEF=$(TOP_DIR)/3_3_detail_place.def IMAGE=$(PNR_DIR)/pictures/dbf_top_place.png QT_QPA_PLATFORM=offscreen \
+	LEVEL=top RESOLUTION=3.0 DEF=$(TOP_DIR)/final.def IMAGE=$(PNR_DIR)/pictures/dbf_top.png $(PICTURE_ENV) \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/pictures/dbf_top.log 2>&1
 
 # floorplan and scan rules on the placed design
@@ -177,6 +178,8 @@ $(PART_DIR)/%.def: $(PART_DIR)/%.odb ;
 $(TOP_DIR)/%.def: $(TOP_DIR)/%.odb ;
 $(PART_DIR)/3_3_detail_place.v: $(PART_DIR)/3_3_detail_place.odb ;
 $(TOP_DIR)/3_3_detail_place.v: $(TOP_DIR)/3_3_detail_place.odb ;
+$(PART_DIR)/final.v: $(PART_DIR)/final.odb ;
+$(TOP_DIR)/final.v: $(TOP_DIR)/final.odb ;
 
 # a script of one's own on a level's results, for analysis: make run-part SCRIPT=file.tcl
 .PHONY: run-part run-top
@@ -184,3 +187,23 @@ run-part:
 	$(part_env) $(pnr_command) -no_init -exit $(SCRIPT)
 run-top:
 	$(top_env) $(pnr_command) -no_init -exit $(SCRIPT)
+
+# routed-layout checks, held against the pending list
+.PHONY: check-route check-route-cases
+$(PART_DIR)/reports/check.txt: flow/7_check.tcl $(PART_DIR)/final.odb
+	$(call run_stage,$<,$(part_env) CHECK_REPORT=$@)
+$(TOP_DIR)/reports/check.txt: flow/7_check.tcl $(TOP_DIR)/final.odb
+	$(call run_stage,$<,$(top_env) CHECK_REPORT=$@)
+
+check-route: $(PART_DIR)/reports/check.txt $(TOP_DIR)/reports/check.txt
+	$(PYTHON) scripts/check_route.py --design dbf_part --report $(PART_DIR)/reports/check.txt --pending tb/pending
+	$(PYTHON) scripts/check_route.py --design dbf_top --report $(TOP_DIR)/reports/check.txt --pending tb/pending
+
+# a constraint that names a missing port must fail the check
+check-route-cases: $(PART_DIR)/final.odb
+	@mkdir -p $(PART_DIR)/cases
+	$(part_env) CHECK_SDC=tests/cases/route_check_unmatched.sdc CHECK_REPORT=$(PART_DIR)/cases/check.txt \
+	  $(pnr_command) -no_init -exit flow/7_check.tcl > $(PART_DIR)/cases/check.log 2>&1
+	@if $(PYTHON) scripts/check_route.py --design dbf_part --report $(PART_DIR)/cases/check.txt --pending tb/pending \
+	  > $(PART_DIR)/cases/result.txt 2>&1; then echo "route check passed a constraint that matches nothing"; exit 1; fi
+	@grep -q "^FAIL unmatched_names" $(PART_DIR)/cases/result.txt && echo "route check fails the unmatched constraint as it should"
