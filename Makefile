@@ -93,14 +93,18 @@ test:
 test-four-state:
 	$(FOUR_STATE_BENCH)
 
+# every register and output known after both resets from an unknown start
+.PHONY: reset-four-state
+reset-four-state:
+	tests/reset/run.sh
+
 # continuous integration
-# the partition's bench passes, so its mutants run too; the top's join when its reset runs pass
-CI_TOP_CHECKS ?= lock,design,bench
-CI_PART_CHECKS ?= lock,design,bench,mutants
-CI_FLOW_TARGETS ?= place-part place-top check-floorplan
+CI_TOP_CHECKS ?= lock,design,bench,mutants,coverage
+CI_PART_CHECKS ?= lock,design,bench,mutants,coverage
+CI_FLOW_TARGETS ?= route-part route-top gds-part gds-top check-floorplan check-route check-route-cases
 
 ci-signoff:
-	signoff run signoff/dbf_top.toml --only $(CI_TOP_CHECKS) --out $(BUILD)/signoff/ci_top
+	signoff run signoff/dbf_top.toml --only $(CI_TOP_CHECKS) -j 4 --out $(BUILD)/signoff/ci_top
 	signoff run signoff/dbf_part.toml --only $(CI_PART_CHECKS) -j 4 --out $(BUILD)/signoff/ci_part
 
-ci: ci-signoff test synth $(CI_FLOW_TARGETS) check-floorplan-cases eqcheck-part eqcheck-top early-part early-top
+ci: ci-signoff test reset-four-state synth $(CI_FLOW_TARGETS) check-floorplan-cases eqcheck-part eqcheck-top early-part early-top

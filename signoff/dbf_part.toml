@@ -2,6 +2,9 @@ include = "signoff/dbf_part.limits.toml"
 design = "designs/dbf_part.json"
 patience = 2
 
+# clk_qtr is the top's root gate passing every fourth clk_bf pulse, so the two ports keep one phase
+related_clocks = [["clk_bf", "clk_qtr"]]
+
 [files]
 synth = "build/synth/dbf_part/synth.v"
 def = "build/pnr/part/final.def"
