@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import itertools
 import os
 import random
 import re
@@ -275,6 +276,7 @@ class Cell:
         self.enable = None
         self.enable_high = True
         self.gated_output = None
+        self.function = None
 
 
 def read_cells(liberty_paths):
@@ -339,14 +341,22 @@ def classify(cell, group):
                 cell.clock = pin.args[0]
             if pin.attr("clock_gate_out_pin") == "true":
                 cell.gated_output = pin.args[0]
-    elif len(cell.inputs) == 1 and len(functions) == 1:
-        function = liberty_cells.expression(next(iter(functions.values())) or "")
-        if function == cell.inputs[0]:
+    elif len(functions) == 1 and None not in functions.values():
+        pin = next(pin for pin in group.find("pin") if pin.args[0] in functions)
+        function = liberty_cells.expression(functions[pin.args[0]])
+        if not pin.attr("three_state"):
+            text = function.replace("1'b0", "0").replace("1'b1", "1").replace("!", "~")
+            cell.function = compile(text, cell.name, "eval")
+        if len(cell.inputs) == 1 and function == cell.inputs[0]:
             cell.kind = "buffer"
-        elif function == "!" + cell.inputs[0]:
+        elif len(cell.inputs) == 1 and function == "!" + cell.inputs[0]:
             cell.kind = "inverter"
-    elif not cell.inputs and len(functions) == 1:
-        cell.kind = "tie"
+        elif not cell.inputs:
+            cell.kind = "tie"
+
+
+def evaluate(cell, values):
+    return eval(cell.function, {}, values) & 1
 
 
 # flat connectivity
@@ -360,6 +370,9 @@ class Design:
         self.top = modules[top]
         self.flatten(self.top, "")
         self.index()
+        self.held = {}
+        self.values = {}
+        self.transfers = {}
 
     def net(self, key):
         if key[1] == "'":
@@ -435,6 +448,64 @@ class Design:
         nets = self.leaves[number][2].get(pin)
         return self.find(nets[0]) if nets else None
 
+    # values in shift mode, from the held ports and tie cells through combinational cells
+    def shift_value(self, net, depth=0):
+        if net is None:
+            return None
+        if net in self.values:
+            return self.values[net]
+        self.values[net] = None
+        driver = self.drivers.get(net)
+        value = None
+        if driver is None or depth > 64:
+            pass
+        elif driver[0] == "port":
+            value = self.held.get(driver[1])
+        elif driver[0] == "constant":
+            value = int(driver[1])
+        else:
+            cell = self.leaves[driver[0]][1]
+            if cell.function is not None:
+                inputs = {pin: self.shift_value(self.pin_net(driver[0], pin), depth + 1) for pin in cell.inputs}
+                value = self.constant_output(cell, inputs)
+        self.values[net] = value
+        return value
+
+    @staticmethod
+    def constant_output(cell, inputs):
+        unknown = [pin for pin, value in inputs.items() if value is None]
+        if len(unknown) > 4:
+            return None
+        results = set()
+        for guess in itertools.product((0, 1), repeat=len(unknown)):
+            values = dict(inputs)
+            values.update(zip(unknown, guess))
+            results.add(evaluate(cell, values))
+        return results.pop() if len(results) == 1 else None
+
+    # A gate whose other inputs are fixed in shift mode passes its input on, as a buffer (0) or
+    # an inverter (1). Scan outputs gated by scan_mode pass that way.
+    def transfer(self, number, pin):
+        key = (number, pin)
+        if key in self.transfers:
+            return self.transfers[key]
+        cell = self.leaves[number][1]
+        sides = {other: self.shift_value(self.pin_net(number, other)) for other in cell.inputs if other != pin}
+        unknown = [other for other, value in sides.items() if value is None]
+        result = None
+        if len(unknown) <= 4:
+            kinds = set()
+            for guess in itertools.product((0, 1), repeat=len(unknown)):
+                values = dict(sides)
+                values.update(zip(unknown, guess))
+                low = evaluate(cell, {**values, pin: 0})
+                high = evaluate(cell, {**values, pin: 1})
+                kinds.add(None if low == high else low)
+            if len(kinds) == 1:
+                result = kinds.pop()
+        self.transfers[key] = result
+        return result
+
 
 # chain tracing
 class Chain:
@@ -506,6 +577,11 @@ def scan_sinks(design, net, parity):
                 output = design.pin_net(number, cell.outputs[0])
                 if output is not None:
                     stack.append((output, parity ^ (cell.kind == "inverter")))
+            elif cell.kind in ("logic", "tie") and cell.function is not None:
+                flip = design.transfer(number, pin)
+                output = design.pin_net(number, cell.outputs[0])
+                if flip is not None and output is not None:
+                    stack.append((output, parity ^ flip))
             elif cell.kind == "scan_flop" and pin == cell.scan_in:
                 found.append(("flop", number, parity))
             elif cell.kind == "latch" and pin == cell.data:
@@ -867,7 +943,10 @@ def load(level, texts, cells):
     top = LEVELS[level]["module"]
     if top not in modules:
         raise Failure(f"no netlist defines {top}")
-    return Design(modules, cells, top)
+    design = Design(modules, cells, top)
+    settings = LEVELS[level]
+    design.held = {**{port: 1 for port in settings["high"]}, **{port: 0 for port in settings["low"]}}
+    return design
 
 
 def run(args):
