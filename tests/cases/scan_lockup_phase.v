@@ -67,7 +67,7 @@ module dbf_part (clk_bf,
  sg13g2_buf_2 scan_out_buf_0 (.A(d_q),
     .X(scan_out[0]));
 
- // chain 1: a gated branch, an inverter pair and an inverted output in its links
+ // chain 1: a gated branch, an inverter pair, an inverted output and a gated scan output
  sg13g2_tielo enable_tie (.L_LO(enable_low));
  sg13g2_slgcp_1 clock_gate (.GATE(enable_low),
     .SCE(scan_en),
@@ -104,7 +104,8 @@ module dbf_part (clk_bf,
     .RESET_B(rst_n),
     .SCD(link_g),
     .SCE(scan_en));
- sg13g2_buf_1 scan_out_buf_1 (.A(h_q),
+ sg13g2_and2_1 scan_out_gate_1 (.A(h_q),
+    .B(scan_en),
     .X(scan_out[1]));
  sg13g2_buf_1 part_valid_buf (.A(h_q),
     .X(part_valid));

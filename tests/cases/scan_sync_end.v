@@ -105,7 +105,8 @@ module dbf_part (clk_bf,
     .RESET_B(rst_n),
     .SCD(link_g),
     .SCE(scan_en));
- sg13g2_buf_1 scan_out_buf_1 (.A(h_q),
+ sg13g2_and2_1 scan_out_gate_1 (.A(h_q),
+    .B(scan_en),
     .X(scan_out[1]));
  sg13g2_buf_1 part_valid_buf (.A(h_q),
     .X(part_valid));
