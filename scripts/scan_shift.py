@@ -951,10 +951,9 @@ def load(level, texts, cells):
 
 def run(args):
     level = args.level
-    expected = []
     edits = []
     if args.case:
-        case_level, expected, edits = read_case(args.case)
+        case_level, _expected, edits = read_case(args.case)
         if case_level != level:
             raise Failure(f"{args.case} is a case of level {case_level}")
         if Path(args.case).suffix == ".v" and Path(args.case).resolve() not in [Path(n).resolve() for n in args.netlists]:
@@ -993,15 +992,13 @@ def run(args):
     traced = time.time() - started
 
     report(f"scan shift {level}: {len(design.leaves)} cells, {len(chains)} chains, "
-          f"{sum(chain.length for chain in chains)} flops on them, traced in {traced:.1f} s")
+           f"{sum(chain.length for chain in chains)} flops on them, traced in {traced:.1f} s")
     for chain in chains:
         first = design.leaves[chain.flops[0]][0] if chain.flops else "none"
         last = design.leaves[chain.flops[-1]][0] if chain.flops else "none"
         report(f"  chain {chain.index}: clock {', '.join(chain.clocks) or 'none'}, first {first}, last {last}")
-    built = ran = cycles = 0
     if any(chain.end == f"scan_out[{chain.index}]" for chain in chains):
-        built, ran, cycles = simulate(level, design, [chain for chain in chains], netlists, work, args.threads,
-                                      args.seed)
+        built, ran, cycles = simulate(level, design, chains, netlists, work, args.threads, args.seed)
         report(f"  shifted {cycles} cycles of scan_clk, build {built:.0f} s, run {ran:.1f} s")
 
     failed = False
