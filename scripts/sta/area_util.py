@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+"""The L's area from the top's die outline, and the partition's utilization at the floorplan and placed."""
+
+from layout import cell_areas, core_box, polygon_area, read_def, read_lef
+from sta_common import Failure, Verdict, main_wrapper, parser, table
+
+
+def cell_area(layout, masters):
+    cells = cell_areas(layout, masters)
+    logic = sum(area for _, area, kind in cells.values() if kind == "cell")
+    macros = sum(area for _, area, kind in cells.values() if kind == "macro")
+    return logic, macros
+
+
+def main():
+    arguments = parser(__doc__)
+    arguments.add_argument("--top-def", required=True, help="the top's placed DEF")
+    arguments.add_argument("--part-floorplan-def", required=True, help="the partition's DEF at the floorplan, before scan")
+    arguments.add_argument("--part-def", required=True, help="the partition's placed DEF")
+    arguments.add_argument("--lef", action="append", required=True)
+    arguments.add_argument("--part-master", default="dbf_part")
+    arguments.add_argument("--max-area", type=float, required=True, help="largest L in mm2")
+    arguments.add_argument("--utilization", type=float, required=True, help="starting utilization in percent")
+    args = arguments.parse_args()
+
+    masters, sites = read_lef(args.lef)
+    verdict = Verdict()
+
+    top = read_def(args.top_def)
+    if len(top["die"]) < 6:
+        verdict.fail("L outline", f"{args.top_def}: the die is a rectangle of {len(top['die'])} corners, not an L")
+    area = polygon_area(top["die"]) / 1e6
+    xs = [x for x, _ in top["die"]]
+    ys = [y for _, y in top["die"]]
+    instances = [name for name, master in top["cells"] if master == args.part_master]
+    print(f"top {top['design']}: L of {area:.4f} mm2 in a box of {max(xs) - min(xs):.2f} x {max(ys) - min(ys):.2f} um, "
+          f"{len(top['die'])} corners, {len(instances)} instances of {args.part_master} ({' '.join(instances)})")
+    verdict.check("L area", area < args.max_area, f"{area:.4f} mm2 against {args.max_area:g} mm2")
+    if not instances:
+        verdict.fail("partitions", f"the top holds no instance of {args.part_master}")
+
+    # The core is the rows' extent over both stages, since a stage may leave out a row that a
+    # keep-out covers.
+    layouts = {"floorplan": read_def(args.part_floorplan_def), "placed": read_def(args.part_def)}
+    boxes = {}
+    for stage, layout in layouts.items():
+        if layout["design"] != args.part_master:
+            raise Failure(f"the {stage} DEF is {layout['design']}, not {args.part_master}")
+        boxes[stage] = core_box(layout, sites)
+    left = min(box[0] for box in boxes.values())
+    bottom = min(box[1] for box in boxes.values())
+    right = max(box[2] for box in boxes.values())
+    top_edge = max(box[3] for box in boxes.values())
+    width, height = right - left, top_edge - bottom
+    core = width * height
+    for stage, box in boxes.items():
+        if box != (left, bottom, right, top_edge):
+            print(f"note: the {stage} rows span {box[2] - box[0]:.2f} x {box[3] - box[1]:.2f} um of the "
+                  f"{width:.2f} x {height:.2f} um core")
+
+    rows = []
+    figures = {}
+    for stage, layout in layouts.items():
+        logic, macros = cell_area(layout, masters)
+        figures[stage] = 100 * (logic + macros) / core
+        rows.append([stage, f"{logic:.0f}", f"{macros:.0f}", f"{figures[stage]:.2f}"])
+    print(f"partition core {width:.2f} x {height:.2f} um, {core:.0f} um2")
+    print(table(["partition", "cells (um2)", "macros (um2)", "utilization (%)"], rows))
+
+    # The core is a whole number of rows, so the starting figure lies within one row below the
+    # target, and one row less would put it above.
+    start = figures["floorplan"]
+    row_height = min(sites[row["site"]][1] for row in layouts["floorplan"]["rows"])
+    one_row_less = start * core / (core - width * row_height)
+    verdict.check("starting utilization", start <= args.utilization < one_row_less,
+                  f"{start:.2f}% at the floorplan against {args.utilization:g}%, {one_row_less:.2f}% with one row less")
+    print(f"placed utilization {figures['placed']:.2f}%, reported only")
+    return verdict.finish("area and utilization")
+
+
+if __name__ == "__main__":
+    main_wrapper(main)
