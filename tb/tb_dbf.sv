@@ -270,6 +270,18 @@ module tb_dbf;
       end
     join_none
     extend_deadline(50000.0);
+
+    // an opening reset with the monitors still off precedes every run, because a two-state start can
+    // leave the core reset net low with no falling edge, and the clk_half and clk_qtr registers then
+    // keep their start values through the first reset, their clocks being stopped during it
+    #(1.0);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (RESTART_CYCLES) @(posedge clk_bf);
+
     run_test();
     if (!run_failed) $display("BENCH PASS");
     $finish;
@@ -1033,6 +1045,8 @@ module tb_dbf;
     int cycles;
     bit aborted;
     real start;
+    // both resets are asserted at their minimum length from the state that the opening reset left,
+    // so reset from an unknown start is covered by the four-state reset check in tests/reset instead
     start_run(RESET_MIN_NS, 1'b1);
     apb_lock();
     apb_transfer(1'b1, A_TRAJ_ADDR, 32'h0, rdata, error, cycles, aborted, start);
