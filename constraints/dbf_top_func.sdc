@@ -64,9 +64,9 @@ set_input_delay {*}$apb -min 0.0 [get_ports {psel penable pwrite paddr* pwdata*}
 set_output_delay {*}$apb -max 9.0 [get_ports {prdata* pready pslverr}]
 set_output_delay {*}$apb -min 0.0 [get_ports {prdata* pready pslverr}]
 
-# scan ports carry no meaning in func, but are timed against clk_bf so that no port is left
+# Scan ports carry no meaning in func, but are timed against clk_bf so that no port is left
 # unconstrained once the chains are stitched, with the tester's quarter of the period as in
-# shift. Chain 0 ends on pclk registers and falls under the pclk bound below.
+# shift. Every scan output is gated with scan_mode, so in func its paths end at a constant.
 set core [at_mean_arrival clk_bf]
 set_input_delay {*}$core -max 1.67 [get_ports scan_in*]
 set_input_delay {*}$core -min 0.0 [get_ports scan_in*]

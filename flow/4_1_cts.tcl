@@ -42,7 +42,7 @@ if {[llength $tap_nets]} {
 # clock trees
 # The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold eight sinks at most.
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -buf_list $::env(CTS_BUFFERS) \
-  -root_buf $::env(CTS_ROOT_BUFFER) -max_skew $::env(CTS_MAX_SKEW)
+  -root_buf $::env(CTS_ROOT_BUFFER) -max_skew $::env(CTS_MAX_SKEW) -no_gate_clones
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement

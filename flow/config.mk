@@ -112,3 +112,4 @@ export CTS_TAP_SPACING = 12
 export CNV_FENCE_MARGIN = 20
 export PORT_BUFFER = sg13g2_buf_4
 export NOTCH_OBSTRUCTION_GAP = 0.5
+export SCAN_OUT_GATE = sg13g2_and2_1

@@ -159,26 +159,40 @@ proc connect_chain {chain in_term out_term} {
   }
 
   # Synthesis drives each scan output from a buffer on a constant. That buffer now takes the last
-  # flop, so that the port does not load the flop's functional net.
+  # flop, so that the port does not load the flop's functional net. Where the level has a scan_mode
+  # port, an AND gate with it takes the buffer's place, so that in func the output stays low and
+  # the chain's last flop, which may sit in any domain, reaches no port.
   set out_net [port_net $out_term]
   set driver ""
+  set old {}
   foreach iterm [$out_net getITerms] {
     if {![$iterm isOutputSignal]} continue
     if {[[$iterm getInst] findITerm A] ne "NULL"} { set driver [$iterm getInst] } else { $iterm disconnect }
   }
-  if {$driver eq ""} {
-    regsub -all {[][]} "scan_out_buf_[$out_term getName]" _ name
-    set driver [odb::dbInst_create [block] [[ord::get_db] findMaster $::env(SCAN_BUFFER)] $name]
+  set mode [[block] findBTerm scan_mode]
+  regsub -all {[][]} [$out_term getName] _ suffix
+  if {$mode ne "NULL"} {
+    if {$driver ne ""} {
+      lappend old [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+    }
+    set driver [odb::dbInst_create [block] [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)] scan_out_gate_$suffix]
+    [$driver findITerm X] connect $out_net
+    [$driver findITerm B] connect [$mode getNet]
+  } elseif {$driver eq ""} {
+    set driver [odb::dbInst_create [block] [[ord::get_db] findMaster $::env(SCAN_BUFFER)] scan_out_buf_$suffix]
     [$driver findITerm X] connect $out_net
   }
   set input [$driver findITerm A]
-  set old [$input getNet]
-  $input disconnect
+  if {[$input getNet] ne "NULL"} {
+    lappend old [$input getNet]
+    $input disconnect
+  }
   $input connect $net
   lassign [[lindex $chain end] getLocation] x y
   $driver setLocation $x $y
   $driver setPlacementStatus PLACED
-  if {$old ne "NULL"} { remove_dangling $old }
+  foreach net $old { if {$net ne "NULL"} { remove_dangling $net } }
 }
 
 # a constant that no longer drives anything goes, with its tie cell
