@@ -107,4 +107,28 @@ ci-signoff:
 	signoff run signoff/dbf_top.toml --only $(CI_TOP_CHECKS) -j 4 --out $(BUILD)/signoff/ci_top
 	signoff run signoff/dbf_part.toml --only $(CI_PART_CHECKS) -j 4 --out $(BUILD)/signoff/ci_part
 
-ci: ci-signoff test reset-four-state synth $(CI_FLOW_TARGETS) check-floorplan-cases eqcheck-part eqcheck-top early-part early-top
+ci: ci-signoff test reset-four-state synth $(CI_FLOW_TARGETS) check-floorplan-cases eqcheck-part eqcheck-top early-part early-top scan-shift ci-scan-cases
+
+# scan shift through every chain of the routed netlists
+SCAN_PART_NETLIST ?= $(PART_EQ_NETLIST)
+SCAN_TOP_NETLIST ?= $(TOP_EQ_NETLIST)
+SCAN_CASES ?= $(wildcard tests/cases/scan_*.v tests/cases/scan_*.edit)
+# CI runs the good netlist and two faults: a held scan enable and a synchronizer at a chain end
+CI_SCAN_CASES ?= tests/cases/scan_lockup.v tests/cases/scan_sync_end.v tests/cases/scan_hold.edit
+.PHONY: scan-shift scan-shift-cases
+scan-shift: $(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST)
+	python3 scripts/scan_shift.py part $(SCAN_PART_NETLIST) --build $(BUILD)/scan
+	python3 scripts/scan_shift.py top $(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST) --build $(BUILD)/scan
+
+# each case must fail with the fault it names, except the good netlist
+scan-shift-cases: $(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST)
+	@set -e; for case in $(filter %.v,$(SCAN_CASES)); do \
+	  if grep -q '^// breaks:' $$case; then python3 scripts/scan_shift.py part $$case --build $(BUILD)/scan/cases --case $$case; \
+	  else python3 scripts/scan_shift.py part $$case --build $(BUILD)/scan/cases; fi; done
+	@set -e; for case in $(filter %.edit,$(SCAN_CASES)); do level=$$(sed -n 's/^# level: //p' $$case); \
+	  if [ $$level = top ]; then netlists="$(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST)"; else netlists=$(SCAN_PART_NETLIST); fi; \
+	  python3 scripts/scan_shift.py $$level $$netlists --build $(BUILD)/scan/cases --case $$case; done
+
+.PHONY: ci-scan-cases
+ci-scan-cases:
+	$(MAKE) scan-shift-cases SCAN_CASES="$(CI_SCAN_CASES)"
