@@ -454,34 +454,50 @@ partition's width at 2 · 702.83 + 100 ≈ 1,510 µm. At E = 3 the row at the po
 with the window between them, and the far row holds one. The height follows from the cell area at
 62%.
 
-u_part0 and u_part1 face the notch's north edge with their port edges south. cnv_in's registers
-for elements 0 to 5 stand in the 60 µm channel between them and the notch, which also carries
-their other ports east to the top region. u_part3 is mirrored (MX) so that its port edge faces
-north toward the top region, and u_part2 stands below it with its port edge south along a 60 µm
-channel at the die's south edge, which holds cnv_in's registers for elements 6 to 8 and runs
-up a 40 µm channel along the east edge. Gaps between partitions are 20 µm. The top region in the
-north-east corner holds clk_rst, regs, steer with the four trajectory RAMs, beam_sum and
-beam_out, and the APB, clock and reset pins on the north edge and the beam pins on the east edge.
-u_part3's elements 9 to 11 enter at the top of the notch's east edge into cnv_in registers in the
-top region.
+The top uses the plan's fallback arrangement. u_part0, u_part1 and u_part3 stand in the north row,
+all three with their port edges south, and u_part3 takes the north-east corner above the notch's
+east edge. u_part2 is mirrored (MX) at the die's south-east corner, so that its port edge faces
+north. The top region lies between u_part2 and u_part3, 20 µm from each, and both port windows
+open into it. It holds clk_rst, apb_slave, regs, steer with the four trajectory RAMs, cnv_in for
+elements 6 to 11, beam_sum and beam_out. A first arrangement with the top region in the north-east
+corner above u_part3 left every bus between u_part0, u_part1 and the top region one 40 µm column
+to pass, and global routing overflowed by 21,302 tracks there.
 
-.. list-table:: Outline at 62% starting utilization, from the trial synthesis at E = 3
+The channel between the north row and the notch is 80 µm. It holds cnv_in's registers for
+elements 0 to 5 in a fence in front of each port window, at the converter pins, and carries
+u_part0's and u_part1's other ports east into the top region. At 60 µm its horizontal layers could
+not take these 166 nets beside the register and repeater pins. The 40 µm gap between u_part1 and
+u_part3 brings the APB, clock and reset pins of the north edge down to the top region, two pins
+to each position, one on Metal2 and one on Metal4. The 20 µm gap between u_part0 and u_part1
+faces no port and holds no cells. The 40 µm gap between the notch's east edge and the east column
+carries elements 6 to 11 into the top region.
+
+The trajectory RAMs are wider than half a partition, so they stand in one stack along the top
+region's east edge, in two pairs whose pin edges face a 75.6 µm logic band, with 40 µm kept clear
+above and below the stack. The buses from u_part3's and u_part2's port windows turn west through
+these clearances. The beam pins lie on the east edge below the stack and the scan pins above it.
+beam_sum's registers are held in a box in the middle of the top region, where the partial beams of
+all four partitions meet. The region's height is the larger of its cell and RAM area at 62% and
+the RAM stack with its clearances.
+
+.. list-table:: Outline at 62% starting utilization, at E = 3
    :header-rows: 1
 
    * - Region
      - Size
    * - partition
-     - 1,510 µm by 868 µm
+     - 1,510.08 µm by 876.96 µm
    * - top region
-     - 1,510 µm by 695 µm
+     - 1,510.08 µm by 729.00 µm
    * - die, bounding box
-     - 4,610 µm by 2,531 µm
+     - 4,598.40 µm by 2,536.38 µm
    * - notch
-     - 3,040 µm by 1,603 µm
+     - 3,044.16 µm by 1,572.48 µm
    * - L
-     - 6.79 mm², against the limit of 7 mm²
+     - 6.876 mm², against the limit of 7 mm²
 
-The outline is fixed at RTL freeze from the synthesized areas then.
+The partition's rows keep 1.89 µm from its north and south edges, so that no supply via of the
+rails crosses its outline and the abstract leaves its edge pins open to the top's router.
 
 Partitions route Metal1 to Metal5. Their grid has Metal1 rails, Metal5 straps (also across the
 RAMs' Metal4 supply pins) and TopMetal1 straps, which are the partition's supply pins. The top
