@@ -151,7 +151,7 @@ $(TOP_DIR)/final.odb: flow/6_1_final.tcl $(TOP_DIR)/5_2_detail_route.odb
 PICTURE_ENV = QT_QPA_PLATFORM=offscreen
 pictures: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb
 	@mkdir -p $(PNR_DIR)/pictures
-	LEVEL=part RESOLUTION=1.0 DEF=$(PART_DIR)/final.def IMAGE=$(PNR_DIR)/pictures/dbf_part.png $(PICTURE_ENV) \
+	LEVEL=part RESOLUTION=2.0 DEF=$(PART_DIR)/final.def IMAGE=$(PNR_DIR)/pictures/dbf_part.png $(PICTURE_ENV) \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/pictures/dbf_part.log 2>&1
 	LEVEL=top RESOLUTION=3.0 DEF=$(TOP_DIR)/final.def IMAGE=$(PNR_DIR)/pictures/dbf_top.png $(PICTURE_ENV) \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/pictures/dbf_top.log 2>&1
