@@ -19,6 +19,8 @@ def main():
     arguments.add_argument("--part-def", required=True, help="the partition's placed DEF")
     arguments.add_argument("--lef", action="append", required=True)
     arguments.add_argument("--part-master", default="dbf_part")
+    arguments.add_argument("--core-margin", type=float, nargs=2, required=True, metavar=("X", "Y"),
+                           help="the partition's core margin inside its die, in um")
     arguments.add_argument("--max-area", type=float, required=True, help="largest L in mm2")
     arguments.add_argument("--utilization", type=float, required=True, help="starting utilization in percent")
     args = arguments.parse_args()
@@ -39,24 +41,25 @@ def main():
     if not instances:
         verdict.fail("partitions", f"the top holds no instance of {args.part_master}")
 
-    # The core is the rows' extent over both stages, since a stage may leave out a row that a
-    # keep-out covers.
+    # the core as the floorplan sets it, the die less its margins
     layouts = {"floorplan": read_def(args.part_floorplan_def), "placed": read_def(args.part_def)}
+    margin_x, margin_y = args.core_margin
     boxes = {}
     for stage, layout in layouts.items():
         if layout["design"] != args.part_master:
             raise Failure(f"the {stage} DEF is {layout['design']}, not {args.part_master}")
-        boxes[stage] = core_box(layout, sites)
-    left = min(box[0] for box in boxes.values())
-    bottom = min(box[1] for box in boxes.values())
-    right = max(box[2] for box in boxes.values())
-    top_edge = max(box[3] for box in boxes.values())
+        xs = [x for x, _ in layout["die"]]
+        ys = [y for _, y in layout["die"]]
+        boxes[stage] = (min(xs) + margin_x, min(ys) + margin_y, max(xs) - margin_x, max(ys) - margin_y)
+    if boxes["floorplan"] != boxes["placed"]:
+        raise Failure(f"the placed core {boxes['placed']} differs from the floorplan's {boxes['floorplan']}")
+    left, bottom, right, top_edge = boxes["floorplan"]
     width, height = right - left, top_edge - bottom
     core = width * height
-    for stage, box in boxes.items():
-        if box != (left, bottom, right, top_edge):
-            print(f"note: the {stage} rows span {box[2] - box[0]:.2f} x {box[3] - box[1]:.2f} um of the "
-                  f"{width:.2f} x {height:.2f} um core")
+    rows = core_box(layouts["floorplan"], sites)
+    if rows != boxes["floorplan"]:
+        print(f"note: the rows cover {rows[2] - rows[0]:.2f} x {rows[3] - rows[1]:.2f} um of the "
+              f"{width:.2f} x {height:.2f} um core")
 
     rows = []
     figures = {}

@@ -17,6 +17,8 @@ STA_TOP_NETLIST ?= $(TOP_DIR)/$(STA_STAGE).v
 STA_PART_DEF ?= $(PART_DIR)/$(STA_STAGE).def
 STA_TOP_DEF ?= $(TOP_DIR)/$(STA_STAGE).def
 STA_PART_FLOORPLAN_DEF ?= $(PART_DIR)/2_1_floorplan.def
+STA_PART_HOLD_DEF ?= $(PART_DIR)/$(STA_HOLD_STAGE).def
+STA_TOP_HOLD_DEF ?= $(TOP_DIR)/$(STA_HOLD_STAGE).def
 STA_PART_LEF ?= $(PART_VIEWS)/$(PART_MASTER).lef
 STA_PART_VIEW ?= $(PART_VIEWS)/$(PART_MASTER)_slow.lib
 STA_FUNC_SDC ?= constraints/dbf_top_func.sdc
@@ -95,13 +97,14 @@ sta-crossings: $(STA_SPEFS)
 
 sta-hold:
 	$(PYTHON) $(STA_SCRIPTS)/hold_buffer_share.py $(foreach lef,$(STA_LEFS) $(STA_PART_LEF),--lef $(lef)) \
-	  --level part:$(PART_DIR)/$(STA_HOLD_STAGE).def --level top:$(TOP_DIR)/$(STA_HOLD_STAGE).def \
+	  --level part:$(STA_PART_HOLD_DEF) --level top:$(STA_TOP_HOLD_DEF) \
 	  --part-master $(PART_MASTER) --limit $(STA_HOLD_LIMIT)
 
 sta-area:
 	$(PYTHON) $(STA_SCRIPTS)/area_util.py $(foreach lef,$(STA_LEFS),--lef $(lef)) \
 	  --top-def $(STA_TOP_DEF) --part-floorplan-def $(STA_PART_FLOORPLAN_DEF) --part-def $(STA_PART_DEF) \
-	  --part-master $(PART_MASTER) --max-area $(MAX_L_AREA) --utilization $(CORE_UTILIZATION)
+	  --part-master $(PART_MASTER) --core-margin $(PART_CORE_MARGIN_X) $(PART_CORE_MARGIN_Y) \
+	  --max-area $(MAX_L_AREA) --utilization $(CORE_UTILIZATION)
 
 # Each case breaks one target, named on its 'breaks:' line, and its script must fail on that.
 STA_CASES := tests/cases
@@ -148,4 +151,4 @@ sta-cases: $(STA_TINY_SPEFS)
 	$(call sta_case,$(STA_CASES)/sta_area_l_over.def,$(PYTHON) $(STA_SCRIPTS)/area_util.py \
 	  $(foreach lef,$(STA_KIT_LEFS),--lef $(lef)) --top-def $(STA_CASES)/sta_area_l_over.def \
 	  --part-floorplan-def $(STA_CASES)/sta_area_part.def --part-def $(STA_CASES)/sta_area_part.def \
-	  --max-area $(MAX_L_AREA) --utilization $(CORE_UTILIZATION))
+	  --core-margin 0 0 --max-area $(MAX_L_AREA) --utilization $(CORE_UTILIZATION))
