@@ -3,6 +3,7 @@
 corner, with the enable that each multicycle path of the constraints names, as a table and as a run record."""
 
 import re
+import textwrap
 from pathlib import Path
 
 from sta_common import (Failure, Verdict, add_design_arguments, design_environment, main_wrapper, parser,
@@ -112,9 +113,10 @@ def main():
                          f"{slack:+.3f}", skew, f"{group['startpoint']} to {group['endpoint']}"])
             if group["endpoints"] >= args.max_paths:
                 verdict.fail(label, f"{args.max_paths} paths or more, so the count is cut short")
-            verdict.check(label, slack >= 0, f"worst slack {slack:+.3f} ns over {group['endpoints']} endpoints")
+            verdict.check(label, slack >= 0, f"worst slack {slack:+.3f} ns over {group['endpoints']} endpoints",
+                          quiet=True)
 
-    headers = ["launch", "capture", "corner", "check", "endpoints", "worst slack (ns)", "skew (ns)", "worst path"]
+    headers = ["Launch", "Capture", "Corner", "Check", "Endpoints", "Worst slack (ns)", "Skew (ns)", "Worst path"]
     print(table(headers[:-1], [row[:-1] for row in rows]))
     print()
     if trees and not any(row[4] for row in rows):
@@ -134,6 +136,10 @@ def main():
     return verdict.finish("crossing report")
 
 
+def literal_path(text):
+    return " to ".join(f"``{name}``" for name in text.split(" to ")) if text else ""
+
+
 def write_record(args, rows, headers, exceptions, trees, found):
     corners = " and ".join(args.corner)
     clocks = ", ".join(args.clock[:-1]) + " and " + args.clock[-1] if len(args.clock) > 1 else args.clock[0]
@@ -149,8 +155,8 @@ def write_record(args, rows, headers, exceptions, trees, found):
         text += ["The clocks are propagated. The skew is the capture register's clock latency less the launch "
                  "register's, each midway between its early and late arrival, for the worst path of the crossing.",
                  ""]
-    text += ["Endpoints counts the endpoints that the crossing reaches, one path to each.", "",
-             rst_table(headers, [[str(cell) if cell != "" else "" for cell in row] for row in rows]), ""]
+    text += ["The endpoint count is the number of endpoints that the crossing reaches, with one path to each.", "",
+             rst_table(headers, [[str(cell) for cell in row[:-1]] + [literal_path(row[-1])] for row in rows]), ""]
 
     text += ["Multicycle paths", "----------------", ""]
     if not exceptions:
@@ -160,11 +166,17 @@ def write_record(args, rows, headers, exceptions, trees, found):
         for item in exceptions:
             enable = item["enable"] or "none named"
             state = "in the design" if item["enable"] and min(found.get(item["enable"], [0])) else "not found"
-            table_rows.append([str(item["line"]), f"``{item['command']}``", enable,
+            table_rows.append([str(item["line"]), f"``{item['command']}``", f"``{enable}``" if item["enable"] else enable,
                                state if item["enable"] else "", item["comment"]])
         text += [rst_table(["Line", "Command", "Enable", "Enable found", "Comment"], table_rows), ""]
     Path(args.rst).parent.mkdir(parents=True, exist_ok=True)
-    Path(args.rst).write_text("\n".join(text))
+    Path(args.rst).write_text("\n".join(wrap(line) for line in text))
+
+
+def wrap(line):
+    if line.startswith((" ", ".", "=", "-")) or len(line) <= 100:
+        return line
+    return textwrap.fill(line, 100, break_long_words=False, break_on_hyphens=False)
 
 
 if __name__ == "__main__":

@@ -38,8 +38,9 @@ def main():
             verdict.fail(name, str(result))
             continue
         setup, hold = result["setup"], result["hold"]
-        rows.append([result["mode"], result["corner"], setup["wns"], setup["tns"], setup["violations"],
-                     hold["wns"], hold["tns"], hold["violations"], f"{result['seconds']:.0f}"])
+        rows.append([result["mode"], result["corner"], f"{setup['wns']:+.3f}", f"{setup['tns']:+.3f}",
+                     setup["violations"], f"{hold['wns']:+.3f}", f"{hold['tns']:+.3f}", hold["violations"],
+                     f"{result['seconds']:.0f}"])
 
     print(table(["mode", "corner", "setup WNS", "setup TNS", "setup viol.", "hold WNS", "hold TNS", "hold viol.", "s"],
                 rows))
@@ -53,7 +54,7 @@ def main():
         for check in ("setup", "hold"):
             for path in result[check]["paths"]:
                 if float(path["slack"]) < 0:
-                    print(f"  {check} {path['slack']}  {path['startpoint']} ({path['launch'] or '-'}) -> "
+                    print(f"  {check} {path['slack']:+.3f}  {path['startpoint']} ({path['launch'] or '-'}) -> "
                           f"{path['endpoint']} ({path['capture'] or '-'})")
         faults = result["annotation_faults"]
         verdict.check(f"{name} parasitics", not faults,
@@ -61,7 +62,7 @@ def main():
         for check in ("setup", "hold"):
             summary = result[check]
             verdict.check(f"{name} {check}", float(summary["wns"]) >= 0 and summary["violations"] == 0,
-                          f"WNS {summary['wns']} ns, TNS {summary['tns']} ns, {summary['violations']} endpoints "
+                          f"WNS {summary['wns']:+.3f} ns, TNS {summary['tns']:+.3f} ns, {summary['violations']} endpoints "
                           f"with negative slack")
     return verdict.finish("flat timing")
 

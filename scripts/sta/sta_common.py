@@ -21,8 +21,9 @@ class Verdict:
     def __init__(self):
         self.failed = []
 
-    def check(self, name, passed, detail):
-        print(f"{'ok  ' if passed else 'FAIL'} {name}: {detail}")
+    def check(self, name, passed, detail, quiet=False):
+        if not (passed and quiet):
+            print(f"{'ok  ' if passed else 'FAIL'} {name}: {detail}")
         if not passed:
             self.failed.append(name)
 
