@@ -9,9 +9,10 @@ the project's own scripts then check the netlists and the layouts. The model and
 are written from the documents alone, apart from the RTL, so that a misreading of the
 specification shows as a mismatch rather than being copied into both.
 
-At the time of writing none of the model, the cases, the testbench or the scripts below has been
-run. The design description lists the twelve bench runs, and the sign-off limits of both levels
-are fixed. The status columns say where each part stands.
+The model's self-checks, the twelve bench runs, the four-state reset check, the scan shift
+simulation and the floorplan and routed-layout checks have been run, and every status names the
+commit of its figure. The whole sign-off run of the top has not been run yet, and the static
+timing scripts have no recorded run on the design.
 
 Reference model
 ---------------
@@ -29,7 +30,8 @@ The model leaves out the APB handshake, the resets, clock gating and the cycle t
 ports. The testbench checks those against the edge numbers of the interface specification.
 
 ``model/test_model.py`` checks the model itself. It runs with plain Python, prints a closing
-line with the number of checks passed and failed, and exits with 1 on any failure.
+line with the number of checks passed and failed, and exits with 1 on any failure. At 709c35c it
+closes with ``8 passed, 0 failed``.
 
 .. list-table:: Model self-checks
    :header-rows: 1
@@ -42,30 +44,40 @@ line with the number of checks passed and failed, and exits with 1 on any failur
    * - Farrow at integer delays
      - y6 = 6 · x[m] at every tap set when frac(D) = 0
      - R9
-     - not run yet
+     - passes (709c35c)
    * - interpolation error
      - for a tone at a quarter of the sample rate, swept over frac(D), the window x[m−2] to
        x[m+1] has a lower error than the off-centre window x[m−1] to x[m+2]
      - R9
-     - not run yet
+     - passes, −21.7 dB against −17.1 dB (709c35c)
    * - steered plane wave
      - a plane wave with its carrier phase across the elements sums coherently only when the
-       weights carry the carrier phase, and loses gain without it
+       weights carry the carrier phase, with at least 7.8 dB more gain than without it
      - R13
-     - not run yet
+     - passes, 13.8 dB (709c35c)
    * - delay saturation
      - D stays at D_min and D_max when driven past them, and RANGE_ERR is set
      - R12
-     - not run yet
+     - passes (709c35c)
    * - fill count
      - after reset every tap older than the fill count reads as zero
      - R6
-     - not run yet
+     - passes (709c35c)
+   * - arithmetic ranges
+     - the Horner values, the contributions, the partials and the beam sum before sat16 stay
+       inside their formats for the extreme taps at every μ
+     -
+     - passes, \|y6\| ≤ 963 and \|partial\| ≤ 23,112 (709c35c)
+   * - trigonometric tables
+     - COS and SIN equal their defining formula, and no entry lies within 10⁻⁶ of a rounding
+       step
+     -
+     - passes (709c35c)
    * - cases up to date
      - the generator run into a temporary folder gives files equal to those in
        ``tests/cases/``
      -
-     - not run yet
+     - passes (709c35c)
 
 Case files
 ----------
@@ -139,9 +151,14 @@ therefore starts its first point at s = 0.
        its direction, and one point whose rate sets PHASE_ERR
    * - short
      - about 300 samples, replayed after the resets
+   * - restart
+     - every beam disabled in mid-traffic and enabled again by op 03 writes, beams 0 and 2 on
+       one point without rate, so that their restarts commit the delays that they already run
+       and only the first-commit mute changes their output
 
 A case holds at most about 1,500 sample lines, so that all runs together stay inside the bench's
-time limit.
+time limit. The folder also holds the hand-written inputs of the project's other checks, each a
+fault that its check must report. The folder's own page (Test cases) lists them.
 
 Testbench
 ---------
@@ -159,6 +176,12 @@ with scan_mode and scan_en held at 0. The testbench contains:
 * an APB master that applies NAME.cfg and the accesses of the reset runs,
 * a watchdog that ends a run that stops making progress.
 
+Every run begins with both resets asserted for 80 ns at time zero, with the monitors off. From a
+two-state random start the core reset net can start low and never fall, and the registers on
+clk_half and clk_qtr, whose clocks stop during rst_n, then keep their start values through the
+first reset. The resets that the runs apply themselves therefore start from a reset state, and
+reset from an unknown start is covered by the four-state reset check below.
+
 Its assertions hold in every run. cnv_clk and beam_clk stay low while rst_n is low. beam_valid,
 beam_index, pready, pslverr, cnv_clk and beam_clk are never unknown after reset. PREADY is high
 only in the access phase, and PSLVERR only together with PREADY. A run ends with the line
@@ -168,7 +191,8 @@ Sign-off builds the testbench in Verilator and runs it from the project's root o
 run of the design description. It allows twelve runs, which must take less than 40 seconds
 together, and forbids file writes, DPI and parameter overrides. ``tb/run_bench.sh`` runs the
 same list in Verilator and exits with 1 when any run fails. A variant that runs the list in the
-simulator, for its four-state checks, is kept in ``tools/``.
+simulator, for its four-state checks, is kept in ``tools/``. All twelve runs pass in both at
+48e1926, and in Verilator they take 1.3 s together.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -179,80 +203,87 @@ simulator, for its four-state checks, is kept in ``tools/``.
      - Checks and figure
      - Status
    * - workload
-     - case workload, streamed without gaps
-     - every beam sample against the model, and the throughput in steady state, printed as
-       ``FIGURE beam_samples_per_kcycle N`` (beam samples per 1,000 clk_half cycles, at least
-       2,000). Sign-off takes the activity for power from this run.
-     - not run yet
+     - case workload, streamed without gaps, then case restart after a new reset
+     - every beam sample of both cases against the model, and the throughput in steady state,
+       printed as ``FIGURE beam_samples_per_kcycle N`` (beam samples per 1,000 clk_half
+       cycles, at least 2,000). ``FIGURE workload_start_ns`` and ``FIGURE workload_end_ns``
+       mark the measured stream. Sign-off takes the activity for power from this run.
+     - passes, 2,000 (48e1926)
    * - latency
      - a configuration built by the testbench: every beam at a constant delay of D_min + 0.5
        sample, zero slopes and rates, gain and taper near 1.0, and one impulse
      - cycles from the clk_qtr edge that captures the impulse to the clk_half edge that
        launches the first beam sample it changes, for the worst beam, printed as
        ``FIGURE latency_cycles N``. The run fails unless N is 32.
-     - not run yet
+     - passes, 32 (48e1926)
    * - reset_core
      - rst_n alone for 80 ns in mid-traffic and in the middle of an APB access, an access in
        the first cycle after it ends, then case short after a new configuration
      - beam outputs low and cnv_clk and beam_clk stopped during the reset, PSLVERR while the
        core is in reset, the first access as the interface specification gives it, case short
        against the model
-     - not run yet
+     - passes (48e1926)
    * - reset_apb
      - presetn alone for 80 ns in mid-traffic and in the middle of an APB access, an access in
        the first cycle after it ends
      - beam outputs still equal to the case, the interrupted write done in the core with the
        master's address and data, the first access served normally
-     - not run yet
+     - passes (48e1926)
    * - reset_both
      - both resets together for 80 ns, and a reset in each pclk cycle of an APB transfer, each
        followed by an access in the first cycle after it ends
      - PSLVERR and the register contents as the interface specification gives them
-     - not run yet
+     - passes (48e1926)
    * - gaps
      - case gaps
      - outputs against the model, beam_valid low with zero data in each period without a
        sample, D unchanged across a gap
-     - not run yet
+     - passes (48e1926)
    * - jumps
      - case jumps
      - outputs against the model, the muted samples after each jump, no mute for a change of
        one sample
-     - not run yet
+     - passes (48e1926)
    * - range
      - case range
      - saturated outputs against the model, RANGE_ERR of each beam
-     - not run yet
+     - passes (48e1926)
    * - dwell
      - case dwell
      - DWELL_ERR, START_SAMPLE and POINT, outputs against the model, which places every commit
-     - not run yet
+     - passes (48e1926)
    * - enable
      - case enable
      - zero from a beam while it is inactive, restart at entry 0, START_SAMPLE and RUNNING
-     - not run yet
+     - passes (48e1926)
    * - regs
      - accesses to every register of the map
      - ID, CTRL, CARRIER_RATIO, STATUS with write-one-to-clear, the calibration registers,
        trajectory writes and reads with staging and auto-increment, zero and no PSLVERR from
        unmapped addresses
-     - not run yet
+     - passes (48e1926)
    * - phase
      - case phase, and rst_n asserted once in each of the four phases of the sample period
      - outputs and PHASE_ERR against the model, cnv_clk and beam_clk stopped during each reset
        and restarting at phase 0
-     - not run yet
+     - passes (48e1926)
 
 The latency run uses D_min + 0.5 rather than D_min because at D = 2.0 the cubic reduces to
 y6 = 6 · x[m] and the newest tap has no weight. Both delays use the same taps, so the count is
 the latency at D_min. The workload figure is checked by sign-off at the top level against the
 goal of 2,000, and the latency figure against the limit of 40 cycles.
 
+The partition's own bench has the workload run alone, so the workload replays the restart case
+to disable and restart every beam in that bench as well.
+
 The reset runs together cover each reset alone and both together, at the minimum length of the
 specification, in mid-traffic, in each pclk cycle of an APB transfer and in each phase of the
-sample period, which is each cycle of a transfer between the core clocks. On RTL they start from
-the simulator's initial state. The random start state comes from sign-off's gate-level runs,
-which repeat every run from three random states and from all ones.
+sample period, which is each cycle of a transfer between the core clocks. All twelve runs also
+pass from two-state random start states with the seeds 1 to 12, 144 of 144 runs (48e1926).
+Because of the opening reset, a random start reaches only that reset, and the runs' own resets
+never meet it. Reset from an unknown start rests on the four-state reset check, which runs on
+the RTL only. Sign-off's gate-level runs repeat every run from three random states and from all
+ones.
 
 RTL assertions
 --------------
@@ -268,62 +299,248 @@ Sign-off measures
 -----------------
 
 The functional checks of sign-off run on these benches at both levels. The partition is tested
-where it stands in the top's testbench, and its own run uses the workload for power.
+where it stands in the top's testbench, and its own bench has the workload run alone, which also
+gives the activity for power. The ``make signoff`` target, which rebuilds both levels and runs
+the whole sign-off with the project's scripts, is not in the Makefile yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 55 30
+   :widths: 13 37 20 30
 
    * - Check
      - Measure
      - Runs in
+     - Status
    * - bench
      - every run passes on the RTL
      - CI, every landing
+     - all twelve runs pass (48e1926)
    * - mutants
-     - the runs catch 26 of 30 mutants drawn over all modules and 14 of 20 in control logic
-     - CI, from the first landing whose testbench passes
+     - the runs catch at least 85% of 30 mutants drawn over all modules and 70% of 20 in
+       control logic (26 and 14)
+     - CI, every landing
+     - passes, top 27 of 30 and 19 of 20, partition 27 of 30 and 18 of 20 (CI)
    * - coverage
      - the runs together reach 90% of the RTL's lines and of its branches
-     - CI, from RTL freeze
+     - CI, every landing
+     - partition passes in its first whole sign-off run, top not recorded yet
    * - gate-level runs
      - every run passes on the synthesized and on the final netlist, from three random
        starts and from all ones
-     - make signoff
+     - the whole sign-off run
+     - partition failed from random starts before 48e1926, top not run
    * - goals
      - beam_samples_per_kcycle at least 2,000 and latency_cycles at most 40, at the top
-     - make signoff
+     - the whole sign-off run
+     - not run at the top, bench figures 2,000 and 32 (48e1926)
 
-A surviving mutant is answered with a better test, not with an exclusion. Whatever is not met
-yet stands in ``tb/pending`` or ``signoff/pending`` with its figure. Equivalence of the final
-netlist with the synthesized one and with the RTL is part of sign-off as well.
+A surviving mutant is answered with a better test where a test can see it. The survivors below
+change no value at the ports of their level, so no bench run can catch them, and none is
+excluded.
 
-Simulations still to be written
--------------------------------
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 12 38 50
 
-Two simulations that sign-off does not run are the project's own. Neither exists yet.
+   * - Level
+     - Mutant
+     - Why the ports do not show it
+   * - top
+     - part_ctrl shadow_weight never reset
+     - steering writes every W before a commit
+   * - top
+     - part_write write_index never reset
+     - only the distance between the write and read indices matters
+   * - top
+     - ram_2p read_data never reset
+     - the window takes only the words that it asked for
+   * - top
+     - part_ctrl ``word_element == e`` stuck at 1 for the last element
+     - the last element's own words come last and overwrite the others
+   * - partition
+     - farrow b_term1 never reset
+     - rewritten during the three muted samples after the first commit
+   * - partition
+     - delay_acc delay_bank never reset
+     - rewritten during the three muted samples after the first commit
+   * - partition
+     - elem_sum part_valid never reset
+     - beam_sum and beam_out are reset
+   * - partition
+     - part_ctrl word_addr[2]
+     - a BEAM_OFF word also writes R[16] of one rate shadow, which is rewritten before the
+       next commit
+   * - partition
+     - window_reader read_tag
+     - word top − 2 is needed only inside the muted samples after a jump
 
-The scan shift simulation runs the final netlist, with its chains stitched, in shift mode
-(scan_mode and scan_en high, scan_clk at 40 ns) with the kit's cell models. It shifts a
-different pattern into each of the 20 chains at once and passes when every pattern leaves its
-own chain's scan_out unchanged after as many cycles as that chain has registers. A chain that is
-broken, crossed with another or of the wrong length fails it. It needs the stitched netlist,
-which the layout flow does not produce yet.
+Whatever is not met yet stands in ``tb/pending`` or ``signoff/pending`` with its figure.
+Equivalence of the final netlist with the synthesized one and with the RTL is part of sign-off
+as well. The partition's first whole sign-off run failed only on the gate-level runs from random
+starts, which 48e1926 fixed, and on pending rows that no longer matched a failure.
 
-The four-state reset simulation runs the RTL and the synthesized netlist in the simulator from
-a start in which every register is unknown, with clk_bf and pclk running and both resets held
-low for 80 ns. From the end of the reset on, and through some periods of traffic, it fails when
-a control output (beam_valid, beam_index, pready, pslverr, cnv_clk or beam_clk) is unknown.
+Project simulations
+-------------------
+
+Two simulations that sign-off does not run are the project's own. Both run in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 20 30
+
+   * - Simulation
+     - Command
+     - Runs in
+     - Status
+   * - four-state reset check
+     - ``make reset-four-state``
+     - CI, every landing
+     - passes on the RTL (709c35c), netlists not run
+   * - scan shift
+     - ``make scan-shift``, ``make scan-shift-cases``
+     - CI, every landing
+     - passes at both levels on the routed netlists (27a5447)
+
+Four-state reset check
+~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/reset/run.sh`` runs the testbench ``tests/reset/tb_reset.sv`` around ``dbf_top`` in the
+simulator, whose call stands in ``tools/reset_sim.sh``. Every register and RAM word starts
+unknown, and the check fails when a sample of them is known at the start. clk_bf and pclk run,
+and both resets are held low for 80 ns. From their release on, none of the following may be
+unknown: beam_valid, beam_index, beam_data, cnv_clk, beam_clk, pready, pslverr, prdata, the
+reload bus and every partition's part_valid, part_beam, part_i and part_q. 52 registers are then
+read at their reset values, and a stream into four beams follows, whose unwritten taps must read
+as zero.
+
+At 709c35c the check passes in 0.2 s with ``52 registers at their reset values, no unknown
+output in 2623 clk_bf cycles after 81.0 ns, 252 of 320 valid beam words carry data``. It fails
+with ``+skip_reset=rst_n`` (12,194 unknown outputs) and with ``+skip_reset=presetn`` (95
+mismatches, among them an access that never gets PREADY).
+
+The plan also named the synthesized netlist, but the check runs on the RTL only. A netlist
+register that has lost a reset which the RTL gives it is therefore left to the equivalence check
+and to sign-off's gate-level runs from random starts.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/scan_shift.py`` takes a stitched netlist and traces every chain from scan_in[k] along
+the SCD to Q links. A link may pass buffers, inverters, clock gates and gates whose other inputs
+are fixed in shift mode. The trace fails on a break, a fork, a loop, an inversion, a crossing
+into another chain, a register on no chain, a chain that ends on the first stage of a
+synchronizer, and a change of clock without a lockup latch. It then simulates all chains at
+once in shift mode in Verilator, with a walking one and a random sequence, and checks that each
+scan_out is its scan_in delayed by the traced length.
+
+The cell models come from the kit's Liberty, written into ``scripts/sg13g2_cells.v`` by
+``scripts/liberty_cells.py``, because the kit's Verilog models did not shift in Verilator. The
+top is simulated with its partitions' netlists in place.
+
+.. list-table:: Scan shift on the routed netlists (27a5447)
+   :header-rows: 1
+   :widths: 14 50 16 20
+
+   * - Level
+     - Chains and their lengths
+     - Flops
+     - Result
+   * - dbf_part
+     - 4 chains of 1,656, 1,656, 1,655 and 20
+     - 4,987, every register
+     - PASS
+   * - dbf_top
+     - 20 chains, the top's own chain 0 (pclk) of 91 and core chains of 1,362, 1,239 and
+       197, and the 16 chains of the partitions
+     - 22,837
+     - PASS
+
+Each case ``tests/cases/scan_*.v`` and ``scan_*.edit`` fails with the fault that it names,
+except ``scan_lockup.v``, the netlist with a correct lockup latch, which must pass. CI runs both
+levels and three cases (``scan_lockup.v``, ``scan_sync_end.v`` and ``scan_hold.edit``), and
+``make scan-shift-cases`` runs all of them.
+
+The simulation is two-state and has no delays, so it shows the order of the chains and not
+their shift timing, which rests on sign-off's slack in shift. Capture is not exercised. The
+chains are unbalanced (20 flops against 1,656 in the partition), which lengthens the test time
+but does not affect this check.
+
+Layout checks
+-------------
+
+These checks hold the placed and routed design to the targets in CI. Each is shown to fail on
+a bad input kept in ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 16 16
+
+   * - Check
+     - Measure
+     - Runs in
+     - Status
+   * - floorplan rules
+     - ``scripts/check_floorplan.py`` holds the placed design and the flow's settings to the
+       floorplan and scan targets: utilization, port window and pin sides (scan pins on the
+       east edge of the top), keep-outs, macro and partition orientation, channels of at most
+       40 µm, routing layers of each level, scan flops and closed chains. Its case is
+       ``floorplan_clock_pin_north.def``.
+     - CI, every landing (``make check-floorplan``)
+     - fails at both levels (709c35c), below
+   * - routed layout
+     - ``flow/7_check.tcl`` and ``scripts/check_route.py`` check each routed level for
+       constraint names that match nothing, unconstrained endpoints, placement and macro
+       legality, unconnected supply pins and a grid in one piece for each supply, unrouted
+       nets and wiring faults, router DRC markers and negative slack in func on the extracted
+       wires at the slow and fast corners. Router DRC and negative slack are excused only by a
+       pending row NAME:routing or NAME:slack. Its case is ``route_check_unmatched.sdc``
+       (``make check-route-cases``).
+     - CI, every landing (``make check-route``)
+     - passes at both levels, with one excused item at the top (709c35c), below
+
+The forwarded clock ports cnv_clk and beam_clk are the sources of their clocks and have no
+timed endpoint, so the routed-layout check leaves them to the skew script.
+
+.. list-table:: Layout checks on the layouts of the flow at 709c35c
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Level
+     - Check
+     - Result
+   * - dbf_part
+     - routed layout
+     - every item passes, setup slack +0.49 ns, hold slack +0.08 ns, no router DRC marker
+   * - dbf_top
+     - routed layout
+     - every item passes except 194 router DRC markers, which the row dbf_top:routing
+       excuses, setup slack +1.26 ns, hold slack +0.12 ns
+   * - dbf_part
+     - floorplan rules
+     - utilization 62.06% against 62% (61% to 62.05% allowed), every other rule passes
+   * - dbf_top
+     - floorplan rules
+     - channel u_part1 to u_part3 40.32 µm against 40 µm. The rule also takes the top region
+       between u_part2 and u_part3 (774.90 µm) for a channel. Chains 0 to 3 are reported as
+       not closed, because their scan outputs are gated with scan_mode (107403c) and this
+       check, unlike the scan shift simulation, does not trace through the gate.
+
+The row dbf_top:routing gives a global-route overflow as its reason, which no longer describes
+the 194 markers.
 
 Physical scripts
 ----------------
 
 These scripts measure what the targets ask for and sign-off does not. Each exits with a failure
-when its limit is missed or when it cannot read its inputs.
+when its limit is missed or when it cannot read its inputs. The static timing scripts stand in
+``scripts/sta/`` with their make targets in ``scripts/sta/sta.mk`` (3554ba7). ``make sta-cases``
+runs each of them on a small two-level design in ``tests/cases/`` that breaks its target, and
+passes only when the script fails on that target. None of them runs in CI, and none has a
+recorded run on the design.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 52 18 14
+   :widths: 16 50 18 16
 
    * - Script
      - Measure and limit
@@ -332,42 +549,36 @@ when its limit is missed or when it cannot read its inputs.
    * - flat timing
      - the final netlists and parasitics of both levels linked flat, timed in func and shift
        at the slow and the fast corner, with no negative setup or hold slack
-     - make signoff
-     - not written
+     - ``make sta-flat``
+     - written, not run on the design
    * - skew
      - measured flat at every corner: skew within each functional clock, and between clk_bf
        and each divided clock at every register and macro where they meet, at most 0.6 ns.
        Insertion of clk_bf, clk_half and clk_qtr at most 5.1 ns. Port arrival of cnv_clk and
        beam_clk between the mean clock arrival at cnv_in or beam_out and 2.0 ns after it.
-     - make signoff
-     - not written
+     - ``make sta-skew``
+     - written, not run on the design
    * - hold-buffer share
      - area of the cells added by hold repair, under 2% of the cell area of each level
-     - make signoff
-     - not written
+     - ``make sta-hold``
+     - written, not run on the design
    * - L area and utilization
      - area of the L, macros included, under 7 mm². Starting utilization of the partition
        62%, as cell and RAM area over the core on the synthesized netlist before scan.
-     - every placement
-     - not written
+     - ``make sta-area``
+     - written, not run on the design
    * - crossing report
      - every path group between clk_bf, clk_half and clk_qtr at both corners, with its worst
        setup and hold slack and its launch-to-capture skew, and each multicycle path with
        its qualifying enable
-     - make signoff
-     - not written
-   * - floorplan rules
-     - the placed design and the flow's settings against the floorplan and scan targets:
-       port window and pin sides, keep-outs, macro and partition orientation, channels of at
-       most 40 µm, routing layers of each level, scan registers present. It is shown to fail
-       on a bad input kept in ``tests/cases/``.
-     - CI, every landing
-     - not written
+     - ``make sta-crossings``
+     - written, not run on the design
    * - synthesis report
      - cells without buffers, flip-flops, cell area and RAM area of each level, for the
        choice of E and the area budget
-     - every synthesis
-     - not written
+     - every synthesis (``make synth``)
+     - runs at every synthesis
 
-The crossing report is handed over with the design. No multicycle path is planned between the
-related clocks, so the report is expected to list none.
+The plan ran the L area and utilization script at every placement, but it is a make target of
+its own. The crossing report is handed over with the design. No multicycle path is planned
+between the related clocks, so the report is expected to list none.
