@@ -39,8 +39,8 @@ are those of the reference model's self-test. The verification plan describes bo
        shadow registers are ungated and take each word on arrival. steer gates each beam on
        the clk_half edge that serves it. Enabling a beam is a jump (Reloads and commits,
        interface specification Reload bus).
-     - workload with four beams through several points, enable
-     - passes (fb831df)
+     - workload with four beams through several points and its restart replay, enable
+     - passes (48e1926)
    * - R2
      - A delay RAM word is written in two halves on successive clk_qtr edges. At the plan's
        smallest delay, beam 3, whose read slot falls on the write edge, read a word while its
@@ -52,7 +52,7 @@ are those of the reference model's self-test. The verification plan describes bo
        follows from beam 3's slot for all beams. Latency is recounted to 32 cycles, with
        stages free to move up to 36 (Read slots and the read-after-write rule, Latency).
      - ram_2p assertion in every run, latency (latency_cycles)
-     - passes, latency 32 (fb831df)
+     - passes, latency 32 (48e1926)
    * - R3
      - The plan's toggle handshake between pclk and the core lost step when one side was
        reset alone. After rst_n alone the core repeated the last access, and after presetn
@@ -61,8 +61,9 @@ are those of the reference model's self-test. The verification plan describes bo
      - A four-phase request and acknowledge handshake. Each reset is synchronized into the
        other domain and clears both sides, and the slave answers PSLVERR until both sides are
        idle (interface specification, Resets and the APB handshake).
-     - reset_core, reset_apb, reset_both
-     - passes (8e7b0aa)
+     - reset_core, reset_apb, reset_both, also from two-state random starts, four-state
+       reset check
+     - passes, seeds 1 to 12 (48e1926)
    * - R4
      - The plan sized the partition at 13 to 15 µm² a cell, but its per-beam state alone is
        about 3,650 flip-flops at E = 4, and at least 5,000 with the pipeline. At 49 to 64 µm²
@@ -73,10 +74,12 @@ are those of the reference model's self-test. The verification plan describes bo
        recounted from the flip-flops, about 1.32 mm² for a partition and 6.9 to 7.1 mm² for
        the L, so E is confirmed at trial synthesis as the value nearest the cell estimate
        whose L stays under 7 mm². The per-beam state and the pipeline depth are the first
-       levers, and a fallback floorplan saves about 0.2 mm² (Floorplan).
-     - trial synthesis cell and area report, L area and utilization script at every
-       placement
-     - L 6.921 mm² placed (fb831df)
+       levers, and a fallback floorplan saves about 0.2 mm². The top now uses that fallback
+       floorplan (Floorplan).
+     - trial synthesis cell and area report, synthesis report, L area and utilization
+       script
+     - L 6.921 mm² placed in the first floorplan (fb831df), area script not run on the
+       fallback floorplan
    * - R5
      - cnv_data went straight to the partitions' pins. Sign-off counts a port budget from the
        mean clock arrival at the registers but skips hardened blocks, so the 1.5 ns minimum
@@ -87,9 +90,9 @@ are those of the reference model's self-test. The verification plan describes bo
      - cnv_in holds boundary registers on clk_qtr at the notch edges, on the balanced tree.
        The partition writes elem_data into its RAMs with no further register, so the latency
        does not change (Levels and units, Data flow).
-     - early constraint check of the top, top hold slack in func at the fast corner,
-       hold-buffer share script
-     - early run passes; fast-corner hold not run
+     - early constraint check of the top, routed-layout check (top hold slack in func at
+       the slow and fast corners), hold-buffer share script
+     - routed top hold slack +0.12 ns (709c35c), hold-buffer share not run
    * - R6
      - The delay stepped in every period rather than every sample. A cnv_valid gap of four
        periods at R = 0.75 moved D by three samples with nothing written, which steered the
@@ -99,8 +102,8 @@ are those of the reference model's self-test. The verification plan describes bo
      - Every period carries the sample-valid bit that cnv_in captured. D steps, reads, dwell
        counts and beam_valid follow it. A tap older than the fill count reads as zero (Data
        flow, Window buffer).
-     - gaps, reset_core, model zero-tap check, four-state reset simulation
-     - passes (8e7b0aa)
+     - gaps, reset_core, model zero-tap check, four-state reset check
+     - passes (48e1926), four-state check on the RTL only
    * - R7
      - The phase counter that enables the root gates had no workable reset. Without one it
        stays unknown in four-state simulation. An asynchronous reset can change a gate enable
@@ -110,8 +113,8 @@ are those of the reference model's self-test. The verification plan describes bo
      - The counter is an ordinary clk_bf register on the balanced tree, reset synchronously
        by its own synchronized copy of rst_n. The divided and forwarded clocks stop during
        rst_n. The value it is held at was corrected again in R16 (Clocks).
-     - phase, four-state reset simulation, sign-off pulse-width slack and skew
-     - phase passes; four-state run not written
+     - phase, four-state reset check, sign-off pulse-width slack and skew
+     - phase and four-state check pass (48e1926), pulse width and skew not run
    * - R8
      - pclk had no root mux, so in shift the APB registers either stayed on pclk or joined a
        chain with registers of an unrelated clock.
@@ -120,7 +123,8 @@ are those of the reference model's self-test. The verification plan describes bo
        their own, and the shift constraints time that tree (Modes, interface specification
        Top-level ports).
      - scan shift simulation, sign-off slack in shift
-     - not run yet
+     - scan shift passes at both levels, chain 0 of 91 pclk registers (27a5447), shift
+       slack not run
    * - R9
      - The Farrow taps were x[m−1] to x[m+2]. The wanted point n − D = m − frac(D) then lies
        in the outer interval of the cubic, which for a tone at a quarter of the sample rate
@@ -128,7 +132,7 @@ are those of the reference model's self-test. The verification plan describes bo
      - medium
      - Taps x[m−2] to x[m+1], interpolated at 1 − frac(D) from x[m−1] (Farrow filter).
      - model interpolation-error check, every case run against the model
-     - passes, 4.6 dB (model check)
+     - passes, 4.6 dB (model check, 709c35c)
    * - R10
      - The port edge lay behind a row of RAMs, which block Metal1 to Metal4, while the
        partition has only horizontal Metal5 above them. About 140 ports then had to pass
@@ -138,8 +142,9 @@ are those of the reference model's self-test. The verification plan describes bo
      - The RAM row at the port edge leaves a window of at least 100 µm and every port lies
        in it. The partition is 1,510 µm wide, and the notch's element pins sit below the
        windows (Floorplan).
-     - floorplan-rules script, partition placement and global route without overflow
-     - passes; partition overflow 1 track
+     - floorplan-rules check, partition routing
+     - port window and pin sides pass, partition routed without router DRC marker
+       (709c35c)
    * - R11
      - The minimum dwell counted the reload traffic of one beam, but one bus serves all of
        them. Four beams at a dwell of 10 samples need 32 periods of bus time per point, so the
@@ -148,7 +153,7 @@ are those of the reference model's self-test. The verification plan describes bo
      - MIN_DWELL = N · (4E + 8) + 8 samples for N enabled beams, 104 for four. A shorter
        dwell runs as the minimum and sets DWELL_ERR (Minimum dwell, Steering engine).
      - dwell with four beams (DWELL_ERR, START_SAMPLE, POINT)
-     - passes (fb831df)
+     - passes (48e1926)
    * - R12
      - A partition had no status port and steer never saw the running delay, so a delay that
        ran past D_max was not reported, and without a clamp the read pointer wrapped.
@@ -157,7 +162,7 @@ are those of the reference model's self-test. The verification plan describes bo
        for every element of a point and sets RANGE_ERR when Draw or Dend leaves the range
        (Data flow, Steering engine).
      - range at both ends (outputs and STATUS), model saturation check
-     - passes (fb831df)
+     - passes (48e1926)
    * - R13
      - The weights carried no carrier phase of the steering delay, so down-converted beams
        did not steer. With a 12 GHz carrier, 12.5 mm element spacing and a beam at 30°,
@@ -168,7 +173,7 @@ are those of the reference model's self-test. The verification plan describes bo
        the rate would drift the phase by more than a sixteenth of a cycle over the dwell
        (Steering engine, interface specification Register map).
      - model plane-wave check, phase, workload
-     - passes (model check, phase)
+     - passes, 13.8 dB in the model check (709c35c), phase and workload (48e1926)
    * - R14
      - Nothing tied cnv_clk and beam_clk to the clock arrival that the port budgets count
        from. Taken from the root gate, a forwarded clock leaves about 3.5 ns before the clock
@@ -177,8 +182,8 @@ are those of the reference model's self-test. The verification plan describes bo
      - Both forwarded clocks are made by registers on the balanced clk_bf tree, and their
        port arrival lies between the mean clock arrival at cnv_in or beam_out and 2.0 ns after
        it, at every corner (Clocks).
-     - flat skew script, written with the clock tree
-     - not run yet
+     - flat skew script
+     - script written (3554ba7), not run on the design
    * - R15
      - presetn in the middle of an access could clear the held address and data just as the
        core used them, so a wrong register was written. rst_n could likewise clear the read
@@ -188,7 +193,7 @@ are those of the reference model's self-test. The verification plan describes bo
        when the handshake allows. Only the request, acknowledge and control state are reset
        (interface specification, Resets and the APB handshake).
      - reset_apb, reset_core, reset_both
-     - passes (8e7b0aa)
+     - passes (48e1926)
    * - R16
      - Holding the phase counter at 3 during reset opens both divided gates, because a gate
        latches its enable in the phase before the edge it passes. clk_half, clk_qtr and the
@@ -197,7 +202,7 @@ are those of the reference model's self-test. The verification plan describes bo
      - The counter is held at 2. g_qtr is enabled at 3 and g_half at 1 and 3, so both stay
        closed during reset and open together at the first phase 0 (Clocks).
      - bench assertion that the forwarded clocks stop during rst_n, in reset_core and phase
-     - passes (phase, reset_core assertion)
+     - passes (phase, reset_core assertion, 48e1926)
    * - R17
      - A commit changed W while older samples were still on their way to the multiplier, so
        the last samples of a point took the next point's weight. The shadows could also be
@@ -207,12 +212,14 @@ are those of the reference model's self-test. The verification plan describes bo
        word for a beam until four periods after its commit, and the minimum dwell includes
        that wait (Reloads and commits, Minimum dwell).
      - commit timing of the model in workload, dwell and jumps
-     - passes (workload, dwell, jumps)
+     - passes (workload, dwell, jumps, 48e1926)
 
 Open budgets
 ------------
 
-The trial synthesis set E = 3, and the placed L is 6.921 mm² against the limit of 7 mm²
-(First placement of both levels at E = 3). R14 has no check until the flat skew script exists,
-because sign-off does not hold the forwarded clocks to that window. The statuses name the commit
-whose bench and flow runs gave them.
+The trial synthesis set E = 3, and the first floorplan placed an L of 6.921 mm² against the
+limit of 7 mm² (First placement of both levels at E = 3). The fallback floorplan that the top
+now uses has an outline of 6.876 mm² (specification, Floorplan), which the area script has not
+measured yet. R5 and R14 stay open until the hold-buffer share and flat skew scripts run on the
+routed design, because sign-off holds neither the hold-buffer share nor the forwarded clocks to
+their limits. The statuses name the commit whose bench and flow runs gave them.
