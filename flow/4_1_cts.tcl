@@ -47,23 +47,30 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
-# The small clk_qtr tree would reach its sinks long before the clk_bf tree, and the two meet at every
-# RAM and at the registers between them. Buffers at its root bring its mean register arrival to
-# that of clk_bf.
-foreach pair $::env(CTS_BALANCE) {
-  lassign [split $pair :] clock reference
-  set port_net [get_nets -of_objects [get_ports $clock]]
+# A small tree reaches its sinks long before the clk_bf tree. In the partition clk_qtr meets clk_bf
+# at every RAM and at the registers between them. At the top, scan_clk drives the pclk tree and the
+# core tree together in shift mode, and the APB registers feed core registers. Buffers at the small
+# tree's root, after its root mux where it has one, bring its mean register arrival to clk_bf's.
+foreach entry $::env(CTS_BALANCE) {
+  lassign [split $entry :] clock reference root
+  if {[string first / $root] >= 0} {
+    set root_net [get_nets -of_objects [get_pins $root]]
+  } else {
+    set root_net [get_nets -of_objects [get_ports $root]]
+  }
   set count 0
+  set balance_buffers {}
   set gap [expr {[mean_clock_arrival $reference slow] - [mean_clock_arrival $clock slow]}]
   puts [format "%s arrives %.3f ns before %s" $clock $gap $reference]
   while {$gap > $::env(CTS_BALANCE_STEP) / 2} {
     if {[incr count] > 40} { error "$clock cannot be brought to $reference" }
-    set buffer [insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -net $port_net \
+    set buffer [insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -net $root_net \
       -buffer_name ${clock}_balance -net_name ${clock}_balance]
-    set_dont_touch $buffer
+    lappend balance_buffers $buffer
     estimate_parasitics -placement
     set gap [expr {[mean_clock_arrival $reference slow] - [mean_clock_arrival $clock slow]}]
   }
+  foreach buffer $balance_buffers { set_dont_touch $buffer }
   puts [format "%s: %d buffers at the root, %.3f ns left" $clock $count $gap]
 }
 report_clock_skew

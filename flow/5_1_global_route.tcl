@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
-load_stage 4_1_cts
+load_stage 4_2_shift_hold
 set ::clock_tree_built 1
 read_timing
 set_thread_count $::env(THREADS)

@@ -47,9 +47,9 @@ route-top: $(TOP_DIR)/final.odb
 # the router is named by the tool include, so that this file stays with any tool of OpenROAD's interface
 pnr_command = $(if $(PNR),$(PNR),$(error PNR is not set; the tool include defines it))
 
-part_env = LEVEL=part GRT_ADJUSTMENTS="$(PART_GRT_ADJUSTMENTS)" CTS_BALANCE="$(PART_CTS_BALANCE)" CTS_TAP_MASTERS="" RESULTS_DIR=$(PART_DIR) NETLIST=$(PART_NETLIST) SDC_FILE=$(PART_DIR)/constraints.sdc \
+part_env = LEVEL=part SHIFT_SDC_FILE=$(PART_DIR)/constraints_shift.sdc GRT_ADJUSTMENTS="$(PART_GRT_ADJUSTMENTS)" CTS_BALANCE="$(PART_CTS_BALANCE)" CTS_TAP_MASTERS="" RESULTS_DIR=$(PART_DIR) NETLIST=$(PART_NETLIST) SDC_FILE=$(PART_DIR)/constraints.sdc \
   MIN_ROUTING_LAYER=$(PART_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(PART_MAX_ROUTING_LAYER)
-top_env = LEVEL=top GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" CTS_BALANCE="$(TOP_CTS_BALANCE)" CTS_TAP_MASTERS="$(TOP_CTS_TAP_MASTERS)" RESULTS_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_DIR)/constraints.sdc \
+top_env = LEVEL=top SHIFT_SDC_FILE=$(TOP_DIR)/constraints_shift.sdc GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" CTS_BALANCE="$(TOP_CTS_BALANCE)" CTS_TAP_MASTERS="$(TOP_CTS_TAP_MASTERS)" RESULTS_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_DIR)/constraints.sdc \
   MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER)
 
 # run one stage: script, environment, log
@@ -67,6 +67,12 @@ endef
 $(PART_DIR)/constraints.sdc: $(wildcard $(PART_SDC))
 	@mkdir -p $(dir $@)
 	@if [ -f $(PART_SDC) ]; then grep -v '^\s*set_driving_cell' $(PART_SDC) > $@; else : > $@; fi
+$(PART_DIR)/constraints_shift.sdc: constraints/dbf_part_shift.sdc
+	@mkdir -p $(dir $@)
+	grep -v '^\s*set_driving_cell' $< > $@
+$(TOP_DIR)/constraints_shift.sdc: constraints/dbf_top_shift.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
 $(TOP_DIR)/constraints.sdc: $(wildcard $(TOP_SDC))
 	@mkdir -p $(dir $@)
 	@if [ -f $(TOP_SDC) ]; then cp $(TOP_SDC) $@; else : > $@; fi
@@ -88,7 +94,9 @@ $(PART_DIR)/3_3_detail_place.odb: flow/part/3_3_detail_place.tcl $(PART_DIR)/3_2
 
 $(PART_DIR)/4_1_cts.odb: flow/4_1_cts.tcl $(PART_DIR)/3_3_detail_place.odb $(PART_DIR)/constraints.sdc
 	$(call run_stage,$<,$(part_env))
-$(PART_DIR)/5_1_global_route.odb: flow/5_1_global_route.tcl $(PART_DIR)/4_1_cts.odb
+$(PART_DIR)/4_2_shift_hold.odb: flow/4_2_shift_hold.tcl $(PART_DIR)/4_1_cts.odb $(PART_DIR)/constraints_shift.sdc
+	$(call run_stage,$<,$(part_env))
+$(PART_DIR)/5_1_global_route.odb: flow/5_1_global_route.tcl $(PART_DIR)/4_2_shift_hold.odb
 	$(call run_stage,$<,$(part_env))
 $(PART_DIR)/5_2_detail_route.odb: flow/5_2_detail_route.tcl $(PART_DIR)/5_1_global_route.odb
 	$(call run_stage,$<,$(part_env))
@@ -140,7 +148,9 @@ $(TOP_DIR)/3_3_detail_place.odb: flow/top/3_3_detail_place.tcl $(TOP_DIR)/3_2_sc
 	$(call run_stage,$<,$(top_env))
 $(TOP_DIR)/4_1_cts.odb: flow/4_1_cts.tcl $(TOP_DIR)/3_3_detail_place.odb $(TOP_DIR)/constraints.sdc
 	$(call run_stage,$<,$(top_env))
-$(TOP_DIR)/5_1_global_route.odb: flow/5_1_global_route.tcl $(TOP_DIR)/4_1_cts.odb
+$(TOP_DIR)/4_2_shift_hold.odb: flow/4_2_shift_hold.tcl $(TOP_DIR)/4_1_cts.odb $(TOP_DIR)/constraints_shift.sdc
+	$(call run_stage,$<,$(top_env))
+$(TOP_DIR)/5_1_global_route.odb: flow/5_1_global_route.tcl $(TOP_DIR)/4_2_shift_hold.odb
 	$(call run_stage,$<,$(top_env))
 $(TOP_DIR)/5_2_detail_route.odb: flow/5_2_detail_route.tcl $(TOP_DIR)/5_1_global_route.odb
 	$(call run_stage,$<,$(top_env))

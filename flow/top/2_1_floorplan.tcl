@@ -45,7 +45,7 @@ set site $::env(SITE_WIDTH)
 set gap $::env(PART_GAP)
 set part1_x [snap_up [expr {$margin_x + $part_width + $gap}] $site]
 set notch_x [expr {$part1_x + $part_width}]
-set east_x [snap_up [expr {$notch_x + $::env(NORTH_GAP)}] $site]
+set east_x [snap_down [expr {$notch_x + $::env(NORTH_GAP)}] $site]
 set die_ux [snap_up [expr {$east_x + $part_width + $margin_x}] $site]
 set part2_y $margin_y
 set region_y [snap_up [expr {$part2_y + $part_height + $gap}] $row]
