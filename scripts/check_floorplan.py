@@ -154,15 +154,19 @@ def check_scan(report, design, macros, config, chains):
     report.check("scan flops", not plain and scan,
                  f"{len(scan)} scan flops, {len(plain)} plain flops" + (f", such as {plain[0]}" if plain else ""))
 
-    # follow each chain from its scan input, through any buffers that repairs put on the links
+    # Follow each chain from its scan input, through any buffers that repairs put on the links, and
+    # through the scan-mode gate that stitching puts in front of a scan output.
+    def passes(inst):
+        master = design["components"].get(inst, {}).get("master", "")
+        return master.startswith(("sg13g2_buf", "sg13g2_inv")) or inst.startswith("scan_out_gate_")
+
     loads = {}
     output = {}
     for net, terms in design["nets"].items():
         for inst, pin in terms:
             if inst == "PIN":
                 continue
-            master = design["components"].get(inst, {}).get("master", "")
-            if pin in ("Q", "X", "Y") and (inst in scan or master.startswith(("sg13g2_buf", "sg13g2_inv"))):
+            if pin in ("Q", "X", "Y") and (inst in scan or passes(inst)):
                 output[inst] = net
             else:
                 loads.setdefault(net, []).append((inst, pin))
@@ -182,10 +186,9 @@ def check_scan(report, design, macros, config, chains):
             visited.add(current)
             ports += [pin for inst, pin in design["nets"].get(current, []) if inst == "PIN"]
             for inst, pin in loads.get(current, []):
-                master = design["components"].get(inst, {}).get("master", "")
                 if pin == "SCD" and inst in scan:
                     flops.append(inst)
-                elif pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_inv")) and inst in output:
+                elif pin == "A" and passes(inst) and inst in output:
                     stack.append(output[inst])
         return flops, ports
 
@@ -350,9 +353,10 @@ def check_top(report, design, macros, config):
                 between = (max(ax0, bx0), min(ay1, by1), min(ax1, bx1), max(ay0, by0))
             else:
                 continue
-            # only neighbours: no third partition stands in the space between them
+            # Only neighbours count: no third partition stands in the space between them, and no
+            # trajectory RAM, which marks the top region rather than a channel.
             if any(other not in (first, second) and boxes[other][0] < between[2] and boxes[other][2] > between[0]
-                   and boxes[other][1] < between[3] and boxes[other][3] > between[1] for other in parts):
+                   and boxes[other][1] < between[3] and boxes[other][3] > between[1] for other in parts + rams):
                 continue
             report.check("channels", gap <= float(config["MAX_CHANNEL"]) + 0.01,
                          f"{first} to {second}: {gap:.2f} um")
