@@ -33,6 +33,15 @@ SYNTH_SCRIPTS := tools/synth.tcl tools/tools.mk
 # the equivalence check takes once the chains are stitched
 -include flow/flow.mk
 
+# project timing scripts on the routed levels, with the flow's one extraction at both corners
+STA_STAGE ?= final
+STA_HOLD_STAGE ?= final
+STA_PART_SPEF_SLOW ?= $(PART_DIR)/final.spef
+STA_PART_SPEF_FAST ?= $(PART_DIR)/final.spef
+STA_TOP_SPEF_SLOW ?= $(TOP_DIR)/final.spef
+STA_TOP_SPEF_FAST ?= $(TOP_DIR)/final.spef
+include scripts/sta/sta.mk
+
 PART_EQ_NETLIST ?= $(PART_NETLIST)
 TOP_EQ_NETLIST ?= $(TOP_NETLIST)
 PART_EQ_CONSTANTS ?=
