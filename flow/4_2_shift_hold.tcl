@@ -10,7 +10,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # hold paths differ from func's and get a repair of their own.
 estimate_parasitics -placement
 report_worst_slack -min
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -24,7 +24,7 @@ check_placement -verbose
 global_route -verbose
 
 # antennas
-repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 10
+repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
 check_antennas
 
 estimate_parasitics -global_routing

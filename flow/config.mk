@@ -113,3 +113,5 @@ export CNV_FENCE_MARGIN = 20
 export PORT_BUFFER = sg13g2_buf_4
 export NOTCH_OBSTRUCTION_GAP = 0.5
 export SCAN_OUT_GATE = sg13g2_and2_1
+export ANTENNA_MARGIN = 20
+export SHIFT_HOLD_MARGIN = 0.25

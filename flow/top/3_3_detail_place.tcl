@@ -15,6 +15,17 @@ foreach blockage [[block] getBlockages] {
 # every port that switches meets a buffer of its own
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 
+# Outputs that case analysis holds constant in func, such as the gated scan outputs, get no buffer
+# from buffer_ports, so they get one here.
+foreach port [get_ports -filter "direction == output"] {
+  set net [get_nets -of_objects $port]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {![llength $driver]} continue
+  if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] name] eq $::env(PORT_BUFFER)} continue
+  regsub -all {[][]} [get_full_name $port] _ suffix
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net $net -buffer_name output_$suffix -net_name output_$suffix
+}
+
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
