@@ -141,3 +141,23 @@ scan-shift-cases: $(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST)
 .PHONY: ci-scan-cases
 ci-scan-cases:
 	$(MAKE) scan-shift-cases SCAN_CASES="$(CI_SCAN_CASES)"
+
+# sign-off of both levels from a clean checkout: the layout, the sign-off command on each level,
+# and the project's own checks and timing scripts
+.PHONY: signoff handoff
+signoff: route-part gds-part views-part route-top gds-top
+	signoff run signoff/dbf_part.toml -j 8 --record --out $(BUILD)/signoff/dbf_part
+	signoff run signoff/dbf_top.toml -j 8 --record --out $(BUILD)/signoff/dbf_top
+	$(MAKE) -k check-floorplan check-route scan-shift reset-four-state sta
+
+# hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF, DEF and SDC by mode,
+# with the converter block's abstract and pin order
+HANDOFF := $(BUILD)/handoff
+handoff: gds-part gds-top views-part views-top $(TOP_DIR)/cnv_abstract.lef
+	@mkdir -p $(HANDOFF)/dbf_part $(HANDOFF)/dbf_top $(HANDOFF)/converter
+	cp $(PART_DIR)/final.gds $(PART_DIR)/final.v $(PART_DIR)/final.spef $(PART_DIR)/final.def $(HANDOFF)/dbf_part/
+	cp $(PART_VIEW_FILES) constraints/dbf_part_func.sdc constraints/dbf_part_shift.sdc $(HANDOFF)/dbf_part/
+	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/final.def $(HANDOFF)/dbf_top/
+	cp $(TOP_VIEW_FILES) constraints/dbf_top_func.sdc constraints/dbf_top_shift.sdc $(HANDOFF)/dbf_top/
+	cp $(TOP_DIR)/cnv_abstract.lef $(TOP_DIR)/cnv_pin_order.txt $(HANDOFF)/converter/
+	@ls -R $(HANDOFF)

@@ -17,6 +17,8 @@ PART_STAGES := 2_1_floorplan 2_2_pins 2_3_scan_replace 2_4_pdn 3_1_global_place 
 TOP_STAGES := 2_1_floorplan 2_2_pins 2_3_scan_replace 2_4_pdn 3_1_global_place 3_2_scan_stitch 3_3_detail_place
 VIEW_STAGE ?= final
 PART_VIEW_FILES := $(PART_VIEWS)/$(PART_MASTER).lef $(foreach corner,slow typ fast,$(PART_VIEWS)/$(PART_MASTER)_$(corner).lib)
+TOP_VIEWS := $(TOP_DIR)/views
+TOP_VIEW_FILES := $(TOP_VIEWS)/$(TOP_MASTER).lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/$(TOP_MASTER)_$(corner).lib)
 
 # placed views for the early sign-off run, and the netlists that the equivalence check takes once
 # the chains are stitched (scan data is then open in func, and the scan outputs carry no function)
@@ -29,7 +31,7 @@ TOP_EQ_CONSTANTS := scan_en: 0, scan_mode: 0
 PART_EQ_REMOVE := scan_out
 TOP_EQ_REMOVE := scan_out
 
-.PHONY: floorplan-part place-part cts-part route-part gds-part gds-top views-part floorplan-top place-top cts-top route-top
+.PHONY: floorplan-part place-part cts-part route-part gds-part gds-top views-part views-top floorplan-top place-top cts-top route-top
 .PHONY: pictures check-floorplan check-floorplan-cases
 
 floorplan-part: $(PART_DIR)/2_4_pdn.odb
@@ -39,6 +41,7 @@ route-part: $(PART_DIR)/final.odb
 gds-part: $(PART_DIR)/final.gds
 gds-top: $(TOP_DIR)/final.gds
 views-part: $(PART_VIEW_FILES)
+views-top: $(TOP_VIEW_FILES)
 floorplan-top: $(TOP_DIR)/2_4_pdn.odb $(TOP_DIR)/cnv_abstract.lef
 place-top: $(TOP_DIR)/3_3_detail_place.odb
 cts-top: $(TOP_DIR)/4_1_cts.odb
@@ -47,9 +50,9 @@ route-top: $(TOP_DIR)/final.odb
 # the router is named by the tool include, so that this file stays with any tool of OpenROAD's interface
 pnr_command = $(if $(PNR),$(PNR),$(error PNR is not set; the tool include defines it))
 
-part_env = LEVEL=part SHIFT_SDC_FILE=$(PART_DIR)/constraints_shift.sdc GRT_ADJUSTMENTS="$(PART_GRT_ADJUSTMENTS)" CTS_BALANCE="$(PART_CTS_BALANCE)" CTS_TAP_MASTERS="" RESULTS_DIR=$(PART_DIR) NETLIST=$(PART_NETLIST) SDC_FILE=$(PART_DIR)/constraints.sdc \
+part_env = LEVEL=part SHIFT_HOLD_MARGIN=$(PART_SHIFT_HOLD_MARGIN) SHIFT_SDC_FILE=$(PART_DIR)/constraints_shift.sdc GRT_ADJUSTMENTS="$(PART_GRT_ADJUSTMENTS)" CTS_BALANCE="$(PART_CTS_BALANCE)" CTS_TAP_MASTERS="" RESULTS_DIR=$(PART_DIR) NETLIST=$(PART_NETLIST) SDC_FILE=$(PART_DIR)/constraints.sdc \
   MIN_ROUTING_LAYER=$(PART_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(PART_MAX_ROUTING_LAYER)
-top_env = LEVEL=top SHIFT_SDC_FILE=$(TOP_DIR)/constraints_shift.sdc GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" CTS_BALANCE="$(TOP_CTS_BALANCE)" CTS_TAP_MASTERS="$(TOP_CTS_TAP_MASTERS)" RESULTS_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_DIR)/constraints.sdc \
+top_env = LEVEL=top SHIFT_HOLD_MARGIN=$(TOP_SHIFT_HOLD_MARGIN) SHIFT_SDC_FILE=$(TOP_DIR)/constraints_shift.sdc GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" CTS_BALANCE="$(TOP_CTS_BALANCE)" CTS_TAP_MASTERS="$(TOP_CTS_TAP_MASTERS)" RESULTS_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_DIR)/constraints.sdc \
   MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER)
 
 # run one stage: script, environment, log
@@ -124,10 +127,22 @@ $(TOP_DIR)/final.gds: scripts/gds_merge.py $(TOP_DIR)/final.odb $(PART_DIR)/fina
 $(TOP_DIR)/final.def: $(TOP_DIR)/final.odb ;
 
 # timing views, one corner a session
-$(PART_VIEWS)/$(PART_MASTER).lef: flow/part/4_abstract.tcl $(PART_DIR)/$(VIEW_STAGE).odb
-	$(call run_stage,$<,$(part_env) VIEW_STAGE=$(VIEW_STAGE))
-$(PART_VIEWS)/$(PART_MASTER)_%.lib: flow/part/4_timing_model.tcl $(PART_DIR)/$(VIEW_STAGE).odb $(PART_DIR)/constraints.sdc
-	$(call run_stage,$<,$(part_env) VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$*)
+part_view_env = $(part_env) VIEW_STAGE=$(VIEW_STAGE) VIEWS_DIR=$(PART_VIEWS) VIEW_MASTER=$(PART_MASTER)
+$(PART_VIEWS)/$(PART_MASTER).lef: flow/views_abstract.tcl $(PART_DIR)/$(VIEW_STAGE).odb
+	$(call run_stage,$<,$(part_view_env))
+$(PART_VIEWS)/$(PART_MASTER)_%.lib: flow/views_timing_model.tcl $(PART_DIR)/$(VIEW_STAGE).odb $(PART_DIR)/constraints.sdc
+	$(call run_stage,$<,$(part_view_env) VIEW_CORNER=$*)
+
+# the top's own views, for the chip
+top_view_env = $(top_env) VIEW_STAGE=final VIEWS_DIR=$(TOP_VIEWS) VIEW_MASTER=$(TOP_MASTER) \
+  SDC_FILE=$(TOP_DIR)/constraints_views.sdc
+$(TOP_DIR)/constraints_views.sdc: $(TOP_SDC)
+	@mkdir -p $(dir $@)
+	grep -v '^\s*set_driving_cell' $< > $@
+$(TOP_VIEWS)/$(TOP_MASTER).lef: flow/views_abstract.tcl $(TOP_DIR)/final.odb
+	$(call run_stage,$<,$(top_view_env))
+$(TOP_VIEWS)/$(TOP_MASTER)_%.lib: flow/views_timing_model.tcl $(TOP_DIR)/final.odb $(TOP_DIR)/constraints_views.sdc
+	$(call run_stage,$<,$(top_view_env) VIEW_CORNER=$*)
 
 $(TOP_DIR)/2_1_floorplan.odb: flow/top/2_1_floorplan.tcl flow/common.tcl flow/tracks.tcl flow/config.mk $(TOP_NETLIST) $(PART_VIEW_FILES)
 	$(call run_stage,$<,$(top_env))

@@ -4,15 +4,16 @@ import argparse
 import fnmatch
 import sys
 
-# check, the report's keys, the pending key that may excuse it (None: never excused)
+# check, the report's keys, the pending key that may excuse it (None: never excused): sign-off's
+# slack key of the level, and an own key for the router's markers
 RULES = [
     ("unmatched_names", ["unmatched_names"], None),
     ("unconstrained", ["setup_warnings"], None),
     ("placement", ["placement_ok"], None),
     ("supply", ["unconnected_supply", "grid_VDD", "grid_VSS"], None),
     ("unrouted", ["unrouted", "wiring_faults"], None),
-    ("router_drc", ["router_drc"], "routing"),
-    ("slack", ["setup_slack", "hold_slack"], "slack"),
+    ("router_drc", ["router_drc"], "{design}_router_drc"),
+    ("slack", ["setup_slack", "hold_slack"], "{design}:slack"),
 ]
 PASSING = {"placement_ok": 1, "grid_VDD": 1, "grid_VSS": 1}
 
@@ -40,8 +41,8 @@ def read_pending(path):
     return keys
 
 
-def excused(design, check, pending):
-    return any(fnmatch.fnmatchcase(f"{design}:{check}", key) for key in pending)
+def excused(design, excuse, pending):
+    return any(fnmatch.fnmatchcase(excuse.format(design=design), key) for key in pending)
 
 
 def main():
@@ -75,7 +76,7 @@ def main():
         if not bad:
             print(f"ok   {check}: {detail}")
         elif excuse and excused(args.design, excuse, pending):
-            print(f"open {check}: {detail}, listed as {args.design}:{excuse}")
+            print(f"open {check}: {detail}, listed as {excuse.format(design=args.design)}")
         else:
             print(f"FAIL {check}: {detail}")
             failed = True

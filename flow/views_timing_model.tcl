@@ -13,5 +13,5 @@ if {[file exists $::results/$::env(VIEW_STAGE).spef]} {
   estimate_parasitics -placement
 }
 
-file mkdir $::env(PART_VIEWS)
-write_timing_model -library_name $::env(PART_MASTER)_$corner $::env(PART_VIEWS)/$::env(PART_MASTER)_$corner.lib
+file mkdir $::env(VIEWS_DIR)
+write_timing_model -library_name $::env(VIEW_MASTER)_$corner $::env(VIEWS_DIR)/$::env(VIEW_MASTER)_$corner.lib
