@@ -6,6 +6,11 @@ read_timing
 set_thread_count $::env(THREADS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# The tester's inputs get a margin of their own for hold, because the estimate of these port paths
+# read up to 0.1 ns better than the flat timing of the extracted layout.
+set tester [at_mean_arrival scan_clk]
+set_input_delay {*}$tester -min [expr {-$::env(SHIFT_INPUT_MARGIN)}] [all_inputs -no_clocks]
+
 # Shift mode runs every tree from scan_clk and gives the tester's inputs no minimum delay, so its
 # hold paths differ from func's and get a repair of their own.
 estimate_parasitics -placement

@@ -37,3 +37,4 @@ write_verilog $::results/final.v
 write_sdc $::results/final.sdc
 write_db $::results/final.odb
 write_def $::results/final.def
+save_stage 6_1_routed

@@ -50,9 +50,9 @@ route-top: $(TOP_DIR)/final.odb
 # the router is named by the tool include, so that this file stays with any tool of OpenROAD's interface
 pnr_command = $(if $(PNR),$(PNR),$(error PNR is not set; the tool include defines it))
 
-part_env = LEVEL=part SHIFT_HOLD_MARGIN=$(PART_SHIFT_HOLD_MARGIN) SHIFT_SDC_FILE=$(PART_DIR)/constraints_shift.sdc GRT_ADJUSTMENTS="$(PART_GRT_ADJUSTMENTS)" CTS_BALANCE="$(PART_CTS_BALANCE)" CTS_TAP_MASTERS="" RESULTS_DIR=$(PART_DIR) NETLIST=$(PART_NETLIST) SDC_FILE=$(PART_DIR)/constraints.sdc \
+part_env = LEVEL=part SHIFT_INPUT_MARGIN=$(PART_SHIFT_INPUT_MARGIN) SHIFT_HOLD_MARGIN=$(PART_SHIFT_HOLD_MARGIN) SHIFT_SDC_FILE=$(PART_DIR)/constraints_shift.sdc GRT_ADJUSTMENTS="$(PART_GRT_ADJUSTMENTS)" CTS_BALANCE="$(PART_CTS_BALANCE)" CTS_TAP_MASTERS="" RESULTS_DIR=$(PART_DIR) NETLIST=$(PART_NETLIST) SDC_FILE=$(PART_DIR)/constraints.sdc \
   MIN_ROUTING_LAYER=$(PART_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(PART_MAX_ROUTING_LAYER)
-top_env = LEVEL=top SHIFT_HOLD_MARGIN=$(TOP_SHIFT_HOLD_MARGIN) SHIFT_SDC_FILE=$(TOP_DIR)/constraints_shift.sdc GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" CTS_BALANCE="$(TOP_CTS_BALANCE)" CTS_TAP_MASTERS="$(TOP_CTS_TAP_MASTERS)" RESULTS_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_DIR)/constraints.sdc \
+top_env = LEVEL=top SHIFT_INPUT_MARGIN=$(TOP_SHIFT_INPUT_MARGIN) SHIFT_HOLD_MARGIN=$(TOP_SHIFT_HOLD_MARGIN) SHIFT_SDC_FILE=$(TOP_DIR)/constraints_shift.sdc GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" CTS_BALANCE="$(TOP_CTS_BALANCE)" CTS_TAP_MASTERS="$(TOP_CTS_TAP_MASTERS)" RESULTS_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_DIR)/constraints.sdc \
   MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER)
 
 # run one stage: script, environment, log
@@ -169,7 +169,10 @@ $(TOP_DIR)/5_1_global_route.odb: flow/5_1_global_route.tcl $(TOP_DIR)/4_2_shift_
 	$(call run_stage,$<,$(top_env))
 $(TOP_DIR)/5_2_detail_route.odb: flow/5_2_detail_route.tcl $(TOP_DIR)/5_1_global_route.odb
 	$(call run_stage,$<,$(top_env))
-$(TOP_DIR)/final.odb: flow/6_1_final.tcl $(TOP_DIR)/5_2_detail_route.odb
+# the top mends shift-mode hold last, on the routed layout
+$(TOP_DIR)/6_1_routed.odb: flow/6_1_final.tcl $(TOP_DIR)/5_2_detail_route.odb
+	$(call run_stage,$<,$(top_env))
+$(TOP_DIR)/final.odb: flow/6_2_shift_eco.tcl $(TOP_DIR)/6_1_routed.odb $(TOP_DIR)/constraints_shift.sdc
 	$(call run_stage,$<,$(top_env))
 
 # pictures from the routed DEF, in the open tool

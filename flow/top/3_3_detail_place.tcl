@@ -12,6 +12,39 @@ foreach blockage [[block] getBlockages] {
   if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
 }
 
+# The forwarded clocks must reach their ports within 2.0 ns of the mean clock arrival at the
+# registers that they pace, so their registers stand at the ports.
+foreach port $::env(FORWARDED_CLOCKS) {
+  # the register and any buffers that repairs put between it and the port
+  set cells {}
+  set net [get_nets -of_objects [get_ports $port]]
+  while {1} {
+    set cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    lappend cells [[block] findInst [get_full_name $cell]]
+    if {![string match sg13g2_buf* [get_property [get_lib_cells -of_objects $cell] name]]} break
+    set net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
+  }
+  set box [[lindex [[[block] findBTerm $port] getBPins] 0] getBBox]
+  set x [microns [$box xCenter]]
+  set y [microns [$box yCenter]]
+  set offset $::env(FORWARDED_OFFSET)
+  foreach step [list [list -$offset 0] [list $offset 0] [list 0 -$offset] [list 0 $offset]] {
+    lassign $step dx dy
+    set px [dbu [expr {$x + $dx}]]
+    set py [dbu [expr {$y + $dy}]]
+    set inside 0
+    foreach row [[block] getRows] {
+      set row_box [$row getBBox]
+      if {$px >= [$row_box xMin] && $px < [$row_box xMax] && $py >= [$row_box yMin] && $py < [$row_box yMax]} { set inside 1; break }
+    }
+    if {$inside} {
+      foreach inst $cells { $inst setLocation $px $py }
+      break
+    }
+  }
+  puts "[join [lmap inst $cells { $inst getName }] {, }] moved to the port $port"
+}
+
 # every port that switches meets a buffer of its own
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 
