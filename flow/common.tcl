@@ -51,6 +51,11 @@ proc read_timing {} {
   set_timing_derate -late [expr {1 + $::env(OCV_DERATE)}]
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
+  # A tighter slew limit than the kit's lets repairs on estimated wires keep the long nets of the
+  # top clear of the limit that sign-off reads at maximum RC.
+  if {[info exists ::env(MAX_TRANSITION)] && $::env(MAX_TRANSITION) ne ""} {
+    set_max_transition $::env(MAX_TRANSITION) [current_design]
+  }
   if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
 }
 
