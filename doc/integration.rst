@@ -2,11 +2,68 @@ Benchwork-DBF integration notes
 ===============================
 
 Benchwork-DBF is delivered as the hard block ``dbf_top``, an L-shaped outline that wraps the
-converter block in the south-west corner of the tile chip. It takes the 16 element streams from
-the converter block across the two inner edges of the notch, sends four beams from its east
-edge across the die to the link framer, and has its clock, reset, APB and scan pins on the north
-edge. The four partitions inside are one hardened block placed four times, and the chip sees
-only the top's pins.
+converter block in the south-west corner of the tile chip. At E = 3 it takes 12 element streams
+from the converter block across the two inner edges of the notch, sends four beams from its east
+edge across the die to the link framer, and has its clock, reset and APB pins on the north edge.
+The four partitions inside are one hardened block placed four times, and the chip sees only the
+top's pins. Figures of the layout in these notes were measured on the layout of commit 79eb05e.
+
+Outline and pins
+----------------
+
+The top uses the fallback floorplan of the specification (Floorplan). u_part0, u_part1 and
+u_part3 stand in the north row, u_part2 is mirrored at the south-east corner, and the top region
+lies between u_part2 and u_part3. The origin is the south-west corner of the bounding box, which
+is also the south-west corner of the notch.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Region
+     - Size
+   * - bounding box
+     - 4,597.92 µm by 2,543.94 µm
+   * - notch, for the converter block
+     - 3,044.16 µm by 1,576.26 µm
+   * - L
+     - 6.898 mm²
+   * - partition
+     - 1,510.08 µm by 880.74 µm
+
+.. list-table:: Signal pins by edge
+   :header-rows: 1
+   :widths: 22 30 28 20
+
+   * - Edge
+     - Pins
+     - Position (µm)
+     - Layers
+   * - north
+     - clk_bf, rst_n, pclk, presetn and the APB signals
+     - x 3,053.76 to 3,073.92
+     - Metal2, Metal4
+   * - east, below the trajectory RAMs
+     - beam_data, beam_index, beam_valid, beam_clk
+     - y 904.26 to 932.40
+     - Metal3, Metal5
+   * - east, above the trajectory RAMs
+     - scan_clk, scan_mode, scan_en, scan_in, scan_out
+     - y 1,617.00 to 1,634.64
+     - Metal3, Metal5
+   * - notch, north edge
+     - cnv_data for elements 0 to 5
+     - x 727.68 to 2,280.48
+     - Metal2, Metal4
+   * - notch, east edge
+     - cnv_data for elements 6 to 11, cnv_valid, cnv_clk
+     - y 908.88 to 1,572.06
+     - Metal3, Metal5
+
+The north pins stand in the 40 µm gap between u_part1 and u_part3, two pins to a position (one on
+Metal2 and one on Metal4) at a pitch of 0.48 µm. The east and notch-east pins alternate between
+Metal3 and Metal5 at a pitch of 0.42 µm. The notch pins are described under Converter abstract
+and pin order.
 
 Clocks
 ------
@@ -53,14 +110,52 @@ clock gates, and it forwards a clock to the converter block and one to the frame
      - 0 to 2.0 ns after the mean clock arrival at beam_out
 
 The port arrival of both forwarded clocks holds at every corner. Both are held low while rst_n
-is low and rise again at the first phase 0 after the reset ends.
+is low and rise again at the first phase 0 after the reset ends. The registers that make them
+are placed at their ports.
 
 clk_half and clk_qtr are pulses one clk_bf high phase wide, and clk_qtr clocks the write ports
 of the delay RAMs. The high time of clk_bf therefore sets the width of every divided pulse, and
-the chip must deliver clk_bf at a duty cycle near 50%. The clock trees insert up to 5.1 ns from
-the clk_bf pin at the slow corner. The port budgets below count from the mean
-clock arrival at the port registers, so chip-level timing of the block's pins must use its
-timing views, which contain that insertion.
+the chip must deliver clk_bf at a duty cycle near 50%.
+
+Each partition clock pin is driven by a clock buffer (sg13g2_buf_16) of its own in the channel in
+front of the pin. The top's trees end at these buffers and at the top's registers and RAMs, and
+count the insertion inside each partition (about 1.05 ns at the slow corner) from the partition's
+timing view, so the registers of both levels meet at one arrival. In shift scan_clk drives the
+pclk tree and the core trees together, so the pclk tree is delayed after its root mux by about 15
+buffers to the core tree's mean arrival.
+
+.. list-table:: Clock figures of the routed layout (project timing scripts)
+   :header-rows: 1
+   :widths: 40 18 21 21
+
+   * - Figure
+     - Limit
+     - Slow corner
+     - Fast corner
+   * - skew within clk_bf, clk_half, clk_qtr
+     - 0.6 ns
+     - 0.279, 0.173, 0.163 ns
+     - 0.128, 0.076, 0.068 ns
+   * - skew from clk_bf to clk_half, to clk_qtr
+     - 0.6 ns
+     - 0.326, 0.279 ns
+     - 0.128, 0.128 ns
+   * - insertion from the clk_bf pin, largest of the three clocks
+     - 5.1 ns
+     - 2.75 ns
+     - 1.17 ns
+   * - cnv_clk after the mean arrival at cnv_in
+     - 0 to 2.0 ns
+     - +0.71 to +1.07 ns
+     - +0.29 to +0.45 ns
+   * - beam_clk after the mean arrival at beam_out
+     - 0 to 2.0 ns
+     - +0.91 to +1.30 ns
+     - +0.37 to +0.54 ns
+
+These figures rest on one nominal extraction, which serves both corners. The port budgets below
+count from the mean clock arrival at the port registers, so chip-level timing of the block's pins
+must use its timing views, which contain the insertion.
 
 Converter block
 ---------------
@@ -75,7 +170,7 @@ Converter block
      - Function
    * - cnv_data
      - in
-     - 256
+     - 192
      - element g's sample on cnv_data[16g+15:16g] as {Q[7:0], I[7:0]}, two's complement
    * - cnv_valid
      - in
@@ -95,9 +190,13 @@ The converter's outputs must change no earlier than 1.5 ns and settle no later t
 after the rising edge of cnv_clk leaves the block's cnv_clk pin. The window counts the
 converter's own clock insertion, its output register and the wires across the notch. Because
 cnv_clk leaves up to 2.0 ns after the clock reaches cnv_in, the data can reach cnv_in up to
-12.5 ns after that clock. The constraints must therefore time the converter inputs at 1.5 ns
-minimum and 12.5 ns maximum against the mean clock arrival at cnv_in, which is no easier than
-the specification's 10.5 ns and leaves more than 14 ns of the clk_qtr period.
+12.5 ns after that clock, which leaves more than 14 ns of the clk_qtr period.
+
+Note that the delivered functional constraints time these inputs at 1.5 ns minimum and 10.5 ns
+maximum against the mean clock arrival at cnv_in. The minimum is safe, since cnv_clk never
+leaves before that arrival, but the maximum leaves out the delay of cnv_clk to its pin (up to
+1.07 ns in the layout, 2.0 ns by the bound). A chip-level setup check of the converter inputs
+must add that delay.
 
 Framer
 ------
@@ -159,9 +258,10 @@ The beam outputs settle no later than 6.632 ns (the clk_half period less the 6.7
 budget) after the mean clock arrival at beam_out, and change no earlier than that arrival. The
 framer captures each word on the rising edge of beam_clk that follows its launch, which leaves
 it 6.7 ns for the wires across the die and its own setup. Hold at the framer is not covered by
-these figures alone, because beam_clk may leave up to 2.0 ns after the clock reaches beam_out
-while the data may change at that arrival. The chip must close that hold check with the block's
-timing views, in which beam_clk and the beam data leave from registers of one balanced tree.
+these figures alone, because beam_clk leaves up to 2.0 ns (1.30 ns in the layout) after the clock
+reaches beam_out while the data may change at that arrival. The chip must close that hold check
+with the block's timing views, in which beam_clk and the beam data leave from registers of one
+balanced tree.
 
 APB
 ---
@@ -236,7 +336,8 @@ Scan
    * - scan_mode
      - in
      - 1
-     - selects scan_clk at the root muxes and holds the root clock gates open
+     - selects scan_clk at the root muxes, holds the root clock gates open and enables the
+       scan outputs
    * - scan_en
      - in
      - 1
@@ -248,16 +349,35 @@ Scan
 
 .. list-table:: Chains
    :header-rows: 1
-   :widths: 25 75
+   :widths: 20 50 30
 
    * - Bit
      - Registers
+     - Flops
    * - 0
      - the pclk registers
-   * - 1 to 3
-     - the top's core registers
-   * - 4 + 4p + k
-     - chain k (0 to 3) of partition p
+     - 91
+   * - 1
+     - the top's clk_bf registers
+     - 1,362
+   * - 2
+     - the top's clk_half registers
+     - 1,239
+   * - 3
+     - the top's clk_qtr registers
+     - 197
+   * - 4 + 4p + k, k = 0 to 2
+     - chain k of partition p, clk_bf registers
+     - 1,656, 1,656, 1,655
+   * - 4 + 4p + 3
+     - chain 3 of partition p, clk_qtr registers
+     - 20
+
+The chains are stitched by location after global placement, so their lengths follow the layout.
+The figures above are those of commit 79eb05e, 22,837 flops in all, and a pattern set must
+take the lengths from the stitched netlist that is handed over. The longest chain takes 1,656
+scan_clk cycles to load. The scan shift simulation (``make scan-shift``) shifts patterns through
+every chain of both routed netlists of that commit and passes.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -276,13 +396,13 @@ Scan
      - 1
      - scan_clk at every register of both levels, with the dividers bypassed
 
-In shift the scan inputs and outputs have 10 ns of the 40 ns period in and out. The chains are
-stitched after global placement, so their lengths are known only from the stitched netlist. In
-func the scan outputs carry no meaning. Capture is not a constrained mode of the block. With
-scan_mode high and scan_en low the functional paths run on scan_clk, slower than in func and
-through the same trees. The paths between the pclk tree and the core trees, which
-func treats as asynchronous, then have no hold check, so a pattern set must not rely on what
-they capture.
+In shift the scan inputs and outputs have 10 ns of the 40 ns period in and out. Every scan output
+is gated with scan_mode (the partitions' chains in the RTL of dbf_top, the top's own chains by
+the stitching), so in func the scan outputs are held low and carry no data of the design.
+Capture is not a constrained mode of the block. With scan_mode high and scan_en low the
+functional paths run on scan_clk, slower than in func and through the same trees. The paths
+between the pclk tree and the core trees, which func treats as asynchronous, then have no hold
+check, so a pattern set must not rely on what they capture.
 
 Supply and IR drop
 ------------------
@@ -296,60 +416,86 @@ it.
 
 .. list-table:: Static drop per rail, as a share of the supply
    :header-rows: 1
-   :widths: 70 30
+   :widths: 50 15 35
 
    * - Part of the grid
      - Share
+     - Measured
    * - inside each partition
      - 2.0%
+     - VDD 0.130% (1.55 mV), VSS 0.085% (1.01 mV)
    * - top, from its supply pins to the partitions' pins
      - 1.0%
+     - not yet measured
    * - block, from its supply pins
      - 3.0%
+     - not yet measured
 
 The 3.0% counts from the top's supply pins, so the drop of the chip grid up to those pins is
-outside it and belongs to the chip's own budget. Power and drop have not been measured yet.
+outside it and belongs to the chip's own budget. The partition's figures come from its sign-off
+run at commit 79eb05e, which passed its power and IR checks. In that run a partition draws
+51.9 mW at the typical corner in func on the testbench's sustained workload. The activity comes
+from a simulation without cell delays, so glitch power is left out. Four partitions thus draw
+about 207 mW, and the power of the top's own logic has not been measured.
 
 Converter abstract and pin order
 --------------------------------
 
-The project writes the converter block's abstract, a LEF macro with the converter block's
-outline in the notch and pins that face the block's notch pins, and a pin-order file that lists
-cnv_data, cnv_valid and cnv_clk along the two inner edges of the notch. The top's floorplan
-places its notch pins from the same file, and the converter block's pins must follow it. Each
-partition's element pins lie in its port window, so the converter's pins are grouped as
-follows.
+The flow writes the converter block's abstract and its pin order from the top's pin placement
+(``make floorplan-top``, or the targets ``build/pnr/top/cnv_abstract.lef`` and
+``build/pnr/top/cnv_pin_order.txt``), so both follow the top's floorplan. The abstract is a LEF
+macro ``cnv_block`` of class BLOCK with the notch as its outline, 3,044.16 µm by 1,576.26 µm. Each
+of its 194 pins mirrors a notch pin of the top across the common edge, on the same layer and with
+the opposite direction, and every routing layer from Metal1 to TopMetal2 is obstructed over the
+rest of the outline. The pin-order file lists the pins with one line each (edge, index, pin,
+layer and position along the edge in µm), the north edge from west to east and then the east
+edge from south to north. The converter block's pins must follow it.
 
-.. list-table::
+.. list-table:: Notch pins
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 14 30 12 24 20
 
    * - Notch edge
+     - Pins
      - Elements
+     - Position (µm)
      - Partition
-   * - north edge, western part
-     - 0 to 3
+   * - north
+     - cnv_data[47:0]
+     - 0 to 2
+     - x 727.68 to 750.24
      - u_part0
-   * - north edge, eastern part
-     - 4 to 7
+   * - north
+     - cnv_data[95:48]
+     - 3 to 5
+     - x 2,257.92 to 2,280.48
      - u_part1
-   * - east edge, northern part
-     - 12 to 15
-     - u_part3
-   * - east edge, southern part
-     - 8 to 11
+   * - east
+     - cnv_data[143:96]
+     - 6 to 8
+     - y 908.88 to 928.62
      - u_part2
+   * - east
+     - cnv_data[191:144]
+     - 9 to 11
+     - y 1,551.48 to 1,571.22
+     - u_part3
+   * - east
+     - cnv_valid, cnv_clk
+     -
+     - y 1,571.64 and 1,572.06
+     -
 
-The registers of cnv_in for elements 0 to 7 stand in the 60 µm channel along the north edge of
-the notch, those for elements 8 to 11 in the channel along the south edge of the die, and those
-for elements 12 to 15 in the top region. Neither the abstract nor the pin-order file is written
-yet.
+On the north edge each bit stands right below the partition pin that takes it, on the same layer.
+The registers of cnv_in for elements 0 to 5 stand in a fence in the 80 µm channel in front of
+their partition's port window, and those for elements 6 to 11 in the top region, beyond the 40 µm
+gap east of the notch.
 
 Hand-off views
 --------------
 
-The Makefile will build every view from a clean checkout, for the partition and for the top.
-Its target is not written yet, and no view has been built.
+``make handoff`` builds the views of both levels and copies them into ``build/handoff``, with the
+converter block's abstract and pin order in ``build/handoff/converter``.
 
 .. list-table::
    :header-rows: 1
@@ -358,19 +504,31 @@ Its target is not written yet, and no view has been built.
    * - View
      - Content
    * - GDS
-     - the partition, and the top with the four partitions merged into it
-   * - LEF
-     - the abstract of the partition and of the L
-   * - Liberty
-     - timing views at the slow, typical and fast corners, each written with one corner
-       loaded
+     - the partition, and the top with the partition, the cells and the RAMs merged into it
    * - netlist
      - the final netlist of each level, with its scan chains
    * - SPEF
-     - parasitics of each level at each corner
+     - one nominal extraction of each level from the flow's extraction rules
+   * - DEF
+     - the routed layout of each level
+   * - LEF
+     - the abstract of the partition and of the L
+   * - Liberty
+     - timing views of each level at the slow, typical and fast corners, each written with one
+       corner loaded
    * - SDC
-     - the constraints of each level for func and for shift
+     - the constraints of each level for func and for shift, as they stand in constraints/
 
-The converter block's abstract, its pin-order file and the crossing report are handed over
-with them. The top's own sign-off times the partitions by their Liberty views, so its slack is an
-estimate until the flat timing of both levels has passed.
+No view holds minimum or maximum RC, since the SPEF is the only extraction and the Liberty views
+are written from it. The top's Liberty views contain the partitions through their Liberty views. The
+crossing report is written by ``make sta-crossings`` (to ``build/sta/crossings.rst`` unless given
+another place) and is not copied by ``make handoff``.
+
+At commit 79eb05e the project's flat timing of both levels, with each partition's parasitics
+joined into the top, passes in func and shift at the slow and fast corners. The worst setup slack
+is +0.378 ns (func, slow corner) and the worst hold slack +0.049 ns (shift, fast corner).
+
+``make signoff`` builds both levels through GDS and the partition's views, runs the sign-off
+command on each level, and then runs the floorplan and routed-layout checks, the scan shift, the
+four-state reset check and the project's timing scripts. The partition's sign-off run at commit
+79eb05e passed. The top has no recorded sign-off result yet, so the block is not signed off.
