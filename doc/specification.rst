@@ -504,26 +504,49 @@ RAMs' Metal4 supply pins) and TopMetal1 straps, which are the partition's supply
 routes signals up to TopMetal1 and keeps TopMetal2 for its straps, which join the partitions'
 TopMetal1 pins. The static drop is split as 2.0% inside a partition and 1.0% in the top.
 
-Clock tree budget
------------------
+Clock trees
+-----------
 
-.. list-table:: Flat insertion at the slow corner
+Inside a partition one tree serves clk_bf and one clk_qtr, with at most eight sinks on a leaf
+because of the kit's fanout limit. The clk_qtr tree is small and would reach its sinks about
+0.66 ns before the clk_bf tree, so buffers at its root bring its mean register arrival to that of
+clk_bf, because the two clocks meet at every RAM and at the registers between them.
+
+At the top each partition clock pin is driven by a clock buffer of its own in the channel in front
+of the pin. The trees are built from the root gates to these taps and to the top's registers and
+RAMs, and the nets from the taps to the pins are left to the partitions, whose timing views give
+the tree their insertion delay (about 1.05 ns at the slow corner). The partitions' registers and
+the top's thus meet at one arrival. In shift mode scan_clk drives the pclk tree and the core
+trees together through the root muxes, so the pclk tree is delayed after its root mux to the
+core tree's mean arrival. The registers that make cnv_clk and beam_clk stand at their ports.
+
+.. list-table:: Flat figures of the routed layout of commit 286d8b5 at the slow corner (project timing scripts)
    :header-rows: 1
 
-   * - Segment
-     - Insertion (ns)
-   * - clk_bf pad, root mux and root gates
-     - 0.6
-   * - top trunk to each partition's clock pins
-     - 2.3
-   * - partition tree
-     - 1.8
-   * - total, against the limit of 5.1
-     - 4.7
+   * - Figure
+     - Limit
+     - Value
+   * - skew within clk_bf, clk_half and clk_qtr
+     - 0.6 ns
+     - 0.502, 0.191 and 0.218 ns
+   * - skew between clk_bf and clk_half, and clk_bf and clk_qtr
+     - 0.6 ns
+     - 0.502 and 0.502 ns
+   * - insertion of clk_bf, clk_half and clk_qtr
+     - 5.1 ns
+     - 2.86 ns at most
+   * - cnv_clk at its port, after the mean arrival at cnv_in
+     - 0 to 2.0 ns
+     - +0.75 to +1.10 ns
+   * - beam_clk at its port, after the mean arrival at beam_out
+     - 0 to 2.0 ns
+     - +1.44 to +1.88 ns
 
-The trunks to the four partitions are matched within 0.1 ns to the longest, which runs around
-the notch. clk_bf and clk_qtr enter a partition on adjacent pins, and the partition balances
-both trees to one insertion within 0.15 ns. The top's registers, cnv_in included, and its
-trajectory RAMs are balanced to the arrival at the partitions' registers. Skew within each clock,
-and between clk_bf and each divided clock at every register and macro where they meet, stays
-within 0.6 ns.
+The figures rest on the flow's own extraction, one nominal set for both corners.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 40187bd, the last change to rtl/, which gated the partitions' scan
+outputs with scan_mode. The outline above is the one that 62% starting utilization gives on that
+RTL at E = 3.

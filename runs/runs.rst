@@ -44,3 +44,23 @@ Runs
      - 21,302 tracks
      - not run
      - L 6.921 mm²
+   * - first routed pass, partition sign-off (first_pass.rst)
+     - 79eb05e
+     - dbf_part
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +0.334 (sign-off, func slow)
+     - 0
+     - +0.030 (sign-off, shift fast)
+     - none at global route
+     - 0 (router and the kit's deck)
+     - 1,510.08 x 880.74 µm, 61.79% at the floorplan
+   * - first routed pass, top (first_pass.rst)
+     - 79eb05e
+     - dbf_top
+     - GDS, whole sign-off run (see first_pass.rst)
+     - +0.28 (flow, extracted)
+     - 0
+     - +0.09 (flow, extracted)
+     - 101 tracks left at global route, routed clean
+     - 194 markers of the router's own check at the notch pins, none by sign-off's routing check
+     - L 6.898 mm²

@@ -1,0 +1,107 @@
+First routed pass of both levels
+================================
+
+Both levels were taken from synthesis to GDS at full size (E = 3) with the stage scripts in
+flow/, and the sign-off command was run whole on each. The partition's last whole run
+(build/signoff/part_full4, layout of commit 79eb05e, unchanged since) ends in SIGNOFF PASS. The
+top's last whole run is recorded below under its commit.
+
+Top floorplan
+-------------
+
+The first placement left the buses between u_part0, u_part1 and the top region one 40 µm column
+to pass, and global routing overflowed by 21,302 tracks there (placement_e3.rst). The fallback
+floorplan puts u_part3 in the north-east corner and the top region between u_part3 and a mirrored
+u_part2, so that both port windows open into it. Four more causes of overflow were found in the
+congestion reports and fixed in turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Fix
+     - Global-route overflow after it
+   * - the router took the die's bounding box and routed over the notch
+     - every routing layer obstructed over the notch
+     - 178 tracks at placement estimates
+   * - scan replacement destroyed the flops and with them their placement groups, so beam_sum's
+       box held nothing
+     - the scan twin joins the group of the flop it replaces
+     - (with the next fix)
+   * - cnv_in's element registers of u_part0 and u_part1 were placed far east, and each element
+       bit crossed the channel twice
+     - fences for them in front of each port window
+     - 13,470 tracks at the stage's own layer adjustments
+   * - the channel's Metal3 kept half its tracks for pin access
+     - top adjustments of 0.5, 0.25, 0.15 and 0.15 on Metal2 to Metal5
+     - 112 tracks
+   * - the port buffers of the notch pins were pushed out of the channel by its partial blockage
+     - partial blockages removed after global placement
+     - 101 tracks, routed with no marker left
+
+.. code-block:: text
+
+   [WARNING GRT-1285] 379 nets must cross the edge of the area from (0.0, 0.0) to (3031.2,
+   2536.4) um, but at these settings the router counts 279 tracks across it
+   [INFO GRT-9011] Tightest area (3816.0, 1440.0) (3844.8, 1468.8) um: 107% of what detailed
+   routing can fill; 0.1% of the die is above 100%.
+
+The 60 µm channel under the north row was widened to 80 µm for the 166 nets of u_part0 and
+u_part1 beside the registers' pins, and the L grew from 6.761 to 6.898 mm².
+
+Clock trees
+-----------
+
+The tree builder left u_part0's clock pin on a leaf 2.3 mm away (a slew of 1.9 ns) and balanced
+the partitions' pins with the top's registers, so that the partitions' registers came about
+1.05 ns late. Taps in front of each partition's clock pins, left out of the tree, and timing views
+written with propagated clocks (the first views had zero insertion delay) fixed both. Inside the
+partition, five buffers at the clk_qtr root bring it to clk_bf's arrival. In shift mode the pclk
+tree reached its registers 1.79 ns before the core tree, and flat timing read a hold miss of
+−1.36 ns over 205 endpoints, so 15 buffers after the pclk root mux balance it.
+
+Sign-off findings and fixes
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Finding
+     - Fix
+   * - partition, first whole run
+     - bench runs failed from a random two-state start (beam_valid high during rst_n, 6.666 ns)
+     - the bench resets the design once before every run (48e1926)
+   * - partition, first whole run
+     - 312 crossings between clk_bf and clk_qtr unlisted; shift-mode hold −0.003 ns at the fast
+       corner; 62 ports without a buffer
+     - related_clocks for the partition, both corners in the layout stages, buffer_ports
+   * - top, first whole run (stopped during DRC)
+     - antenna ratio 201.88 on u_part2/elem_data[0]; two slews of 2.58 ns; 20 scan outputs with
+       no buffer; the partition's layout not signed off
+     - antenna margin of 20%, scan outputs buffered, partition run again
+   * - top, second whole run (stopped after its electrical check)
+     - slews of 2.533 ns on one net of steer against 2.507 ns
+     - top repaired against a slew limit of 1.5 ns
+
+The project's flat timing found shift-mode hold misses at the scan inputs after the routed repair
+in func had taken back delay, so shift-mode hold is mended last on the routed top
+(flow/6_2_shift_eco.tcl). A shift hold margin of 0.25 ns at the tree stage had taken the hold
+buffers of the partition to 9.4% of its cell area, and was withdrawn.
+
+.. code-block:: text
+
+   SIGNOFF PASS dbf_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed, 1354 s
+   figures: setup_slack_ns=0.334188 hold_slack_ns=0.0303 power_mw=51.869 ir_drop_pct=0.130
+            lines_percent=99.5 branches_percent=99.1 mutants_percent=90.0
+
+Not checked
+-----------
+
+The router's own check marks each of the 194 converter pins on the notch's inner edges as a short
+with the notch, where the pin abuts the die outline. Sign-off's routing check passes on the same
+layout, and the markers stand under their own key in the pending list. The flow extracts with the
+kit's one nominal rules set, so the project's flat timing uses one set of parasitics at both
+corners, while sign-off scales it to maximum and minimum RC.
