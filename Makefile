@@ -151,7 +151,7 @@ signoff: route-part gds-part views-part route-top gds-top
 	$(MAKE) -k check-floorplan check-route scan-shift reset-four-state sta
 
 # hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF, DEF and SDC by mode,
-# with the converter block's abstract and pin order
+# with the converter block's abstract and pin order, and the crossing report
 HANDOFF := $(BUILD)/handoff
 handoff: gds-part gds-top views-part views-top $(TOP_DIR)/cnv_abstract.lef
 	@mkdir -p $(HANDOFF)/dbf_part $(HANDOFF)/dbf_top $(HANDOFF)/converter
@@ -160,4 +160,5 @@ handoff: gds-part gds-top views-part views-top $(TOP_DIR)/cnv_abstract.lef
 	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/final.def $(HANDOFF)/dbf_top/
 	cp $(TOP_VIEW_FILES) constraints/dbf_top_func.sdc constraints/dbf_top_shift.sdc $(HANDOFF)/dbf_top/
 	cp $(TOP_DIR)/cnv_abstract.lef $(TOP_DIR)/cnv_pin_order.txt $(HANDOFF)/converter/
+	cp runs/crossings.rst $(HANDOFF)/dbf_top/
 	@ls -R $(HANDOFF)

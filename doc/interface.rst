@@ -60,12 +60,12 @@ Top-level ports
      - in
      - 1
      - scan_clk
-     - north
+     - east, above the beam pins
    * - scan_in, scan_out
      - in, out
      - 20
      - scan_clk
-     - north
+     - east, above the beam pins
    * - cnv_data
      - in
      - 64E
@@ -110,7 +110,7 @@ arrival at the port registers. In shift, scan inputs and outputs have 10 ns of t
 
 scan_in[0] and scan_out[0] are the chain of the pclk registers, scan_in[3:1] and scan_out[3:1]
 the top's core chains, and scan_in[4+4p+k] and scan_out[4+4p+k] chain k of partition p. In func
-the scan outputs carry no meaning.
+the scan outputs are held low, because each is gated with scan_mode.
 
 Beam output
 -----------
