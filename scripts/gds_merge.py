@@ -86,7 +86,10 @@ def main():
     # the DEF reader leaves via cells and the top; every other cell must have come from a library
     if missing:
         sys.exit("FAIL: no layout for " + ", ".join(sorted(missing)))
-    layout.write(args.out)
+    # no time stamps, so that the same layout always gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"{args.out}: top {top.name}, {len(filled)} cells merged from {len(libraries)} libraries")
 
 
