@@ -6,7 +6,8 @@ converter block in the south-west corner of the tile chip. At E = 3 it takes 12 
 from the converter block across the two inner edges of the notch, sends four beams from its east
 edge across the die to the link framer, and has its clock, reset and APB pins on the north edge.
 The four partitions inside are one hardened block placed four times, and the chip sees only the
-top's pins. Figures of the layout in these notes were measured on the layout of commit 79eb05e.
+top's pins. Figures of the layout in these notes were measured on the layout of commit 79eb05e, and the clock
+and flat timing figures on that of commit 286d8b5, whose partition is the same.
 
 Outline and pins
 ----------------
@@ -134,24 +135,24 @@ buffers to the core tree's mean arrival.
      - Fast corner
    * - skew within clk_bf, clk_half, clk_qtr
      - 0.6 ns
-     - 0.279, 0.173, 0.163 ns
-     - 0.128, 0.076, 0.068 ns
+     - 0.502, 0.191, 0.218 ns
+     - 0.297, 0.081, 0.095 ns
    * - skew from clk_bf to clk_half, to clk_qtr
      - 0.6 ns
-     - 0.326, 0.279 ns
-     - 0.128, 0.128 ns
+     - 0.502, 0.502 ns
+     - 0.297, 0.297 ns
    * - insertion from the clk_bf pin, largest of the three clocks
      - 5.1 ns
-     - 2.75 ns
-     - 1.17 ns
+     - 2.86 ns
+     - 1.30 ns
    * - cnv_clk after the mean arrival at cnv_in
      - 0 to 2.0 ns
-     - +0.71 to +1.07 ns
-     - +0.29 to +0.45 ns
+     - +0.75 to +1.10 ns
+     - +0.31 to +0.46 ns
    * - beam_clk after the mean arrival at beam_out
      - 0 to 2.0 ns
-     - +0.91 to +1.30 ns
-     - +0.37 to +0.54 ns
+     - +1.44 to +1.88 ns
+     - +0.58 to +0.77 ns
 
 These figures rest on one nominal extraction, which serves both corners. The port budgets below
 count from the mean clock arrival at the port registers, so chip-level timing of the block's pins
@@ -195,7 +196,7 @@ cnv_clk leaves up to 2.0 ns after the clock reaches cnv_in, the data can reach c
 Note that the delivered functional constraints time these inputs at 1.5 ns minimum and 10.5 ns
 maximum against the mean clock arrival at cnv_in. The minimum is safe, since cnv_clk never
 leaves before that arrival, but the maximum leaves out the delay of cnv_clk to its pin (up to
-1.07 ns in the layout, 2.0 ns by the bound). A chip-level setup check of the converter inputs
+1.10 ns in the layout, 2.0 ns by the bound). A chip-level setup check of the converter inputs
 must add that delay.
 
 Framer
@@ -258,7 +259,7 @@ The beam outputs settle no later than 6.632 ns (the clk_half period less the 6.7
 budget) after the mean clock arrival at beam_out, and change no earlier than that arrival. The
 framer captures each word on the rising edge of beam_clk that follows its launch, which leaves
 it 6.7 ns for the wires across the die and its own setup. Hold at the framer is not covered by
-these figures alone, because beam_clk leaves up to 2.0 ns (1.30 ns in the layout) after the clock
+these figures alone, because beam_clk leaves up to 2.0 ns (1.88 ns in the layout) after the clock
 reaches beam_out while the data may change at that arrival. The chip must close that hold check
 with the block's timing views, in which beam_clk and the beam data leave from registers of one
 balanced tree.
@@ -524,9 +525,10 @@ are written from it. The top's Liberty views contain the partitions through thei
 crossing report is written by ``make sta-crossings`` (to ``build/sta/crossings.rst`` unless given
 another place) and is not copied by ``make handoff``.
 
-At commit 79eb05e the project's flat timing of both levels, with each partition's parasitics
-joined into the top, passes in func and shift at the slow and fast corners. The worst setup slack
-is +0.378 ns (func, slow corner) and the worst hold slack +0.049 ns (shift, fast corner).
+On the layout of commit 286d8b5 the project's flat timing of both levels, with each partition's
+parasitics joined into the top, passes in func and shift at the slow and fast corners. The worst
+setup slack is +0.422 ns (func, slow corner) and the worst hold slack +0.022 ns (shift, fast
+corner).
 
 ``make signoff`` builds both levels through GDS and the partition's views, runs the sign-off
 command on each level, and then runs the floorplan and routed-layout checks, the scan shift, the
