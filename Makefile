@@ -49,7 +49,7 @@ TOP_EQ_CONSTANTS ?=
 PART_EQ_REMOVE ?=
 TOP_EQ_REMOVE ?=
 
-.PHONY: synth synth-part synth-top eqcheck-part eqcheck-top early-part early-top
+.PHONY: synth synth-part synth-top equiv-part equiv-top early-part early-top
 .PHONY: test test-four-state ci ci-signoff
 
 synth: synth-part synth-top
@@ -78,11 +78,11 @@ $(TOP_NETLIST): $(STAMPS)/synth-top.sum
 	$(call synthesize,dbf_top,$(TOP_SYNTH),constraints/dbf_top_func.sdc,$(TOP_FILES),$(TOP_MACROS),dbf_part,$(TOP_RESETS))
 
 # equivalence with the RTL; the top takes its partitions as black boxes
-eqcheck-part: $(PART_EQ_NETLIST)
-	$(call equivalence,$(BUILD)/eqcheck/dbf_part,dbf_part,$(PART_FILES),,$(SLOW_LIB) $(call slow_macro_libs,$(PART_MACROS)),$(PART_EQ_NETLIST),$(PART_SYNTH)/stages,$(PART_CLOCKS),$(PART_EQ_CONSTANTS),$(PART_EQ_REMOVE))
+equiv-part: $(PART_EQ_NETLIST)
+	$(call equivalence,$(BUILD)/equiv/dbf_part,dbf_part,$(PART_FILES),,$(SLOW_LIB) $(call slow_macro_libs,$(PART_MACROS)),$(PART_EQ_NETLIST),$(PART_SYNTH)/stages,$(PART_CLOCKS),$(PART_EQ_CONSTANTS),$(PART_EQ_REMOVE))
 
-eqcheck-top: $(TOP_EQ_NETLIST)
-	$(call equivalence,$(BUILD)/eqcheck/dbf_top,dbf_top,$(TOP_FILES),dbf_part,$(SLOW_LIB) $(call slow_macro_libs,$(TOP_MACROS)),$(TOP_EQ_NETLIST),$(TOP_SYNTH)/stages,$(TOP_CLOCKS),$(TOP_EQ_CONSTANTS),$(TOP_EQ_REMOVE))
+equiv-top: $(TOP_EQ_NETLIST)
+	$(call equivalence,$(BUILD)/equiv/dbf_top,dbf_top,$(TOP_FILES),dbf_part,$(SLOW_LIB) $(call slow_macro_libs,$(TOP_MACROS)),$(TOP_EQ_NETLIST),$(TOP_SYNTH)/stages,$(TOP_CLOCKS),$(TOP_EQ_CONSTANTS),$(TOP_EQ_REMOVE))
 
 # constraints and taps before routing, on the placed DEF where the flow gives one
 PART_EARLY = $(or $(PART_PLACED_DEF),$(PART_NETLIST))
@@ -116,7 +116,7 @@ ci-signoff:
 	signoff run signoff/dbf_top.toml --only $(CI_TOP_CHECKS) -j 4 --out $(BUILD)/signoff/ci_top
 	signoff run signoff/dbf_part.toml --only $(CI_PART_CHECKS) -j 4 --out $(BUILD)/signoff/ci_part
 
-ci: ci-signoff test reset-four-state synth $(CI_FLOW_TARGETS) check-floorplan-cases eqcheck-part eqcheck-top early-part early-top scan-shift ci-scan-cases
+ci: ci-signoff test reset-four-state synth $(CI_FLOW_TARGETS) check-floorplan-cases equiv-part equiv-top early-part early-top scan-shift ci-scan-cases
 
 # scan shift through every chain of the routed netlists
 SCAN_PART_NETLIST ?= $(PART_EQ_NETLIST)
