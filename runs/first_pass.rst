@@ -4,7 +4,8 @@ First routed pass of both levels
 Both levels were taken from synthesis to GDS at full size (E = 3) with the stage scripts in
 flow/, and the sign-off command was run whole on each. The partition's last whole run
 (build/signoff/part_full4, layout of commit 79eb05e, unchanged since) ends in SIGNOFF PASS. The
-top's last whole run is recorded below under its commit.
+top's last whole run (build/signoff/top_full3, layout of commit 286d8b5) passed every check that
+finished except lvs, and was stopped in its DRC deck after 47 minutes, before the landing.
 
 Top floorplan
 -------------
@@ -88,6 +89,29 @@ The project's flat timing found shift-mode hold misses at the scan inputs after 
 in func had taken back delay, so shift-mode hold is mended last on the routed top
 (flow/6_2_shift_eco.tcl). A shift hold margin of 0.25 ns at the tree stage had taken the hold
 buffers of the partition to 9.4% of its cell area, and was withdrawn.
+
+.. code-block:: text
+
+   dbf_top, third whole run, stopped during drc
+   PASS  equiv        6 of 6 items passed, 43 s
+   PASS  crossings    8 of 8 items passed, 52 s
+   PASS  electrical   19 of 19 items passed, 69 s
+   PASS  slack        48 of 48 items passed, 70 s
+   PASS  clocks       19 of 19 items passed, 133 s
+   PASS  antenna      1 of 1 items passed, 149 s
+   PASS  gatesim      24 of 24 items passed, 199 s
+   PASS  routing      6 of 6 items passed, 204 s
+   PASS  ir           2 of 2 items passed, 265 s
+   ERROR lvs          11 of 12 items passed, 354 s
+           error inside/dbf_part: nothing shows that this macro is clean: give its SPICE as
+           netlist, or give its gds and sign that off first
+   PASS  mutants      2 of 2 items passed, 639 s
+
+The lvs error is one of order. The partition's passing run was made on a GDS that the merge wrote
+with time stamps, and a later rebuild of the unchanged layout (the DEF has the same checksum)
+wrote a new file. GDS is now written without time stamps, so a partition run followed by a top
+run should close it. The top's DRC deck with the kit's extra rules had run 47 minutes on four of
+its six parts, one of which (extra1) had finished with no marker, when the run was stopped.
 
 .. code-block:: text
 

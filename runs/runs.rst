@@ -55,12 +55,12 @@ Runs
      - 0 (router and the kit's deck)
      - 1,510.08 x 880.74 µm, 61.79% at the floorplan
    * - first routed pass, top (first_pass.rst)
-     - 79eb05e
+     - 286d8b5
      - dbf_top
-     - GDS, whole sign-off run (see first_pass.rst)
-     - +0.28 (flow, extracted)
+     - GDS, whole sign-off run stopped in DRC; every finished check passed but lvs
+     - +0.42 (flat, func slow)
      - 0
-     - +0.09 (flow, extracted)
+     - +0.022 (flat, shift fast)
      - 101 tracks left at global route, routed clean
      - 194 markers of the router's own check at the notch pins, none by sign-off's routing check
      - L 6.898 mm²
