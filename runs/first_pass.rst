@@ -109,8 +109,9 @@ buffers of the partition to 9.4% of its cell area, and was withdrawn.
 
 The lvs error is one of order. The partition's passing run was made on a GDS that the merge wrote
 with time stamps, and a later rebuild of the unchanged layout (the DEF has the same checksum)
-wrote a new file. GDS is now written without time stamps, so a partition run followed by a top
-run should close it. The top's DRC deck with the kit's extra rules had run 47 minutes on four of
+wrote a new file. GDS is now written without time stamps, and a partition run on that GDS
+(build/signoff/dbf_part) again ends in SIGNOFF PASS with the same figures, so the top's next run
+finds it. The top's DRC deck with the kit's extra rules had run 47 minutes on four of
 its six parts, one of which (extra1) had finished with no marker, when the run was stopped.
 
 .. code-block:: text
