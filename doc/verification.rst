@@ -374,7 +374,7 @@ excluded.
      - window_reader read_tag
      - word top − 2 is needed only inside the muted samples after a jump
 
-Whatever is not met yet stands in ``tb/pending`` or ``signoff/pending`` with its figure.
+Whatever is not met yet stands in ``signoff/pending`` with its figure.
 Equivalence of the final netlist with the synthesized one and with the RTL is part of sign-off
 as well. The partition's first whole sign-off run failed only on the gate-level runs from random
 starts, which 48e1926 fixed, and on pending rows that no longer matched a failure.
@@ -486,22 +486,22 @@ a bad input kept in ``tests/cases/``.
        40 µm, routing layers of each level, scan flops and closed chains. Its case is
        ``floorplan_clock_pin_north.def``.
      - CI, every landing (``make check-floorplan``)
-     - fails at both levels (709c35c), below
+     - passes at both levels, below
    * - routed layout
      - ``flow/7_check.tcl`` and ``scripts/check_route.py`` check each routed level for
        constraint names that match nothing, unconstrained endpoints, placement and macro
        legality, unconnected supply pins and a grid in one piece for each supply, unrouted
        nets and wiring faults, router DRC markers and negative slack in func on the extracted
-       wires at the slow and fast corners. Router DRC and negative slack are excused only by a
-       pending row NAME:routing or NAME:slack. Its case is ``route_check_unmatched.sdc``
-       (``make check-route-cases``).
+       wires at the slow and fast corners. Router DRC markers are excused only by a pending
+       row NAME_router_drc, and negative slack only by a row NAME:slack. Its case is
+       ``route_check_unmatched.sdc`` (``make check-route-cases``).
      - CI, every landing (``make check-route``)
-     - passes at both levels, with one excused item at the top (709c35c), below
+     - passes at both levels, with one listed item at the top, below
 
 The forwarded clock ports cnv_clk and beam_clk are the sources of their clocks and have no
 timed endpoint, so the routed-layout check leaves them to the skew script.
 
-.. list-table:: Layout checks on the layouts of the flow at 709c35c
+.. list-table:: Layout checks on the layout of 286d8b5
    :header-rows: 1
    :widths: 14 22 64
 
@@ -509,76 +509,77 @@ timed endpoint, so the routed-layout check leaves them to the skew script.
      - Check
      - Result
    * - dbf_part
-     - routed layout
-     - every item passes, setup slack +0.49 ns, hold slack +0.08 ns, no router DRC marker
+     - floorplan rules
+     - utilization 61.79% against 62%, every other rule passes
    * - dbf_top
-     - routed layout
-     - every item passes except 194 router DRC markers, which the row dbf_top:routing
-       excuses, setup slack +1.26 ns, hold slack +0.12 ns
+     - floorplan rules
+     - L 6.898 mm² against 7 mm², channels 20.16 µm (u_part0 to u_part1) and 39.84 µm
+       (u_part1 to u_part3), 2,889 scan flops on four closed chains, every other rule passes
    * - dbf_part
-     - floorplan rules
-     - utilization 62.06% against 62% (61% to 62.05% allowed), every other rule passes
+     - routed layout
+     - every item passes, setup slack +0.42 ns, hold slack +0.09 ns, no router DRC marker
    * - dbf_top
-     - floorplan rules
-     - channel u_part1 to u_part3 40.32 µm against 40 µm. The rule also takes the top region
-       between u_part2 and u_part3 (774.90 µm) for a channel. Chains 0 to 3 are reported as
-       not closed, because their scan outputs are gated with scan_mode (107403c) and this
-       check, unlike the scan shift simulation, does not trace through the gate.
+     - routed layout
+     - every item passes except 194 router DRC markers, which the row dbf_top_router_drc
+       lists, setup slack +1.18 ns, hold slack +0.08 ns
 
-The row dbf_top:routing gives a global-route overflow as its reason, which no longer describes
-the 194 markers.
+The 194 markers are one for each notch pin. The database obstructs the notch on every layer
+up to the die edge, where the pins abut it, and the router's check reads each contact as a
+short. With those obstructions taken out of a copy of the routed top, the same check finds no
+marker. Sign-off's routing check and DRC pass on the same layout.
 
 Physical scripts
 ----------------
 
 These scripts measure what the targets ask for and sign-off does not. Each exits with a failure
 when its limit is missed or when it cannot read its inputs. The static timing scripts stand in
-``scripts/sta/`` with their make targets in ``scripts/sta/sta.mk`` (3554ba7). ``make sta-cases``
-runs each of them on a small two-level design in ``tests/cases/`` that breaks its target, and
-passes only when the script fails on that target. None of them runs in CI, and none has a
-recorded run on the design.
+``scripts/sta/`` with their make targets in ``scripts/sta/sta.mk``. ``make sta-cases`` runs each
+of them on a small two-level design in ``tests/cases/`` that breaks its target, and passes only
+when the script fails on that target. ``make sta`` runs them on the design, and ``make
+signoff`` after the sign-off command. None of them runs in CI, since they need the routed
+parasitics of both levels.
 
-.. list-table::
+.. list-table:: Physical scripts on the layout of 286d8b5
    :header-rows: 1
    :widths: 16 50 18 16
 
    * - Script
      - Measure and limit
      - Runs in
-     - Status
+     - Result
    * - flat timing
      - the final netlists and parasitics of both levels linked flat, timed in func and shift
        at the slow and the fast corner, with no negative setup or hold slack
      - ``make sta-flat``
-     - written, not run on the design
+     - setup +0.422 ns, hold +0.053 ns in func, hold +0.022 ns in shift
    * - skew
      - measured flat at every corner: skew within each functional clock, and between clk_bf
        and each divided clock at every register and macro where they meet, at most 0.6 ns.
        Insertion of clk_bf, clk_half and clk_qtr at most 5.1 ns. Port arrival of cnv_clk and
        beam_clk between the mean clock arrival at cnv_in or beam_out and 2.0 ns after it.
      - ``make sta-skew``
-     - written, not run on the design
+     - skew 0.502 ns, insertion 2.856 ns, cnv_clk +0.75 to +1.10 ns, beam_clk +1.44 to
+       +1.88 ns (slow corner)
    * - hold-buffer share
      - area of the cells added by hold repair, under 2% of the cell area of each level
      - ``make sta-hold``
-     - written, not run on the design
+     - 0.139% (partition), 1.093% (top)
    * - L area and utilization
      - area of the L, macros included, under 7 mm². Starting utilization of the partition
        62%, as cell and RAM area over the core on the synthesized netlist before scan.
      - ``make sta-area``
-     - written, not run on the design
+     - 6.898 mm², 61.79%
    * - crossing report
      - every path group between clk_bf, clk_half and clk_qtr at both corners, with its worst
        setup and hold slack and its launch-to-capture skew, and each multicycle path with
        its qualifying enable
      - ``make sta-crossings``
-     - written, not run on the design
+     - every group has positive slack, worst hold +0.053 ns (clk_bf to clk_qtr, fast)
    * - synthesis report
      - cells without buffers, flip-flops, cell area and RAM area of each level, for the
        choice of E and the area budget
      - every synthesis (``make synth``)
      - runs at every synthesis
 
-The plan ran the L area and utilization script at every placement, but it is a make target of
-its own. The crossing report is handed over with the design. No multicycle path is planned
-between the related clocks, so the report is expected to list none.
+The crossing report is handed over with the design (runs/crossings.rst). No multicycle path is
+planned between the related clocks, and the report lists none.

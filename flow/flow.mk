@@ -224,14 +224,14 @@ $(TOP_DIR)/reports/check.txt: flow/7_check.tcl $(TOP_DIR)/final.odb
 	$(call run_stage,$<,$(top_env) CHECK_REPORT=$@)
 
 check-route: $(PART_DIR)/reports/check.txt $(TOP_DIR)/reports/check.txt
-	$(PYTHON) scripts/check_route.py --design dbf_part --report $(PART_DIR)/reports/check.txt --pending tb/pending
-	$(PYTHON) scripts/check_route.py --design dbf_top --report $(TOP_DIR)/reports/check.txt --pending tb/pending
+	$(PYTHON) scripts/check_route.py --design dbf_part --report $(PART_DIR)/reports/check.txt --pending signoff/pending
+	$(PYTHON) scripts/check_route.py --design dbf_top --report $(TOP_DIR)/reports/check.txt --pending signoff/pending
 
 # a constraint that names a missing port must fail the check
 check-route-cases: $(PART_DIR)/final.odb
 	@mkdir -p $(PART_DIR)/cases
 	$(part_env) CHECK_SDC=tests/cases/route_check_unmatched.sdc CHECK_REPORT=$(PART_DIR)/cases/check.txt \
 	  $(pnr_command) -no_init -exit flow/7_check.tcl > $(PART_DIR)/cases/check.log 2>&1
-	@if $(PYTHON) scripts/check_route.py --design dbf_part --report $(PART_DIR)/cases/check.txt --pending tb/pending \
+	@if $(PYTHON) scripts/check_route.py --design dbf_part --report $(PART_DIR)/cases/check.txt --pending signoff/pending \
 	  > $(PART_DIR)/cases/result.txt 2>&1; then echo "route check passed a constraint that matches nothing"; exit 1; fi
 	@grep -q "^FAIL unmatched_names" $(PART_DIR)/cases/result.txt && echo "route check fails the unmatched constraint as it should"

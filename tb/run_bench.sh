@@ -105,13 +105,13 @@ if awk -v sum="$sum" -v budget="$budget" 'BEGIN { exit !(sum > budget) }' && [ $
   echo "the runs take longer than the bench's budget"
   over=1
 fi
-# a failing run listed in tb/pending is a known miss: it is printed and counted, and only an
+# a failing run listed in signoff/pending is a known miss: it is printed and counted, and only an
 # unlisted failure fails the script
 unlisted=0
 while read -r outcome name _; do
   [ "$outcome" = FAIL ] || continue
-  if grep -q "^dbf_top:bench:run/$name " tb/pending 2>/dev/null; then
-    echo "listed miss: $name (tb/pending)"
+  if grep -q "^dbf_top:bench:run/$name " signoff/pending 2>/dev/null; then
+    echo "listed miss: $name (signoff/pending)"
   else
     unlisted=$((unlisted + 1))
   fi
