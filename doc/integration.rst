@@ -523,7 +523,7 @@ converter block's abstract and pin order in ``build/handoff/converter``.
 No view holds minimum or maximum RC, since the SPEF is the only extraction and the Liberty views
 are written from it. The top's Liberty views contain the partitions through their Liberty views. The
 crossing report is written by ``make sta-crossings`` (to ``build/sta/crossings.rst`` unless given
-another place) and is not copied by ``make handoff``.
+another place), and ``make handoff`` copies its recorded version, runs/crossings.rst.
 
 On the layout of commit 286d8b5 the project's flat timing of both levels, with each partition's
 parasitics joined into the top, passes in func and shift at the slow and fast corners. The worst
@@ -532,5 +532,6 @@ corner).
 
 ``make signoff`` builds both levels through GDS and the partition's views, runs the sign-off
 command on each level, and then runs the floorplan and routed-layout checks, the scan shift, the
-four-state reset check and the project's timing scripts. The partition's sign-off run at commit
-79eb05e passed. The top has no recorded sign-off result yet, so the block is not signed off.
+four-state reset check and the project's timing scripts. On the layout of commit 286d8b5 both
+levels end in SIGNOFF PASS, the partition first, since the top's LVS and DRC take each partition as
+a black box that its own passing run covers. runs/first_pass.rst records the runs.

@@ -2,10 +2,9 @@ First routed pass of both levels
 ================================
 
 Both levels were taken from synthesis to GDS at full size (E = 3) with the stage scripts in
-flow/, and the sign-off command was run whole on each. The partition's last whole run
-(build/signoff/part_full4, layout of commit 79eb05e, unchanged since) ends in SIGNOFF PASS. The
-top's last whole run (build/signoff/top_full3, layout of commit 286d8b5) passed every check that
-finished except lvs, and was stopped in its DRC deck after 47 minutes, before the landing.
+flow/, and the sign-off command was run whole on each. On the layout of commit 286d8b5 (its GDS
+written without time stamps since bbe2242) both levels end in SIGNOFF PASS: the partition in
+25 minutes and then the top in 1 hour 40 minutes, 91 of them in DRC.
 
 Top floorplan
 -------------
@@ -107,26 +106,72 @@ buffers of the partition to 9.4% of its cell area, and was withdrawn.
            netlist, or give its gds and sign that off first
    PASS  mutants      2 of 2 items passed, 639 s
 
-The lvs error is one of order. The partition's passing run was made on a GDS that the merge wrote
-with time stamps, and a later rebuild of the unchanged layout (the DEF has the same checksum)
-wrote a new file. GDS is now written without time stamps, and a partition run on that GDS
-(build/signoff/dbf_part) again ends in SIGNOFF PASS with the same figures, so the top's next run
-finds it. The top's DRC deck with the kit's extra rules had run 47 minutes on four of
-its six parts, one of which (extra1) had finished with no marker, when the run was stopped.
+The lvs error was one of order. The partition's passing run had been made on a GDS that the
+merge wrote with time stamps, and a later rebuild of the unchanged layout (the DEF has the same
+checksum) wrote a new file. GDS is now written without time stamps.
+
+The fourth top run followed a partition run on that GDS. Its lvs check passed, and failed only
+on the pending row dbf_top:lvs, under which nothing failed any more. The run was stopped with
+one DRC part (latch-up, extra4) still running after 92 minutes, the other eight parts clean,
+and the row was removed. The fifth run passed whole:
 
 .. code-block:: text
 
    SIGNOFF PASS dbf_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
-   PASS  slack        42 of 42 items passed
-   PASS  drc          3 of 3 items passed, 1354 s
-   figures: setup_slack_ns=0.334188 hold_slack_ns=0.0303 power_mw=51.869 ir_drop_pct=0.130
-            lines_percent=99.5 branches_percent=99.1 mutants_percent=90.0
+   PASS  drc          3 of 3 items passed, 1521 s
+   figures: setup_slack_ns=0.33419 hold_slack_ns=0.0303 power_mw=51.869
+
+   SIGNOFF PASS dbf_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PASS  slack        48 of 48 items passed, 154 s
+   setup/func/slow_1p08V_125C 0.96167 ns, scan_in[0] to u_apb_slave.access_wdata[24]$_DFFE_PP_/SCD
+   hold/func/fast_1p32V_m40C 0.035216 ns, u_regs.traj_addr[3]$_DFFE_PP0P_/Q to u_regs.traj_addr[4]$_DFFE_PP0P_/SCD
+   hold/shift/fast_1p32V_m40C 0.018738 ns, cnv_data[156] to u_cnv_in.elem_data[156]$_DFF_P_/D
+   PASS  ir           2 of 2 items passed, 433 s
+   drop/VDD 0.18458 % (at most 1), drop/VSS 0.19042 % (at most 1)
+   PASS  lvs          11 of 11 items passed, 482 s
+   PASS  drc          3 of 3 items passed, 5456 s
+           note: black boxes, not checked inside: dbf_part (passed in build/signoff/dbf_part/report.json)
+           note: density was not checked
+   figures: power_mw=229.38 cell_area_um2=3.6038e+05 timed_endpoints=14723 exceptions=10
+
+The top's power counts each partition with the 51.87 mW of its own run. The static drop of
+the top (0.19%) and of the partition (0.13%) add to 0.32% against the specification's 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top run
+     - Layout
+     - Result
+   * - third
+     - 286d8b5
+     - every finished check passed but lvs (no passing partition run on its GDS), stopped in DRC
+       after 47 minutes
+   * - fourth
+     - 286d8b5
+     - every finished check passed, lvs failed only on its stale pending row, stopped in DRC
+       after 92 minutes with eight of nine parts clean
+   * - fifth
+     - 286d8b5
+     - SIGNOFF PASS, 30 checks
 
 Not checked
 -----------
 
-The router's own check marks each of the 194 converter pins on the notch's inner edges as a short
-with the notch, where the pin abuts the die outline. Sign-off's routing check passes on the same
-layout, and the markers stand under their own key in the pending list. The flow extracts with the
-kit's one nominal rules set, so the project's flat timing uses one set of parasitics at both
-corners, while sign-off scales it to maximum and minimum RC.
+Sign-off's DRC notes at both levels that density was not checked. The top's DRC and LVS take the
+partitions and the RAMs as black boxes, covered by the partition's own run and by the kit.
+
+The router's own check marks each of the 194 converter pins on the notch's inner edges as a short.
+The database obstructs the notch on every layer up to the die edge, and the pins abut that edge.
+With those obstructions taken out of a copy of the routed top, the router's check (check_drc)
+finds no marker, and with them it finds the 194, so the markers come from the contact alone.
+Sign-off's routing check and DRC pass on the same layout, and the markers stand under their own
+key in the pending list. A floorplan that cuts the notch obstruction back around each pin would
+remove them, at the cost of a new layout and sign-off run.
+
+The kit's antenna deck credits a diode that only a higher metal joins. A copy of the deck without
+that credit, made at run time, was run once by hand on the top's GDS of this layout and gave no
+marker, so the partition pins need no extra diodes. It is not a make target.
+
+The flow extracts with the kit's one nominal rules set, so the project's flat timing uses one set
+of parasitics at both corners, while sign-off scales it to maximum and minimum RC.

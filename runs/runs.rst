@@ -54,13 +54,14 @@ Runs
      - none at global route
      - 0 (router and the kit's deck)
      - 1,510.08 x 880.74 µm, 61.79% at the floorplan
-   * - first routed pass, top (first_pass.rst)
+   * - first routed pass, top sign-off (first_pass.rst)
      - 286d8b5
      - dbf_top
-     - GDS, whole sign-off run stopped in DRC; every finished check passed but lvs
-     - +0.42 (flat, func slow)
+     - GDS, whole sign-off run: SIGNOFF PASS (fifth run)
+     - +0.962 (sign-off, func slow), +0.42 (flat, func slow)
      - 0
-     - +0.022 (flat, shift fast)
+     - +0.019 (sign-off, shift fast), +0.022 (flat, shift fast)
      - 101 tracks left at global route, routed clean
-     - 194 markers of the router's own check at the notch pins, none by sign-off's routing check
+     - 0 (sign-off's DRC); 194 markers of the router's own check where the notch pins abut the
+       notch obstruction
      - L 6.898 mm²
