@@ -27,3 +27,8 @@ name = ["scan_clk*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.20]
+
+# outline at RTL freeze: 62% starting utilization gives 1,510.08 x 880.74 um
+[[goal]]
+figure = "die_area_um2"
+max = 1330000

@@ -42,19 +42,21 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.20]
 
-# converter interface, notch edges
+# converter interface, notch edges: launched by the converter's output register on the forwarded clk_qtr
 [[timing.port]]
 name = ["cnv_data*", "cnv_valid"]
 modes = ["func"]
 input_ns = [1.5, 10.5]
+against = "pin"
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
-# framer interface, east edge
+# framer interface, east edge: captured by the framer on the forwarded clk_half
 [[timing.port]]
 name = ["beam_data*", "beam_index*", "beam_valid"]
 modes = ["func"]
 output_ns = [0.0, 6.7]
+against = "pin"
 driver = "sg13g2_buf_4"
 load_ff = 50.0
 
