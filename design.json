@@ -5,6 +5,7 @@
     "rtl/sync_2ff.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/clock_inv.sv",
     "rtl/ram_2p.sv",
     "rtl/ram_1p.sv",
     "rtl/part_write.sv",

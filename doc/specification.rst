@@ -163,16 +163,26 @@ held at 2 while that copy is low. Both divided gates are then closed, so clk_hal
 stop during rst_n and restart together at phase 0. No enable changes while its gate latch is
 open, because the enables come from a register that changes only on the rising edge.
 
-The forwarded clocks are made by registers on the balanced clk_bf tree, so that their port
-arrival follows the mean clock arrival at the port registers rather than the root. cnv_clk is
-high in phases 0 and 1 and low in phases 2 and 3. beam_clk is high in phases 0 and 2 and low in
-phases 1 and 3. Both rise one clock-to-output delay after the clk_qtr or clk_half edge at their
-port registers, and both are held low during rst_n. Their port arrival must lie between the mean
-clock arrival at cnv_in (for cnv_clk) or beam_out (for beam_clk) and 2.0 ns after it, at every
-corner. The lower bound keeps the converter's 1.5 ns minimum output delay clear of the cnv_in
-hold time. With the upper bound the converter's data arrives at most 12.5 ns after the mean clock
-arrival at cnv_in, which leaves 14 ns of the clk_qtr period, and the constraints count the input
-delay up to that 12.5 ns.
+The forwarded clocks are made by registers on the balanced clk_bf tree, and both are held low
+during rst_n. cnv_clk is high in phases 0 and 1 and low in phases 2 and 3. Its register sits at
+the cnv_clk port and takes the rising clk_bf edge, so cnv_clk rises one clock-to-output delay
+after the clk_qtr edge at its port register. The converter launches on that rising edge, and
+cnv_in captures a full clk_qtr period later. The constraints count the converter's 1.5 ns
+minimum and 10.5 ns maximum output delay from cnv_clk at its port.
+
+beam_clk rises at the falling clk_bf edge in the middle of phases 1 and 3 and falls at the
+falling clk_bf edge in the middle of phases 2 and 0. Its register sits at the beam_clk port and
+is clocked by the inverted clk_bf through an instantiated inverter at the tree's leaf. Each beam
+word is launched at a clk_half edge, so the framer's sampling edge, the rising edge of beam_clk,
+comes about 10 ns after the launch of the word that it samples and 3.3 ns before the next word
+is launched. The framer needs the word 6.7 ns before that edge and holds nothing after it, so
+the edge lies inside the word's valid window at the port with about 3 ns to spare on each side.
+The constraints count the framer's 6.7 ns maximum and 0 ns minimum output delay against
+beam_clk at its port. A rising beam_clk edge at the start of a phase would leave the framer's
+hold check, against the 0 ns minimum, failed by the beam_clk register's own path to the port,
+and a rising edge at the start of phases 1 and 3 would leave 6.666 ns where the framer needs
+6.7 ns. The falling clk_bf edge moves with the duty cycle of clk_bf, which must stay between 40% and
+60%. That moves the sampling edge by up to 0.67 ns of the 3 ns on either side.
 
 Modes
 -----
@@ -535,12 +545,6 @@ core tree's mean arrival. The registers that make cnv_clk and beam_clk stand at 
    * - insertion of clk_bf, clk_half and clk_qtr
      - 5.1 ns
      - 2.86 ns at most
-   * - cnv_clk at its port, after the mean arrival at cnv_in
-     - 0 to 2.0 ns
-     - +0.75 to +1.10 ns
-   * - beam_clk at its port, after the mean arrival at beam_out
-     - 0 to 2.0 ns
-     - +1.44 to +1.88 ns
 
 The figures rest on the flow's own extraction, one nominal set for both corners.
 

@@ -112,9 +112,24 @@ module clk_rst
   always_ff @(posedge clk_bf_gated or negedge counter_rst_n) begin
     if (!counter_rst_n) begin
       cnv_clk <= 1'b0;
-      beam_clk <= 1'b0;
     end else begin
       cnv_clk <= phase[1] == phase[0];
+    end
+  end
+
+  // beam_clk rises on the falling clk_bf edge in phases 1 and 3, half way through each beam
+  // word, so that the framer's sampling edge sits inside the word's valid window at the port
+  logic clk_bf_inverted;
+
+  clock_inv u_beam_clk_inv (
+    .clk(clk_bf_gated),
+    .clk_n(clk_bf_inverted)
+  );
+
+  always_ff @(posedge clk_bf_inverted or negedge counter_rst_n) begin
+    if (!counter_rst_n) begin
+      beam_clk <= 1'b0;
+    end else begin
       beam_clk <= phase[0];
     end
   end
