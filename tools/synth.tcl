@@ -36,8 +36,8 @@ foreach block [split [string trim $::env(SYNTH_BLACKBOXES)]] {
 set_reset_inputs $::env(SYNTH_RESETS)
 link_design $top
 
-# clock gates and clock muxes stay as instantiated, including the always-open g_bf
-set clock_cells [get_cells -hierarchical -filter {ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_mux2_2} *]
+# clock gates, clock muxes and the clock inverter stay as instantiated, including the always-open g_bf
+set clock_cells [get_cells -hierarchical -filter {ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_mux2_2 || ref_name == sg13g2_inv_2} *]
 if {![llength $clock_cells]} {
     error "no clock gate or clock mux instance found in $top"
 }
