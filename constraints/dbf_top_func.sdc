@@ -12,15 +12,13 @@ create_generated_clock -name clk_qtr -source [get_ports clk_bf] -edges {1 2 9} $
 set_clock_uncertainty -setup 0.40 [get_clocks clk_half]
 set_clock_uncertainty -setup 0.80 [get_clocks clk_qtr]
 
-# forwarded clocks, made by registers on the clk_bf tree
-# cnv_clk is high in phases 0 and 1
+# forwarded clocks, made by registers on the clk_bf tree at their ports
+# cnv_clk rises with the clk_bf edge that starts phase 0 and is high in phases 0 and 1
 create_generated_clock -name clk_qtr_cnv -source [get_ports clk_bf] -edges {1 5 9} [get_ports cnv_clk]
-# beam_clk is high in phases 0 and 2
-create_generated_clock -name clk_half_beam -source [get_ports clk_bf] -edges {1 3 5} [get_ports beam_clk]
+# beam_clk rises with the falling clk_bf edge in phases 1 and 3, half way through each beam word
+create_generated_clock -name clk_half_beam -source [get_ports clk_bf] -edges {4 6 8} [get_ports beam_clk]
 set_clock_uncertainty -setup 0.80 [get_clocks clk_qtr_cnv]
 set_clock_uncertainty -setup 0.40 [get_clocks clk_half_beam]
-# the timer does not time a path into a clock's own source pin, so the arrival window of
-# cnv_clk and beam_clk against cnv_in and beam_out is measured outside these constraints
 
 # pclk
 create_clock -name pclk -period 20.0 [get_ports pclk]
@@ -44,20 +42,16 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.050 [get_ports {beam_data* beam_index* beam_valid beam_clk}]
 set_load 0.020 [get_ports {prdata* pready pslverr cnv_clk scan_out*}]
 
-# port budgets, against the mean clock arrival at the port registers
+# converter block, notch edges, launched on the rising edge of cnv_clk at its pin
+set_input_delay -clock clk_qtr_cnv -max 10.5 [get_ports {cnv_data* cnv_valid}]
+set_input_delay -clock clk_qtr_cnv -min 1.5 [get_ports {cnv_data* cnv_valid}]
+
+# link framer, east edge, sampled on the rising edge of beam_clk at its pin
+set_output_delay -clock clk_half_beam -max 6.7 [get_ports {beam_data* beam_index* beam_valid}]
+set_output_delay -clock clk_half_beam -min 0.0 [get_ports {beam_data* beam_index* beam_valid}]
+
+# APB3, north edge, against the mean clock arrival at apb_slave
 source /opt/signoff/sdc.tcl
-
-# converter block, notch edges
-set converter [at_mean_arrival clk_qtr]
-set_input_delay {*}$converter -max 10.5 [get_ports {cnv_data* cnv_valid}]
-set_input_delay {*}$converter -min 1.5 [get_ports {cnv_data* cnv_valid}]
-
-# link framer, east edge
-set framer [at_mean_arrival clk_half]
-set_output_delay {*}$framer -max 6.7 [get_ports {beam_data* beam_index* beam_valid}]
-set_output_delay {*}$framer -min 0.0 [get_ports {beam_data* beam_index* beam_valid}]
-
-# APB3, north edge
 set apb [at_mean_arrival pclk]
 set_input_delay {*}$apb -max 9.0 [get_ports {psel penable pwrite paddr* pwdata*}]
 set_input_delay {*}$apb -min 0.0 [get_ports {psel penable pwrite paddr* pwdata*}]
