@@ -76,6 +76,8 @@ export SCAN_BUFFER = sg13g2_buf_2
 export SYNC_FIRST_STAGE = *_sync.meta*
 export PART_CHAINS = 4
 export TOP_CHAINS = 4
+export CHAIN_SPREAD = 4
+export SCAN_EXCLUDE = u_clk_rst.beam_clk*
 
 # placement
 export OCV_DERATE = 0.05

@@ -23,6 +23,10 @@ proc replace_scan_flops {} {
   foreach inst [[block] getInsts] {
     set plain [[$inst getMaster] getName]
     if {![dict exists $twins $plain]} continue
+    if {[scan_excluded $inst]} {
+      puts "[$inst getName] stays a plain flip-flop"
+      continue
+    }
     set master [[ord::get_db] findMaster [dict get $twins $plain]]
     set name [$inst getName]
     set nets {}
@@ -42,6 +46,15 @@ proc replace_scan_flops {} {
   }
   puts "replaced $count flip-flops by scan flip-flops"
   return $count
+}
+
+# The beam_clk register takes the inverted clk_bf. In a chain of rising-edge flops it would shift
+# half a cycle early and count as no stage, so it stays out of the chains.
+proc scan_excluded {inst} {
+  foreach pattern $::env(SCAN_EXCLUDE) {
+    if {[string match $pattern [$inst getName]]} { return 1 }
+  }
+  return 0
 }
 
 proc is_scan_flop {inst} {
@@ -88,42 +101,31 @@ proc nearest_order {insts start_x start_y} {
   return $order
 }
 
-# Split a domain's flops into vertical slices of equal count, one chain each.
-proc slices {insts count} {
-  set by_x [lsort -command {apply {{a b} {
+# Flops of one domain from west to east
+proc by_x {insts} {
+  lsort -command {apply {{a b} {
     expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
-  }}} $insts]
-  set size [expr {int(ceil(double([llength $by_x]) / $count))}]
-  set result {}
-  for {set start 0} {$start < [llength $by_x]} {incr start $size} {
-    lappend result [lrange $by_x $start [expr {$start + $size - 1}]]
-  }
-  return $result
+  }}} $insts
 }
 
-# Chains share out among the domains by flop count, at least one each. A chain never mixes clocks,
-# so it needs no lockup latch.
+# Chains of equal length. The domains follow one another, each from west to east, and the list is
+# cut into equal parts, so a chain passes from one clock tree to the next at most a few times. In
+# shift every tree carries scan_clk and is balanced to one arrival, and the flow repairs shift-mode
+# hold on every link, so a change of tree needs no lockup latch where flat timing shows its hold met.
 proc plan_chains {domains chain_count} {
-  set total 0
-  dict for {clock insts} $domains { incr total [llength $insts] }
-  if {[dict size $domains] > $chain_count} { error "[dict size $domains] clock domains for $chain_count chains" }
-  set shares {}
-  set left $chain_count
+  set all {}
   dict for {clock insts} $domains {
-    dict set shares $clock 1
-    incr left -1
+    foreach inst [by_x $insts] { lappend all [list $clock $inst] }
   }
-  while {$left > 0} {
-    set worst ""
-    set worst_length 0
-    dict for {clock insts} $domains {
-      set length [expr {double([llength $insts]) / [dict get $shares $clock]}]
-      if {$length > $worst_length} { set worst $clock; set worst_length $length }
-    }
-    dict incr shares $worst
-    incr left -1
+  set total [llength $all]
+  set chains {}
+  set start 0
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set end [expr {($index + 1) * $total / $chain_count}]
+    lappend chains [lrange $all $start [expr {$end - 1}]]
+    set start $end
   }
-  return $shares
+  return $chains
 }
 
 proc avoid_sync_ending {chain pattern} {
@@ -213,18 +215,31 @@ proc stitch_chains {chain_count {first {}}} {
   foreach clock [concat $first [lsort [dict keys $found]]] {
     if {[dict exists $found $clock] && ![dict exists $domains $clock]} { dict set domains $clock [dict get $found $clock] }
   }
-  set shares [plan_chains $domains $chain_count]
   set chain_index 0
-  dict for {clock insts} $domains {
-    foreach slice [slices $insts [dict get $shares $clock]] {
-      set in_term [[block] findBTerm "scan_in\[$chain_index\]"]
-      set start [[lindex [$in_term getBPins] 0] getBBox]
-      set chain [nearest_order $slice [$start xCenter] [$start yCenter]]
-      set chain [avoid_sync_ending $chain $::env(SYNC_FIRST_STAGE)]
-      set out_term [[block] findBTerm "scan_out\[$chain_index\]"]
-      connect_chain $chain $in_term $out_term
-      puts [format "chain %d: %s, %d flops" $chain_index $clock [llength $chain]]
-      incr chain_index
+  foreach part [plan_chains $domains $chain_count] {
+    set in_term [[block] findBTerm "scan_in\[$chain_index\]"]
+    set start [[lindex [$in_term getBPins] 0] getBBox]
+    set x [$start xCenter]
+    set y [$start yCenter]
+
+    # each domain's share in nearest-neighbour order, from where the last one ended
+    set groups {}
+    foreach item $part {
+      lassign $item clock inst
+      dict lappend groups $clock $inst
     }
+    set chain {}
+    set names {}
+    dict for {clock insts} $groups {
+      set order [nearest_order $insts $x $y]
+      lassign [[lindex $order end] getLocation] x y
+      set chain [concat $chain $order]
+      lappend names "$clock [llength $insts]"
+    }
+    set chain [avoid_sync_ending $chain $::env(SYNC_FIRST_STAGE)]
+    set out_term [[block] findBTerm "scan_out\[$chain_index\]"]
+    connect_chain $chain $in_term $out_term
+    puts [format "chain %d: %d flops (%s)" $chain_index [llength $chain] [join $names {, }]]
+    incr chain_index
   }
 }

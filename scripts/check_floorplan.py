@@ -149,10 +149,14 @@ def check_utilization(report, design, macros, target, row_height):
 
 def check_scan(report, design, macros, config, chains):
     twins = dict(pair.split(":") for pair in config["SCAN_PAIRS"].split())
+    excluded = config.get("SCAN_EXCLUDE", "").split()
     plain = [name for name, c in design["components"].items() if c["master"] in twins]
+    kept = [name for name in plain if any(fnmatch.fnmatchcase(name, pattern) for pattern in excluded)]
+    plain = [name for name in plain if name not in kept]
     scan = {name for name, c in design["components"].items() if c["master"] in twins.values()}
     report.check("scan flops", not plain and scan,
-                 f"{len(scan)} scan flops, {len(plain)} plain flops" + (f", such as {plain[0]}" if plain else ""))
+                 f"{len(scan)} scan flops, {len(plain)} plain flops" + (f", such as {plain[0]}" if plain else "")
+                 + (f", {len(kept)} kept out of the chains ({', '.join(kept)})" if kept else ""))
 
     # Follow each chain from its scan input, through any buffers that repairs put on the links, and
     # through the scan-mode gate that stitching puts in front of a scan output.
@@ -193,6 +197,7 @@ def check_scan(report, design, macros, config, chains):
         return flops, ports
 
     seen = set()
+    lengths = []
     sync = config["SYNC_FIRST_STAGE"]
     for index in range(chains):
         start = port_of.get(f"scan_in[{index}]")
@@ -214,9 +219,15 @@ def check_scan(report, design, macros, config, chains):
             net = output.get(last)
         report.check("chains", closed,
                      f"chain {index}: {length} flops" + ("" if closed else ", not closed at its scan output"))
+        lengths.append(length)
         if last is not None:
             report.check("chain ends", not fnmatch.fnmatchcase(last, sync),
                          f"chain {index} ends on {last}")
+    # shift time follows the longest chain
+    spread = int(config["CHAIN_SPREAD"])
+    if lengths:
+        report.check("chain balance", max(lengths) - min(lengths) <= spread,
+                     f"chains of {min(lengths)} to {max(lengths)} flops, at most {spread} apart")
     missing = scan - seen
     report.check("chains", not missing, f"{len(missing)} scan flops outside every chain"
                  + (f", such as {sorted(missing)[0]}" if missing else ""))
