@@ -126,6 +126,55 @@ place_row $low $::env(PIN_HOR_LAYERS) $start $hor_step vertical [expr {$notch_x 
 set start [snap_down [expr {$notch_y - 4 - ([llength $high] - 1) * $hor_step}] $hor_step]
 place_row $high $::env(PIN_HOR_LAYERS) $start $hor_step vertical [expr {$notch_x + $inset}]
 
+# The converter pins abut the notch, where the database's own obstruction of the area outside the
+# die, and the floorplan's, would touch them or leave a strip outside the die open to the router.
+# Both give way to one obstruction a layer that reaches the die edge everywhere but for a pocket of
+# one spacing around each pin's outer end, too small for any wire.
+set notch_ux [dbu $notch_x]
+set notch_uy [dbu $notch_y]
+foreach obstruction [[block] getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMax] <= $notch_ux && [$box yMax] <= $notch_uy} { odb::dbObstruction_destroy $obstruction }
+}
+set pocket [dbu $::env(NOTCH_POCKET)]
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  set east_cuts {}
+  set north_cuts {}
+  foreach term [[block] getBTerms] {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[$box getTechLayer] ne $layer} continue
+        if {[$box xMin] == $notch_ux && [$box yMax] <= $notch_uy} {
+          lappend east_cuts [list [expr {[$box yMin] - $pocket}] [expr {[$box yMax] + $pocket}]]
+        } elseif {[$box yMin] == $notch_uy && [$box xMax] <= $notch_ux} {
+          lappend north_cuts [list [expr {[$box xMin] - $pocket}] [expr {[$box xMax] + $pocket}]]
+        }
+      }
+    }
+  }
+  set floor_x [expr {$notch_ux - $pocket}]
+  set floor_y [expr {$notch_uy - $pocket}]
+  odb::dbObstruction_create [block] $layer 0 0 $floor_x $floor_y
+  set low 0
+  foreach cut [lsort -integer -index 0 $east_cuts] {
+    lassign $cut cut_low cut_high
+    if {$cut_low > $low} { odb::dbObstruction_create [block] $layer $floor_x $low $notch_ux $cut_low }
+    set low [expr {max($low, $cut_high)}]
+  }
+  if {$low < $notch_uy} { odb::dbObstruction_create [block] $layer $floor_x $low $notch_ux $notch_uy }
+  set low 0
+  foreach cut [lsort -integer -index 0 $north_cuts] {
+    lassign $cut cut_low cut_high
+    if {$cut_low > $low} { odb::dbObstruction_create [block] $layer $low $floor_y [expr {min($cut_low, $floor_x)}] $notch_uy }
+    set low [expr {max($low, $cut_high)}]
+  }
+  if {$low < $floor_x} { odb::dbObstruction_create [block] $layer $low $floor_y $floor_x $notch_uy }
+  if {[llength $east_cuts] || [llength $north_cuts]} {
+    puts "[$layer getName]: notch obstruction with [expr {[llength $east_cuts] + [llength $north_cuts]}] pin pockets"
+  }
+}
+
 # every signal port must have been placed
 foreach term [[block] getBTerms] {
   if {[[$term getNet] getSigType] ne "SIGNAL"} continue
