@@ -23,7 +23,8 @@ check_placement -verbose
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::results/final.spef
-read_spef $::results/final.spef
+write_corner_spefs
+read_corner_spefs
 report_utilization final
 report_clock_skew
 report_worst_slack -max

@@ -19,7 +19,8 @@ check_placement -verbose
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::results/final.spef
-read_spef $::results/final.spef
+write_corner_spefs
+read_corner_spefs
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 5 -format end

@@ -59,6 +59,33 @@ proc read_timing {} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
 }
 
+# Sign-off times the slow corner with 12% more wire capacitance than the extraction and the fast
+# corner with 12% less, by the SPEF's capacitance unit, so the flow writes the same copies.
+proc write_corner_spefs {} {
+  foreach entry $::env(CORNER_C_UNITS) {
+    lassign [split $entry :] corner unit
+    set in [open $::results/final.spef r]
+    set out [open $::results/final_$corner.spef w]
+    while {[gets $in line] >= 0} {
+      if {[string match {\*C_UNIT *} $line]} {
+        puts $out "*C_UNIT $unit PF"
+        break
+      }
+      puts $out $line
+    }
+    fcopy $in $out
+    close $in
+    close $out
+  }
+}
+
+proc read_corner_spefs {} {
+  foreach entry $::env(CORNER_C_UNITS) {
+    set corner [lindex [split $entry :] 0]
+    read_spef -corner $corner $::results/final_$corner.spef
+  }
+}
+
 proc block {} { ord::get_db_block }
 
 proc microns {dbu} { expr {double($dbu) / [[block] getDbUnitsPerMicron]} }

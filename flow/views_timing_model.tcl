@@ -7,7 +7,9 @@ read_libraries $corner
 read_db $::results/$::env(VIEW_STAGE).odb
 set ::clock_tree_built 1
 read_timing
-if {[file exists $::results/$::env(VIEW_STAGE).spef]} {
+if {[file exists $::results/$::env(VIEW_STAGE)_$corner.spef]} {
+  read_spef $::results/$::env(VIEW_STAGE)_$corner.spef
+} elseif {[file exists $::results/$::env(VIEW_STAGE).spef]} {
   read_spef $::results/$::env(VIEW_STAGE).spef
 } else {
   estimate_parasitics -placement
