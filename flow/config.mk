@@ -114,7 +114,6 @@ export CTS_TAP_OFFSET = 30
 export CTS_TAP_SPACING = 12
 export CNV_FENCE_MARGIN = 20
 export PORT_BUFFER = sg13g2_buf_4
-export NOTCH_OBSTRUCTION_GAP = 0.5
 export NOTCH_POCKET = 0.24
 export SCAN_OUT_GATE = sg13g2_and2_1
 export ANTENNA_MARGIN = 20

@@ -69,15 +69,6 @@ puts [format "die %.2f x %.2f um less the notch %.2f x %.2f um: %.3f mm2 against
 initialize_floorplan -site $::env(PLACE_SITE) -die_area $die -core_area $core
 source $::env(FLOW_DIR)/tracks.tcl
 
-# The router takes the die's bounding box as its grid, so every layer is obstructed over the notch,
-# where the converter block stands. The obstruction stops short of the notch's edges, since the
-# converter pins abut them.
-set inside $::env(NOTCH_OBSTRUCTION_GAP)
-foreach layer [[[ord::get_db] getTech] getLayers] {
-  if {[$layer getType] ne "ROUTING"} continue
-  odb::dbObstruction_create [block] $layer 0 0 [dbu [expr {$notch_x - $inside}]] [dbu [expr {$notch_y - $inside}]]
-}
-
 # partitions, port edges toward the top region or the notch channel
 set slots [list \
   [list $margin_x $north_y R0] \

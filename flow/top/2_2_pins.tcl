@@ -126,10 +126,10 @@ place_row $low $::env(PIN_HOR_LAYERS) $start $hor_step vertical [expr {$notch_x 
 set start [snap_down [expr {$notch_y - 4 - ([llength $high] - 1) * $hor_step}] $hor_step]
 place_row $high $::env(PIN_HOR_LAYERS) $start $hor_step vertical [expr {$notch_x + $inset}]
 
-# The converter pins abut the notch, where the database's own obstruction of the area outside the
-# die, and the floorplan's, would touch them or leave a strip outside the die open to the router.
-# Both give way to one obstruction a layer that reaches the die edge everywhere but for a pocket of
-# one spacing around each pin's outer end, too small for any wire.
+# The router takes the die's bounding box as its grid, so every layer is obstructed over the notch,
+# where the converter block stands. The database's own obstruction there would touch the converter
+# pins, which abut the notch, so it gives way to one that reaches the die edge everywhere but for a
+# pocket of one spacing around each pin's outer end, too small for any wire.
 set notch_ux [dbu $notch_x]
 set notch_uy [dbu $notch_y]
 foreach obstruction [[block] getObstructions] {
