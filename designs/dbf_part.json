@@ -25,6 +25,7 @@
     "top": "tb_dbf",
     "files": [
       "rtl/ram_1p.sv",
+      "rtl/clock_inv.sv",
       "rtl/clk_rst.sv",
       "rtl/cnv_in.sv",
       "rtl/apb_slave.sv",
