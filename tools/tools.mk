@@ -16,6 +16,12 @@ PNR := laypnr
 # four-state simulation of the bench runs
 FOUR_STATE_BENCH := tools/sim_bench.sh
 
+# two-state simulation of the bench runs
+TWO_STATE_BENCH := tools/sim_bench_two_state.sh
+
+# scan shift simulation, which scripts/scan_shift.py reads from the environment
+export SCAN_SIM := tools/scan_sim.sh
+
 # equivalence
 # $(call equivalence,folder,top,sources,black boxes,libraries,netlist,stages,clocks,constants,removed outputs)
 equivalence = mkdir -p $(1) && \
