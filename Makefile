@@ -96,7 +96,7 @@ early-top: $(TOP_EARLY)
 
 # testbench and reference model
 test:
-	tb/run_bench.sh
+	$(TWO_STATE_BENCH)
 	python3 model/test_model.py
 
 test-four-state:

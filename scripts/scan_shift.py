@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Trace every scan chain of a stitched netlist and shift patterns through it in Verilator."""
+"""Trace every scan chain of a stitched netlist and shift patterns through it in the simulator."""
 
 import argparse
 import fnmatch
@@ -740,7 +740,7 @@ def bench_text(level, design, chains, cycles, stimulus_path, response_path):
         words = (size + 31) // 32
         lines.append(f"      input_{name} = {size}'({{{', '.join(['$urandom'] * words)}}});")
     lines.append(f"      #{PERIOD // 2 - 1};")
-    lines.append("      $fwrite(response, \"%h\\n\", chain_out);")
+    lines.append("      $fwrite(response, \"%b\\n\", chain_out);")
     lines.append("      #1 shift_clock = 1'b1;")
     lines.append(f"      #{PERIOD // 2} shift_clock = 1'b0;")
     lines.append("    end")
@@ -766,11 +766,11 @@ def patterns(chains, longest, seed):
     return sequences, cycles, walk + noise
 
 
-def simulate(level, design, chains, netlists, work, threads, seed):
+def simulate(level, design, chains, netlists, work, simulator, threads, seed):
     longest = max(chain.length for chain in chains)
     sequences, cycles, active = patterns(chains, longest, seed)
     stimulus_path = work / "stimulus.hex"
-    response_path = work / "response.hex"
+    response_path = work / "response.txt"
     digits = (len(chains) + 3) // 4
     with stimulus_path.open("w") as handle:
         for cycle in range(cycles):
@@ -784,38 +784,33 @@ def simulate(level, design, chains, netlists, work, threads, seed):
     stubs = work / "macro_stubs.v"
     stubs.write_text(liberty_cells.macro_stubs([path for path in macros if path.name.split("_typ")[0] in used]))
 
-    build = work / "obj_dir"
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--x-assign", "unique", "--x-initial", "unique", "-j", str(threads),
-               "--build-jobs", str(threads), "--Mdir", str(build), "--top-module", "scan_bench", "-o", "scan_bench",
-               str(bench), str(CELL_MODELS), str(stubs)] + [str(path) for path in netlists]
+    files = work / "files.f"
+    files.write_text("\n".join(str(item) for item in [bench, CELL_MODELS, stubs] + list(netlists)) + "\n")
+    log = work / "simulation.log"
+    response_path.unlink(missing_ok=True)
+    command = [simulator, str(files), "scan_bench", str(seed), str(threads)]
     started = time.time()
-    log = work / "verilator.log"
     try:
         with log.open("w") as handle:
             result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
     except OSError as error:
-        raise Failure(f"cannot run Verilator: {error.strerror}")
-    built = time.time() - started
+        raise Failure(f"cannot run {simulator}: {error.strerror}")
+    seconds = time.time() - started
     if result.returncode:
         tail = log.read_text().splitlines()[-15:]
-        raise Failure("Verilator failed to build the bench:\n" + "\n".join(tail))
-    started = time.time()
-    run = subprocess.run([str(build / "scan_bench"), "+verilator+rand+reset+2", f"+verilator+seed+{seed}"],
-                         stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    ran = time.time() - started
-    if run.returncode:
-        raise Failure("the bench stopped:\n" + run.stdout[-2000:])
-    lines = response_path.read_text().split()
-    if len(lines) != cycles or not all(re.fullmatch(r"[0-9a-fA-F]+", line) for line in lines):
+        raise Failure(f"the simulation ended with status {result.returncode}:\n" + "\n".join(tail))
+    lines = response_path.read_text().split() if response_path.exists() else []
+    width = len(chains)
+    if len(lines) != cycles or not all(re.fullmatch(rf"[01xXzZ]{{{width}}}", line) for line in lines):
         raise Failure(f"the bench wrote {len(lines)} readable cycles of {cycles}")
-    words = [int(line, 16) for line in lines]
-    outputs = {chain.index: [(word >> chain.index) & 1 for word in words] for chain in chains}
+    # an unknown or floating bit is None and matches no expected value
+    outputs = {chain.index: [int(line[width - 1 - chain.index]) if line[width - 1 - chain.index] in "01" else None
+                             for line in lines] for chain in chains}
     inputs = {chain.index: sequences[position] for position, chain in enumerate(chains)}
     for chain in chains:
         if chain.end == f"scan_out[{chain.index}]":
             compare(chain, outputs[chain.index], inputs, active)
-    return built, ran, cycles
+    return seconds, cycles
 
 
 def compare(chain, output, inputs, active):
@@ -823,8 +818,9 @@ def compare(chain, output, inputs, active):
     length = chain.length
     for cycle in range(length, active + length):
         if output[cycle] != expected[cycle - length]:
+            cause = "it is unknown there" if output[cycle] is None else diagnose(chain, output, inputs, active)
             chain.problems.append(f"scan_out[{chain.index}] differs from scan_in[{chain.index}] delayed by "
-                                  f"{length} at cycle {cycle}; {diagnose(chain, output, inputs, active)}")
+                                  f"{length} at cycle {cycle}; {cause}")
             return
 
 
@@ -958,6 +954,8 @@ def run(args):
             raise Failure(f"{args.case} is a case of level {case_level}")
         if Path(args.case).suffix == ".v" and Path(args.case).resolve() not in [Path(n).resolve() for n in args.netlists]:
             raise Failure(f"the netlist case {args.case} must be one of the netlists")
+    if not args.simulator:
+        raise Failure("no simulator given, by --simulator or SCAN_SIM")
     work = Path(args.build) / level
     work.mkdir(parents=True, exist_ok=True)
 
@@ -966,9 +964,11 @@ def run(args):
         raise Failure(f"{CELL_MODELS.relative_to(ROOT)} does not match {CELL_LIBERTY.name}; "
                       f"regenerate it with scripts/liberty_cells.py")
     cells = read_cells([CELL_LIBERTY] + sorted(SRAM_LIBERTY.glob("RM_IHPSG13_*_typ_1p20V_25C.lib")))
-    sync_pattern = read_config(ROOT / "flow" / "config.mk").get("SYNC_FIRST_STAGE")
+    config = read_config(ROOT / "flow" / "config.mk")
+    sync_pattern = config.get("SYNC_FIRST_STAGE")
     if not sync_pattern:
         raise Failure("flow/config.mk gives no SYNC_FIRST_STAGE")
+    excluded = config.get("SCAN_EXCLUDE", "").split()
 
     started = time.time()
     texts = {}
@@ -998,14 +998,20 @@ def run(args):
         last = design.leaves[chain.flops[-1]][0] if chain.flops else "none"
         report(f"  chain {chain.index}: clock {', '.join(chain.clocks) or 'none'}, first {first}, last {last}")
     if any(chain.end == f"scan_out[{chain.index}]" for chain in chains):
-        built, ran, cycles = simulate(level, design, chains, netlists, work, args.threads, args.seed)
-        report(f"  shifted {cycles} cycles of scan_clk, build {built:.0f} s, run {ran:.1f} s")
+        seconds, cycles = simulate(level, design, chains, netlists, work, args.simulator, args.threads, args.seed)
+        report(f"  shifted {cycles} cycles of scan_clk, build and run {seconds:.1f} s")
 
     failed = False
     for chain in chains:
         verdict = "PASS" if not chain.problems else "FAIL: " + "; ".join(chain.problems)
         failed |= bool(chain.problems)
         report(f"chain {level} {chain.index}: {chain.length} flops, {verdict}")
+    kept = [number for number in loose
+            if any(fnmatch.fnmatchcase(design.leaves[number][0], pattern) for pattern in excluded)]
+    loose = [number for number in loose if number not in kept]
+    if kept:
+        names = ", ".join(design.leaves[number][0] for number in kept)
+        report(f"  kept out of the chains by the flow's SCAN_EXCLUDE: {names}")
     if loose:
         names = ", ".join(design.leaves[number][0] for number in loose[:3])
         report(f"FAIL: {len(loose)} registers are on no chain, among them {names}")
@@ -1021,8 +1027,11 @@ def main():
     parser.add_argument("level", choices=sorted(LEVELS), help="level of the netlist")
     parser.add_argument("netlists", nargs="+", help="stitched netlists; the top needs the partition's too")
     parser.add_argument("--build", default="build/scan", help="work folder")
-    parser.add_argument("--threads", type=int, default=3, help="Verilator build threads")
-    parser.add_argument("--seed", type=int, default=1, help="seed of the patterns and of the start state")
+    parser.add_argument("--simulator", default=os.environ.get("SCAN_SIM"),
+                        help="command that compiles and runs a file list as SIMULATOR FILES.f TOP SEED THREADS "
+                        "(default $SCAN_SIM, which make sets)")
+    parser.add_argument("--threads", type=int, default=2, help="simulator threads")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the patterns and of the other inputs")
     parser.add_argument("--case", help="a case from tests/cases/scan_*, edits or a netlist; the run must then "
                         "fail as the case names")
     args = parser.parse_args()
