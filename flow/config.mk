@@ -78,6 +78,8 @@ export PART_CHAINS = 4
 export TOP_CHAINS = 4
 export CHAIN_SPREAD = 4
 export SCAN_EXCLUDE = u_clk_rst.beam_clk*
+export LOCKUP_LATCH = sg13g2_dllrq_1
+export LOCKUP_TIE = sg13g2_tiehi
 
 # placement
 export OCV_DERATE = 0.05

@@ -109,9 +109,7 @@ proc by_x {insts} {
 }
 
 # Chains of equal length. The domains follow one another, each from west to east, and the list is
-# cut into equal parts, so a chain passes from one clock tree to the next at most a few times. In
-# shift every tree carries scan_clk and is balanced to one arrival, and the flow repairs shift-mode
-# hold on every link, so a change of tree needs no lockup latch where flat timing shows its hold met.
+# cut into equal parts, so a chain passes from one clock tree to the next at most a few times.
 proc plan_chains {domains chain_count} {
   set all {}
   dict for {clock insts} $domains {
@@ -148,9 +146,38 @@ proc port_net {term} {
   return $net
 }
 
-proc connect_chain {chain in_term out_term} {
+# Where a chain passes from one clock tree to another, a latch that is open while the launching
+# clock is low holds the last bit of the first tree until the launching clock falls, so the link
+# stands any skew between the trees under half the shift period.
+set ::lockup_count 0
+
+proc lockup_latch {launch net} {
+  set name scan_lockup_[incr ::lockup_count]
+  set latch [odb::dbInst_create [block] [[ord::get_db] findMaster $::env(LOCKUP_LATCH)] $name]
+  [$latch findITerm D] connect $net
+  [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
+  set tie [odb::dbInst_create [block] [[ord::get_db] findMaster $::env(LOCKUP_TIE)] ${name}_tie]
+  set high [odb::dbNet_create [block] ${name}_reset_b]
+  [$tie findITerm L_HI] connect $high
+  [$latch findITerm RESET_B] connect $high
+  set out [odb::dbNet_create [block] ${name}_q]
+  [$latch findITerm Q] connect $out
+  lassign [$launch getLocation] x y
+  foreach inst [list $latch $tie] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  return $out
+}
+
+proc connect_chain {chain clocks in_term out_term} {
   set net [port_net $in_term]
+  set previous ""
   foreach inst $chain {
+    if {$previous ne "" && [dict get $clocks $inst] ne [dict get $clocks $previous]} {
+      set net [lockup_latch $previous $net]
+      puts "lockup latch from [dict get $clocks $previous] to [dict get $clocks $inst] before [$inst getName]"
+    }
     [$inst findITerm SCD] connect $net
     set q [$inst findITerm Q]
     set net [$q getNet]
@@ -158,6 +185,7 @@ proc connect_chain {chain in_term out_term} {
       set net [odb::dbNet_create [block] "scan_[$inst getName]_q"]
       $q connect $net
     }
+    set previous $inst
   }
 
   # Synthesis drives each scan output from a buffer on a constant. That buffer now takes the last
@@ -224,21 +252,24 @@ proc stitch_chains {chain_count {first {}}} {
 
     # each domain's share in nearest-neighbour order, from where the last one ended
     set groups {}
+    set clocks {}
     foreach item $part {
       lassign $item clock inst
       dict lappend groups $clock $inst
+      dict set clocks $inst $clock
     }
     set chain {}
     set names {}
+    # Each group ends where a lockup latch or the scan output follows, so none ends on the first
+    # stage of a synchronizer, which must feed its second stage alone.
     dict for {clock insts} $groups {
-      set order [nearest_order $insts $x $y]
+      set order [avoid_sync_ending [nearest_order $insts $x $y] $::env(SYNC_FIRST_STAGE)]
       lassign [[lindex $order end] getLocation] x y
       set chain [concat $chain $order]
       lappend names "$clock [llength $insts]"
     }
-    set chain [avoid_sync_ending $chain $::env(SYNC_FIRST_STAGE)]
     set out_term [[block] findBTerm "scan_out\[$chain_index\]"]
-    connect_chain $chain $in_term $out_term
+    connect_chain $chain $clocks $in_term $out_term
     puts [format "chain %d: %d flops (%s)" $chain_index [llength $chain] [join $names {, }]]
     incr chain_index
   }

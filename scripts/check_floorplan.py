@@ -158,11 +158,13 @@ def check_scan(report, design, macros, config, chains):
                  f"{len(scan)} scan flops, {len(plain)} plain flops" + (f", such as {plain[0]}" if plain else "")
                  + (f", {len(kept)} kept out of the chains ({', '.join(kept)})" if kept else ""))
 
-    # Follow each chain from its scan input, through any buffers that repairs put on the links, and
-    # through the scan-mode gate that stitching puts in front of a scan output.
+    # Follow each chain from its scan input, through any buffers that repairs put on the links, the
+    # lockup latches between clock trees, and the scan-mode gate in front of a scan output.
+    lockup = config["LOCKUP_LATCH"]
+
     def passes(inst):
         master = design["components"].get(inst, {}).get("master", "")
-        return master.startswith(("sg13g2_buf", "sg13g2_inv")) or inst.startswith("scan_out_gate_")
+        return master.startswith(("sg13g2_buf", "sg13g2_inv")) or master == lockup or inst.startswith("scan_out_gate_")
 
     loads = {}
     output = {}
@@ -192,7 +194,7 @@ def check_scan(report, design, macros, config, chains):
             for inst, pin in loads.get(current, []):
                 if pin == "SCD" and inst in scan:
                     flops.append(inst)
-                elif pin == "A" and passes(inst) and inst in output:
+                elif pin in ("A", "D") and passes(inst) and inst in output:
                     stack.append(output[inst])
         return flops, ports
 

@@ -36,6 +36,13 @@ lef = "build/pnr/part/views/dbf_part.lef"
 gds = "build/pnr/part/final.gds"
 lib = { slow = "build/pnr/part/views/dbf_part_slow.lib", typical = "build/pnr/part/views/dbf_part_typ.lib", fast = "build/pnr/part/views/dbf_part_fast.lib" }
 
+# lockup latches where a scan chain passes from one clock tree to another; each feeds only the
+# scan input of the next chain flop
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, open while the launching tree's clock is low, between clock trees in a chain"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
