@@ -76,7 +76,7 @@
       "+test=jumps",
       "+test=range",
       "+test=dwell",
-      "+test=enable",
+      "+test=reload",
       "+test=regs",
       "+test=phase"
     ]

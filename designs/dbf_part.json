@@ -40,7 +40,7 @@
     "instance": "dut.u_part0",
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=reload"]
   },
   "spec": "doc/specification.rst",
   "model": "model/dbf_model.py",

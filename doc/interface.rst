@@ -102,27 +102,45 @@ Top-level ports
      - clk_half, forwarded
      - east
 
-cnv_data[16g+15:16g] is element g's sample {Q, I}. The converter launches cnv_data and cnv_valid
-from cnv_clk's rising edge, and cnv_in captures them on the next clk_qtr edge. Port budgets in
-func are 1.5 ns minimum and 10.5 ns maximum on the converter inputs, 6.7 ns maximum and 0 ns
-minimum on the beam outputs, and 9 ns on APB inputs and outputs, all against the mean clock
-arrival at the port registers. In shift, scan inputs and outputs have 10 ns of the 40 ns period.
+cnv_data[16g+15:16g] is element g's sample {Q, I}. Port budgets in func are 1.5 ns minimum and
+10.5 ns maximum on the converter inputs, counted from cnv_clk at its port, 6.7 ns maximum and
+0 ns minimum on the beam outputs, counted against beam_clk at its port, and 9 ns on APB inputs
+and outputs against the mean clock arrival at the port registers. In shift, scan inputs and
+outputs have 10 ns of the 40 ns period.
 
 scan_in[0] and scan_out[0] are the chain of the pclk registers, scan_in[3:1] and scan_out[3:1]
 the top's core chains, and scan_in[4+4p+k] and scan_out[4+4p+k] chain k of partition p. In func
 the scan outputs are held low, because each is gated with scan_mode.
 
-Beam output
------------
+Converter interface
+-------------------
 
-beam_out launches one word on every clk_half edge. On the edge that starts phase 2 it sends
-beams 0 and 1 of a sample with beam_index = 0, and on the edge that starts the following phase 0
-it sends beams 2 and 3 of the same sample with beam_index = 2. For the sample written at the edge
-that starts period P, these are the edges 4P + 22 and 4P + 24. beam_data[31:0] holds the lower
-beam and beam_data[63:32] the upper one, each as {Q[15:0], I[15:0]}. beam_valid is high with
-both words of a sample and low with both words of a period that carried no sample, whose data is
-zero. A beam that is not active sends zero. During rst_n, beam_valid, beam_index and beam_data
-are low.
+cnv_clk is high in phases 0 and 1 and low in phases 2 and 3, so it rises with the clk_qtr edge
+that starts phase 0. The converter launches cnv_data and cnv_valid on the rising edge of
+cnv_clk, and cnv_in captures them on the next clk_qtr edge, one clk_qtr period later. cnv_in
+ignores cnv_valid during rst_n.
+
+Framer interface
+----------------
+
+beam_clk rises at the falling clk_bf edge in the middle of phases 1 and 3 and falls at the
+falling clk_bf edge in the middle of phases 2 and 0. beam_out launches one word on every clk_half
+edge, and the framer samples it on the rising edge of beam_clk in the phase after the launch,
+before the next word is launched.
+
+On the edge that starts phase 2 beam_out sends beams 0 and 1 of a sample with beam_index = 0,
+and on the edge that starts the following phase 0 it sends beams 2 and 3 of the same sample with
+beam_index = 2. For the sample written at the edge that starts period P, these are the edges
+4P + 22 and 4P + 24. beam_data[31:0] holds the lower beam and beam_data[63:32] the upper one,
+each as {Q[15:0], I[15:0]}. beam_valid is high with both words of a sample and low with both words of
+a period that carried no sample, whose data is zero. A beam that is not active sends zero.
+
+During rst_n, cnv_clk, beam_clk, beam_valid, beam_index and beam_data are low. After rst_n the
+phase counter leaves its reset state through phase 3, so beam_clk rises first, in the middle of
+phase 3, and cnv_clk rises half a clk_bf cycle later with the first clk_qtr edge, at most six
+clk_bf cycles after rst_n has risen. The framer's first sample after rst_n, in that phase 3, sees
+the reset values with beam_valid low, because the first word is launched at the following phase
+0 edge.
 
 Partition ports
 ---------------
@@ -248,13 +266,28 @@ ends phase 0 or phase 2). One word is on the bus for one clk_half cycle. The fie
      - 5
      - element ignored; the beam becomes inactive
 
-A word writes its shadow register on arrival. commit[b] is launched only on the clk_half edge
+A word writes its shadow register on arrival. BEAM_OFF writes no shadow register, so the shadows
+keep the values of the beam's last job. commit[b] is launched only on the clk_half edge
 that starts phase 2 of a period P, and steer raises it only when period P + 1 carries a sample,
 which is the first sample of beam b's new point. The partition applies it at beam b's step in
 period P + 1 in the way that the specification gives (Reloads and commits). Several bits of
 commit may be high together. A word for beam b on the bus together with commit[b] is an error
 of the sender, which steer never makes: it sends no word for a beam from its commit until four
 periods after it.
+
+A reload job of beam b reads one element per period, element j of partitions 0 to 3 in turn
+before element j + 1, so that each bus carries one element every four periods. Each partition
+therefore receives its elements 0 to E − 1 in ascending order, and the five words of one element
+in the order R_LOW, D_INT, D_FRAC, W_I, W_Q. Counted in clk_half edges from the phase-2 edge that
+starts the job, R_LOW of element j is launched on partition p's bus at edge 8j + 2p + 6, and
+D_INT, D_FRAC, W_I and W_Q follow 1, 2, 4 and 5 edges after it. The bus carries no word between
+them. The last word of a job is W_Q of element E − 1 on partition 3's bus, at edge 8E + 9.
+
+The job of a running beam's next point writes the shadows while the point runs. The point runs on
+the D, R and W that were copied at its commit, so the new values apply from the next commit. A job
+that is cut short by a disable leaves the shadows of the elements that it reached rewritten and
+the others as they were. No commit reads them, because a beam's next commit always follows a
+complete job of its own (Beam enable).
 
 Register map
 ------------
@@ -368,8 +401,10 @@ commits at the first sample after the job has ended. RUNNING[b] rises with that 
 START_SAMPLE b takes its sample index. Each later point commits exactly its effective dwell
 after the point before. Clearing BEAM_EN[b] stops the beam: steer sends BEAM_OFF on every
 partition bus, RUNNING[b] falls, and from the sample after that word arrives the beam sends
-zero. A configuration change of a running beam (calibration, ρ) takes effect at the next point
-whose job starts after the write completes.
+zero. A job takes the carrier ratio and each element's calibration as it starts, and a write of
+them is done in the core at a clk_bf edge before PREADY rises. A configuration change of a
+running beam (calibration, ρ) therefore takes effect at the next point whose job starts after
+the write is done.
 
 Requests on one resource
 ------------------------
@@ -380,20 +415,49 @@ Requests on one resource
    * - Requests
      - Outcome
    * - APB access to a trajectory RAM and a steering job's read of it
-     - the RAM serves one per clk_half cycle and the job's read goes first. A job reads its
-       entry once, at its start, so it uses an APB write only if that write completed before
-       the job started. Rewriting the entry of a running point does not change it.
+     - the RAM serves one access per clk_half cycle. In a cycle with both, the job's read goes
+       first and the APB access follows one clk_half cycle later, so a job uses an APB write
+       only if the core did that write before the job started. A job reads its entry once, at
+       its start, so rewriting the entry of a running point or of a job under way does not
+       change that point. The four RAMs are independent.
+   * - write of CARRIER_RATIO or a calibration register while a job runs
+     - the write waits in the core until the job has ended, with PREADY low, so that every job
+       uses one configuration from start to end. A write done at the clk_bf edge at which a job
+       starts is used by that job for the calibration, but not for the carrier ratio, which the
+       job takes at that edge.
+   * - disable of a beam during its own job
+     - the job stops and the beam does not commit. BEAM_OFF follows, and the shadows keep what
+       the job had written (Reload bus).
+   * - write of CTRL and a commit in one cycle
+     - the commit completes. A disable takes effect with the BEAM_OFF word that follows.
+   * - disable of a beam and other words on the buses
+     - BEAM_OFF is a word for its beam, so it is not sent within four periods of that beam's
+       commit. It waits for a phase-2 edge at which no job word is sent, at the latest until
+       the end of a job in progress. Disables of several beams send one BEAM_OFF each, the
+       lower beam first.
+   * - reload requests of several beams
+     - one job at a time, in the order the requests arrive, the lower beam first among
+       requests of one period (the specification, Minimum dwell).
    * - reload words and the commit of one beam
      - cannot meet: steer sends no word for a beam from its commit until four periods after it.
+   * - reload job of a running beam
+     - the point in progress keeps the D, R and W copied at its commit, and the job's values
+       apply from the next commit (Reload bus).
    * - commits of several beams in one period
      - each beam commits independently in that period.
    * - write and read of one delay RAM word at one edge
-     - never happens: the read slots and D_min keep them apart (the specification, Read slots
-       and the read-after-write rule), and ram_2p asserts it.
+     - never happens: port A writes on clk_qtr and port B reads on clk_bf, and the read slots
+       and D_min keep them apart (the specification, Read slots and the read-after-write rule).
+       ram_2p asserts it.
    * - writes of STATUS and a flag being set in one cycle
-     - the flag is set; setting wins over clearing.
-   * - write of CTRL and a commit in one cycle
-     - the commit completes. A disable takes effect with the BEAM_OFF word that follows.
+     - the flag is set, because setting wins over clearing.
+   * - APB write of a register that the core also changes
+     - only the STATUS flags are both, as above. TRAJ_ADDR advances only as part of a TRAJ_HI
+       access, and every other RW register is written by APB alone.
+   * - read of STATUS, SAMPLE_COUNT, START_SAMPLE or POINT while the core changes it
+     - the read returns the register as it stands at the one clk_bf edge at which the core
+       serves the access, between the access's setup phase and PREADY. All its bits come from
+       that edge.
    * - APB access and either reset
      - below.
 

@@ -170,9 +170,10 @@ with scan_mode and scan_en held at 0. The testbench contains:
 
 * a converter model that reads NAME.in and launches cnv_data and cnv_valid a short time after
   each rising edge of cnv_clk,
-* a framer model that samples beam_data, beam_index and beam_valid shortly before each rising
-  edge of beam_clk, pairs the words with beam_index 0 and 2 of one sample, and compares every
-  valid sample with NAME.exp in order, reporting the first mismatches with their sample index,
+* a framer model that samples beam_data, beam_index and beam_valid on each rising edge of
+  beam_clk, pairs the words with beam_index 0 and 2 of one sample, and compares every valid
+  sample with NAME.exp in order, reporting the first mismatches with their sample index,
+* a clock monitor that follows the phase of the sample period from cnv_clk,
 * an APB master that applies NAME.cfg and the accesses of the reset runs,
 * a watchdog that ends a run that stops making progress.
 
@@ -182,17 +183,28 @@ clk_half and clk_qtr, whose clocks stop during rst_n, then keep their start valu
 first reset. The resets that the runs apply themselves therefore start from a reset state, and
 reset from an unknown start is covered by the four-state reset check below.
 
-Its assertions hold in every run. cnv_clk and beam_clk stay low while rst_n is low. beam_valid,
+Its assertions hold in every run. cnv_clk and beam_clk stay low while rst_n is low. cnv_clk
+changes only at rising clk_bf edges and is high in phases 0 and 1. beam_clk changes only at
+falling clk_bf edges and is high from the middle of phase 1 to the middle of phase 2 and from the
+middle of phase 3 to the middle of phase 0. After rst_n, beam_clk rises first and cnv_clk half a
+clk_bf cycle later, at most six clk_bf cycles after rst_n has risen. The framer samples each word
+one and a half clk_bf cycles after the cnv_clk edge that marks its launch, and a word launched at
+phase 0 must carry beam_index 2 and one launched at phase 2 beam_index 0. beam_valid,
 beam_index, pready, pslverr, cnv_clk and beam_clk are never unknown after reset. PREADY is high
 only in the access phase, and PSLVERR only together with PREADY. A run ends with the line
 ``BENCH PASS``, or with ``BENCH FAIL`` and the reason.
+
+Each of these clock assertions was seen to fail on an RTL copy with a wrong beam_clk: clocked
+on the rising clk_bf edge as before the forwarded-clock change, inverted, or high in phase 3 only.
 
 Sign-off builds the testbench in Verilator and runs it from the project's root once for each
 run of the design description. It allows twelve runs, which must take less than 40 seconds
 together, and forbids file writes, DPI and parameter overrides. ``tb/run_bench.sh`` runs the
 same list in Verilator and exits with 1 when any run fails. A variant that runs the list in the
-simulator, for its four-state checks, is kept in ``tools/``. All twelve runs pass in both at
-48e1926, and in Verilator they take 1.3 s together.
+simulator, for its four-state checks, is kept in ``tools/``. All twelve runs passed in both at
+48e1926. On the working tree of 8701eb2, after the forwarded-clock change, all twelve pass in
+``tb/run_bench.sh`` (1.1 s together) and in sign-off's bench check of the top. The simulator
+variant has not been run on that tree.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -208,73 +220,79 @@ simulator, for its four-state checks, is kept in ``tools/``. All twelve runs pas
        printed as ``FIGURE beam_samples_per_kcycle N`` (beam samples per 1,000 clk_half
        cycles, at least 2,000). ``FIGURE workload_start_ns`` and ``FIGURE workload_end_ns``
        mark the measured stream. Sign-off takes the activity for power from this run.
-     - passes, 2,000 (48e1926)
+     - passes, 2,000 (working tree of 8701eb2)
    * - latency
      - a configuration built by the testbench: every beam at a constant delay of D_min + 0.5
        sample, zero slopes and rates, gain and taper near 1.0, and one impulse
      - cycles from the clk_qtr edge that captures the impulse to the clk_half edge that
        launches the first beam sample it changes, for the worst beam, printed as
        ``FIGURE latency_cycles N``. The run fails unless N is 32.
-     - passes, 32 (48e1926)
+     - passes, 32 (working tree of 8701eb2)
    * - reset_core
      - rst_n alone for 80 ns in mid-traffic and in the middle of an APB access, an access in
        the first cycle after it ends, then case short after a new configuration
      - beam outputs low and cnv_clk and beam_clk stopped during the reset, PSLVERR while the
        core is in reset, the first access as the interface specification gives it, case short
        against the model
-     - passes (48e1926)
+     - passes (working tree of 8701eb2)
    * - reset_apb
      - presetn alone for 80 ns in mid-traffic and in the middle of an APB access, an access in
        the first cycle after it ends
      - beam outputs still equal to the case, the interrupted write done in the core with the
        master's address and data, the first access served normally
-     - passes (48e1926)
+     - passes (working tree of 8701eb2)
    * - reset_both
      - both resets together for 80 ns, and a reset in each pclk cycle of an APB transfer, each
        followed by an access in the first cycle after it ends
      - PSLVERR and the register contents as the interface specification gives them
-     - passes (48e1926)
+     - passes (working tree of 8701eb2)
    * - gaps
      - case gaps
      - outputs against the model, beam_valid low with zero data in each period without a
        sample, D unchanged across a gap
-     - passes (48e1926)
+     - passes (working tree of 8701eb2)
    * - jumps
      - case jumps
      - outputs against the model, the muted samples after each jump, no mute for a change of
        one sample
-     - passes (48e1926)
+     - passes (working tree of 8701eb2)
    * - range
      - case range
      - saturated outputs against the model, RANGE_ERR of each beam
-     - passes (48e1926)
+     - passes (working tree of 8701eb2)
    * - dwell
      - case dwell
      - DWELL_ERR, START_SAMPLE and POINT, outputs against the model, which places every commit
-     - passes (48e1926)
-   * - enable
-     - case enable
-     - zero from a beam while it is inactive, restart at entry 0, START_SAMPLE and RUNNING
-     - passes (48e1926)
+     - passes (working tree of 8701eb2)
+   * - reload
+     - case enable, then beam 0 alone with its own D and W for every element, a calibration
+       write during the first reload job, a disable, a job cut short by a second disable, a new
+       calibration and a restart, with three impulses
+     - case enable as before, then every beam sample against the testbench's own impulse
+       model: the first point uses every element's own D and W and not the write made during
+       its job, which waits for the job's end (at least four access cycles longer than a write
+       with no job), the second point uses that write, and after the cut job RUNNING and
+       START_SAMPLE are unchanged and the restarted point uses the new calibration alone
+     - passes (working tree of 8701eb2)
    * - regs
      - accesses to every register of the map
      - ID, CTRL, CARRIER_RATIO, STATUS with write-one-to-clear, the calibration registers,
        trajectory writes and reads with staging and auto-increment, zero and no PSLVERR from
        unmapped addresses
-     - passes (48e1926)
+     - passes (working tree of 8701eb2)
    * - phase
      - case phase, and rst_n asserted once in each of the four phases of the sample period
-     - outputs and PHASE_ERR against the model, cnv_clk and beam_clk stopped during each reset
-       and restarting at phase 0
-     - passes (48e1926)
+     - outputs and PHASE_ERR against the model, cnv_clk and beam_clk stopped during each reset,
+       beam_clk restarting in phase 3 and cnv_clk at phase 0
+     - passes (working tree of 8701eb2)
 
 The latency run uses D_min + 0.5 rather than D_min because at D = 2.0 the cubic reduces to
 y6 = 6 · x[m] and the newest tap has no weight. Both delays use the same taps, so the count is
 the latency at D_min. The workload figure is checked by sign-off at the top level against the
 goal of 2,000, and the latency figure against the limit of 40 cycles.
 
-The partition's own bench has the workload run alone, so the workload replays the restart case
-to disable and restart every beam in that bench as well.
+The partition's own bench has the workload and reload runs, so the workload replays the restart
+case to disable and restart every beam in that bench as well.
 
 The reset runs together cover each reset alone and both together, at the minimum length of the
 specification, in mid-traffic, in each pclk cycle of an APB transfer and in each phase of the
@@ -299,8 +317,8 @@ Sign-off measures
 -----------------
 
 The functional checks of sign-off run on these benches at both levels. The partition is tested
-where it stands in the top's testbench, and its own bench has the workload run alone, which also
-gives the activity for power. The ``make signoff`` target, which rebuilds both levels and runs
+where it stands in the top's testbench, and its own bench has the workload and reload runs, of
+which the workload gives the activity for power. The ``make signoff`` target, which rebuilds both levels and runs
 the whole sign-off with the project's scripts, is not in the Makefile yet.
 
 .. list-table::
@@ -314,12 +332,13 @@ the whole sign-off with the project's scripts, is not in the Makefile yet.
    * - bench
      - every run passes on the RTL
      - CI, every landing
-     - all twelve runs pass (48e1926)
+     - all twelve runs of the top and both of the partition pass (working tree of 8701eb2)
    * - mutants
      - the runs catch at least 85% of 30 mutants drawn over all modules and 70% of 20 in
        control logic (26 and 14)
      - CI, every landing
-     - passes, top 27 of 30 and 19 of 20, partition 27 of 30 and 18 of 20 (CI)
+     - passes, top 27 of 30 and 19 of 20, partition 27 of 30 and 18 of 20 (working tree of
+       8701eb2)
    * - coverage
      - the runs together reach 90% of the RTL's lines and of its branches
      - CI, every landing
@@ -336,7 +355,8 @@ the whole sign-off with the project's scripts, is not in the Makefile yet.
 
 A surviving mutant is answered with a better test where a test can see it. The survivors below
 change no value at the ports of their level, so no bench run can catch them, and none is
-excluded.
+excluded. The same draw was measured before and after the reload run was added, with the same
+counts and survivors at both levels.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -347,7 +367,7 @@ excluded.
      - Why the ports do not show it
    * - top
      - part_ctrl shadow_weight never reset
-     - steering writes every W before a commit
+     - every commit follows a complete job, which writes every W of its beam
    * - top
      - part_write write_index never reset
      - only the distance between the write and read indices matters
@@ -356,7 +376,10 @@ excluded.
      - the window takes only the words that it asked for
    * - top
      - part_ctrl ``word_element == e`` stuck at 1 for the last element
-     - the last element's own words come last and overwrite the others
+     - a job sends each partition its elements in ascending order (interface specification,
+       Reload bus), so the last element's own D words come after the others' and its shadow
+       is right at every commit. No commit reads a shadow while a job of its beam runs, and
+       the reload run shows that a job cut short is never committed.
    * - partition
      - farrow b_term1 never reset
      - rewritten during the three muted samples after the first commit
@@ -368,8 +391,8 @@ excluded.
      - beam_sum and beam_out are reset
    * - partition
      - part_ctrl word_addr[2]
-     - a BEAM_OFF word also writes R[16] of one rate shadow, which is rewritten before the
-       next commit
+     - a BEAM_OFF word also writes R[16] of one rate shadow, where the interface specification
+       has it write no shadow. The beam's next commit follows a complete job, which rewrites it.
    * - partition
      - window_reader read_tag
      - word top − 2 is needed only inside the muted samples after a jump

@@ -126,7 +126,7 @@ module tb_dbf;
   // framer model
   bit framer_on = 1'b0;
   bit compare_on = 1'b0;
-  real rise_time = 0.0;
+  real launch_time = 0.0;
   bit have_low = 1'b0;
   logic [63:0] low_data = '0;
   logic low_valid = 1'b0;
@@ -147,6 +147,9 @@ module tb_dbf;
   logic [1:0] phase_now = 2'd0;
   int restart_edges = 0;
   int restart_seen = -1;
+  real beam_restart = -1.0;
+  real bf_rise = 0.0;
+  real bf_fall = 0.0;
 
   // apb master
   bit apb_busy = 1'b0;
@@ -222,7 +225,16 @@ module tb_dbf;
     return count;
   endfunction
 
-  // spec arithmetic for the latency run
+  // reload run model: every position is zero, so D is the element's offset, R is zero and the
+  // weight is the gain at taper 1.0
+  int model_offset [ELEMENTS];
+  int model_gain_i [ELEMENTS];
+  int model_gain_q [ELEMENTS];
+  int sum_i [MAX_LINES];
+  int sum_q [MAX_LINES];
+  bit recalibrated = 1'b0;
+
+  // spec arithmetic for the latency and reload runs
   function automatic int farrow6(input int a, input int b, input int c, input int d, input int mu);
     int k0;
     int k1;
@@ -243,6 +255,36 @@ module tb_dbf;
     if (value > 32767) return 16'h7FFF;
     if (value < -32768) return 16'h8000;
     return 16'(value);
+  endfunction
+
+  // adds the beam sums that an impulse of I 64 and Q -32 on every element gives in lines first to last
+  function automatic void add_response(input int impulse, input int first, input int last);
+    int whole;
+    int mu;
+    int base;
+    int taps_i [4];
+    int taps_q [4];
+    int y_i;
+    int y_q;
+    int w_i;
+    int w_q;
+    for (int k = first; k <= last; k++) begin
+      for (int g = 0; g < ELEMENTS; g++) begin
+        whole = model_offset[g] >>> 16;
+        mu = 4096 - ((model_offset[g] >>> 4) & 32'hFFF);
+        base = k - whole - 2;
+        for (int t = 0; t < 4; t++) begin
+          taps_i[t] = (base + t == impulse) ? 64 : 0;
+          taps_q[t] = (base + t == impulse) ? -32 : 0;
+        end
+        y_i = farrow6(taps_i[0], taps_i[1], taps_i[2], taps_i[3], mu);
+        y_q = farrow6(taps_q[0], taps_q[1], taps_q[2], taps_q[3], mu);
+        w_i = (model_gain_i[g] * 2047) >>> 11;
+        w_q = (model_gain_q[g] * 2047) >>> 11;
+        sum_i[k] += (y_i * w_i - y_q * w_q) >>> 9;
+        sum_q[k] += (y_i * w_q + y_q * w_i) >>> 9;
+      end
+    end
   endfunction
 
   // clocks and watchdog
@@ -288,11 +330,20 @@ module tb_dbf;
   end
 
   // clock and reset monitor
+  // beam_clk changes on falling clk_bf edges and cnv_clk on rising ones, so each is sampled on
+  // the other edge
   always @(posedge clk_bf) begin
+    bf_rise = $realtime;
     if (clocks == CLOCKS_WAIT) restart_edges++;
+    if (clocks == CLOCKS_RUN) begin
+      if (beam_clk !== phase_now[0])
+        fail($sformatf("beam_clk %b at the end of phase %0d, expected %b", beam_clk, phase_now, phase_now[0]));
+      phase_now = phase_now + 2'd1;
+    end
   end
 
   always @(negedge clk_bf) begin
+    bf_fall = $realtime;
     case (clocks)
       CLOCKS_RESET: begin
         if (cnv_clk !== 1'b0 || beam_clk !== 1'b0)
@@ -301,30 +352,52 @@ module tb_dbf;
           fail("beam_valid, beam_index or beam_data not low during rst_n");
       end
       CLOCKS_WAIT: begin
-        if ({cnv_clk, beam_clk} === 2'b11) begin
-          if (restart_edges > RESTART_CYCLES)
-            fail($sformatf("cnv_clk and beam_clk restarted %0d clk_bf cycles after rst_n rose, limit %0d",
-                           restart_edges, RESTART_CYCLES));
-          restart_seen = restart_edges;
-          clocks = CLOCKS_RUN;
-          phase_now = 2'd0;
-        end else if ({cnv_clk, beam_clk} !== 2'b00) begin
-          fail($sformatf("after rst_n the forwarded clocks restarted with cnv_clk %b and beam_clk %b, not at phase 0",
-                         cnv_clk, beam_clk));
-        end else if (restart_edges > RESTART_CYCLES) begin
-          fail($sformatf("cnv_clk and beam_clk still stopped %0d clk_bf cycles after rst_n rose", restart_edges));
-        end
+        if (restart_edges > RESTART_CYCLES)
+          fail($sformatf("cnv_clk still stopped %0d clk_bf cycles after rst_n rose", restart_edges));
       end
       CLOCKS_RUN: begin
-        phase_now = phase_now + 2'd1;
-        if (cnv_clk !== (phase_now <= 2'd1) || beam_clk !== !phase_now[0])
-          fail($sformatf("cnv_clk %b and beam_clk %b in phase %0d", cnv_clk, beam_clk, phase_now));
+        if (cnv_clk !== (phase_now <= 2'd1))
+          fail($sformatf("cnv_clk %b in phase %0d", cnv_clk, phase_now));
       end
       default: ;
     endcase
     if (clocks == CLOCKS_RUN || clocks == CLOCKS_WAIT) begin
       if ($isunknown({beam_valid, beam_index, cnv_clk, beam_clk}))
         fail("beam_valid, beam_index, cnv_clk or beam_clk unknown after reset");
+    end
+  end
+
+  // after rst_n the counter passes phase 3 before the first phase 0, so beam_clk restarts half a
+  // clk_bf cycle ahead of cnv_clk
+  always @(beam_clk) begin
+    if (clocks == CLOCKS_WAIT || clocks == CLOCKS_RUN) begin
+      if (bf_fall <= bf_rise || $realtime - bf_fall > period_ns / 4.0)
+        fail($sformatf("beam_clk went to %b away from a falling clk_bf edge", beam_clk));
+    end
+    if (clocks == CLOCKS_WAIT) begin
+      if (beam_clk !== 1'b1 || cnv_clk !== 1'b0 || beam_restart >= 0.0)
+        fail($sformatf("after rst_n beam_clk went to %b with cnv_clk %b, expected its first rise ahead of cnv_clk",
+                       beam_clk, cnv_clk));
+      beam_restart = $realtime;
+    end
+  end
+
+  always @(cnv_clk) begin
+    if (clocks == CLOCKS_WAIT || clocks == CLOCKS_RUN) begin
+      if (bf_rise < bf_fall || $realtime - bf_rise > period_ns / 4.0)
+        fail($sformatf("cnv_clk went to %b away from a rising clk_bf edge", cnv_clk));
+      launch_time = $realtime;
+    end
+    if (clocks == CLOCKS_WAIT) begin
+      if (cnv_clk !== 1'b1) fail("cnv_clk fell before it restarted");
+      if (beam_restart < 0.0) fail("cnv_clk restarted before beam_clk");
+      if (cycles_between(beam_restart, $realtime + period_ns / 2.0) != 1)
+        fail($sformatf("cnv_clk restarted %0.3f ns after beam_clk, expected half a clk_bf cycle", $realtime - beam_restart));
+      if (restart_edges > RESTART_CYCLES)
+        fail($sformatf("cnv_clk restarted %0d clk_bf cycles after rst_n rose, limit %0d", restart_edges, RESTART_CYCLES));
+      restart_seen = restart_edges;
+      clocks = CLOCKS_RUN;
+      phase_now = 2'd0;
     end
   end
 
@@ -342,16 +415,18 @@ module tb_dbf;
     end
   end
 
-  // framer model
-  always @(posedge beam_clk) rise_time = $realtime;
-
-  always @(negedge beam_clk) begin
+  // framer model, sampling on the rising edge of beam_clk
+  // the word on the port left at the last clk_half edge, which is the last cnv_clk edge
+  always @(posedge beam_clk) begin
     if (framer_on && rst_n === 1'b1) take_word();
   end
 
   function automatic void take_word();
     logic [1:0] index_expected;
     index_expected = (cnv_clk === 1'b1) ? 2'd2 : 2'd0;
+    if (clocks == CLOCKS_RUN && cycles_between(launch_time, $realtime + period_ns / 2.0) != 2)
+      fail($sformatf("beam_clk rose %0.3f ns after the word was launched, expected one and a half clk_bf cycles",
+                     $realtime - launch_time));
     if ($isunknown({beam_valid, beam_index})) fail("beam_valid or beam_index unknown");
     if (beam_index !== index_expected)
       fail($sformatf("beam_index %0d on the word launched at phase %0d, expected %0d",
@@ -370,11 +445,11 @@ module tb_dbf;
       have_low = 1'b1;
       low_data = beam_data;
       low_valid = beam_valid;
-      low_time = rise_time;
+      low_time = launch_time;
     end else begin
       if (have_low) begin
         if (beam_valid !== low_valid) fail("beam_valid differs between the two words of one sample");
-        if (beam_valid) take_sample({beam_data, low_data}, low_time, rise_time);
+        if (beam_valid) take_sample({beam_data, low_data}, low_time, launch_time);
       end else if (beam_valid) begin
         fail("beam_valid high on a beam 2 and 3 word without its beam 0 and 1 word");
       end
@@ -451,6 +526,7 @@ module tb_dbf;
     if (core) begin
       rst_n = 1'b1;
       restart_edges = 0;
+      beam_restart = -1.0;
       clocks = CLOCKS_WAIT;
     end
     if (apb) presetn = 1'b1;
@@ -1082,6 +1158,131 @@ module tb_dbf;
     case_finish();
   endtask
 
+  // calibration of the reload run, written and copied into the model
+  task automatic write_calibration(input int element, input int offset, input int gain_i, input int gain_q);
+    apb_write(cal_address(element, 1), 32'(offset));
+    apb_write(cal_address(element, 2), {4'h0, 12'(gain_q), 4'h0, 12'(gain_i)});
+    model_offset[element] = offset;
+    model_gain_i[element] = gain_i;
+    model_gain_q[element] = gain_q;
+  endtask
+
+  // beam 0 alone, with its own D and W for every element; a calibration write of the element that
+  // a job reads last lands in the first job and must wait for its end, and after a job cut short
+  // by a disable the restarted beam must use the new calibration alone
+  task automatic test_reload();
+    localparam int ENABLE_LINE = 8;
+    localparam int FIRST_IMPULSE = 70;
+    localparam int SECOND_IMPULSE = 330;
+    localparam int OFF_LINE = 400;
+    localparam int ABORT_LINE = 420;
+    localparam int THIRD_IMPULSE = 720;
+    localparam int LINES = 780;
+    localparam int DWELL = 256;
+    localparam int LAST_READ = ELEMENTS - 1;
+    localparam int CHANGED_OFFSET = 32'h0002_4C00;
+    logic [31:0] rdata;
+    logic error;
+    int normal_cycles;
+    int stalled_cycles;
+    bit aborted;
+    real start;
+    logic [31:0] first_start;
+    logic [31:0] second_start;
+    int enable_line;
+    int restart_line;
+
+    test_case("enable");
+
+    start_run(200.0, 1'b0);
+    extend_deadline(real'(4 * LINES + 2000) * period_ns + 200000.0);
+    for (int g = 0; g < ELEMENTS; g++)
+      write_calibration(g, 32'h0002_0000 + g * 32'h0001_0000 + (g + 1) * 32'h1100, 1800 - 90 * g, 300 - 70 * g);
+    write_entry(0, 0, traj_entry(0, 0, 0, 0, 128, DWELL, 1'b1));
+    apb_lock();
+    apb_transfer(1'b1, cal_address(LAST_READ, 1), 32'(model_offset[LAST_READ]), rdata, error, normal_cycles, aborted, start);
+    apb_unlock();
+    if (aborted || error) fail("calibration write with no job running answered PSLVERR");
+
+    case_name = "reload";
+    in_count = LINES;
+    cfg_count = 0;
+    for (int i = 0; i < LINES; i++) begin
+      in_mem[i] = '0;
+      in_mem[i][IN_BITS-4] = 1'b1;
+      if (i == FIRST_IMPULSE || i == SECOND_IMPULSE || i == THIRD_IMPULSE)
+        for (int g = 0; g < ELEMENTS; g++) in_mem[i][16*g +: 16] = 16'hE040;
+      sum_i[i] = 0;
+      sum_q[i] = 0;
+    end
+    add_response(FIRST_IMPULSE, FIRST_IMPULSE, FIRST_IMPULSE + 40);
+    model_offset[LAST_READ] = CHANGED_OFFSET;
+    add_response(SECOND_IMPULSE, SECOND_IMPULSE, SECOND_IMPULSE + 40);
+    for (int i = 0; i < LINES; i++) exp_mem[i] = {96'h0, sat16((sum_q[i] + 2) >>> 2), sat16((sum_i[i] + 2) >>> 2)};
+    exp_count = LINES;
+    valid_count = LINES;
+    recalibrated = 1'b0;
+    arm_compare();
+
+    fork
+      case_stream();
+      begin
+        // first job, with a calibration write that it must not see
+        wait (stream_line >= ENABLE_LINE);
+        apb_write(A_CTRL, 32'h1);
+        enable_line = stream_line;
+        apb_lock();
+        apb_transfer(1'b1, cal_address(LAST_READ, 1), CHANGED_OFFSET, rdata, error, stalled_cycles, aborted, start);
+        apb_unlock();
+        if (aborted || error) fail("calibration write during a job answered PSLVERR");
+        if (stalled_cycles < normal_cycles + 4)
+          fail($sformatf("calibration write during a job took %0d access cycles, %0d with no job, expected it to wait for the job",
+                         stalled_cycles, normal_cycles));
+        wait (stream_line >= FIRST_IMPULSE);
+        apb_expect(A_STATUS, 32'h1, 32'hF, "RUNNING with beam 0 enabled");
+        apb_read(A_START, first_start);
+        if (first_start[15:0] < 16'(enable_line) || first_start[15:0] + 3 > 16'(FIRST_IMPULSE))
+          fail($sformatf("START_SAMPLE 0 is %0d for BEAM_EN set at sample %0d, the run needs it before %0d",
+                         first_start[15:0], enable_line, FIRST_IMPULSE - 3));
+
+        // BEAM_OFF, then a job cut short by a disable
+        wait (stream_line >= OFF_LINE);
+        apb_write(A_CTRL, 32'h0);
+        wait (stream_line >= ABORT_LINE);
+        apb_write(A_CTRL, 32'h1);
+        apb_write(A_CTRL, 32'h0);
+        repeat (8 * JOB_PERIODS) @(posedge clk_bf);
+        apb_expect(A_STATUS, 32'h0, 32'hF, "RUNNING after a job cut short by a disable");
+        apb_expect(A_START, first_start, 32'hFFFF, "START_SAMPLE 0 after a job cut short by a disable");
+
+        // new calibration, and a restart that must use it alone
+        for (int g = 0; g < ELEMENTS; g++)
+          write_calibration(g, 32'h0002_0000 + (ELEMENTS - 1 - g) * 32'h0001_0000 + (g + 3) * 32'h0800,
+                            -600 - 40 * g, 1500 - 50 * g);
+        apb_write(A_CTRL, 32'h1);
+        restart_line = stream_line;
+        recalibrated = 1'b1;
+        wait (stream_line >= THIRD_IMPULSE - 8);
+        apb_expect(A_STATUS, 32'h1, 32'hF, "RUNNING after the restart");
+        apb_read(A_START, second_start);
+        if (second_start[15:0] < 16'(restart_line) || second_start[15:0] + 3 > 16'(THIRD_IMPULSE))
+          fail($sformatf("START_SAMPLE 0 is %0d for BEAM_EN set again at sample %0d, the run needs it before %0d",
+                         second_start[15:0], restart_line, THIRD_IMPULSE - 3));
+      end
+
+      // the third impulse's samples are known once the new calibration is written
+      begin
+        wait (recalibrated || stream_abort);
+        if (stream_line >= THIRD_IMPULSE - 8) fail("the restart came too late for the third impulse");
+        add_response(THIRD_IMPULSE, THIRD_IMPULSE, THIRD_IMPULSE + 40);
+        for (int i = THIRD_IMPULSE; i < LINES; i++) exp_mem[i] = {96'h0, sat16((sum_q[i] + 2) >>> 2), sat16((sum_i[i] + 2) >>> 2)};
+      end
+    join
+    case_finish();
+    $display("reload: calibration write took %0d access cycles during the first job and %0d with none, START_SAMPLE %0d and %0d",
+             stalled_cycles, normal_cycles, first_start[15:0], second_start[15:0]);
+  endtask
+
   // register map
   task automatic test_regs();
     logic [31:0] starts [4];
@@ -1268,6 +1469,7 @@ module tb_dbf;
       "range": test_case("range");
       "dwell": test_case("dwell");
       "enable": test_case("enable");
+      "reload": test_reload();
       "regs": test_regs();
       "phase": test_phase();
       "case": begin
