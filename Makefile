@@ -33,13 +33,12 @@ SYNTH_SCRIPTS := tools/synth.tcl tools/tools.mk
 # the equivalence check takes once the chains are stitched
 -include flow/flow.mk
 
-# project timing scripts on the routed levels, with the flow's one extraction at both corners
+# project timing scripts on sign-off's netlists and its extraction of each corner, with the
+# routed DEFs for the hold-buffer share and the area
+STA_PART_SIGNOFF ?= $(BUILD)/signoff/dbf_part
+STA_TOP_SIGNOFF ?= $(BUILD)/signoff/dbf_top
 STA_STAGE ?= final
 STA_HOLD_STAGE ?= final
-STA_PART_SPEF_SLOW ?= $(PART_DIR)/final.spef
-STA_PART_SPEF_FAST ?= $(PART_DIR)/final.spef
-STA_TOP_SPEF_SLOW ?= $(TOP_DIR)/final.spef
-STA_TOP_SPEF_FAST ?= $(TOP_DIR)/final.spef
 include scripts/sta/sta.mk
 
 PART_EQ_NETLIST ?= $(PART_NETLIST)
@@ -150,15 +149,148 @@ signoff: route-part gds-part views-part route-top gds-top
 	signoff run signoff/dbf_top.toml -j 8 --record --out $(BUILD)/signoff/dbf_top
 	$(MAKE) -k check-floorplan check-route scan-shift reset-four-state sta
 
-# hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF, DEF and SDC by mode,
-# with the converter block's abstract and pin order, and the crossing report
+# hand-off of both levels: the routed database with its DEF, GDS, LEF, netlist, Liberty and SPEF
+# at each sign-off corner and SDC by mode, the converter block's abstract and pin order, and the
+# crossing report
 HANDOFF := $(BUILD)/handoff
-handoff: gds-part gds-top views-part views-top $(TOP_DIR)/cnv_abstract.lef
-	@mkdir -p $(HANDOFF)/dbf_part $(HANDOFF)/dbf_top $(HANDOFF)/converter
-	cp $(PART_DIR)/final.gds $(PART_DIR)/final.v $(PART_DIR)/final.spef $(PART_DIR)/final.def $(HANDOFF)/dbf_part/
-	cp $(PART_VIEW_FILES) constraints/dbf_part_func.sdc constraints/dbf_part_shift.sdc $(HANDOFF)/dbf_part/
-	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/final.def $(HANDOFF)/dbf_top/
-	cp $(TOP_VIEW_FILES) constraints/dbf_top_func.sdc constraints/dbf_top_shift.sdc $(HANDOFF)/dbf_top/
-	cp $(TOP_DIR)/cnv_abstract.lef $(TOP_DIR)/cnv_pin_order.txt $(HANDOFF)/converter/
-	cp runs/crossings.rst $(HANDOFF)/dbf_top/
-	@ls -R $(HANDOFF)
+PART_HANDOFF := $(HANDOFF)/dbf_part
+TOP_HANDOFF := $(HANDOFF)/dbf_top
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_THREADS ?= 2
+HANDOFF_TIMER ?= sta
+HANDOFF_EXPECTED := scripts/handoff/check_setup_expected.tsv
+HANDOFF_SCRIPTS := scripts/handoff/session.tcl scripts/handoff/resolve_sdc.tcl scripts/handoff/check_sdc.tcl $(HANDOFF_EXPECTED)
+HANDOFF_ARRIVAL_TCL := /opt/signoff/sdc.tcl
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := $(SLOW_CORNER) $(TYP_CORNER) $(FAST_CORNER)
+HANDOFF_VIEWS := _slow.lib _typ.lib _fast.lib
+
+# pairs of corner and file, with the RAMs' fast view at -55 C
+handoff_pairs = $(SLOW_CORNER) $(1)slow$(2) $(TYP_CORNER) $(1)typ$(2) $(FAST_CORNER) $(1)fast$(2)
+handoff_kit = $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(corner).lib) \
+  $(foreach ram,$(1),$(SLOW_CORNER) $(SRAM_DIR)/lib/$(ram)_$(SLOW_CORNER).lib $(TYP_CORNER) $(SRAM_DIR)/lib/$(ram)_$(TYP_CORNER).lib \
+    $(FAST_CORNER) $(SRAM_DIR)/lib/$(ram)_$(SRAM_FAST_CORNER).lib)
+
+# the top reads its partitions by their Liberty views
+PART_HANDOFF_LIBERTY := $(call handoff_kit,$(PART_RAM))
+TOP_HANDOFF_LIBERTY := $(call handoff_kit,$(TOP_RAM)) $(call handoff_pairs,$(PART_HANDOFF)/dbf_part_,.lib)
+PART_HANDOFF_SPEF := $(call handoff_pairs,$(PART_HANDOFF)/dbf_part_,.spef)
+TOP_HANDOFF_SPEF := $(call handoff_pairs,$(TOP_HANDOFF)/dbf_top_,.spef)
+PART_HANDOFF_INPUTS := $(PART_HANDOFF)/dbf_part.v $(filter-out $(SLOW_CORNER) $(TYP_CORNER) $(FAST_CORNER),$(PART_HANDOFF_LIBERTY) $(PART_HANDOFF_SPEF))
+TOP_HANDOFF_INPUTS := $(TOP_HANDOFF)/dbf_top.v $(filter-out $(SLOW_CORNER) $(TYP_CORNER) $(FAST_CORNER),$(TOP_HANDOFF_LIBERTY) $(TOP_HANDOFF_SPEF))
+
+PART_HANDOFF_FILES := $(addprefix $(PART_HANDOFF)/dbf_part,.odb .def .gds .v .lef $(HANDOFF_VIEWS) _slow.spef _typ.spef _fast.spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(PART_HANDOFF)/dbf_part_$(mode).sdc)
+TOP_HANDOFF_FILES := $(addprefix $(TOP_HANDOFF)/dbf_top,.odb .def .gds .v .lef $(HANDOFF_VIEWS) _slow.spef _typ.spef _fast.spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(TOP_HANDOFF)/dbf_top_$(mode).sdc) $(TOP_HANDOFF)/crossings.rst
+CONVERTER_HANDOFF_FILES := $(HANDOFF)/converter/cnv_abstract.lef $(HANDOFF)/converter/cnv_pin_order.txt
+HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_LOGS)/dbf_part_$(mode).pass $(HANDOFF_LOGS)/dbf_top_$(mode).pass)
+
+.PHONY: handoff-cases
+handoff: $(PART_HANDOFF_FILES) $(TOP_HANDOFF_FILES) $(CONVERTER_HANDOFF_FILES) $(HANDOFF_CHECKS)
+	cd $(HANDOFF) && find dbf_part dbf_top converter -type f | sort | xargs sha256sum > SHA256SUMS
+	@grep -H '^PASS' $(HANDOFF_LOGS)/*.check.*.log
+
+handoff_copy = @mkdir -p $(@D) && cp $< $@ && echo "$@"
+
+# layout and views under the design's name
+$(addprefix $(PART_HANDOFF)/dbf_part.,odb def gds v): $(PART_HANDOFF)/dbf_part.%: $(PART_DIR)/final.%
+	$(handoff_copy)
+$(addprefix $(PART_HANDOFF)/dbf_part,.lef $(HANDOFF_VIEWS)): $(PART_HANDOFF)/dbf_part%: $(PART_VIEWS)/dbf_part%
+	$(handoff_copy)
+$(addprefix $(TOP_HANDOFF)/dbf_top.,odb def gds v): $(TOP_HANDOFF)/dbf_top.%: $(TOP_DIR)/final.%
+	$(handoff_copy)
+$(addprefix $(TOP_HANDOFF)/dbf_top,.lef $(HANDOFF_VIEWS)): $(TOP_HANDOFF)/dbf_top%: $(TOP_VIEWS)/dbf_top%
+	$(handoff_copy)
+$(CONVERTER_HANDOFF_FILES): $(HANDOFF)/converter/%: $(TOP_DIR)/%
+	$(handoff_copy)
+$(TOP_HANDOFF)/crossings.rst: runs/crossings.rst
+	$(handoff_copy)
+
+# Sign-off's own extraction of each corner, taken only when that run judged the DEF as it stands,
+# because a rebuilt layout renames nets and the old parasitics would no longer fit its netlist.
+PART_SIGNOFF ?= $(BUILD)/signoff/dbf_part
+TOP_SIGNOFF ?= $(BUILD)/signoff/dbf_top
+$(PART_HANDOFF)/dbf_part_slow.spef: $(PART_SIGNOFF)/parasitics/$(SLOW_CORNER).spef
+$(PART_HANDOFF)/dbf_part_typ.spef: $(PART_SIGNOFF)/parasitics/$(TYP_CORNER).spef
+$(PART_HANDOFF)/dbf_part_fast.spef: $(PART_SIGNOFF)/parasitics/$(FAST_CORNER).spef
+$(TOP_HANDOFF)/dbf_top_slow.spef: $(TOP_SIGNOFF)/parasitics/$(SLOW_CORNER).spef
+$(TOP_HANDOFF)/dbf_top_typ.spef: $(TOP_SIGNOFF)/parasitics/$(TYP_CORNER).spef
+$(TOP_HANDOFF)/dbf_top_fast.spef: $(TOP_SIGNOFF)/parasitics/$(FAST_CORNER).spef
+$(PART_HANDOFF)/%.spef: $(PART_DIR)/final.def scripts/handoff/signed_layout.py
+	$(PYTHON) scripts/handoff/signed_layout.py --report $(PART_SIGNOFF)/report.json --layout $(PART_DIR)/final.def
+	cp $(filter %.spef,$^) $@
+$(TOP_HANDOFF)/%.spef: $(TOP_DIR)/final.def scripts/handoff/signed_layout.py
+	$(PYTHON) scripts/handoff/signed_layout.py --report $(TOP_SIGNOFF)/report.json --layout $(TOP_DIR)/final.def
+	cp $(filter %.spef,$^) $@
+$(BUILD)/signoff/%.spef:
+	@echo "$@ is missing: sign-off writes it (make signoff)"; exit 1
+
+# $(call handoff_session,design,netlist,Liberty pairs,SPEF pairs,corners)
+handoff_session = HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_DESIGN=$(1) HANDOFF_NETLIST=$(2) \
+  HANDOFF_CORNERS="$(5)" HANDOFF_LIBERTY="$(3)" HANDOFF_SPEF="$(4)"
+
+# Standard SDC, with sign-off's arrival procedures resolved on the routed level. One session holds
+# every corner, so that each reference pin suits them all, as at_mean_arrival chooses it.
+# $(call handoff_resolve,design,Liberty pairs,SPEF pairs)
+define handoff_resolve
+	@mkdir -p $(HANDOFF_LOGS)
+	@echo "resolve $<"
+	@$(call handoff_session,$(1),$(@D)/$(1).v,$(2),$(3),$(HANDOFF_CORNERS)) HANDOFF_ARRIVAL_TCL=$(HANDOFF_ARRIVAL_TCL) HANDOFF_SDC=$< \
+	  HANDOFF_OUT=$@ HANDOFF_REFERENCE=$(HANDOFF_LOGS)/$(notdir $(basename $@)).reference.sdc \
+	  $(HANDOFF_TIMER) -no_init -no_splash -exit scripts/handoff/resolve_sdc.tcl > $(HANDOFF_LOGS)/$(notdir $(basename $@)).resolve.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/$(notdir $(basename $@)).resolve.log; exit 1; }
+	@grep -E '^(resolved|offset)' $(HANDOFF_LOGS)/$(notdir $(basename $@)).resolve.log || true
+endef
+
+$(PART_HANDOFF)/dbf_part_%.sdc: constraints/dbf_part_%.sdc $(HANDOFF_SCRIPTS) $(PART_HANDOFF_INPUTS)
+	$(call handoff_resolve,dbf_part,$(PART_HANDOFF_LIBERTY),$(PART_HANDOFF_SPEF))
+$(TOP_HANDOFF)/dbf_top_%.sdc: constraints/dbf_top_%.sdc $(HANDOFF_SCRIPTS) $(TOP_HANDOFF_INPUTS)
+	$(call handoff_resolve,dbf_top,$(TOP_HANDOFF_LIBERTY),$(TOP_HANDOFF_SPEF))
+
+# A fresh session for each corner, as a timer of the chip would take it, reads one hand-off SDC
+# with the hand-off views alone. It passes when every command reads without a warning, check_setup
+# is clean and the constraints equal those that the source gave with the arrival procedures.
+# Separate corners also keep generated clocks from taking another corner's latency.
+# $(call handoff_check,design,Liberty pairs,SPEF pairs,corners,log prefix,added SDC files)
+define handoff_check
+	@mkdir -p $(dir $(5))
+	@for corner in $(4); do \
+	  log=$(5).$$corner.log; echo "check $< at $$corner in a fresh session"; \
+	  $(call handoff_session,$(1),$(dir $<)$(1).v,$(2),$(3),$$corner) HANDOFF_SDC=$< HANDOFF_EXTRA_SDC="$(6)" HANDOFF_EXPECTED=$(HANDOFF_EXPECTED) \
+	    HANDOFF_REFERENCE=$(HANDOFF_LOGS)/$(notdir $(basename $<)).reference.sdc HANDOFF_WRITTEN=$(5).$$corner.written.sdc \
+	    $(HANDOFF_TIMER) -no_init -no_splash -exit scripts/handoff/check_sdc.tcl > $$log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL|slack|  )' $$log | head -40; grep -qE '^(PASS|FAIL)' $$log || tail -3 $$log; \
+	done; [ -z "$$failed" ]
+endef
+
+$(HANDOFF_LOGS)/dbf_part_%.pass: $(PART_HANDOFF)/dbf_part_%.sdc $(HANDOFF_SCRIPTS) $(PART_HANDOFF_INPUTS)
+	$(call handoff_check,dbf_part,$(PART_HANDOFF_LIBERTY),$(PART_HANDOFF_SPEF),$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/dbf_part_$*.check)
+	@touch $@
+$(HANDOFF_LOGS)/dbf_top_%.pass: $(TOP_HANDOFF)/dbf_top_%.sdc $(HANDOFF_SCRIPTS) $(TOP_HANDOFF_INPUTS)
+	$(call handoff_check,dbf_top,$(TOP_HANDOFF_LIBERTY),$(TOP_HANDOFF_SPEF),$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/dbf_top_$*.check)
+	@touch $@
+
+# Each case adds one fault to the partition's hand-off SDC, or is a source that the resolution
+# must refuse, and passes only when the check fails with the fault on its breaks: line.
+HANDOFF_CASES ?= $(wildcard tests/cases/handoff_*.sdc)
+handoff-cases: $(PART_HANDOFF)/dbf_part_func.sdc $(PART_HANDOFF_INPUTS)
+	@set -e; mkdir -p $(HANDOFF_LOGS)/cases; for case in $(HANDOFF_CASES); do \
+	  fault=$$(sed -n 's/^# breaks: //p' $$case); log=$(HANDOFF_LOGS)/cases/$$(basename $$case .sdc).log; \
+	  if [ "$$fault" = resolve ]; then \
+	    if $(call handoff_session,dbf_part,$(PART_HANDOFF)/dbf_part.v,$(PART_HANDOFF_LIBERTY),$(PART_HANDOFF_SPEF),$(SLOW_CORNER)) \
+	      HANDOFF_ARRIVAL_TCL=$(HANDOFF_ARRIVAL_TCL) HANDOFF_SDC=$$case HANDOFF_OUT=$(HANDOFF_LOGS)/cases/resolved.sdc \
+	      HANDOFF_REFERENCE=$(HANDOFF_LOGS)/cases/resolved.reference.sdc \
+	      $(HANDOFF_TIMER) -no_init -no_splash -exit scripts/handoff/resolve_sdc.tcl > $$log 2>&1; then \
+	      echo "$$case: resolved, but it must be refused"; exit 1; fi; \
+	    grep -q 'cannot resolve' $$log || { echo "$$case: stopped for another reason"; tail -3 $$log; exit 1; }; \
+	  else \
+	    if $(call handoff_session,dbf_part,$(PART_HANDOFF)/dbf_part.v,$(PART_HANDOFF_LIBERTY),$(PART_HANDOFF_SPEF),$(SLOW_CORNER)) \
+	      HANDOFF_SDC=$(PART_HANDOFF)/dbf_part_func.sdc HANDOFF_EXTRA_SDC=$$case HANDOFF_EXPECTED=$(HANDOFF_EXPECTED) \
+	      HANDOFF_REFERENCE=$(HANDOFF_LOGS)/dbf_part_func.reference.sdc HANDOFF_WRITTEN=$(HANDOFF_LOGS)/cases/written.sdc \
+	      $(HANDOFF_TIMER) -no_init -no_splash -exit scripts/handoff/check_sdc.tcl > $$log 2>&1; then \
+	      echo "$$case: passed, but it breaks $$fault"; exit 1; fi; \
+	    grep -q "^FAIL $$fault:" $$log || { echo "$$case: $$fault not reported"; grep '^FAIL' $$log; exit 1; }; \
+	  fi; \
+	  echo "$$case: fails $$fault as it should"; \
+	done
