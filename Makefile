@@ -33,12 +33,9 @@ SYNTH_SCRIPTS := tools/synth.tcl tools/tools.mk
 # the equivalence check takes once the chains are stitched
 -include flow/flow.mk
 
-# project timing scripts on sign-off's netlists and its extraction of each corner, with the
-# routed DEFs for the hold-buffer share and the area
+# project timing scripts on sign-off's netlist, DEF and extraction of each level
 STA_PART_SIGNOFF ?= $(BUILD)/signoff/dbf_part
 STA_TOP_SIGNOFF ?= $(BUILD)/signoff/dbf_top
-STA_STAGE ?= final
-STA_HOLD_STAGE ?= final
 include scripts/sta/sta.mk
 
 PART_EQ_NETLIST ?= $(PART_NETLIST)

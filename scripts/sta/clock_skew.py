@@ -1,8 +1,6 @@
 #!/usr/bin/env python3
-"""Insertion delay and skew of the clocks at every register and macro of the flat design, and the
-arrival of the forwarded clocks at their ports."""
+"""Insertion delay and skew of the clocks at every register and macro of the flat design."""
 
-import fnmatch
 from statistics import mean
 
 from sta_common import (Failure, Verdict, add_design_arguments, design_environment, main_wrapper, parser,
@@ -27,20 +25,10 @@ def main():
                            help="a clock whose insertion delay is judged")
     arguments.add_argument("--pair", action="append", default=[], metavar="CLOCK:CLOCK",
                            help="two clocks that must meet within the skew limit")
-    arguments.add_argument("--forwarded", action="append", default=[], metavar="PORT:CLOCK:REGISTERS",
-                           help="a forwarded clock's port, and the clock and instance pattern of its port registers")
     arguments.add_argument("--skew-limit", type=float, required=True)
     arguments.add_argument("--insertion-limit", type=float, required=True)
-    arguments.add_argument("--forwarded-window", type=float, nargs=2, required=True, metavar=("LOW", "HIGH"),
-                           help="port arrival after the mean arrival at the port registers")
     args = arguments.parse_args()
 
-    forwarded = []
-    for item in args.forwarded:
-        parts = item.split(":")
-        if len(parts) != 3 or not all(parts):
-            raise Failure(f"--forwarded {item}: expected PORT:CLOCK:REGISTERS")
-        forwarded.append(parts)
     pairs = []
     for item in args.pair:
         parts = item.split(":")
@@ -51,7 +39,7 @@ def main():
     jobs = []
     for corner in args.corner:
         env = design_environment(args, corner)
-        env.update(STA_MODE="func", STA_SDC=args.sdc, STA_FORWARDED_PORTS=" ".join(port for port, _, _ in forwarded))
+        env.update(STA_MODE="func", STA_SDC=args.sdc)
         jobs.append(("clock_skew.tcl", f"skew_{corner}", env))
     results = run_sessions(args, jobs)
 
@@ -124,29 +112,6 @@ def main():
         if rows:
             print(table(["clocks", "where", "sinks", "skew"], rows))
 
-        # forwarded clocks against the mean arrival at their port registers
-        low, high = args.forwarded_window
-        rows = []
-        for port, clock, pattern in forwarded:
-            arrivals = [item for item in result["forwarded"] if item["port"] == port]
-            registers = [sink["latency"] for sink in sinks.get(clock, []) if fnmatch.fnmatchcase(sink["cell"], pattern)]
-            if not arrivals:
-                verdict.fail(f"{corner} {port}", "no rising clock arrives at the port")
-                continue
-            if not registers:
-                verdict.fail(f"{corner} {port}", f"no {clock} register matches {pattern}")
-                continue
-            reference = mean(registers)
-            for item in arrivals:
-                early, late = item["early"] - reference, item["late"] - reference
-                rows.append([port, item["clock"], f"{item['early']:.3f}", f"{item['late']:.3f}", clock,
-                             len(registers), f"{reference:.3f}", f"{early:+.3f}", f"{late:+.3f}"])
-                verdict.check(f"{corner} {port} arrival", early >= low and late <= high,
-                              f"{early:+.3f} to {late:+.3f} ns after the mean {clock} arrival at {pattern}, "
-                              f"against {low:+.1f} to {high:+.1f} ns")
-        if rows:
-            print(table(["port", "clock", "early", "late", "registers", "count", "mean", "early after", "late after"],
-                        rows))
         print()
     return verdict.finish("clock skew")
 

@@ -1,5 +1,3 @@
-package require json::write
-
 sta::set_thread_count $::env(STA_THREADS)
 
 proc env_list {name} {
@@ -109,12 +107,72 @@ proc has_loads {pin} {
 
 proc ns {seconds} { format %.4f [expr {$seconds * 1e9}] }
 
-proc json_string_list {items} {
-  json::write array {*}[lmap item $items { json::write string $item }]
+proc clock_name {clock} {
+  if {$clock eq "NULL" || $clock eq ""} { return "" }
+  get_name $clock
+}
+
+# ideal clock times in ns
+proc clock_period {clock} { expr {[[lindex [get_clocks $clock] 0] period] * 1e9} }
+proc clock_edge {clock edge} {
+  set waveform [[lindex [get_clocks $clock] 0] waveform]
+  expr {[lindex $waveform [expr {$edge eq "^" ? 0 : 1}]] * 1e9}
+}
+
+# Arrivals as {clock edge rise_early rise_late fall_early fall_late} in ns. An arrival that no
+# clock launches, such as a reset port's, has neither clock nor edge.
+proc pin_arrivals {pin} {
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  set found {}
+  foreach line [split $text "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {![regexp {^(?:\((\S+) ([v^])\) )?r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> clock edge re rl fe fl]} {
+      error "unexpected line in the arrival report of [get_full_name $pin]: $line"
+    }
+    lappend found [list $clock $edge {*}[lmap value [list $re $rl $fe $fl] {
+      if {$value eq "---"} { string cat } else { set value }
+    }]]
+  }
+  return $found
+}
+
+# early and late rising latency, from either clock edge
+proc rising_latency {pin clock} {
+  foreach item [pin_arrivals $pin] {
+    lassign $item name edge rise_early rise_late
+    if {$name eq $clock && $rise_early ne ""} {
+      set start [clock_edge $clock $edge]
+      return [list [expr {$rise_early - $start}] [expr {$rise_late - $start}]]
+    }
+  }
+  return {}
+}
+
+# JSON without a package, which not every timer has
+proc json_string {text} {
+  set escaped [string map {\\ \\\\ \" \\\" \n \\n \r \\r \t \\t} $text]
+  return "\"$escaped\""
+}
+proc json_object {args} {
+  set fields {}
+  foreach {key value} $args { lappend fields "[json_string $key]: $value" }
+  return "\{[join $fields ", "]\}"
+}
+proc json_array {items} { return "\[[join $items ", "]\]" }
+proc json_strings {items} { json_array [lmap item $items { json_string $item }] }
+proc json_bool {value} { expr {$value ? "true" : "false"} }
+proc json_number {value} {
+  if {$value eq ""} { return null }
+  format %.4f $value
+}
+
+proc tree_fields {tree} {
+  list tree_built [json_bool [dict get $tree built]] tree_net [json_string [dict get $tree net]] \
+    tree_fanout [dict get $tree fanout] partitions [json_strings $::partitions]
 }
 
 proc write_result {fields} {
   set out [open $::env(STA_RESULT) w]
-  puts $out [json::write object {*}$fields complete true]
+  puts $out [json_object {*}$fields complete true]
   close $out
 }

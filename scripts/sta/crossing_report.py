@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Worst slack, skew and path count of every crossing between the related clocks, setup and hold at each
-corner, with the enable that each multicycle path of the constraints names, as a table and as a run record."""
+"""Worst slack, skew and endpoint count of every crossing between the related clocks, setup and hold at each
+corner, register paths apart from port paths, with the enable that each multicycle path of the constraints
+names, as a table and as a run record."""
 
 import re
 import textwrap
@@ -99,28 +100,24 @@ def main():
             found.setdefault(enable["name"], []).append(enable["found"])
         for group in result["groups"]:
             label = f"{corner} {group['launch']} to {group['capture']} {group['check']}"
-            if not group["endpoints"]:
-                rows.append([group["launch"], group["capture"], corner, group["check"], 0, "no path", "", ""])
-                continue
-            if not result["tree_built"]:
-                skew = "ideal clocks"
-            elif group["skew"] is None:
-                skew = "port"
-            else:
-                skew = f"{group['skew']:+.3f}"
-            slack = float(group["slack"])
-            rows.append([group["launch"], group["capture"], corner, group["check"], group["endpoints"],
-                         f"{slack:+.3f}", skew, f"{group['startpoint']} to {group['endpoint']}"])
-            if group["endpoints"] >= args.max_paths:
-                verdict.fail(label, f"{args.max_paths} paths or more, so the count is cut short")
-            verdict.check(label, slack >= 0, f"worst slack {slack:+.3f} ns over {group['endpoints']} endpoints",
-                          quiet=True)
+            registers, ports = group["registers"], group["ports"]
+            rows.append({"launch": group["launch"], "capture": group["capture"], "corner": corner,
+                         "check": group["check"], "tree": result["tree_built"], "registers": registers,
+                         "ports": ports})
+            verdict.check(f"{label} coverage", not group["missed"],
+                          "every endpoint is on a register or a port path" if not group["missed"] else
+                          f"{len(group['missed'])} missed, first {group['missed'][0]}", quiet=True)
+            for kind, paths in (("register", registers), ("port", ports)):
+                if paths["endpoints"]:
+                    verdict.check(f"{label} {kind} paths", paths["slack"] >= 0,
+                                  f"worst slack {paths['slack']:+.3f} ns over {paths['endpoints']} endpoints",
+                                  quiet=True)
 
-    headers = ["Launch", "Capture", "Corner", "Check", "Endpoints", "Worst slack (ns)", "Skew (ns)", "Worst path"]
-    print(table(headers[:-1], [row[:-1] for row in rows]))
+    print(table(["launch", "capture", "corner", "check", "reg. endpoints", "slack", "skew", "skew range",
+                 "port endpoints", "port slack"], [table_row(row) for row in rows]))
     print()
-    if trees and not any(row[4] for row in rows):
-        verdict.fail("crossings", "no path crosses between the clocks")
+    if trees and not any(row["registers"]["endpoints"] for row in rows):
+        verdict.fail("crossings", "no register path crosses between the clocks")
     for result in trees:
         if not result["tree_built"]:
             verdict.fail(f"{result['corner']} skew", f"no clock tree: {result['tree_net']} drives "
@@ -131,16 +128,37 @@ def main():
             verdict.check(f"enable {item['enable']}", count > 0,
                           "found in the design" if count else "names no net, pin or instance of the design")
 
-    write_record(args, rows, headers, exceptions, trees, found)
+    write_record(args, rows, exceptions, trees, found)
     print(f"record in {args.rst}")
     return verdict.finish("crossing report")
 
 
-def literal_path(text):
-    return " to ".join(f"``{name}``" for name in text.split(" to ")) if text else ""
+def skew_cells(row):
+    paths = row["registers"]
+    if not paths["endpoints"]:
+        return ["", ""]
+    if not row["tree"]:
+        return ["ideal clocks", ""]
+    return [f"{paths['skew']:+.3f}", f"{paths['skew_min']:+.3f} to {paths['skew_max']:+.3f}"]
 
 
-def write_record(args, rows, headers, exceptions, trees, found):
+def slack_cell(paths):
+    return f"{paths['slack']:+.3f}" if paths["endpoints"] else "no path"
+
+
+def table_row(row):
+    return ([row["launch"], row["capture"], row["corner"], row["check"], row["registers"]["endpoints"],
+             slack_cell(row["registers"])] + skew_cells(row) +
+            [row["ports"]["endpoints"], slack_cell(row["ports"]) if row["ports"]["endpoints"] else ""])
+
+
+def literal_path(paths):
+    if not paths["endpoints"]:
+        return ""
+    return f"``{paths['startpoint']}`` to ``{paths['endpoint']}``"
+
+
+def write_record(args, rows, exceptions, trees, found):
     corners = " and ".join(args.corner)
     clocks = ", ".join(args.clock[:-1]) + " and " + args.clock[-1] if len(args.clock) > 1 else args.clock[0]
     text = ["Clock crossings", "===============", "",
@@ -152,11 +170,28 @@ def write_record(args, rows, headers, exceptions, trees, found):
         text += [f"The clocks are ideal, because the design has no clock tree yet ({ideal[0]['tree_net']} drives "
                  f"{ideal[0]['tree_fanout']} clock pins), so no skew is given.", ""]
     else:
-        text += ["The clocks are propagated. The skew is the capture register's clock latency less the launch "
-                 "register's, each midway between its early and late arrival, for the worst path of the crossing.",
-                 ""]
-    text += ["The endpoint count is the number of endpoints that the crossing reaches, with one path to each.", "",
-             rst_table(headers, [[str(cell) for cell in row[:-1]] + [literal_path(row[-1])] for row in rows]), ""]
+        text += ["The clocks are propagated. The skew of a path is the capture register's clock latency less the "
+                 "launch register's, each midway between its early and late arrival. It is given for the worst "
+                 "path of each crossing, and as the range over every endpoint of the crossing.", ""]
+    text += ["Each crossing counts its endpoints with the worst path to each. Paths between registers and macros "
+             "are given apart from paths that start or end at a port, which have no launch-to-capture skew. A path "
+             "that ends at the enable of a clock gate counts as a register path, with its skew taken at the gate's "
+             "clock pin.", "",
+             "Register paths", "--------------", "",
+             rst_table(["Launch", "Capture", "Corner", "Check", "Endpoints", "Worst slack (ns)", "Skew (ns)",
+                        "Skew range (ns)", "Worst path"],
+                       [[row["launch"], row["capture"], row["corner"], row["check"],
+                         str(row["registers"]["endpoints"]), slack_cell(row["registers"])] + skew_cells(row) +
+                        [literal_path(row["registers"])] for row in rows]), ""]
+    port_rows = [row for row in rows if row["ports"]["endpoints"]]
+    text += ["Port paths", "----------", ""]
+    if port_rows:
+        text += [rst_table(["Launch", "Capture", "Corner", "Check", "Endpoints", "Worst slack (ns)", "Worst path"],
+                           [[row["launch"], row["capture"], row["corner"], row["check"],
+                             str(row["ports"]["endpoints"]), slack_cell(row["ports"]), literal_path(row["ports"])]
+                            for row in port_rows]), ""]
+    else:
+        text += ["No port path crosses between the clocks.", ""]
 
     text += ["Multicycle paths", "----------------", ""]
     if not exceptions:

@@ -11,6 +11,8 @@ def main():
     arguments.add_argument("--mode", action="append", required=True, metavar="NAME:SDC")
     arguments.add_argument("--corner", action="append", required=True)
     arguments.add_argument("--paths", type=int, default=5, help="worst paths to list in each session")
+    arguments.add_argument("--margin", type=float, nargs=2, default=[0.0, 0.0], metavar=("SETUP", "HOLD"),
+                           help="least setup and hold slack in ns")
     args = arguments.parse_args()
 
     modes = []
@@ -46,6 +48,7 @@ def main():
                 rows))
     print()
 
+    margin_of = dict(zip(("setup", "hold"), args.margin))
     for _, name, _ in jobs:
         result = results[name]
         if isinstance(result, Failure):
@@ -53,17 +56,17 @@ def main():
         print(f"{name}: {tree_note(result)}, partitions {' '.join(result['partitions'])}")
         for check in ("setup", "hold"):
             for path in result[check]["paths"]:
-                if float(path["slack"]) < 0:
+                if float(path["slack"]) < margin_of[check]:
                     print(f"  {check} {path['slack']:+.3f}  {path['startpoint']} ({path['launch'] or '-'}) -> "
                           f"{path['endpoint']} ({path['capture'] or '-'})")
         faults = result["annotation_faults"]
         verdict.check(f"{name} parasitics", not faults,
                       "every driver annotated" if not faults else f"{len(faults)} drivers, first {faults[0]}")
-        for check in ("setup", "hold"):
+        for check, margin in zip(("setup", "hold"), args.margin):
             summary = result[check]
-            verdict.check(f"{name} {check}", float(summary["wns"]) >= 0 and summary["violations"] == 0,
-                          f"WNS {summary['wns']:+.3f} ns, TNS {summary['tns']:+.3f} ns, {summary['violations']} endpoints "
-                          f"with negative slack")
+            verdict.check(f"{name} {check}", float(summary["wns"]) >= margin and summary["violations"] == 0,
+                          f"WNS {summary['wns']:+.3f} ns against {margin:+.3f} ns, TNS {summary['tns']:+.3f} ns, "
+                          f"{summary['violations']} endpoints with negative slack")
     return verdict.finish("flat timing")
 
 
