@@ -13,6 +13,9 @@ synthesize = mkdir -p $(2) && \
 # placement and routing
 PNR := laypnr
 
+# flat timing of both levels, in the router's timer
+FLAT_TIMER := laypnr
+
 # four-state simulation of the bench runs
 FOUR_STATE_BENCH := tools/sim_bench.sh
 
