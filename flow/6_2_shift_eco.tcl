@@ -7,10 +7,12 @@ set_thread_count $::env(THREADS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_extraction_rules_file $::env(RCX_RULES)
 
-# the tester's inputs keep the margin of the tree stage, because the router's repair extracts at
-# nominal capacitance, which reads these long port paths slower than sign-off's fast corner
+# The tester's inputs get a hold margin here, on extracted wires, because the router's repair
+# extracts at nominal capacitance, which reads the converter pins' long input paths slower than
+# sign-off's fast corner. The same margin at the tree stage, on placement estimates, took three
+# times the delay cells.
 set tester [at_mean_arrival scan_clk]
-set_input_delay {*}$tester -min [expr {-$::env(SHIFT_INPUT_MARGIN)}] [all_inputs -no_clocks]
+set_input_delay {*}$tester -min [expr {-$::env(SHIFT_ECO_INPUT_MARGIN)}] [all_inputs -no_clocks]
 
 # Func repairs on the routed layout may take back delay that only shift mode needs, such as on the
 # path from a scan input to its chain's first flop, so shift-mode hold is mended last, on
