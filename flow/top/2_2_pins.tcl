@@ -138,6 +138,11 @@ foreach obstruction [[block] getObstructions] {
 }
 set pocket [dbu $::env(NOTCH_POCKET)]
 foreach layer [[[ord::get_db] getTech] getLayers] {
+  # the cut layers keep the whole notch, so that no via stands within a cut spacing of the edge
+  if {[$layer getType] eq "CUT"} {
+    odb::dbObstruction_create [block] $layer 0 0 $notch_ux $notch_uy
+    continue
+  }
   if {[$layer getType] ne "ROUTING"} continue
   set east_cuts {}
   set north_cuts {}
