@@ -17,7 +17,7 @@ set_input_delay {*}$tester -min [expr {-$::env(SHIFT_ECO_INPUT_MARGIN)}] [all_in
 # Func repairs on the routed layout may take back delay that only shift mode needs, such as on the
 # path from a scan input to its chain's first flop, so shift-mode hold is mended last, on
 # extracted wires, with the router's incremental repair.
-repair_routed_timing -rounds 2 -hold_margin $::env(SHIFT_HOLD_MARGIN) \
+repair_routed_timing -rounds 2 -hold_margin $::env(SHIFT_ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -route_args [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
 set markers [finish_route]

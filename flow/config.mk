@@ -96,6 +96,7 @@ export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUFFER = sg13g2_buf_16
 export CTS_MAX_SKEW = 0.15
 export HOLD_MARGIN = 0.1
+export TOP_HOLD_MARGIN = 0.05
 
 # routing
 export PART_GRT_ADJUSTMENTS = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
@@ -121,9 +122,13 @@ export SCAN_OUT_GATE = sg13g2_and2_1
 export ANTENNA_MARGIN = 20
 export PART_SHIFT_HOLD_MARGIN = 0.0
 export TOP_SHIFT_HOLD_MARGIN = 0.05
+export TOP_SHIFT_ECO_HOLD_MARGIN = 0.05
 export FORWARDED_CLOCKS = beam_clk cnv_clk
 export FORWARDED_OFFSET = 20
 export PART_SHIFT_INPUT_MARGIN = 0.05
-export TOP_SHIFT_INPUT_MARGIN = 0.0
+# The top's tester inputs get 1 ns of hold credit at the tree stage, which leaves them to the
+# routed repair: on placement estimates that stage gave 134 converter inputs chains of delay cells
+# that the extracted wires did not need.
+export TOP_SHIFT_INPUT_MARGIN = -1.0
 export TOP_SHIFT_ECO_INPUT_MARGIN = 0.05
 export TOP_MAX_TRANSITION = 1.5
