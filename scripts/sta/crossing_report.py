@@ -164,7 +164,8 @@ def write_record(args, rows, exceptions, trees, found):
     text = ["Clock crossings", "===============", "",
             f"Every crossing between {clocks} is timed on the flat design, the partitions inside the top, in "
             f"functional mode with ``{args.sdc}``, one session for each of the {corners} corners. The "
-            f"parasitics are {args.parasitics}.", ""]
+            f"parasitics are {args.parasitics}. This page is written by ``scripts/sta/crossing_report.py`` "
+            f"(``make sta-crossings``).", ""]
     ideal = [result for result in trees if not result["tree_built"]]
     if ideal:
         text += [f"The clocks are ideal, because the design has no clock tree yet ({ideal[0]['tree_net']} drives "
