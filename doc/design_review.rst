@@ -6,8 +6,10 @@ Every row below is a fault shown on a concrete case that was worked through the 
 ordinary operation, at a limit, across a reset or a mode change, or against one of its budgets.
 The specification and the interface specification carry the fix of every row, and no
 requirement was relaxed. Rows R1 to R12 come from the first review of the plan. Rows R13 to R17
-come from a second reading of the same plan against the same requirements. A later change to
-the architecture is reviewed in the same way and adds its rows to this table.
+come from a second reading of the same plan against the same requirements. Rows R18 to R22 come
+from a reading of the first signed-off layout, its constraints and its run records against the
+requirements, and R18 changed the architecture of the forwarded clocks. A later change to the
+architecture is reviewed in the same way and adds its rows to this table.
 
 A high fault breaks the function or a limit in normal operation. A medium fault appears only at
 a limit, after a reset or in scan, or it costs accuracy or margin that the plan had not counted.
@@ -40,7 +42,7 @@ are those of the reference model's self-test. The verification plan describes bo
        the clk_half edge that serves it. Enabling a beam is a jump (Reloads and commits,
        interface specification Reload bus).
      - workload with four beams through several points and its restart replay, enable
-     - passes (48e1926)
+     - passes (release run)
    * - R2
      - A delay RAM word is written in two halves on successive clk_qtr edges. At the plan's
        smallest delay, beam 3, whose read slot falls on the write edge, read a word while its
@@ -52,7 +54,7 @@ are those of the reference model's self-test. The verification plan describes bo
        follows from beam 3's slot for all beams. Latency is recounted to 32 cycles, with
        stages free to move up to 36 (Read slots and the read-after-write rule, Latency).
      - ram_2p assertion in every run, latency (latency_cycles)
-     - passes, latency 32 (48e1926)
+     - passes, latency 32 (release run)
    * - R3
      - The plan's toggle handshake between pclk and the core lost step when one side was
        reset alone. After rst_n alone the core repeated the last access, and after presetn
@@ -63,7 +65,7 @@ are those of the reference model's self-test. The verification plan describes bo
        idle (interface specification, Resets and the APB handshake).
      - reset_core, reset_apb, reset_both, also from two-state random starts, four-state
        reset check
-     - passes, seeds 1 to 12 (48e1926)
+     - passes (release run); from two-state random starts, seeds 1 to 12 at 48e1926
    * - R4
      - The plan sized the partition at 13 to 15 µm² a cell, but its per-beam state alone is
        about 3,650 flip-flops at E = 4, and at least 5,000 with the pipeline. At 49 to 64 µm²
@@ -78,8 +80,7 @@ are those of the reference model's self-test. The verification plan describes bo
        floorplan (Floorplan).
      - trial synthesis cell and area report, synthesis report, L area and utilization
        script
-     - L 6.921 mm² placed in the first floorplan (fb831df), area script not run on the
-       fallback floorplan
+     - L 6.898 mm² and starting utilization 61.79% by the area script (release run)
    * - R5
      - cnv_data went straight to the partitions' pins. Sign-off counts a port budget from the
        mean clock arrival at the registers but skips hardened blocks, so the 1.5 ns minimum
@@ -92,7 +93,8 @@ are those of the reference model's self-test. The verification plan describes bo
        does not change (Levels and units, Data flow).
      - early constraint check of the top, routed-layout check (top hold slack in func at
        the slow and fast corners), hold-buffer share script
-     - routed top hold slack +0.12 ns (709c35c), hold-buffer share not run
+     - top hold slack in sign-off +0.054 ns (func, fast), hold-buffer share 1.756% of
+       the top's cell area (release run)
    * - R6
      - The delay stepped in every period rather than every sample. A cnv_valid gap of four
        periods at R = 0.75 moved D by three samples with nothing written, which steered the
@@ -103,7 +105,7 @@ are those of the reference model's self-test. The verification plan describes bo
        counts and beam_valid follow it. A tap older than the fill count reads as zero (Data
        flow, Window buffer).
      - gaps, reset_core, model zero-tap check, four-state reset check
-     - passes (48e1926), four-state check on the RTL only
+     - passes (release run), four-state check on the RTL only
    * - R7
      - The phase counter that enables the root gates had no workable reset. Without one it
        stays unknown in four-state simulation. An asynchronous reset can change a gate enable
@@ -114,17 +116,17 @@ are those of the reference model's self-test. The verification plan describes bo
        by its own synchronized copy of rst_n. The divided and forwarded clocks stop during
        rst_n. The value it is held at was corrected again in R16 (Clocks).
      - phase, four-state reset check, sign-off pulse-width slack and skew
-     - phase and four-state check pass (48e1926), pulse width and skew not run
+     - phase and four-state check pass, sign-off pulse width and skew pass (release run)
    * - R8
      - pclk had no root mux, so in shift the APB registers either stayed on pclk or joined a
        chain with registers of an unrelated clock.
      - medium
-     - A pclk root mux selects scan_clk in shift. The pclk registers form scan chain 0 of
-       their own, and the shift constraints time that tree (Modes, interface specification
-       Top-level ports).
+     - A pclk root mux selects scan_clk in shift, and the shift constraints time that tree.
+       The pclk registers head scan chain 0, and a lockup latch stands between them and the
+       core registers that follow (Modes, R20).
      - scan shift simulation, sign-off slack in shift
-     - scan shift passes at both levels, chain 0 of 91 pclk registers (27a5447), shift
-       slack not run
+     - scan shift passes at both levels, chain 0 holds the 91 pclk registers ahead of a lockup
+       latch, sign-off slack in shift passes (release run)
    * - R9
      - The Farrow taps were x[m−1] to x[m+2]. The wanted point n − D = m − frac(D) then lies
        in the outer interval of the cubic, which for a tone at a quarter of the sample rate
@@ -132,7 +134,7 @@ are those of the reference model's self-test. The verification plan describes bo
      - medium
      - Taps x[m−2] to x[m+1], interpolated at 1 − frac(D) from x[m−1] (Farrow filter).
      - model interpolation-error check, every case run against the model
-     - passes, 4.6 dB (model check, 709c35c)
+     - passes, 4.6 dB (model check, 709c35c; the model has not changed since)
    * - R10
      - The port edge lay behind a row of RAMs, which block Metal1 to Metal4, while the
        partition has only horizontal Metal5 above them. About 140 ports then had to pass
@@ -143,8 +145,8 @@ are those of the reference model's self-test. The verification plan describes bo
        in it. The partition is 1,510 µm wide, and the notch's element pins sit below the
        windows (Floorplan).
      - floorplan-rules check, partition routing
-     - port window and pin sides pass, partition routed without router DRC marker
-       (709c35c)
+     - port window and pin sides pass, both levels routed without router DRC marker (release
+       run)
    * - R11
      - The minimum dwell counted the reload traffic of one beam, but one bus serves all of
        them. Four beams at a dwell of 10 samples need 32 periods of bus time per point, so the
@@ -153,7 +155,7 @@ are those of the reference model's self-test. The verification plan describes bo
      - MIN_DWELL = N · (4E + 8) + 8 samples for N enabled beams, 104 for four. A shorter
        dwell runs as the minimum and sets DWELL_ERR (Minimum dwell, Steering engine).
      - dwell with four beams (DWELL_ERR, START_SAMPLE, POINT)
-     - passes (48e1926)
+     - passes (release run)
    * - R12
      - A partition had no status port and steer never saw the running delay, so a delay that
        ran past D_max was not reported, and without a clamp the read pointer wrapped.
@@ -162,7 +164,7 @@ are those of the reference model's self-test. The verification plan describes bo
        for every element of a point and sets RANGE_ERR when Draw or Dend leaves the range
        (Data flow, Steering engine).
      - range at both ends (outputs and STATUS), model saturation check
-     - passes (48e1926)
+     - passes (release run)
    * - R13
      - The weights carried no carrier phase of the steering delay, so down-converted beams
        did not steer. With a 12 GHz carrier, 12.5 mm element spacing and a beam at 30°,
@@ -173,7 +175,7 @@ are those of the reference model's self-test. The verification plan describes bo
        the rate would drift the phase by more than a sixteenth of a cycle over the dwell
        (Steering engine, interface specification Register map).
      - model plane-wave check, phase, workload
-     - passes, 13.8 dB in the model check (709c35c), phase and workload (48e1926)
+     - passes, 13.8 dB in the model check (709c35c), phase and workload (release run)
    * - R14
      - Nothing tied cnv_clk and beam_clk to the clock arrival that the port budgets count
        from. Taken from the root gate, a forwarded clock leaves about 3.5 ns before the clock
@@ -183,7 +185,7 @@ are those of the reference model's self-test. The verification plan describes bo
        port arrival lies between the mean clock arrival at cnv_in or beam_out and 2.0 ns after
        it, at every corner (Clocks).
      - flat skew script
-     - script written (3554ba7), not run on the design
+     - replaced by R18 and R19: the port budgets count from the forwarded clocks at their pins
    * - R15
      - presetn in the middle of an access could clear the held address and data just as the
        core used them, so a wrong register was written. rst_n could likewise clear the read
@@ -193,7 +195,7 @@ are those of the reference model's self-test. The verification plan describes bo
        when the handshake allows. Only the request, acknowledge and control state are reset
        (interface specification, Resets and the APB handshake).
      - reset_apb, reset_core, reset_both
-     - passes (48e1926)
+     - passes (release run)
    * - R16
      - Holding the phase counter at 3 during reset opens both divided gates, because a gate
        latches its enable in the phase before the edge it passes. clk_half, clk_qtr and the
@@ -202,7 +204,7 @@ are those of the reference model's self-test. The verification plan describes bo
      - The counter is held at 2. g_qtr is enabled at 3 and g_half at 1 and 3, so both stay
        closed during reset and open together at the first phase 0 (Clocks).
      - bench assertion that the forwarded clocks stop during rst_n, in reset_core and phase
-     - passes (phase, reset_core assertion, 48e1926)
+     - passes (phase, reset_core assertion, release run)
    * - R17
      - A commit changed W while older samples were still on their way to the multiplier, so
        the last samples of a point took the next point's weight. The shadows could also be
@@ -212,14 +214,75 @@ are those of the reference model's self-test. The verification plan describes bo
        word for a beam until four periods after its commit, and the minimum dwell includes
        that wait (Reloads and commits, Minimum dwell).
      - commit timing of the model in workload, dwell and jumps
-     - passes (workload, dwell, jumps, 48e1926)
+     - passes (workload, dwell, jumps, release run)
 
-Open budgets
-------------
+   * - R18
+     - beam_clk rose with the clk_half edge that launched each beam word, one register's
+       clock-to-output delay later at its pin, 1.44 to 1.88 ns after the mean clock arrival at
+       beam_out at the slow corner, while the beam data left registers at the port on the same
+       edge. A framer that samples on beam_clk's rising edge then had its hold check, against the
+       0 ns minimum output delay, failed by about that delay, and the port budgets counted from
+       the mean arrival hid it.
+     - high
+     - beam_clk rises at the falling clk_bf edge in the middle of phases 1 and 3, from a register
+       on the inverted clk_bf at its port, so the framer's sampling edge falls about 10 ns after a
+       word's launch and 3.3 ns before the next. The beam outputs are timed against a generated
+       clock on the beam_clk pin, and clk_bf needs a duty cycle of 40% to 60% (Clocks).
+     - sign-off setup and hold of the beam outputs at every corner, port-window script, bench
+       clock monitor and framer model
+     - passes, the beam outputs settle 9.547 ns before and change 2.924 ns after the rising edge
+       of beam_clk at its pin at the slow corner (release run)
+   * - R19
+     - The converter inputs were timed against the mean clock arrival at cnv_in, with the
+       converter's 10.5 ns maximum output delay. The converter counts that delay from cnv_clk at
+       its pin, which leaves up to 1.1 ns after that arrival, so the constraints timed 1.1 ns
+       less than the converter may take, and the specification's 12.5 ns stood in no constraint.
+     - medium
+     - The converter inputs are timed against a generated clock on the cnv_clk pin with the
+       1.5 ns and 10.5 ns of the converter's budget (Clocks).
+     - sign-off setup and hold of the converter inputs at every corner, port-window script
+     - passes, cnv_in accepts the converter's data from −1.563 ns to +23.816 ns after cnv_clk at
+       its pin at the slow corner (release run)
+   * - R20
+     - Each partition had three scan chains of 1,656 flops and one of the 20 clk_qtr registers
+       alone. 22,837 flops in 20 chains need about 1,142 flops a chain, but the longest had
+       1,656, so every pattern took 45% longer to shift than the flop count needs.
+     - medium
+     - Each level cuts its flops into four chains of equal length, with the clock domains one
+       after another. A lockup latch, open while the launching tree's clock is low, stands at
+       each of the five changes of clock tree (Modes).
+     - floorplan-rules check (chain balance), scan shift simulation, sign-off structure and
+       crossing checks
+     - passes, chains of 722 at the top and 1,246 or 1,247 in each partition, five lockup
+       latches, scan shift through all 20 chains (release run)
+   * - R21
+     - The database obstructs the area outside the die polygon up to the die edge, where the
+       194 converter pins abut the notch, so the router's own check marked every one of them as
+       a short, and a floorplan obstruction that stopped short of the edge left a strip outside
+       the die open to the router.
+     - medium
+     - One obstruction a layer reaches the notch's edges everywhere except for a pocket of
+       0.24 µm around each pin's outer end, too small for a wire (Floorplan).
+     - the router's check on the routed top, routed-layout check, sign-off routing and DRC
+     - passes, no marker of the router's check on the routed top, sign-off routing and DRC pass
+       (release run)
+   * - R22
+     - The project's flat timing, skew, forwarded-clock and crossing figures read the flow's
+       one nominal extraction at both corners, where sign-off times the slow corner with 12%
+       more wire capacitance and the fast corner with 12% less, so every clock figure rested on
+       parasitics that sign-off does not use.
+     - medium
+     - The scripts read sign-off's netlists and extraction of each corner, one corner a session,
+       and the flow writes its own corner copies for its last reports and the timing views.
+     - ``make sta`` after the sign-off runs
+     - passes, every clock figure given at both corners (release run)
+
+Budgets
+-------
 
 The trial synthesis set E = 3, and the first floorplan placed an L of 6.921 mm² against the
 limit of 7 mm² (First placement of both levels at E = 3). The fallback floorplan that the top
-now uses has an outline of 6.876 mm² (specification, Floorplan), which the area script has not
-measured yet. R5 and R14 stay open until the hold-buffer share and flat skew scripts run on the
-routed design, because sign-off holds neither the hold-buffer share nor the forwarded clocks to
-their limits. The statuses name the commit whose bench and flow runs gave them.
+uses measures 6.898 mm² in the area script, and the partition's outline of 1,510.08 µm by
+880.74 µm, which 62% starting utilization gave at RTL freeze, holds 61.79%. The statuses name the
+run that gave them. The release run is ``make signoff`` on a clean checkout, with the project's
+scripts on its output (runs/closure.rst).

@@ -6,8 +6,9 @@ converter block in the south-west corner of the tile chip. At E = 3 it takes 12 
 from the converter block across the two inner edges of the notch, sends four beams from its east
 edge across the die to the link framer, and has its clock, reset and APB pins on the north edge.
 The four partitions inside are one hardened block placed four times, and the chip sees only the
-top's pins. Figures of the layout in these notes were measured on the layout of commit 79eb05e, and the clock
-and flat timing figures on that of commit 286d8b5, whose partition is the same.
+top's pins. Every figure in these notes comes from the release run, ``make signoff`` on a clean
+checkout, with the partition signed off at commit 81729e7 and the top at commit 1c28348 on the
+same partition layout, and from the project's scripts on that run's output (runs/closure.rst).
 
 Outline and pins
 ----------------
@@ -100,32 +101,37 @@ clock gates, and it forwards a clock to the converter block and one to the frame
    * - Pin
      - Frequency
      - Waveform
-     - Port arrival
+     - Used by
    * - cnv_clk
      - 37.5 MHz
-     - high in phases 0 and 1, rising with each clk_qtr edge
-     - 0 to 2.0 ns after the mean clock arrival at cnv_in
+     - high in phases 0 and 1, rising one clock-to-output delay after each clk_qtr edge
+     - the converter, which launches on its rising edge
    * - beam_clk
      - 75 MHz
-     - high in phases 0 and 2, rising with each clk_half edge
-     - 0 to 2.0 ns after the mean clock arrival at beam_out
+     - rising at the falling clk_bf edge in the middle of phases 1 and 3, falling at the one in
+       the middle of phases 2 and 0
+     - the framer, which samples on its rising edge
 
-The port arrival of both forwarded clocks holds at every corner. Both are held low while rst_n
-is low and rise again at the first phase 0 after the reset ends. The registers that make them
-are placed at their ports.
+Both are held low while rst_n is low. After rst_n beam_clk rises first, in the middle of phase 3,
+and cnv_clk rises half a clk_bf cycle later with the first clk_qtr edge. The registers that make
+them stand at their ports, and the beam_clk register takes clk_bf through an inverter. The
+block's functional constraints give each forwarded clock as a generated clock on its pin, and the
+port budgets of the converter and the framer count from those pins.
 
-clk_half and clk_qtr are pulses one clk_bf high phase wide, and clk_qtr clocks the write ports
-of the delay RAMs. The high time of clk_bf therefore sets the width of every divided pulse, and
-the chip must deliver clk_bf at a duty cycle near 50%.
+The falling clk_bf edge places beam_clk's rising edge about 10 ns after the launch of the word that
+it samples and 3.3 ns before the next launch. clk_half and clk_qtr are pulses one clk_bf high
+phase wide, and clk_qtr clocks the write ports of the delay RAMs. The chip must therefore deliver
+clk_bf at a duty cycle between 40% and 60%. At those bounds the framer's sampling edge moves by
+0.67 ns against windows of about 3 ns on either side, and the narrowest clk_qtr pulse of 2.7 ns
+stays far above the RAMs' 0.4 ns minimum pulse width.
 
 Each partition clock pin is driven by a clock buffer (sg13g2_buf_16) of its own in the channel in
 front of the pin. The top's trees end at these buffers and at the top's registers and RAMs, and
-count the insertion inside each partition (about 1.05 ns at the slow corner) from the partition's
-timing view, so the registers of both levels meet at one arrival. In shift scan_clk drives the
-pclk tree and the core trees together, so the pclk tree is delayed after its root mux by about 15
-buffers to the core tree's mean arrival.
+count the insertion inside each partition from the partition's timing view, so the registers of
+both levels meet at one arrival. In shift scan_clk drives the pclk tree and the core trees
+together, so the pclk tree is delayed after its root mux to the core tree's mean arrival.
 
-.. list-table:: Clock figures of the routed layout (project timing scripts)
+.. list-table:: Clock figures of both levels, flat, from sign-off's parasitics of each corner (project timing scripts, release run)
    :header-rows: 1
    :widths: 40 18 21 21
 
@@ -135,28 +141,16 @@ buffers to the core tree's mean arrival.
      - Fast corner
    * - skew within clk_bf, clk_half, clk_qtr
      - 0.6 ns
-     - 0.502, 0.191, 0.218 ns
-     - 0.297, 0.081, 0.095 ns
+     - 0.378, 0.180, 0.306 ns
+     - 0.156, 0.097, 0.194 ns
    * - skew from clk_bf to clk_half, to clk_qtr
      - 0.6 ns
-     - 0.502, 0.502 ns
-     - 0.297, 0.297 ns
+     - 0.378, 0.378 ns
+     - 0.156, 0.194 ns
    * - insertion from the clk_bf pin, largest of the three clocks
      - 5.1 ns
-     - 2.86 ns
-     - 1.30 ns
-   * - cnv_clk after the mean arrival at cnv_in
-     - 0 to 2.0 ns
-     - +0.75 to +1.10 ns
-     - +0.31 to +0.46 ns
-   * - beam_clk after the mean arrival at beam_out
-     - 0 to 2.0 ns
-     - +1.44 to +1.88 ns
-     - +0.58 to +0.77 ns
-
-These figures rest on one nominal extraction, which serves both corners. The port budgets below
-count from the mean clock arrival at the port registers, so chip-level timing of the block's pins
-must use its timing views, which contain the insertion.
+     - 2.854 ns
+     - 1.243 ns
 
 Converter block
 ---------------
@@ -183,21 +177,33 @@ Converter block
      - clock of the converter block's output register
 
 The converter launches cnv_data and cnv_valid from the rising edge of cnv_clk, and cnv_in
-captures them at the next clk_qtr edge. The converter may hold cnv_valid low in any period, and
-the block then writes nothing, steps no delay and sends the period's beam words with beam_valid
-low. cnv_valid is ignored while rst_n is low.
+captures them at the next clk_qtr edge, a full clk_qtr period later. The converter may hold
+cnv_valid low in any period, and the block then writes nothing, steps no delay and sends the
+period's beam words with beam_valid low. cnv_valid is ignored while rst_n is low.
 
 The converter's outputs must change no earlier than 1.5 ns and settle no later than 10.5 ns
-after the rising edge of cnv_clk leaves the block's cnv_clk pin. The window counts the
-converter's own clock insertion, its output register and the wires across the notch. Because
-cnv_clk leaves up to 2.0 ns after the clock reaches cnv_in, the data can reach cnv_in up to
-12.5 ns after that clock, which leaves more than 14 ns of the clk_qtr period.
+after the rising edge of cnv_clk at the block's cnv_clk pin. The window counts the converter's
+own clock insertion, its output register and the wires across the notch. The functional
+constraints time the inputs against the generated clock on the cnv_clk pin with exactly these
+figures, so a chip-level timer that reads the block's views and constraints times the interface
+as the block does.
 
-Note that the delivered functional constraints time these inputs at 1.5 ns minimum and 10.5 ns
-maximum against the mean clock arrival at cnv_in. The minimum is safe, since cnv_clk never
-leaves before that arrival, but the maximum leaves out the delay of cnv_clk to its pin (up to
-1.10 ns in the layout, 2.0 ns by the bound). A chip-level setup check of the converter inputs
-must add that delay.
+.. list-table:: What cnv_in accepts, after the rising edge of cnv_clk at its pin (release run)
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Edge of the window
+     - Converter's budget
+     - Slow corner
+     - Fast corner
+   * - earliest change that cnv_in tolerates
+     - 1.5 ns
+     - from −1.563 ns
+     - from −0.523 ns
+   * - latest arrival that cnv_in accepts
+     - 10.5 ns
+     - up to +23.816 ns
+     - up to +25.609 ns
 
 Framer
 ------
@@ -255,14 +261,27 @@ output and beam_clk are low. At the smallest delay a sample captured by cnv_in i
 of a beam word at most 32 clk_bf cycles later (the specification, Latency), and the programmed
 delay of a beam adds to that.
 
-The beam outputs settle no later than 6.632 ns (the clk_half period less the 6.7 ns output
-budget) after the mean clock arrival at beam_out, and change no earlier than that arrival. The
-framer captures each word on the rising edge of beam_clk that follows its launch, which leaves
-it 6.7 ns for the wires across the die and its own setup. Hold at the framer is not covered by
-these figures alone, because beam_clk leaves up to 2.0 ns (1.88 ns in the layout) after the clock
-reaches beam_out while the data may change at that arrival. The chip must close that hold check
-with the block's timing views, in which beam_clk and the beam data leave from registers of one
-balanced tree.
+The framer samples each word on the rising edge of beam_clk in the phase after its launch. It
+needs the word 6.7 ns before that edge at the block's pins, for the wires across the die and its
+own setup, and nothing after it. The functional constraints time the beam outputs against the
+generated clock on the beam_clk pin with exactly these figures.
+
+.. list-table:: Beam outputs at their pins, against the rising edge of beam_clk at its pin (release run)
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Edge of the window
+     - Framer's budget
+     - Slow corner
+     - Fast corner
+   * - last output settles before the edge
+     - 6.7 ns
+     - 9.547 ns
+     - 9.853 ns
+   * - first output changes after the edge
+     - 0 ns
+     - 2.924 ns
+     - 3.142 ns
 
 APB
 ---
@@ -350,35 +369,50 @@ Scan
 
 .. list-table:: Chains
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 16 54 15 15
 
    * - Bit
-     - Registers
+     - Registers, in shift order
      - Flops
+     - Lockup latches
    * - 0
-     - the pclk registers
-     - 91
+     - the 91 pclk registers, then clk_bf registers
+     - 722
+     - 1
    * - 1
-     - the top's clk_bf registers
-     - 1,362
+     - clk_bf registers
+     - 722
+     - 0
    * - 2
-     - the top's clk_half registers
-     - 1,239
+     - clk_bf registers, then clk_half registers
+     - 722
+     - 1
    * - 3
-     - the top's clk_qtr registers
-     - 197
+     - clk_half registers, then the clk_qtr registers
+     - 722
+     - 1
    * - 4 + 4p + k, k = 0 to 2
      - chain k of partition p, clk_bf registers
-     - 1,656, 1,656, 1,655
+     - 1,246 or 1,247
+     - 0
    * - 4 + 4p + 3
-     - chain 3 of partition p, clk_qtr registers
-     - 20
+     - chain 3 of partition p, clk_bf registers, then the 20 clk_qtr registers
+     - 1,247
+     - 1
 
-The chains are stitched by location after global placement, so their lengths follow the layout.
-The figures above are those of commit 79eb05e, 22,837 flops in all, and a pattern set must
-take the lengths from the stitched netlist that is handed over. The longest chain takes 1,656
-scan_clk cycles to load. The scan shift simulation (``make scan-shift``) shifts patterns through
-every chain of both routed netlists of that commit and passes.
+Each level cuts its flops into four chains of equal length, with the clock domains one after
+another, so a chain passes from one clock tree to the next at most once. Where it does, a lockup
+latch (sg13g2_dllrq_1) that is open while the launching tree's clock is low holds the last bit of
+that tree until its clock falls, so the link stands any skew between the two trees under half the
+shift period, 20 ns. The latches carry no data in func. The beam_clk register, which takes the
+inverted clk_bf, is the one register of the block outside the chains.
+
+The chains are stitched by location after global placement. The figures above are those of the
+release run, 22,836 flops in all, and a pattern set must take the order from the stitched netlist
+that is handed over. The longest chain takes 1,247 scan_clk cycles to load, where the top's four
+chains need only 722; the partition's four scan ports bound it. The scan shift simulation (``make
+scan-shift``) shifts patterns through every chain of both routed netlists of the release run, in
+four states from unknown registers, and passes.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -405,6 +439,10 @@ functional paths run on scan_clk, slower than in func and through the same trees
 between the pclk tree and the core trees, which func treats as asynchronous, then have no hold
 check, so a pattern set must not rely on what they capture.
 
+A pattern is loaded and unloaded with scan_mode and scan_en high for 1,247 scan_clk cycles, the
+length of the longest chain, with the shorter chains padded at their scan inputs. The tester
+drives each scan input and samples each scan output within the 10 ns of its budget.
+
 Supply and IR drop
 ------------------
 
@@ -415,29 +453,39 @@ partition the Metal5 straps reach the RAMs' VDD!, VDDARRAY! and VSS! pins. The b
 signals on Metal1 to TopMetal1 and keeps TopMetal2 for its straps, so chip wires do not cross
 it.
 
-.. list-table:: Static drop per rail, as a share of the supply
+.. list-table:: Static drop per rail and power, as a share of the supply (release run, typical corner, func)
    :header-rows: 1
-   :widths: 50 15 35
+   :widths: 40 15 45
 
    * - Part of the grid
      - Share
      - Measured
    * - inside each partition
      - 2.0%
-     - VDD 0.130% (1.55 mV), VSS 0.085% (1.01 mV)
+     - 0.115% of 1.2 V, worst of VDD and VSS
    * - top, from its supply pins to the partitions' pins
      - 1.0%
-     - not yet measured
+     - 0.141%
    * - block, from its supply pins
      - 3.0%
-     - not yet measured
+     - 0.26% (0.115% + 0.141%)
 
 The 3.0% counts from the top's supply pins, so the drop of the chip grid up to those pins is
-outside it and belongs to the chip's own budget. The partition's figures come from its sign-off
-run at commit 79eb05e, which passed its power and IR checks. In that run a partition draws
-51.9 mW at the typical corner in func on the testbench's sustained workload. The activity comes
-from a simulation without cell delays, so glitch power is left out. Four partitions thus draw
-about 207 mW, and the power of the top's own logic has not been measured.
+outside it and belongs to the chip's own budget. The block's drop is the sum of the two levels'
+drops, since the top's sign-off takes each partition as a black box fed at its pins.
+
+.. list-table:: Power on the testbench's sustained workload (sign-off, typical corner, func)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Level
+     - Power
+   * - each partition
+     - 53.4 mW
+   * - top, with its four partitions counted at their own runs' power
+     - 235.3 mW
+
+The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Converter abstract and pin order
 --------------------------------
@@ -495,8 +543,9 @@ gap east of the notch.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels and copies them into ``build/handoff``, with the
-converter block's abstract and pin order in ``build/handoff/converter``.
+``make handoff`` copies the views of both levels into ``build/handoff``, with the converter
+block's abstract and pin order in ``build/handoff/converter``, and reads every hand-off SDC back
+in a fresh timing session. runs/handoff.rst records that run.
 
 .. list-table::
    :header-rows: 1
@@ -504,34 +553,36 @@ converter block's abstract and pin order in ``build/handoff/converter``.
 
    * - View
      - Content
-   * - GDS
-     - the partition, and the top with the partition, the cells and the RAMs merged into it
-   * - netlist
-     - the final netlist of each level, with its scan chains
-   * - SPEF
-     - one nominal extraction of each level from the flow's extraction rules
+   * - database
+     - the router's routed database of each level (``.odb``), in the router's own format, which
+       OpenROAD 26Q2 does not read; the DEF carries the same layout
    * - DEF
      - the routed layout of each level
+   * - GDS
+     - the partition, and the top with the partition, the cells and the RAMs merged into it
    * - LEF
      - the abstract of the partition and of the L
+   * - netlist
+     - the final netlist of each level, with its scan chains and lockup latches
    * - Liberty
-     - timing views of each level at the slow, typical and fast corners, each written with one
-       corner loaded
+     - timing views of each level at the slow, typical and fast corners, each written in a
+       session with one corner loaded and that corner's parasitics
+   * - SPEF
+     - sign-off's extraction of each level at each corner, the nominal one with the capacitance
+       12% up at slow and 12% down at fast
    * - SDC
-     - the constraints of each level for func and for shift, as they stand in constraints/
+     - the constraints of each level for func and for shift in standard SDC, with the port
+       budgets that count from the mean clock arrival resolved to reference pins
+   * - crossing report
+     - runs/crossings.rst, every group between the three related clocks at both corners
 
-No view holds minimum or maximum RC, since the SPEF is the only extraction and the Liberty views
-are written from it. The top's Liberty views contain the partitions through their Liberty views. The
-crossing report is written by ``make sta-crossings`` (to ``build/sta/crossings.rst`` unless given
-another place), and ``make handoff`` copies its recorded version, runs/crossings.rst.
-
-On the layout of commit 286d8b5 the project's flat timing of both levels, with each partition's
-parasitics joined into the top, passes in func and shift at the slow and fast corners. The worst
-setup slack is +0.422 ns (func, slow corner) and the worst hold slack +0.022 ns (shift, fast
-corner).
+The flow writes the same corner copies of its own extraction, and the Liberty views of each
+corner are written from them, so the partition's views that the top was built and signed off
+with carry the corner's wire capacitance. The top's Liberty views contain the partitions through
+their Liberty views.
 
 ``make signoff`` builds both levels through GDS and the partition's views, runs the sign-off
 command on each level, and then runs the floorplan and routed-layout checks, the scan shift, the
-four-state reset check and the project's timing scripts. On the layout of commit 286d8b5 both
-levels end in SIGNOFF PASS, the partition first, since the top's LVS and DRC take each partition as
-a black box that its own passing run covers. runs/first_pass.rst records the runs.
+four-state reset check and the project's timing scripts. The top's LVS and DRC take each partition
+as a black box that its own passing run covers, so the partition runs first. runs/closure.rst
+records the release run.

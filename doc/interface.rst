@@ -108,9 +108,9 @@ cnv_data[16g+15:16g] is element g's sample {Q, I}. Port budgets in func are 1.5 
 and outputs against the mean clock arrival at the port registers. In shift, scan inputs and
 outputs have 10 ns of the 40 ns period.
 
-scan_in[0] and scan_out[0] are the chain of the pclk registers, scan_in[3:1] and scan_out[3:1]
-the top's core chains, and scan_in[4+4p+k] and scan_out[4+4p+k] chain k of partition p. In func
-the scan outputs are held low, because each is gated with scan_mode.
+scan_in[3:0] and scan_out[3:0] are the top's chains, and scan_in[4+4p+k] and scan_out[4+4p+k]
+chain k of partition p. In func the scan outputs are held low, because each is gated with
+scan_mode.
 
 Converter interface
 -------------------
@@ -120,13 +120,55 @@ that starts phase 0. The converter launches cnv_data and cnv_valid on the rising
 cnv_clk, and cnv_in captures them on the next clk_qtr edge, one clk_qtr period later. cnv_in
 ignores cnv_valid during rst_n.
 
+The converter's outputs must change no earlier than 1.5 ns and settle no later than 10.5 ns after
+the rising edge of cnv_clk at the cnv_clk pin. The window that cnv_in accepts at the pins is
+wider on both sides (release layout, flat timing on sign-off's extraction of each corner).
+
+.. list-table:: Converter window at the pins, after the rising edge of cnv_clk at its pin
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - Edge
+     - Converter
+     - cnv_in accepts, slow corner
+     - cnv_in accepts, fast corner
+   * - earliest change
+     - 1.5 ns
+     - from −1.563 ns
+     - from −0.523 ns
+   * - latest settling
+     - 10.5 ns
+     - up to +23.816 ns
+     - up to +25.609 ns
+
 Framer interface
 ----------------
 
 beam_clk rises at the falling clk_bf edge in the middle of phases 1 and 3 and falls at the
 falling clk_bf edge in the middle of phases 2 and 0. beam_out launches one word on every clk_half
 edge, and the framer samples it on the rising edge of beam_clk in the phase after the launch,
-before the next word is launched.
+before the next word is launched. The framer needs each word 6.7 ns before that edge at the pins
+and nothing after it.
+
+.. list-table:: Beam outputs at the pins, against the rising edge of beam_clk at its pin
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - Edge
+     - Framer
+     - Slow corner
+     - Fast corner
+   * - last output settles before the edge
+     - 6.7 ns
+     - 9.547 ns
+     - 9.853 ns
+   * - first output changes after the edge
+     - 0 ns
+     - 2.924 ns
+     - 3.142 ns
+
+The figures come from flat timing of the release layout on sign-off's extraction of each corner
+(runs/closure.rst).
 
 On the edge that starts phase 2 beam_out sends beams 0 and 1 of a sample with beam_index = 0,
 and on the edge that starts the following phase 0 it sends beams 2 and 3 of the same sample with

@@ -190,9 +190,15 @@ Modes
 ``func`` has scan_mode = 0 and scan_en = 0. ``shift`` has scan_mode = 1 and scan_en = 1. In
 shift the clk_bf and pclk root muxes select scan_clk, the test enables of the three root gates
 hold them open, the reset synchronizer outputs are held inactive, and every register of both
-levels shifts on scan_clk. The pclk registers form a chain of their own, so no chain passes
-between the pclk tree and the core trees. The per-beam clock gates take scan_en as their test
-enable.
+levels but the beam_clk register shifts on scan_clk. The per-beam clock gates take scan_en as
+their test enable.
+
+Each level has four chains of equal length, within one flop. The chains are cut from one list in
+which the clock domains follow one another, so a chain may pass from one clock tree to the next.
+At each such change a lockup latch, open while the launching tree's clock is low, holds the last
+bit of the first tree until that clock falls, so the link stands any skew between the two trees
+under half the shift period. The beam_clk register takes the inverted clk_bf, and would shift
+half a cycle early in a chain of rising-edge flops, so it stays out of the chains.
 
 Setup uncertainty is 3% of each period, hold uncertainty 0.05 ns, and the derates are 5% early
 and late on cells and nets.
@@ -250,7 +256,7 @@ Window buffer
 
 For each beam and element the window holds the three words top − 2, top − 1 and top, where top
 = (m + 1)[8:1] is the word of the newest tap, with a valid bit for each. The four taps always
-lie in these three words. Between periods with a sample, m advances by 0, 1 or 2, because |R| <
+lie in these three words. Between periods with a sample, m advances by 0, 1 or 2, because \|R\| <
 1, so top advances by 0 or 1. When it advances the buffer shifts by one word and the new top is
 invalid. In each period with a sample the reader reads the highest invalid word of the three that holds
 a tap and marks it valid. Word top − 2 holds a tap only when x[m + 1] is in the low half of top,
@@ -299,7 +305,7 @@ an arithmetic shift right (rounding toward minus infinity):
 
 This is six times the cubic Lagrange interpolation through the four taps, in Horner form. At μ =
 4096 it gives y6 = 6c. The Lagrange weights at μ in [0, 1] add in magnitude to at most 1.25, so
-|y6| stays below 970 and 14 bits hold every intermediate value exactly. The gain of 6 is kept,
+\|y6\| stays below 970 and 14 bits hold every intermediate value exactly. The gain of 6 is kept,
 and the output scaling absorbs it.
 
 Complex weight and sums
@@ -528,29 +534,34 @@ RAMs, and the nets from the taps to the pins are left to the partitions, whose t
 the tree their insertion delay (about 1.05 ns at the slow corner). The partitions' registers and
 the top's thus meet at one arrival. In shift mode scan_clk drives the pclk tree and the core
 trees together through the root muxes, so the pclk tree is delayed after its root mux to the
-core tree's mean arrival. The registers that make cnv_clk and beam_clk stand at their ports.
+core tree's mean arrival. The registers that make cnv_clk and beam_clk stand at their ports, and
+the beam_clk register's inverter stands beside it at a leaf of the clk_bf tree.
 
-.. list-table:: Flat figures of the routed layout of commit 286d8b5 at the slow corner (project timing scripts)
+.. list-table:: Flat figures of the release layout (project timing scripts, sign-off's extraction of each corner)
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Value
+     - Slow corner
+     - Fast corner
    * - skew within clk_bf, clk_half and clk_qtr
      - 0.6 ns
-     - 0.502, 0.191 and 0.218 ns
+     - 0.378, 0.180 and 0.306 ns
+     - 0.156, 0.097 and 0.194 ns
    * - skew between clk_bf and clk_half, and clk_bf and clk_qtr
      - 0.6 ns
-     - 0.502 and 0.502 ns
+     - 0.378 and 0.378 ns
+     - 0.156 and 0.194 ns
    * - insertion of clk_bf, clk_half and clk_qtr
      - 5.1 ns
-     - 2.86 ns at most
-
-The figures rest on the flow's own extraction, one nominal set for both corners.
+     - 2.854 ns at most
+     - 1.243 ns at most
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 40187bd, the last change to rtl/, which gated the partitions' scan
-outputs with scan_mode. The outline above is the one that 62% starting utilization gives on that
-RTL at E = 3.
+The RTL was frozen at commit 40187bd, which gated the partitions' scan outputs with scan_mode.
+The outline above is the one that 62% starting utilization gives on that RTL at E = 3. One change
+followed, with design-review finding R18 as its reason: the beam_clk register takes the inverted
+clk_bf through a clock inverter wrapper (commit 6769edb). It touches the top alone, and the
+equivalence of both levels' final netlists with the RTL and every bench run pass on it.

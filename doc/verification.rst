@@ -199,12 +199,12 @@ on the rising clk_bf edge as before the forwarded-clock change, inverted, or hig
 
 Sign-off builds the testbench in Verilator and runs it from the project's root once for each
 run of the design description. It allows twelve runs, which must take less than 40 seconds
-together, and forbids file writes, DPI and parameter overrides. ``tb/run_bench.sh`` runs the
-same list in Verilator and exits with 1 when any run fails. A variant that runs the list in the
-simulator, for its four-state checks, is kept in ``tools/``. All twelve runs passed in both at
-48e1926. On the working tree of 8701eb2, after the forwarded-clock change, all twelve pass in
-``tb/run_bench.sh`` (1.1 s together) and in sign-off's bench check of the top. The simulator
-variant has not been run on that tree.
+together, and forbids file writes, DPI and parameter overrides. ``make test`` runs the same list
+in the simulator in two states from zero, as Verilator starts it, and fails when any run fails.
+``tb/run_bench.sh`` still builds and runs the list in Verilator, as sign-off does, and a
+four-state variant in the simulator is kept in ``tools/``. At the release all twelve runs pass
+in ``make test`` in CI and in sign-off's bench check of the top in the release run, and the
+partition's two runs pass in its own.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -220,50 +220,50 @@ variant has not been run on that tree.
        printed as ``FIGURE beam_samples_per_kcycle N`` (beam samples per 1,000 clk_half
        cycles, at least 2,000). ``FIGURE workload_start_ns`` and ``FIGURE workload_end_ns``
        mark the measured stream. Sign-off takes the activity for power from this run.
-     - passes, 2,000 (working tree of 8701eb2)
+     - passes, 2,000 (release run)
    * - latency
      - a configuration built by the testbench: every beam at a constant delay of D_min + 0.5
        sample, zero slopes and rates, gain and taper near 1.0, and one impulse
      - cycles from the clk_qtr edge that captures the impulse to the clk_half edge that
        launches the first beam sample it changes, for the worst beam, printed as
        ``FIGURE latency_cycles N``. The run fails unless N is 32.
-     - passes, 32 (working tree of 8701eb2)
+     - passes, 32 (release run)
    * - reset_core
      - rst_n alone for 80 ns in mid-traffic and in the middle of an APB access, an access in
        the first cycle after it ends, then case short after a new configuration
      - beam outputs low and cnv_clk and beam_clk stopped during the reset, PSLVERR while the
        core is in reset, the first access as the interface specification gives it, case short
        against the model
-     - passes (working tree of 8701eb2)
+     - passes (release run)
    * - reset_apb
      - presetn alone for 80 ns in mid-traffic and in the middle of an APB access, an access in
        the first cycle after it ends
      - beam outputs still equal to the case, the interrupted write done in the core with the
        master's address and data, the first access served normally
-     - passes (working tree of 8701eb2)
+     - passes (release run)
    * - reset_both
      - both resets together for 80 ns, and a reset in each pclk cycle of an APB transfer, each
        followed by an access in the first cycle after it ends
      - PSLVERR and the register contents as the interface specification gives them
-     - passes (working tree of 8701eb2)
+     - passes (release run)
    * - gaps
      - case gaps
      - outputs against the model, beam_valid low with zero data in each period without a
        sample, D unchanged across a gap
-     - passes (working tree of 8701eb2)
+     - passes (release run)
    * - jumps
      - case jumps
      - outputs against the model, the muted samples after each jump, no mute for a change of
        one sample
-     - passes (working tree of 8701eb2)
+     - passes (release run)
    * - range
      - case range
      - saturated outputs against the model, RANGE_ERR of each beam
-     - passes (working tree of 8701eb2)
+     - passes (release run)
    * - dwell
      - case dwell
      - DWELL_ERR, START_SAMPLE and POINT, outputs against the model, which places every commit
-     - passes (working tree of 8701eb2)
+     - passes (release run)
    * - reload
      - case enable, then beam 0 alone with its own D and W for every element, a calibration
        write during the first reload job, a disable, a job cut short by a second disable, a new
@@ -273,18 +273,18 @@ variant has not been run on that tree.
        its job, which waits for the job's end (at least four access cycles longer than a write
        with no job), the second point uses that write, and after the cut job RUNNING and
        START_SAMPLE are unchanged and the restarted point uses the new calibration alone
-     - passes (working tree of 8701eb2)
+     - passes (release run)
    * - regs
      - accesses to every register of the map
      - ID, CTRL, CARRIER_RATIO, STATUS with write-one-to-clear, the calibration registers,
        trajectory writes and reads with staging and auto-increment, zero and no PSLVERR from
        unmapped addresses
-     - passes (working tree of 8701eb2)
+     - passes (release run)
    * - phase
      - case phase, and rst_n asserted once in each of the four phases of the sample period
      - outputs and PHASE_ERR against the model, cnv_clk and beam_clk stopped during each reset,
        beam_clk restarting in phase 3 and cnv_clk at phase 0
-     - passes (working tree of 8701eb2)
+     - passes (release run)
 
 The latency run uses D_min + 0.5 rather than D_min because at D = 2.0 the cubic reduces to
 y6 = 6 · x[m] and the newest tap has no weight. Both delays use the same taps, so the count is
@@ -318,8 +318,9 @@ Sign-off measures
 
 The functional checks of sign-off run on these benches at both levels. The partition is tested
 where it stands in the top's testbench, and its own bench has the workload and reload runs, of
-which the workload gives the activity for power. The ``make signoff`` target, which rebuilds both levels and runs
-the whole sign-off with the project's scripts, is not in the Makefile yet.
+which the workload gives the activity for power. ``make signoff`` rebuilds both levels and runs
+the whole sign-off of each, the partition first, and then the project's scripts. The statuses
+below come from its release run (runs/closure.rst).
 
 .. list-table::
    :header-rows: 1
@@ -332,26 +333,25 @@ the whole sign-off with the project's scripts, is not in the Makefile yet.
    * - bench
      - every run passes on the RTL
      - CI, every landing
-     - all twelve runs of the top and both of the partition pass (working tree of 8701eb2)
+     - all twelve runs of the top and both of the partition pass
    * - mutants
      - the runs catch at least 85% of 30 mutants drawn over all modules and 70% of 20 in
        control logic (26 and 14)
      - CI, every landing
-     - passes, top 27 of 30 and 19 of 20, partition 27 of 30 and 18 of 20 (working tree of
-       8701eb2)
+     - passes, top 27 of 30 and 19 of 20, partition 27 of 30 and 18 of 20
    * - coverage
      - the runs together reach 90% of the RTL's lines and of its branches
      - CI, every landing
-     - partition passes in its first whole sign-off run, top not recorded yet
+     - passes, partition 99.5% and 99.1%, top 99.6% and 99.6%
    * - gate-level runs
      - every run passes on the synthesized and on the final netlist, from three random
        starts and from all ones
      - the whole sign-off run
-     - partition failed from random starts before 48e1926, top not run
+     - passes at both levels
    * - goals
      - beam_samples_per_kcycle at least 2,000 and latency_cycles at most 40, at the top
      - the whole sign-off run
-     - not run at the top, bench figures 2,000 and 32 (48e1926)
+     - passes, 2,000 and 32
 
 A surviving mutant is answered with a better test where a test can see it. The survivors below
 change no value at the ports of their level, so no bench run can catch them, and none is
@@ -397,10 +397,9 @@ counts and survivors at both levels.
      - window_reader read_tag
      - word top − 2 is needed only inside the muted samples after a jump
 
-Whatever is not met yet stands in ``signoff/pending`` with its figure.
-Equivalence of the final netlist with the synthesized one and with the RTL is part of sign-off
-as well. The partition's first whole sign-off run failed only on the gate-level runs from random
-starts, which 48e1926 fixed, and on pending rows that no longer matched a failure.
+Whatever is not met yet stands in ``signoff/pending`` with its figure, and the list is empty at
+the release. Equivalence of the final netlist with the synthesized one and with the RTL is part
+of sign-off as well, and the project proves both levels' final netlists equal to the RTL in CI.
 
 Project simulations
 -------------------
@@ -418,11 +417,11 @@ Two simulations that sign-off does not run are the project's own. Both run in CI
    * - four-state reset check
      - ``make reset-four-state``
      - CI, every landing
-     - passes on the RTL (709c35c), netlists not run
+     - passes on the RTL (release run), netlists not run
    * - scan shift
      - ``make scan-shift``, ``make scan-shift-cases``
      - CI, every landing
-     - passes at both levels on the routed netlists (27a5447)
+     - passes at both levels on the routed netlists (release run)
 
 Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -449,18 +448,20 @@ Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/scan_shift.py`` takes a stitched netlist and traces every chain from scan_in[k] along
-the SCD to Q links. A link may pass buffers, inverters, clock gates and gates whose other inputs
-are fixed in shift mode. The trace fails on a break, a fork, a loop, an inversion, a crossing
-into another chain, a register on no chain, a chain that ends on the first stage of a
-synchronizer, and a change of clock without a lockup latch. It then simulates all chains at
-once in shift mode in Verilator, with a walking one and a random sequence, and checks that each
-scan_out is its scan_in delayed by the traced length.
+the SCD to Q links. A link may pass buffers, inverters, clock gates, lockup latches and gates
+whose other inputs are fixed in shift mode. The trace fails on a break, a fork, a loop, an
+inversion, a crossing into another chain, a register on no chain other than those that the flow
+keeps out of the chains (SCAN_EXCLUDE, the beam_clk register), a chain that ends on the first
+stage of a synchronizer, and a change of clock tree without a lockup latch that is closed while
+the launching clock rests after its edge. It then simulates all chains at once in shift mode in
+the simulator, in four states with every register unknown at the start, with a walking one and
+a random sequence, and checks that each scan_out is its scan_in delayed by the traced length. An
+unknown bit inside the checked window counts as a mismatch.
 
 The cell models come from the kit's Liberty, written into ``scripts/sg13g2_cells.v`` by
-``scripts/liberty_cells.py``, because the kit's Verilog models did not shift in Verilator. The
-top is simulated with its partitions' netlists in place.
+``scripts/liberty_cells.py``. The top is simulated with its partitions' netlists in place.
 
-.. list-table:: Scan shift on the routed netlists (27a5447)
+.. list-table:: Scan shift on the routed netlists of the release run
    :header-rows: 1
    :widths: 14 50 16 20
 
@@ -469,24 +470,25 @@ top is simulated with its partitions' netlists in place.
      - Flops
      - Result
    * - dbf_part
-     - 4 chains of 1,656, 1,656, 1,655 and 20
+     - 4 chains of 1,246, 1,247, 1,247 and 1,247, one lockup latch (clk_bf to clk_qtr in
+       chain 3)
      - 4,987, every register
      - PASS
    * - dbf_top
-     - 20 chains, the top's own chain 0 (pclk) of 91 and core chains of 1,362, 1,239 and
-       197, and the 16 chains of the partitions
-     - 22,837
+     - 20 chains: the top's four of 722, with lockup latches from pclk to clk_bf, clk_bf to
+       clk_half and clk_half to clk_qtr, and the 16 chains of the partitions
+     - 22,836, every register but the beam_clk register
      - PASS
 
 Each case ``tests/cases/scan_*.v`` and ``scan_*.edit`` fails with the fault that it names,
 except ``scan_lockup.v``, the netlist with a correct lockup latch, which must pass. CI runs both
 levels and three cases (``scan_lockup.v``, ``scan_sync_end.v`` and ``scan_hold.edit``), and
-``make scan-shift-cases`` runs all of them.
+``make scan-shift-cases`` runs all of them. ``scan_clock.edit`` moves a partition register to
+clk_qtr inside a clk_bf stretch of a chain, where no latch stands.
 
-The simulation is two-state and has no delays, so it shows the order of the chains and not
-their shift timing, which rests on sign-off's slack in shift. Capture is not exercised. The
-chains are unbalanced (20 flops against 1,656 in the partition), which lengthens the test time
-but does not affect this check.
+The simulation has no delays, so it shows the order of the chains and not their shift timing,
+which rests on sign-off's slack in shift and on the project's flat timing. Capture is not
+exercised.
 
 Layout checks
 -------------
@@ -522,9 +524,9 @@ a bad input kept in ``tests/cases/``.
      - passes at both levels, with one listed item at the top, below
 
 The forwarded clock ports cnv_clk and beam_clk are the sources of their clocks and have no
-timed endpoint, so the routed-layout check leaves them to the skew script.
+timed endpoint, so the routed-layout check leaves them to the window script.
 
-.. list-table:: Layout checks on the layout of 286d8b5
+.. list-table:: Layout checks on the release layout
    :header-rows: 1
    :widths: 14 22 64
 
@@ -533,23 +535,21 @@ timed endpoint, so the routed-layout check leaves them to the skew script.
      - Result
    * - dbf_part
      - floorplan rules
-     - utilization 61.79% against 62%, every other rule passes
+     - utilization 61.79% against 62%, four chains of 1,246 to 1,247 flops, every other rule
+       passes
    * - dbf_top
      - floorplan rules
      - L 6.898 mm² against 7 mm², channels 20.16 µm (u_part0 to u_part1) and 39.84 µm
-       (u_part1 to u_part3), 2,889 scan flops on four closed chains, every other rule passes
+       (u_part1 to u_part3), 2,888 scan flops on four chains of 722, the beam_clk register kept
+       out, every other rule passes
    * - dbf_part
      - routed layout
-     - every item passes, setup slack +0.42 ns, hold slack +0.09 ns, no router DRC marker
+     - every item passes, setup slack +0.42 ns, hold slack +0.02 ns, no router DRC marker
    * - dbf_top
      - routed layout
-     - every item passes except 194 router DRC markers, which the row dbf_top_router_drc
-       lists, setup slack +1.18 ns, hold slack +0.08 ns
+     - every item passes, setup slack +0.81 ns, hold slack +0.07 ns, no router DRC marker
 
-The 194 markers are one for each notch pin. The database obstructs the notch on every layer
-up to the die edge, where the pins abut it, and the router's check reads each contact as a
-short. With those obstructions taken out of a copy of the routed top, the same check finds no
-marker. Sign-off's routing check and DRC pass on the same layout.
+The routed-layout check's slack is the flow's own, on its corner copies of the extraction.
 
 Physical scripts
 ----------------
@@ -562,7 +562,7 @@ when the script fails on that target. ``make sta`` runs them on the design, and 
 signoff`` after the sign-off command. None of them runs in CI, since they need the routed
 parasitics of both levels.
 
-.. list-table:: Physical scripts on the layout of 286d8b5
+.. list-table:: Physical scripts on the release layout, on sign-off's netlists and extraction of each corner
    :header-rows: 1
    :widths: 16 50 18 16
 
@@ -571,33 +571,40 @@ parasitics of both levels.
      - Runs in
      - Result
    * - flat timing
-     - the final netlists and parasitics of both levels linked flat, timed in func and shift
-       at the slow and the fast corner, with no negative setup or hold slack
+     - the final netlists and parasitics of both levels linked flat, one corner a session,
+       timed in func and shift at the slow and the fast corner, with no negative setup or hold
+       slack
      - ``make sta-flat``
-     - setup +0.422 ns, hold +0.053 ns in func, hold +0.022 ns in shift
+     - setup +0.385 ns (func, slow), hold +0.032 ns (func and shift, fast)
    * - skew
-     - measured flat at every corner: skew within each functional clock, and between clk_bf
+     - measured flat at both corners: skew within each functional clock, and between clk_bf
        and each divided clock at every register and macro where they meet, at most 0.6 ns.
-       Insertion of clk_bf, clk_half and clk_qtr at most 5.1 ns. Port arrival of cnv_clk and
-       beam_clk between the mean clock arrival at cnv_in or beam_out and 2.0 ns after it.
+       Insertion of clk_bf, clk_half and clk_qtr at most 5.1 ns.
      - ``make sta-skew``
-     - skew 0.502 ns, insertion 2.856 ns, cnv_clk +0.75 to +1.10 ns, beam_clk +1.44 to
-       +1.88 ns (slow corner)
+     - skew 0.378 ns (slow) and 0.194 ns (fast), insertion 2.854 ns (slow)
+   * - interface windows
+     - the beam outputs at their pins settle at least 6.7 ns before the rising edge of
+       beam_clk at its pin and change no earlier than that edge; cnv_in accepts the converter's
+       data from 1.5 ns or earlier to 10.5 ns or later after the rising edge of cnv_clk at its
+       pin
+     - ``make sta-windows``
+     - framer 9.547 ns before and 2.924 ns after (slow), converter from −1.563 ns to
+       +23.816 ns (slow), and wider at the fast corner
    * - hold-buffer share
      - area of the cells added by hold repair, under 2% of the cell area of each level
      - ``make sta-hold``
-     - 0.139% (partition), 1.093% (top)
+     - 0.140% (partition), 1.756% (top)
    * - L area and utilization
      - area of the L, macros included, under 7 mm². Starting utilization of the partition
        62%, as cell and RAM area over the core on the synthesized netlist before scan.
      - ``make sta-area``
      - 6.898 mm², 61.79%
    * - crossing report
-     - every path group between clk_bf, clk_half and clk_qtr at both corners, with its worst
-       setup and hold slack and its launch-to-capture skew, and each multicycle path with
-       its qualifying enable
+     - every path group between clk_bf, clk_half and clk_qtr at both corners, with the worst
+       setup and hold slack of its register paths and their launch-to-capture skew, port
+       paths apart, and each multicycle path with its qualifying enable
      - ``make sta-crossings``
-     - every group has positive slack, worst hold +0.053 ns (clk_bf to clk_qtr, fast)
+     - every group has positive slack, worst hold +0.032 ns (clk_qtr to clk_bf, fast)
    * - synthesis report
      - cells without buffers, flip-flops, cell area and RAM area of each level, for the
        choice of E and the area budget

@@ -65,3 +65,33 @@ Runs
      - 0 (sign-off's DRC); 194 markers of the router's own check where the notch pins abut the
        notch obstruction
      - L 6.898 mm²
+   * - first clean run (closure.rst)
+     - 8e14a04
+     - both
+     - partition SIGNOFF PASS, stopped in the top's run
+     - not recorded
+     - 0
+     - not recorded
+     - none
+     - not run at the top
+     - top hold buffers 2.11%, over the 2% target
+   * - second clean run (closure.rst)
+     - 81729e7
+     - both
+     - partition SIGNOFF PASS; top failed routing (a Via4 at the notch edge), stopped
+     - +0.258 (partition, sign-off)
+     - 0
+     - +0.030 (partition, sign-off)
+     - none
+     - 1 in sign-off's routing check at the top
+     - top hold buffers 1.77%
+   * - release run (closure.rst)
+     - 81729e7 (partition), 1c28348 (top)
+     - both
+     - GDS, whole sign-off runs: SIGNOFF PASS at both levels
+     - +0.258 (partition), +0.593 (top), +0.385 (flat, func slow)
+     - 0
+     - +0.030 (partition), +0.043 (top), +0.032 (flat, fast)
+     - none
+     - 0 (sign-off's DRC and the router's check)
+     - L 6.898 mm², hold buffers 0.140% and 1.756%
