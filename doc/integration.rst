@@ -453,7 +453,7 @@ partition the Metal5 straps reach the RAMs' VDD!, VDDARRAY! and VSS! pins. The b
 signals on Metal1 to TopMetal1 and keeps TopMetal2 for its straps, so chip wires do not cross
 it.
 
-.. list-table:: Static drop per rail and power, as a share of the supply (release run, typical corner, func)
+.. list-table:: Static drop, worst of VDD and VSS, as a share of the supply (release run, typical corner, func)
    :header-rows: 1
    :widths: 40 15 45
 
@@ -462,7 +462,7 @@ it.
      - Measured
    * - inside each partition
      - 2.0%
-     - 0.115% of 1.2 V, worst of VDD and VSS
+     - 0.115%
    * - top, from its supply pins to the partitions' pins
      - 1.0%
      - 0.141%
