@@ -60,7 +60,9 @@ stopped. A quick run of single checks on the mended top then found the antenna f
 top's fixes went into commits 762e3d3 to 1c28348. The checkout of 81729e7, brought to 1c28348,
 rebuilt both levels: the partition's GDS came out byte for byte the same (sha256 8a925ffb…), so
 its passing run stands, and the top was signed off on it with the remaining steps of ``make
-signoff``, the sign-off of the top and then the project's scripts.
+signoff``, the sign-off of the top and then the project's scripts. CI on a clean checkout of
+commit 99c4f29, after the records, rebuilt both GDS with the same sha256 (8a925ffb… and
+dcf00421…) in 17 minutes.
 
 .. code-block:: text
 
