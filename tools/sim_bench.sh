@@ -27,16 +27,16 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
   echo "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
   echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
-  python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))'
+  python3 -c 'import json, os; d = json.load(open(os.environ.get("BENCH_DESIGN", "design.json"))); print("\n".join(d["files"] + d["bench"]["files"]))'
 } > "$work/files.f"
 
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+period=$(python3 -c 'import json, os; print(json.load(open(os.environ.get("BENCH_DESIGN", "design.json")))["clocks"][0]["period_ns"])')
+mapfile -t runs < <(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ.get("BENCH_DESIGN", "design.json")))["bench"]["plusargs"]))')
 
 passed=0
 failed=0
 for plusargs in "${runs[@]}"; do
-  name=$(echo "$plusargs" | sed -e 's/^+//' -e 's/ +/,/g')
+  name=$(echo "$plusargs" | sed -e 's/^+//' -e 's/ +/,/g' -e 's|=[^,]*/|=|g')
   if [ $# -gt 0 ]; then
     wanted=0
     for pick in "$@"; do [[ "$plusargs" == *"test=$pick"* ]] && wanted=1; done

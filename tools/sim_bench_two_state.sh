@@ -23,12 +23,13 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
   echo "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
   echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
-  python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))'
+  python3 -c 'import json, os; d = json.load(open(os.environ.get("BENCH_DESIGN", "design.json"))); print("\n".join(d["files"] + d["bench"]["files"]))'
 } > "$work/files.f"
 
 mapfile -t settings < <(python3 - <<'EOF'
 import json
-design = json.load(open("design.json"))
+import os
+design = json.load(open(os.environ.get("BENCH_DESIGN", "design.json")))
 bench = design["bench"]
 print(design["clocks"][0]["period_ns"])
 print(bench.get("seconds", 40))
@@ -64,7 +65,7 @@ fi
 results=$logs/results.txt
 : > "$results"
 for plusargs in "${selected[@]}"; do
-  name=$(echo "$plusargs" | sed -e 's/^+//' -e 's/ +/,/g')
+  name=$(echo "$plusargs" | sed -e 's/^+//' -e 's/ +/,/g' -e 's|=[^,]*/|=|g')
   log="$logs/$name.log"
   start=$(date +%s%N)
   # shellcheck disable=SC2086
