@@ -1,18 +1,21 @@
 Benchwork-DBF design review
 ===========================
 
-The plan of Benchwork-DBF was reviewed against the requirements before design work started.
-Every row below is a fault shown on a concrete case that was worked through the plan, in
-ordinary operation, at a limit, across a reset or a mode change, or against one of its budgets.
-The specification and the interface specification carry the fix of every row, and no
+The plan of Benchwork-DBF was reviewed against the requirements before design work started. Every
+row below is a fault shown on a concrete case that was worked through the plan, in ordinary
+operation, at a limit, across a reset or a mode change, or against one of its budgets. The
+specification and the interface specification carry the fix of every row up to R24, and no
 requirement was relaxed. Rows R1 to R12 come from the first review of the plan. Rows R13 to R17
 come from a second reading of the same plan against the same requirements. Rows R18 to R22 come
 from a reading of the first signed-off layout, its constraints and its run records against the
-requirements, and R18 changed the architecture of the forwarded clocks. A later change to the
-architecture is reviewed in the same way and adds its rows to this table.
+requirements, and R18 changed the architecture of the forwarded clocks. Rows R23 to R28 come from
+the review of release 1.1, which adds WEIGHT_ERR by a functional ECO on the signed-off layout of
+release 1.0. The ECO stage and its sign-off configuration carry the fixes of R25 to R28. A later
+change to the architecture is reviewed in the same way and adds its rows to this table.
 
 A high fault breaks the function or a limit in normal operation. A medium fault appears only at
 a limit, after a reset or in scan, or it costs accuracy or margin that the plan had not counted.
+A low fault only keeps a check from reading its inputs.
 
 Findings
 --------
@@ -276,6 +279,70 @@ are those of the reference model's self-test. The verification plan describes bo
        and the flow writes its own corner copies for its last reports and the timing views.
      - ``make sta`` after the sign-off runs
      - passes, every clock figure given at both corners (release run)
+
+   * - R23
+     - The first plan of release 1.1 flagged the beam output's sat16. At E = 3 it never acts.
+       A contribution stays below 7,800, a partial of three below 23,400 (24,576 even with
+       every contribution at its 14-bit limit), and the beam is (sum of the four partials +
+       2) >>> 2, never larger than the largest partial. That flag would always read zero, no
+       bench run could set it, and every mutant of its set path would survive. The limit that
+       a large calibration gain and taper do reach is sat12 of wI and wQ in steer.
+     - high
+     - WEIGHT_ERR (STATUS[23:20]) reports sat12 of wI or wQ in steer, for each beam and job
+       (Complex weight and sums, Steering engine, interface specification Register map).
+     - range run with its WEIGHT_ERR case (a gain and taper that make sat12 act, STATUS read
+       and cleared over APB), every case against the model
+     - planned (ECO run)
+   * - R24
+     - The plan set the new flag exactly once per job and also said that it is reported like
+       RANGE_ERR. RANGE_ERR's set pulse is a clk_half register that regs ORs into the sticky
+       bit at every clk_bf edge, so it acts at two clk_bf edges, and a W1C write served at the
+       second edge leaves the flag set. The two statements disagree, and no flag's window
+       against a W1C write was specified.
+     - medium
+     - WEIGHT_ERR uses the same set pulse and sticky bit as RANGE_ERR. The interface
+       specification gives the window once for RANGE_ERR, DWELL_ERR, PHASE_ERR and
+       WEIGHT_ERR, edge by edge (interface specification, Register map and Requests on one
+       resource).
+     - range run, a W1C write of STATUS served at each clk_bf edge around a set pulse
+     - planned (ECO run)
+   * - R25
+     - New clk_half flops stitched next to their clk_bf fan-in would add two changes of clock
+       tree to a chain with no lockup latch. A lockup latch inserted in the ECO's session
+       would also take the name scan_lockup_1, which release 1.0 already uses.
+     - medium
+     - Each new flop joins a stretch of a chain on its own clock tree, the clk_half flops among
+       steer's clk_half flops and the clk_bf flops among regs' clk_bf flops. The ECO adds no
+       change of clock tree and no lockup latch, and its run gives the new chain lengths.
+     - scan shift simulation through every chain and the floorplan-rules chain check, on the
+       ECO's top
+     - planned (ECO run)
+   * - R26
+     - The bench holds twelve runs, the most that sign-off allows. A thirteenth run for the
+       new flag would fail sign-off's design check, and with it every CI landing.
+     - medium
+     - The WEIGHT_ERR case runs inside the range run, and the bench keeps its twelve runs.
+     - sign-off's design and bench checks of the ECO configuration
+       (``signoff/dbf_top_eco.toml``)
+     - planned (ECO run)
+   * - R27
+     - The incremental route and hold repair also reroute neighbouring nets and clock trunks,
+       and a start cell that is resized is moved. A bound on rerouted nets taken from the
+       touched nets alone, with cells_moved at 0, would therefore fail.
+     - medium
+     - Every start cell is locked, and only the cells that the ECO adds are sized or
+       buffered, so cells_moved stays at 0. The bound on nets_rerouted comes from a trial ECO
+       run.
+     - sign-off's frozen and goals checks of the ECO configuration
+     - planned (ECO run)
+   * - R28
+     - The frozen check reads its start layout in OpenROAD, which cannot read the router's own
+       database, and it refuses a start that is the same file as the checked DEF.
+     - low
+     - The start in the [frozen] table is release 1.0's routed top DEF, and the ECO writes its
+       DEF under a name of its own.
+     - sign-off's frozen check, with release 1.0's routed DEF as start and the ECO's own DEF
+     - planned (ECO run)
 
 Budgets
 -------

@@ -359,8 +359,8 @@ listed reads as zero and ignores writes, with PSLVERR low.
    * - 0x00C
      - STATUS
      - RO, W1C
-     - [3:0] RUNNING (RO), [11:8] RANGE_ERR, [15:12] DWELL_ERR, [19:16] PHASE_ERR, one bit for
-       each beam, sticky, cleared by writing 1
+     - [3:0] RUNNING (RO), [11:8] RANGE_ERR, [15:12] DWELL_ERR, [19:16] PHASE_ERR,
+       [23:20] WEIGHT_ERR, one bit for each beam, sticky, cleared by writing 1
    * - 0x010
      - SAMPLE_COUNT
      - RO
@@ -397,6 +397,36 @@ listed reads as zero and ignores writes, with PSLVERR low.
      - TRAJ_HI
      - RW
      - bits 63:32 of an entry
+
+The four STATUS flags of beam b are set at the end of a job of beam b whose point meets their
+condition (the specification, Steering engine). A write of STATUS clears each flag whose data
+bit is 1 and leaves the others, and rst_n clears them all. WEIGHT_ERR is added in release 1.1,
+and release 1.0 reads zero in bits 23:20.
+
+Flag set and clear window. steer reports a flag with a set pulse one clk_half cycle long,
+launched at the clk_half edge that starts phase 2, and the sticky bit takes the pulse at the two
+clk_bf edges that follow, those that start phase 3 and the next phase 0. A write of STATUS is
+served at the clk_bf edge that ends the cycle in which the core's write strobe (write_strobe) is
+high, which is the one edge at which the core serves the access. With the launching edge counted
+as edge 0, a W1C write of 1 to the flag of the pulsed beam has the outcome below. The rule is the
+same for RANGE_ERR, DWELL_ERR, PHASE_ERR and WEIGHT_ERR, and every flag that a job reports is
+pulsed at the same edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Write served at
+     - Flag of the pulsed beam afterwards
+   * - edge 0 (start of phase 2) or earlier
+     - set, because the write clears the old value and the pulse sets the flag at edge 1
+   * - edge 1 or edge 2 (start of phase 3 or phase 0)
+     - set, because setting wins over clearing
+   * - edge 3 (start of phase 1) or later
+     - clear, because the pulse has ended. The write also clears this report.
+
+Software that writes 1 only to the flags that it has read as set loses no report that it has
+not seen, although two reports of one beam between the read and the write show as one.
 
 Sample index s counts the samples written since rst_n from 0. SAMPLE_COUNT, START_SAMPLE and
 the samples at the beam output use this index.
@@ -491,11 +521,15 @@ Requests on one resource
      - never happens: port A writes on clk_qtr and port B reads on clk_bf, and the read slots
        and D_min keep them apart (the specification, Read slots and the read-after-write rule).
        ram_2p asserts it.
-   * - writes of STATUS and a flag being set in one cycle
-     - the flag is set, because setting wins over clearing.
+   * - write of STATUS that clears RANGE_ERR, DWELL_ERR, PHASE_ERR or WEIGHT_ERR while steer
+       sets the same flag
+     - the flag is set, because setting wins over clearing. The set pulse acts at two clk_bf
+       edges, and the outcome of a write served at each edge is given under Register map (Flag
+       set and clear window).
    * - APB write of a register that the core also changes
-     - only the STATUS flags are both, as above. TRAJ_ADDR advances only as part of a TRAJ_HI
-       access, and every other RW register is written by APB alone.
+     - only the STATUS flags RANGE_ERR, DWELL_ERR, PHASE_ERR and WEIGHT_ERR are both, as
+       above. TRAJ_ADDR advances only as part of a TRAJ_HI access, and every other RW register
+       is written by APB alone.
    * - read of STATUS, SAMPLE_COUNT, START_SAMPLE or POINT while the core changes it
      - the read returns the register as it stands at the one clk_bf edge at which the core
        serves the access, between the access's setup phase and PREADY. All its bits come from

@@ -321,7 +321,10 @@ For element e with weight W = (wI, wQ) and Farrow outputs (yI, yQ):
    beam = sat16((sum over the four partials + 2) >>> 2)   (I and Q each)
 
 sat16 limits to −32768 and 32767. A contribution stays below 7,800 in magnitude, so the 18-bit
-partial cannot overflow for E up to 5, and only the beam sum saturates.
+partial cannot overflow for E up to 5, and only the beam sum can saturate. At E = 3 a partial
+stays below 23,400 and the beam is the mean of four partials, so sat16 never acts. The limit
+that a large gain and taper reach is sat12 of the weights, which WEIGHT_ERR reports (Steering
+engine).
 
 Steering engine
 ---------------
@@ -357,10 +360,26 @@ the effective dwell below. The point sets the beam's flags as follows.
      - Set when, for any element
    * - RANGE_ERR
      - Draw or Dend lies outside [D_min, D_max]
+   * - WEIGHT_ERR
+     - (tI · taper) >>> 7 or (tQ · taper) >>> 7 lies outside [−2048, 2047], so sat12 limits wI
+       or wQ
    * - PHASE_ERR
      - drift exceeds 2^18, a sixteenth of a cycle of carrier phase over the dwell
    * - DWELL_ERR
      - the entry's dwell is below the minimum dwell
+
+Each job finds the flags of its point and reports them for its beam. RANGE_ERR and WEIGHT_ERR are
+kept in job-wide bits, which steer clears at the job's start and sets for every valid element
+that meets the condition. WEIGHT_ERR is taken in the taper stage from the tapered value before
+sat12, wI at the phase-0 edge and wQ at the following phase-2 edge of each valid element. Counted
+in clk_half edges from the phase-2 edge that starts the job, both bits and the short-dwell bit
+are copied to the flag logic at edge 8E + 9, with the job's last word, and the flag logic then
+computes drift bit-serially. At edge 8E + 26, a phase-2 edge, it launches a set pulse one
+clk_half cycle long for each flag that the point sets, on the job's beam only. The pulse may fall
+inside the next job. regs ORs each pulse into the flag's sticky bit in STATUS at every clk_bf
+edge, and setting wins over a write that clears the bit (interface specification, Register map).
+rst_n clears every flag. A job cut short by a disable does not end and reports nothing, and its
+bits are cleared at the next job's start.
 
 The points of a beam run from entry 0 upward. After an entry with LAST set, the beam continues
 with entry 0. A point lasts its dwell in samples, counted only in periods with a sample. A dwell

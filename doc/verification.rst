@@ -257,9 +257,13 @@ partition's two runs pass in its own.
        one sample
      - passes (release run)
    * - range
-     - case range
-     - saturated outputs against the model, RANGE_ERR of each beam
-     - passes (release run)
+     - case range. In release 1.1 the case also holds a point whose calibration gain and taper
+       make sat12 act, and writes of STATUS around the flags' set pulses.
+     - saturated outputs against the model, RANGE_ERR of each beam. In release 1.1 also
+       WEIGHT_ERR of each beam against the model, read and cleared over APB, and a W1C write
+       served at each clk_bf edge from edge 0 to edge 3 of a set pulse, each with the outcome
+       that the interface specification gives (Register map)
+     - passes (release run), the release 1.1 checks planned (ECO run)
    * - dwell
      - case dwell
      - DWELL_ERR, START_SAMPLE and POINT, outputs against the model, which places every commit
