@@ -164,7 +164,8 @@ def check_scan(report, design, macros, config, chains):
 
     def passes(inst):
         master = design["components"].get(inst, {}).get("master", "")
-        return master.startswith(("sg13g2_buf", "sg13g2_inv")) or master == lockup or inst.startswith("scan_out_gate_")
+        return (master.startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate")) or master == lockup
+                or inst.startswith("scan_out_gate_"))
 
     loads = {}
     output = {}
