@@ -35,7 +35,7 @@ SYNTH_SCRIPTS := tools/synth.tcl tools/tools.mk
 
 # project timing scripts on sign-off's netlist, DEF and extraction of each level
 STA_PART_SIGNOFF ?= $(BUILD)/signoff/dbf_part
-STA_TOP_SIGNOFF ?= $(BUILD)/signoff/dbf_top
+STA_TOP_SIGNOFF ?= $(BUILD)/signoff/dbf_top_eco
 include scripts/sta/sta.mk
 
 PART_EQ_NETLIST ?= $(PART_NETLIST)
@@ -112,7 +112,7 @@ ci-signoff:
 	signoff run signoff/dbf_top.toml --only $(CI_TOP_CHECKS) -j 4 --out $(BUILD)/signoff/ci_top
 	signoff run signoff/dbf_part.toml --only $(CI_PART_CHECKS) -j 4 --out $(BUILD)/signoff/ci_part
 
-ci: ci-signoff test reset-four-state synth $(CI_FLOW_TARGETS) check-floorplan-cases equiv-part equiv-top early-part early-top scan-shift ci-scan-cases
+ci: ci-signoff test reset-four-state synth $(CI_FLOW_TARGETS) check-floorplan-cases equiv-part equiv-top early-part early-top scan-shift ci-scan-cases ci-eco
 
 # scan shift through every chain of the routed netlists
 SCAN_PART_NETLIST ?= $(PART_EQ_NETLIST)
@@ -138,18 +138,30 @@ scan-shift-cases: $(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST)
 ci-scan-cases:
 	$(MAKE) scan-shift-cases SCAN_CASES="$(CI_SCAN_CASES)"
 
+# release 1.1, the ECO on the routed top
+include eco/eco.mk
+
 # sign-off of both levels from a clean checkout: the layout, the sign-off command on each level,
 # and the project's own checks and timing scripts
 .PHONY: signoff handoff
-signoff: route-part gds-part views-part route-top gds-top
+signoff: route-part gds-part views-part eco-gds eco-top
+	signoff run signoff/dbf_part.toml -j 8 --record --out $(BUILD)/signoff/dbf_part
+	signoff run signoff/dbf_top_eco.toml -j 8 --record --out $(BUILD)/signoff/dbf_top_eco
+	$(MAKE) -k check-floorplan-eco check-route-eco scan-shift-eco reset-four-state-eco sta-eco
+
+# release 1.0's top, as it was signed off
+.PHONY: signoff-1.0
+signoff-1.0: route-part gds-part views-part route-top gds-top
 	signoff run signoff/dbf_part.toml -j 8 --record --out $(BUILD)/signoff/dbf_part
 	signoff run signoff/dbf_top.toml -j 8 --record --out $(BUILD)/signoff/dbf_top
 	$(MAKE) -k check-floorplan check-route scan-shift reset-four-state sta
 
 # hand-off of both levels: the routed database with its DEF, GDS, LEF, netlist, Liberty and SPEF
 # at each sign-off corner and SDC by mode, the converter block's abstract and pin order, and the
-# crossing report
+# crossing report. Release 1.1 hands over the ECO's top with release 1.0's partition.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_TOP_LAYOUT ?= $(ECO_TOP)/eco
+HANDOFF_TOP_VIEWS ?= $(ECO_VIEWS)
 PART_HANDOFF := $(HANDOFF)/dbf_part
 TOP_HANDOFF := $(HANDOFF)/dbf_top
 HANDOFF_LOGS := $(HANDOFF)/logs
@@ -195,9 +207,9 @@ $(addprefix $(PART_HANDOFF)/dbf_part.,odb def gds v): $(PART_HANDOFF)/dbf_part.%
 	$(handoff_copy)
 $(addprefix $(PART_HANDOFF)/dbf_part,.lef $(HANDOFF_VIEWS)): $(PART_HANDOFF)/dbf_part%: $(PART_VIEWS)/dbf_part%
 	$(handoff_copy)
-$(addprefix $(TOP_HANDOFF)/dbf_top.,odb def gds v): $(TOP_HANDOFF)/dbf_top.%: $(TOP_DIR)/final.%
+$(addprefix $(TOP_HANDOFF)/dbf_top.,odb def gds v): $(TOP_HANDOFF)/dbf_top.%: $(HANDOFF_TOP_LAYOUT).%
 	$(handoff_copy)
-$(addprefix $(TOP_HANDOFF)/dbf_top,.lef $(HANDOFF_VIEWS)): $(TOP_HANDOFF)/dbf_top%: $(TOP_VIEWS)/dbf_top%
+$(addprefix $(TOP_HANDOFF)/dbf_top,.lef $(HANDOFF_VIEWS)): $(TOP_HANDOFF)/dbf_top%: $(HANDOFF_TOP_VIEWS)/dbf_top%
 	$(handoff_copy)
 $(CONVERTER_HANDOFF_FILES): $(HANDOFF)/converter/%: $(TOP_DIR)/%
 	$(handoff_copy)
@@ -207,7 +219,7 @@ $(TOP_HANDOFF)/crossings.rst: runs/crossings.rst
 # Sign-off's own extraction of each corner, taken only when that run judged the DEF as it stands,
 # because a rebuilt layout renames nets and the old parasitics would no longer fit its netlist.
 PART_SIGNOFF ?= $(BUILD)/signoff/dbf_part
-TOP_SIGNOFF ?= $(BUILD)/signoff/dbf_top
+TOP_SIGNOFF ?= $(BUILD)/signoff/dbf_top_eco
 $(PART_HANDOFF)/dbf_part_slow.spef: $(PART_SIGNOFF)/parasitics/$(SLOW_CORNER).spef
 $(PART_HANDOFF)/dbf_part_typ.spef: $(PART_SIGNOFF)/parasitics/$(TYP_CORNER).spef
 $(PART_HANDOFF)/dbf_part_fast.spef: $(PART_SIGNOFF)/parasitics/$(FAST_CORNER).spef
@@ -217,8 +229,8 @@ $(TOP_HANDOFF)/dbf_top_fast.spef: $(TOP_SIGNOFF)/parasitics/$(FAST_CORNER).spef
 $(PART_HANDOFF)/%.spef: $(PART_DIR)/final.def scripts/handoff/signed_layout.py
 	$(PYTHON) scripts/handoff/signed_layout.py --report $(PART_SIGNOFF)/report.json --layout $(PART_DIR)/final.def
 	cp $(filter %.spef,$^) $@
-$(TOP_HANDOFF)/%.spef: $(TOP_DIR)/final.def scripts/handoff/signed_layout.py
-	$(PYTHON) scripts/handoff/signed_layout.py --report $(TOP_SIGNOFF)/report.json --layout $(TOP_DIR)/final.def
+$(TOP_HANDOFF)/%.spef: $(HANDOFF_TOP_LAYOUT).def scripts/handoff/signed_layout.py
+	$(PYTHON) scripts/handoff/signed_layout.py --report $(TOP_SIGNOFF)/report.json --layout $(HANDOFF_TOP_LAYOUT).def
 	cp $(filter %.spef,$^) $@
 $(BUILD)/signoff/%.spef:
 	@echo "$@ is missing: sign-off writes it (make signoff)"; exit 1
