@@ -46,7 +46,9 @@ foreach line $plan {
   lassign $line _ name master_name x y pins
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} { error "no cell $master_name in the libraries" }
-  set inst [odb::dbInst_create $block $master $name]
+  # The database keeps brackets in a name escaped, as the netlist reader stores them, so that the
+  # DEF and the extraction name a new register as they name its neighbours.
+  set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
   foreach {pin net_name} $pins {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} { error "$name/$pin: no net $net_name" }
