@@ -10,7 +10,7 @@ come from a second reading of the same plan against the same requirements. Rows 
 from a reading of the first signed-off layout, its constraints and its run records against the
 requirements, and R18 changed the architecture of the forwarded clocks. Rows R23 to R28 come from
 the review of release 1.1, which adds WEIGHT_ERR by a functional ECO on the signed-off layout of
-release 1.0. The ECO stage and its sign-off configuration carry the fixes of R25 to R28. A later
+release 1.0. The ECO stage and its sign-off configuration carry the fixes of R25 to R28, and the release run of release 1.1 (runs/eco.rst) covers R23 to R28. A later
 change to the architecture is reviewed in the same way and adds its rows to this table.
 
 A high fault breaks the function or a limit in normal operation. A medium fault appears only at
@@ -292,7 +292,8 @@ are those of the reference model's self-test. The verification plan describes bo
        (Complex weight and sums, Steering engine, interface specification Register map).
      - range run with its WEIGHT_ERR case (a gain and taper that make sat12 act, STATUS read
        and cleared over APB), every case against the model
-     - planned (ECO run)
+     - passes: the range run's WEIGHT_ERR case, every STATUS read against the model (release 1.1
+       run)
    * - R24
      - The plan set the new flag exactly once per job and also said that it is reported like
        RANGE_ERR. RANGE_ERR's set pulse is a clk_half register that regs ORs into the sticky
@@ -305,7 +306,8 @@ are those of the reference model's self-test. The verification plan describes bo
        WEIGHT_ERR, edge by edge (interface specification, Register map and Requests on one
        resource).
      - range run, a W1C write of STATUS served at each clk_bf edge around a set pulse
-     - planned (ECO run)
+     - passes: W1C writes served at edges 0 to 3 of a set pulse, each with the stated outcome
+       (release 1.1 run)
    * - R25
      - New clk_half flops stitched next to their clk_bf fan-in would add two changes of clock
        tree to a chain with no lockup latch. A lockup latch inserted in the ECO's session
@@ -316,7 +318,8 @@ are those of the reference model's self-test. The verification plan describes bo
        change of clock tree and no lockup latch, and its run gives the new chain lengths.
      - scan shift simulation through every chain and the floorplan-rules chain check, on the
        ECO's top
-     - planned (ECO run)
+     - passes: scan shift through all 20 chains, top chains 724 to 725 with no new lockup latch,
+       floorplan-rules chain check (release 1.1 run)
    * - R26
      - The bench holds twelve runs, the most that sign-off allows. A thirteenth run for the
        new flag would fail sign-off's design check, and with it every CI landing.
@@ -324,7 +327,8 @@ are those of the reference model's self-test. The verification plan describes bo
      - The WEIGHT_ERR case runs inside the range run, and the bench keeps its twelve runs.
      - sign-off's design and bench checks of the ECO configuration
        (``signoff/dbf_top_eco.toml``)
-     - planned (ECO run)
+     - passes: twelve bench runs, sign-off's design and bench checks of signoff/dbf_top_eco.toml
+       (release 1.1 run)
    * - R27
      - The incremental route and hold repair also reroute neighbouring nets and clock trunks,
        and a start cell that is resized is moved. A bound on rerouted nets taken from the
@@ -334,7 +338,7 @@ are those of the reference model's self-test. The verification plan describes bo
        buffered, so cells_moved stays at 0. The bound on nets_rerouted comes from a trial ECO
        run.
      - sign-off's frozen and goals checks of the ECO configuration
-     - planned (ECO run)
+     - passes: no cell moved, 68 cells added of 85, 242 nets rerouted of 302 (release 1.1 run)
    * - R28
      - The frozen check reads its start layout in OpenROAD, which cannot read the router's own
        database, and it refuses a start that is the same file as the checked DEF.
@@ -342,7 +346,7 @@ are those of the reference model's self-test. The verification plan describes bo
      - The start in the [frozen] table is release 1.0's routed top DEF, and the ECO writes its
        DEF under a name of its own.
      - sign-off's frozen check, with release 1.0's routed DEF as start and the ECO's own DEF
-     - planned (ECO run)
+     - passes: sign-off's frozen check, five items (release 1.1 run)
 
 Budgets
 -------

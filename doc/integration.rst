@@ -6,9 +6,12 @@ converter block in the south-west corner of the tile chip. At E = 3 it takes 12 
 from the converter block across the two inner edges of the notch, sends four beams from its east
 edge across the die to the link framer, and has its clock, reset and APB pins on the north edge.
 The four partitions inside are one hardened block placed four times, and the chip sees only the
-top's pins. Every figure in these notes comes from the release run, ``make signoff`` on a clean
-checkout, with the partition signed off at commit 81729e7 and the top at commit 1c28348 on the
-same partition layout, and from the project's scripts on that run's output (runs/closure.rst).
+top's pins. Every figure in these notes comes from the release run of release 1.0, ``make
+signoff`` on a clean checkout, with the partition signed off at commit 81729e7 and the top at
+commit 1c28348 on the same partition layout, and from the project's scripts on that run's output
+(runs/closure.rst), except where release 1.1 is named. Release 1.1 adds STATUS.WEIGHT_ERR as an
+ECO on release 1.0's top (runs/eco.rst). It changes no pin, clock, mode, reset or constraint, and
+the partition is release 1.0's. Its scan chains and hand-off set are given below.
 
 Outline and pins
 ----------------
@@ -377,19 +380,19 @@ Scan
      - Lockup latches
    * - 0
      - the 91 pclk registers, then clk_bf registers
-     - 722
+     - 724
      - 1
    * - 1
      - clk_bf registers
-     - 722
+     - 724
      - 0
    * - 2
      - clk_bf registers, then clk_half registers
-     - 722
+     - 725
      - 1
    * - 3
      - clk_half registers, then the clk_qtr registers
-     - 722
+     - 725
      - 1
    * - 4 + 4p + k, k = 0 to 2
      - chain k of partition p, clk_bf registers
@@ -407,12 +410,16 @@ that tree until its clock falls, so the link stands any skew between the two tre
 shift period, 20 ns. The latches carry no data in func. The beam_clk register, which takes the
 inverted clk_bf, is the one register of the block outside the chains.
 
-The chains are stitched by location after global placement. The figures above are those of the
-release run, 22,836 flops in all, and a pattern set must take the order from the stitched netlist
-that is handed over. The longest chain takes 1,247 scan_clk cycles to load, where the top's four
-chains need only 722; the partition's four scan ports bound it. The scan shift simulation (``make
-scan-shift``) shifts patterns through every chain of both routed netlists of the release run, in
-four states from unknown registers, and passes.
+The chains are stitched by location after global placement. The figures above are those of
+release 1.1, 22,846 flops in all, and a pattern set must take the order from the stitched netlist
+that is handed over. Release 1.0's top chains held 722 flops each. Release 1.1's ECO put each of
+its ten flops into a chain just ahead of a flop on the same clock leaf: the four WEIGHT_ERR flops
+of regs into chains 0 and 1 among clk_bf registers, and steer's six clk_half flops into chains 2
+and 3 among clk_half registers, so no chain gained a change of clock tree or a lockup latch. The
+longest chain takes 1,247 scan_clk cycles to load, where the top's four chains need only 725; the
+partition's four scan ports bound it. The scan shift simulation (``make scan-shift-eco``) shifts
+patterns through every chain of the ECO's top and the partition, in four states from unknown
+registers, and passes.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -545,7 +552,10 @@ Hand-off views
 
 ``make handoff`` copies the views of both levels into ``build/handoff``, with the converter
 block's abstract and pin order in ``build/handoff/converter``, and reads every hand-off SDC back
-in a fresh timing session. runs/handoff.rst records that run.
+in a fresh timing session. For release 1.1 the top's layout, netlist, views and SPEF are those of
+the ECO's top, written from its own routed database and sign-off run, and the partition's are
+release 1.0's. The constraints are the same for both releases. runs/handoff.rst records the run of
+release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -581,8 +591,10 @@ corner are written from them, so the partition's views that the top was built an
 with carry the corner's wire capacitance. The top's Liberty views contain the partitions through
 their Liberty views.
 
-``make signoff`` builds both levels through GDS and the partition's views, runs the sign-off
-command on each level, and then runs the floorplan and routed-layout checks, the scan shift, the
-four-state reset check and the project's timing scripts. The top's LVS and DRC take each partition
-as a black box that its own passing run covers, so the partition runs first. runs/closure.rst
-records the release run.
+``make signoff`` builds both levels through GDS and the partition's views, and release 1.1's ECO
+on the routed top, runs the sign-off command on the partition and on the ECO's top, and then runs
+the floorplan and routed-layout checks, the scan shift, the four-state reset check and the
+project's timing scripts on release 1.1. The top's LVS and DRC take each partition as a black box
+that its own passing run covers, so the partition runs first. ``make signoff-1.0`` does the same
+with release 1.0's top. runs/closure.rst records release 1.0's run and runs/eco.rst release
+1.1's.

@@ -263,7 +263,7 @@ partition's two runs pass in its own.
        WEIGHT_ERR of each beam against the model, read and cleared over APB, and a W1C write
        served at each clk_bf edge from edge 0 to edge 3 of a set pulse, each with the outcome
        that the interface specification gives (Register map)
-     - passes (release run), the release 1.1 checks planned (ECO run)
+     - passes (release run), and with the release 1.1 checks on the patched RTL (release 1.1 run)
    * - dwell
      - case dwell
      - DWELL_ERR, START_SAMPLE and POINT, outputs against the model, which places every commit

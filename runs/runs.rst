@@ -95,3 +95,55 @@ Runs
      - none
      - 0 (sign-off's DRC and the router's check)
      - L 6.898 mm², hold buffers 0.140% and 1.756%
+   * - ECO trial 1 (eco.rst)
+     - working tree before 9b445fd
+     - dbf_top, ECO
+     - ECO routed, the flow's report
+     - +0.07 (flow, u_regs.access_rdata[22])
+     - 0
+     - +0.04 (flow)
+     - none
+     - 0 (router's check)
+     - 86 cells added
+   * - ECO trial 2 (eco.rst)
+     - working tree before 9b445fd
+     - dbf_top, ECO
+     - ECO routed, the flow's report
+     - +0.34 (flow)
+     - 0
+     - +0.04 (flow)
+     - none
+     - 0 (router's check)
+     - 90 cells added
+   * - ECO trial 3 (eco.rst)
+     - 9b445fd
+     - dbf_top, ECO
+     - ECO routed; sign-off's slack, clocks, electrical, frozen, equivalence, placement, routing
+       and antenna checks alone
+     - +0.53 (flow), +0.588 (sign-off)
+     - 0
+     - +0.04 (flow), +0.043 (sign-off)
+     - none
+     - 0 (router's check, sign-off's routing check)
+     - 68 cells added, 242 nets rerouted, no cell moved
+   * - first release 1.1 run (eco.rst)
+     - e2600c9
+     - both
+     - partition SIGNOFF PASS; the ECO's top failed parasitics, power and IR drop (names of the
+       new registers), stopped
+     - +0.258 (partition, sign-off)
+     - 0
+     - +0.030 (partition, sign-off)
+     - none
+     - not run at the top
+     - 68 cells added
+   * - release 1.1 run (eco.rst)
+     - eb8c742
+     - both
+     - GDS, whole sign-off runs: SIGNOFF PASS on dbf_part and on the ECO's top dbf_top_eco
+     - +0.258 (partition), +0.588 (top), +0.385 (flat, func slow)
+     - 0
+     - +0.030 (partition), +0.043 (top), +0.032 (flat, fast)
+     - none
+     - 0 (sign-off's DRC and the router's check)
+     - L 6.898 mm², hold buffers 0.140% and 1.751%, 68 cells added
