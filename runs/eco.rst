@@ -168,6 +168,15 @@ The mutants are drawn anew over the patched RTL. None of release 1.1's survivors
 logic: they are registers of the partition without a reset and one element select of part_ctrl,
 as in release 1.0.
 
+``make handoff`` in the same checkout then built release 1.1's set, the ECO's top with release
+1.0's partition. Every hand-off SDC of both levels read back in a fresh session at each corner
+with no warning, the same constraints as its source and no check_setup finding outside the listed
+set (48 PASS lines), and the hand-off slack of the ECO's top in func was +0.591 / +0.226 ns at the
+slow corner and +2.399 / +0.055 ns at the fast corner (setup / hold). CI on a clean checkout of
+eb8c742, with the ECO, its equivalence, its floorplan-rules and scan checks and sign-off's lock,
+design, bench, mutants and coverage checks of the ECO's configuration added, passed in 28 minutes
+while the release run shared the machine.
+
 Noticed and left open. clk_bf's skew rose from 0.378 to 0.452 ns at the slow corner, inside the
 0.6 ns target. Two clk_bf leaves each took a WEIGHT_ERR flop that its logic placed far from the
 leaf's buffer, and the arrival at the other sinks of those leaves (traj_held of regs) rose by up
