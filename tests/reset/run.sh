@@ -6,6 +6,7 @@ cd "$(dirname "$0")/../.."
 work=${RESET_BUILD:-build/reset}
 design=${RESET_DESIGN:-design.json}
 simulate=${RESET_SIM:-tools/reset_sim.sh}
+bench=${RESET_BENCH:-tests/reset/tb_reset.sv}
 log=$work/reset.log
 mkdir -p "$work"
 
@@ -22,7 +23,7 @@ sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
   echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
   python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design"
-  echo "tests/reset/tb_reset.sv"
+  echo "$bench"
 } > "$work/files.f"
 
 start=$(date +%s%N)
