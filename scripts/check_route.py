@@ -41,6 +41,21 @@ def read_pending(path):
     return keys
 
 
+def read_markers(path):
+    """The router's markers as (type, sources, box) records, one per marker."""
+    markers = []
+    record = []
+    with open(path) as report:
+        for line in report:
+            if line.startswith("violation type") and record:
+                markers.append(tuple(record))
+                record = []
+            record.append(line.strip())
+    if record:
+        markers.append(tuple(record))
+    return markers
+
+
 def excused(design, excuse, pending):
     return any(fnmatch.fnmatchcase(excuse.format(design=design), key) for key in pending)
 
@@ -50,9 +65,21 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--drc", help="the router's markers behind the report's router_drc")
+    parser.add_argument("--drc-baseline", help="markers of the start layout, read the same way, left out")
     args = parser.parse_args()
     values = read_report(args.report)
     pending = read_pending(args.pending)
+    if bool(args.drc) != bool(args.drc_baseline):
+        sys.exit("FAIL router_drc: --drc and --drc-baseline go together")
+    if args.drc:
+        markers = read_markers(args.drc)
+        if len(markers) != values.get("router_drc"):
+            sys.exit(f"FAIL router_drc: {args.drc} has {len(markers)} markers, the report {values.get('router_drc')}")
+        baseline = set(read_markers(args.drc_baseline))
+        values["router_drc"] = len([marker for marker in markers if marker not in baseline])
+        print(f"note router_drc: {len(markers)} markers, of which {len(markers) - values['router_drc']:g} "
+              f"are in the start layout's {len(baseline)}")
 
     failed = False
     for check, keys, excuse in RULES:
