@@ -34,8 +34,8 @@ TIE_LOADS = 8
 PORT_TIE_DISTANCE = 20.0
 NEAREST_REGISTERS = 8
 TREE_SHARE = 2
-REVISION = 0x02
 REVISION_BITS = 8
+USED_SPARES_SHOWN = 3
 
 
 class Report:
@@ -46,6 +46,57 @@ class Report:
         print(f"{'ok  ' if passed else 'FAIL'} {rule}: {detail}")
         if not passed:
             self.failed += 1
+
+    def state(self, rule, detail):
+        print(f"note {rule}: {detail}")
+
+
+def read_revision(path):
+    """REVISION localparam of regs.sv, from the file or the RTL folder that holds it."""
+    path = Path(path)
+    if path.is_dir():
+        path = path / "regs.sv"
+    if not path.is_file():
+        sys.exit(f"no regs.sv at {path}, so the revision is unknown")
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", path.read_text(), flags=re.S)
+    match = re.search(r"\blocalparam\b[^;=]*\bREVISION\s*=\s*(?:(\d+)?'([hHdDbBoO]))?([0-9a-fA-F_]+)\s*;", text)
+    if not match:
+        sys.exit(f"{path} sets no REVISION localparam")
+    base = {"h": 16, "d": 10, "b": 2, "o": 8}[(match.group(2) or "d").lower()]
+    shown = os.path.relpath(path)
+    return int(match.group(3).replace("_", ""), base), shown if not shown.startswith("..") else str(path)
+
+
+def read_ties(text):
+    """Tied inputs of a used spare, '-' or a comma list of PIN=0 and PIN=1, as {pin: 'lo' or 'hi'}."""
+    ties = {}
+    for item in ([] if text.strip() == "-" else text.split(",")):
+        match = re.fullmatch(r"\s*(\w+)\s*=\s*([01])\s*", item)
+        if not match or match.group(1) in ties:
+            return None
+        ties[match.group(1)] = "hi" if match.group(2) == "1" else "lo"
+    return ties
+
+
+def read_used_spares(path):
+    """Entries of the ECO's list of used spares, in order, and the faults of its format."""
+    entries, faults = [], []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 4 or not all(field.strip() for field in fields[:3]):
+            faults.append(f"line {number} of {path} has {len(fields)} tab-separated fields, not cell, type, "
+                          "tied inputs and use")
+            continue
+        cell, kind, tied = (field.strip() for field in fields[:3])
+        ties = read_ties(tied)
+        if ties is None:
+            faults.append(f"line {number} of {path} gives the tied inputs '{tied}', not '-' or PIN=0 and PIN=1 "
+                          "once each")
+            continue
+        entries.append({"cell": cell, "type": kind, "ties": ties, "where": f"line {number}"})
+    return entries, faults
 
 
 def read_config(path):
@@ -555,12 +606,26 @@ def check_spare_groups(report, design, macros, level, row_height):
     return groups
 
 
+def functional_cells(design, macros):
+    return [name for name, c in design["components"].items()
+            if not name.startswith("spare_") and c["x"] is not None
+            and c["master"] in macros and not macros[c["master"]]["block"]
+            and not c["master"].startswith(("sg13g2_fill", "sg13g2_decap"))]
+
+
+def nearest_distances(cells, points):
+    nearest = numpy.empty(len(cells))
+    for first in range(0, len(cells), 4096):
+        block = cells[first:first + 4096]
+        distance = (numpy.abs(block[:, None, 0] - points[None, :, 0])
+                    + numpy.abs(block[:, None, 1] - points[None, :, 1]))
+        nearest[first:first + 4096] = distance.min(axis=1)
+    return nearest
+
+
 def check_spare_reach(report, design, macros, groups, limit, label):
     """Manhattan distance, centre to centre, from every functional cell to the nearest spare of each type."""
-    functional = [name for name, c in design["components"].items()
-                  if not name.startswith("spare_") and c["x"] is not None
-                  and c["master"] in macros and not macros[c["master"]]["block"]
-                  and not c["master"].startswith(("sg13g2_fill", "sg13g2_decap"))]
+    functional = functional_cells(design, macros)
     if not functional:
         report.check("spare reach", False, f"{label} layout has no functional cell")
         return
@@ -572,19 +637,49 @@ def check_spare_reach(report, design, macros, groups, limit, label):
         if not placed:
             report.check("spare reach", False, f"{label} layout has no placed {kind} spare")
             continue
-        points = numpy.array(placed)
-        nearest = numpy.empty(len(cells))
-        for first in range(0, len(cells), 4096):
-            block = cells[first:first + 4096]
-            distance = (numpy.abs(block[:, None, 0] - points[None, :, 0])
-                        + numpy.abs(block[:, None, 1] - points[None, :, 1]))
-            nearest[first:first + 4096] = distance.min(axis=1)
+        nearest = nearest_distances(cells, numpy.array(placed))
         worst = int(nearest.argmax())
         far = int((nearest > limit).sum())
         report.check("spare reach", far == 0,
                      f"{label}, {kind} within {nearest[worst]:.1f} um of all {len(cells)} functional cells "
                      f"(worst {functional[worst]}), limit {limit:g} um"
                      + (f", {far} beyond it" if far else ""))
+
+
+def state_unused_reach(report, design, macros, groups, used, limit):
+    """Reach of the spares that a change left unused, by type, with the used spares that thinned each type."""
+    functional = functional_cells(design, macros)
+    cells = numpy.array([center(design["components"][name], macros) for name in functional])
+    for kind in SPARE_MIX:
+        names = sorted(name for cells_of in groups.values() for (cell_kind, _), name in cells_of.items()
+                       if cell_kind == kind and design["components"][name]["x"] is not None)
+        free = [name for name in names if name not in used]
+        taken = [name for name in names if name in used]
+        if not free or not len(cells):
+            report.check("spare reach", False, f"no unused {kind} spare is left")
+            continue
+        nearest = nearest_distances(cells, numpy.array([center(design["components"][name], macros)
+                                                        for name in free]))
+        worst = int(nearest.argmax())
+        wx, wy = cells[worst]
+        detail = (f"{kind} within {nearest[worst]:.1f} um of all {len(cells)} functional cells, "
+                  f"over {len(free)} unused of {len(names)} (worst {functional[worst]} at {wx:.1f} {wy:.1f})")
+        beyond = nearest > limit
+        if beyond.any():
+            x0, y0 = cells[beyond].min(axis=0)
+            x1, y1 = cells[beyond].max(axis=0)
+            detail += (f"; {int(beyond.sum())} cells beyond {limit:g} um, in x {x0:.1f} to {x1:.1f} and "
+                       f"y {y0:.1f} to {y1:.1f} um")
+            reasons = sorted((abs(x - wx) + abs(y - wy), name) for name in taken
+                             for x, y in [center(design["components"][name], macros)])
+            if reasons:
+                detail += (f", because the change uses the {kind} spares nearest to the worst cell: "
+                           + ", ".join(f"{name} ({distance:.1f} um)" for distance, name in reasons[:USED_SPARES_SHOWN]))
+            else:
+                detail += f", although no {kind} spare is used"
+        elif taken:
+            detail += f", {len(taken)} used"
+        report.state("unused spare reach", detail)
 
 
 def check_spare_keepouts(report, design, macros, groups, blocks, halo_x, halo_y, row_height):
@@ -618,7 +713,7 @@ def check_spare_keepouts(report, design, macros, groups, blocks, halo_x, halo_y,
                  + (f", such as {faults[0]}" if faults else ""))
 
 
-def check_spare_ties(report, design, macros, groups, pin_net, drivers, loads):
+def check_spare_ties(report, design, macros, groups, pin_net, drivers, loads, used):
     faults, tied, outputs = [], 0, 0
     sizes = []
     for group, cells in sorted(groups.items()):
@@ -642,7 +737,7 @@ def check_spare_ties(report, design, macros, groups, pin_net, drivers, loads):
             if strangers:
                 faults.append(f"{net} reaches {strangers[0]}, outside {group}")
         for (kind, _), name in sorted(cells.items()):
-            if kind not in SPARE_TIES:
+            if kind not in SPARE_TIES or name in used:
                 continue
             master = macros.get(design["components"][name]["master"], {})
             for pin, direction in master.get("directions", {}).items():
@@ -658,8 +753,98 @@ def check_spare_ties(report, design, macros, groups, pin_net, drivers, loads):
                         faults.append(f"{name}/{pin} drives {net}")
                     outputs += 1
     report.check("spare ties", groups and not faults,
-                 f"{tied} inputs on tie cells of their own group, {outputs} gate outputs open, "
+                 (f"{len(used)} used spare{'s' if len(used) > 1 else ''} aside, " if used else "")
+                 + f"{tied} inputs on tie cells of their own group, {outputs} gate outputs open, "
                  f"tie nets of {min(sizes, default=0)} to {max(sizes, default=0)} loads, at most {TIE_LOADS}"
+                 + fault_text(faults))
+
+
+def check_used_spares(report, design, macros, groups, entries, list_faults, pin_net, drivers, loads):
+    """Spares that a change wires into its logic: each drives a load, and each input is on a new signal
+    or on a tie net of its own group at the value that the list gives."""
+    group_of = {name: group for group, cells in groups.items() for name in cells.values()}
+    kind_of = {master: kind for kind, (master, _) in SPARE_MIX.items()}
+    tie_nets = {}
+    for name, component in design["components"].items():
+        if component["master"] in TIE_OUTPUTS:
+            pin, value = TIE_OUTPUTS[component["master"]]
+            net = pin_net.get((name, pin))
+            if net is not None:
+                tie_nets[net] = (group_of.get(name), value)
+    bit = {"lo": 0, "hi": 1}
+
+    faults = list(list_faults)
+    if not entries:
+        faults.append("the list names no spare")
+    counts, seen = Counter(), set()
+    for entry in entries:
+        name, kind = entry["cell"], entry["type"]
+        if name in seen:
+            faults.append(f"{name} is listed twice")
+            continue
+        seen.add(name)
+        component = design["components"].get(name)
+        if component is None:
+            faults.append(f"{name} ({entry['where']}) is not in the layout")
+            continue
+        if name not in group_of:
+            faults.append(f"{name} ({entry['where']}) belongs to no spare group of the level")
+            continue
+        if kind_of.get(component["master"]) != kind:
+            faults.append(f"{name} is listed as {kind}, but it is a {component['master']}")
+            continue
+        if kind == "sdfrbpq":
+            faults.append(f"{name} is a spare flop, and no flop or scan link changes in this release")
+            continue
+        if kind not in SPARE_TIES:
+            faults.append(f"{name} is a tie cell, which keeps driving its group's tie net")
+            continue
+        counts[kind] += 1
+
+        group = group_of[name]
+        directions = macros.get(component["master"], {}).get("directions", {})
+        found, wiring = [], []
+        for pin in sorted(set(entry["ties"]) - {pin for pin, way in directions.items() if way == "INPUT"}):
+            found.append(f"the list ties {pin}, which is no input of {component['master']}")
+        for pin, direction in sorted(directions.items()):
+            net = pin_net.get((name, pin))
+            if direction == "OUTPUT":
+                sinks = loads.get(net, []) if net is not None else []
+                sources = drivers.get(net, []) if net is not None else []
+                if not sinks:
+                    found.append(f"output {pin} is open")
+                elif len(sources) != 1:
+                    found.append(f"output {pin} is on {net}, which has {len(sources)} drivers")
+                else:
+                    wiring.insert(0, f"drives {plain_name(net)} ({len(sinks)} load{'s' if len(sinks) > 1 else ''})")
+                continue
+            if direction != "INPUT":
+                continue
+            wanted = entry["ties"].get(pin)
+            if net is None or not drivers.get(net):
+                found.append(f"{pin} is floating")
+                continue
+            if net in tie_nets:
+                owner, value = tie_nets[net]
+                if owner != group:
+                    found.append(f"{pin} is on the tie net {plain_name(net)} of "
+                                 + (f"{owner}, not of its own group {group}" if owner else
+                                    "no spare group"))
+                elif wanted is None:
+                    found.append(f"{pin} is on its group's tie net {net}, but the list takes it as a signal")
+                elif wanted != value:
+                    found.append(f"{pin} is on {net} at {bit[value]}, but the list holds it at {bit[wanted]}")
+                else:
+                    wiring.append(f"{pin} on {net} at {bit[value]}")
+            elif wanted is not None:
+                found.append(f"{pin} is on the signal {plain_name(net)}, but the list holds it at {bit[wanted]}")
+            else:
+                wiring.append(f"{pin} on {plain_name(net)}")
+        report.check("used spares", not found, f"{name} ({kind}) "
+                     + ("; ".join(found) if found else ", ".join(wiring)))
+    report.check("used spares", not faults,
+                 f"{sum(counts.values())} of {len(entries)} listed spares wired as listed: "
+                 + (", ".join(f"{count} {kind}" for kind, count in sorted(counts.items())) or "none")
                  + fault_text(faults))
 
 
@@ -850,13 +1035,16 @@ def pin_point(component, master, shape):
     return component["x"] + x, component["y"] + y
 
 
-def check_revision(report, design, macros, pin_net, loads):
+def check_revision(report, design, macros, pin_net, loads, revision):
+    expected, source = revision
     bits = {}
     for name, component in design["components"].items():
         match = re.fullmatch(r"u_regs\.g_revision\[(\d+)\]\.u_bit\.u_(high|low)", plain_name(name))
         if match:
             bits.setdefault(int(match.group(1)), {})[match.group(2)] = name
     faults, reach = [], 0.0
+    if expected >> REVISION_BITS:
+        faults.append(f"{source} sets a revision of more than {REVISION_BITS} bits")
     for bit in range(REVISION_BITS):
         pair = bits.get(bit, {})
         if set(pair) != {"high", "low"}:
@@ -873,7 +1061,7 @@ def check_revision(report, design, macros, pin_net, loads):
         lx0, ly0, lx1, _ = box_of(low, macros)
         if abs(hy0 - ly0) > 1e-3 or (abs(hx1 - lx0) > 1e-3 and abs(lx1 - hx0) > 1e-3):
             faults.append(f"bit {bit} tie cells do not abut in one row")
-        value = "high" if REVISION >> bit & 1 else "low"
+        value = "high" if expected >> bit & 1 else "low"
         for side in ("high", "low"):
             name = pair[side]
             pin = TIE_OUTPUTS[design["components"][name]["master"]][0]
@@ -887,17 +1075,29 @@ def check_revision(report, design, macros, pin_net, loads):
             if side != value and readers:
                 faults.append(f"bit {bit} is {value}, but {name} drives {readers[0][0]}")
     report.check("revision ties", not faults,
-                 f"{len(bits)} revision bits of {REVISION_BITS}, value 0x{REVISION:02x}, each pair abutting, "
+                 f"{len(bits)} revision bits of {REVISION_BITS}, value 0x{expected:02x} as {source} sets it, "
+                 "each pair abutting, "
                  f"read at most {reach:.1f} um from the driving tie"
                  + fault_text(faults))
 
 
-def check_spares(report, designs, macros, config, level, chains, reach_limit):
+def check_spares(report, designs, macros, config, level, chains, reach_limit, revision, used_spares):
     design = designs[-1][1]
     row_height = float(config["ROW_HEIGHT"])
     groups = check_spare_groups(report, design, macros, level, row_height)
+
+    # After a change the groups' placement still has to reach every cell, and the reach of the spares
+    # left unused is stated by type, because a change uses up the spares nearest its logic.
     for label_of, design_of in designs:
+        if used_spares is not None:
+            label_of += ", used spares included"
         check_spare_reach(report, design_of, macros, spare_groups(design_of, level)[0], reach_limit, label_of)
+    used = set()
+    if used_spares is not None:
+        gates = {SPARE_MIX[kind][0] for kind in SPARE_TIES if kind != "sdfrbpq"}
+        used = {entry["cell"] for entry in used_spares[0]
+                if design["components"].get(entry["cell"], {}).get("master") in gates}
+        state_unused_reach(report, design, macros, groups, used, reach_limit)
     if level == "part":
         blocks = sorted(name for name, c in design["components"].items() if c["master"] == config["PART_RAM"])
         halo_x, halo_y = float(config["PART_RAM_HALO_X"]), float(config["PART_RAM_HALO_Y"])
@@ -907,17 +1107,82 @@ def check_spares(report, designs, macros, config, level, chains, reach_limit):
         halo_x = halo_y = float(config["PART_HALO"]) - 0.01
     check_spare_keepouts(report, design, macros, groups, blocks, halo_x, halo_y, row_height)
     pin_net, drivers, loads = connections(design, macros)
-    check_spare_ties(report, design, macros, groups, pin_net, drivers, loads)
+    if used_spares is not None:
+        check_used_spares(report, design, macros, groups, *used_spares, pin_net, drivers, loads)
+    check_spare_ties(report, design, macros, groups, pin_net, drivers, loads, used)
     check_spare_clocks(report, design, macros, config, groups, pin_net, drivers)
     check_spare_chains(report, design, config, groups, chains, pin_net, drivers)
     check_reserved_ports(report, design, macros, config, level, pin_net, drivers, loads)
     if level == "top":
-        check_revision(report, design, macros, pin_net, loads)
+        check_revision(report, design, macros, pin_net, loads, revision)
 
 
-def apply_edits(design, path):
-    """Edits of a case file, applied to a layout in memory: remove PATTERN, move CELL X Y,
-    connect CELL PIN NET, disconnect CELL PIN, bypass CELL IN OUT."""
+def read_edits(path, design, used_spares):
+    """Lines of a case, with its names resolved, after applying its edits of the list of used spares.
+
+    A case may name {used TYPE}, the first listed spare of that type, and {own NET} or {foreign NET},
+    the tie net NET (lo0, hi0, lo1, hi1) of the group of the line's cell or of the nearest other group.
+    List edits: unlist CELL, list CELL TYPE TIES (added, or replacing the cell's entry)."""
+    entries = used_spares[0] if used_spares is not None else None
+
+    def used(match):
+        if entries is None:
+            sys.exit(f"{path}: {match.group(0)} needs the list of used spares")
+        for entry in entries:
+            if entry["type"] == match.group(1):
+                return entry["cell"]
+        sys.exit(f"{path}: the list has no used {match.group(1)}")
+
+    centres = {}
+    for name, component in design["components"].items():
+        match = re.match(r"(spare_[a-z]+_g\d{3})_", name)
+        if match and component["x"] is not None:
+            centres.setdefault(match.group(1), []).append((component["x"], component["y"]))
+    centres = {group: numpy.mean(points, axis=0) for group, points in centres.items()}
+
+    def tie_net(cell, which, suffix):
+        match = re.match(r"(spare_[a-z]+_g\d{3})_", cell)
+        if not match or match.group(1) not in centres:
+            sys.exit(f"{path}: {cell} belongs to no spare group")
+        group = match.group(1)
+        if which == "foreign":
+            x, y = centres[group]
+            group = min((abs(cx - x) + abs(cy - y), other) for other, (cx, cy) in centres.items()
+                        if other != group)[1]
+        return f"{group}_{suffix}"
+
+    lines = []
+    for line in Path(path).read_text().splitlines():
+        if not line.split() or line.split()[0].startswith("#"):
+            continue
+        line = re.sub(r"\{used (\w+)\}", used, line)
+        words = line.split()
+        if len(words) > 1:
+            line = re.sub(r"\{(own|foreign) (\w+)\}", lambda m: tie_net(words[1], m.group(1), m.group(2)), line)
+        verb, args = words[0], line.split()[1:]
+        if verb in ("unlist", "list"):
+            if entries is None:
+                sys.exit(f"{path}: '{line}' needs the list of used spares")
+            index = next((i for i, entry in enumerate(entries) if entry["cell"] == args[0]), None) if args else None
+            if verb == "unlist" and len(args) == 1 and index is not None:
+                del entries[index]
+            elif verb == "list" and len(args) == 3 and read_ties(args[2]) is not None:
+                entry = {"cell": args[0], "type": args[1], "ties": read_ties(args[2]), "where": "a case edit"}
+                if index is None:
+                    entries.append(entry)
+                else:
+                    entries[index] = entry
+            else:
+                sys.exit(f"{path}: cannot apply the list edit '{line}'")
+        else:
+            lines.append(line)
+    return lines
+
+
+def apply_edits(design, path, lines):
+    """Layout edits of a case, applied in memory: remove PATTERN, move CELL X Y, connect CELL PIN NET,
+    disconnect CELL PIN, bypass CELL IN OUT, transfer CELL PIN OTHER OTHER_PIN (every load of the net on
+    CELL/PIN moves to the net on OTHER/OTHER_PIN)."""
     units = design["units"]
 
     def cell(name):
@@ -932,10 +1197,11 @@ def apply_edits(design, path):
                 return net
         return None
 
-    for line in Path(path).read_text().splitlines():
+    def net_of(inst, pin):
+        return next((net for net, terms in design["nets"].items() if (inst, pin) in terms), None)
+
+    for line in lines:
         words = line.split()
-        if not words or words[0].startswith("#"):
-            continue
         verb, args = words[0], words[1:]
         if verb == "remove" and len(args) == 1:
             names = [name for name in design["components"] if fnmatch.fnmatchcase(name, args[0])]
@@ -967,6 +1233,19 @@ def apply_edits(design, path):
                 sys.exit(f"{path}: {args[0]} has no net on {args[1]} or {args[2]}")
             design["nets"][source] += design["nets"][sink]
             design["nets"][sink] = []
+        elif verb == "transfer" and len(args) == 4:
+            cell(args[0])
+            cell(args[2])
+            source = net_of(args[0], args[1])
+            if source is None:
+                sys.exit(f"{path}: {args[0]}/{args[1]} is on no net")
+            target = net_of(args[2], args[3])
+            if target is None:
+                target = f"{plain_name(args[2])}_{args[3]}_case"
+                design["nets"][target] = [(args[2], args[3])]
+            moved = [term for term in design["nets"][source] if term != (args[0], args[1])]
+            design["nets"][source] = [(args[0], args[1])]
+            design["nets"][target] += moved
         else:
             sys.exit(f"{path}: cannot read the edit '{line}'")
 
@@ -982,9 +1261,15 @@ def main():
     parser.add_argument("--edit", help="a case of edits, applied to every layout in memory")
     parser.add_argument("--reach-limit", type=float,
                         help="largest distance to a spare of each type in um (SPARE_REACH_LIMIT, else 150)")
+    parser.add_argument("--rtl", default=str(Path(__file__).resolve().parent.parent / "rtl"),
+                        help="RTL folder of the layout, or its regs.sv, for the revision (the checkout's rtl/)")
+    parser.add_argument("--used-spares",
+                        help="list of the spares that a metal-only change uses (cell, type, tied inputs, use)")
     arguments = parser.parse_args()
     if not arguments.placed and not arguments.routed:
         parser.error("a placed or a routed DEF is needed")
+    if arguments.used_spares and not arguments.routed:
+        parser.error("the used spares are checked on a routed DEF")
 
     config = read_config(arguments.config)
     macros = {}
@@ -994,13 +1279,18 @@ def main():
     if arguments.part_lef:
         read_lef(arguments.part_lef, macros)
 
+    revision = read_revision(arguments.rtl) if arguments.level == "top" else None
+    used_spares = read_used_spares(arguments.used_spares) if arguments.used_spares else None
+
     # the placed layout for the floorplan rules, the routed one for the spares, and the reach on each
     designs = []
     for label, path in (("placed", arguments.placed), ("routed", arguments.routed)):
         if path:
             designs.append((label, read_def(path)))
-            if arguments.edit:
-                apply_edits(designs[-1][1], arguments.edit)
+    if arguments.edit:
+        lines = read_edits(arguments.edit, designs[-1][1], used_spares)
+        for _, design in designs:
+            apply_edits(design, arguments.edit, lines)
     design = designs[0][1]
     reach_limit = arguments.reach_limit or float(config.get("SPARE_REACH_LIMIT", 150))
 
@@ -1011,7 +1301,7 @@ def main():
     else:
         check_top(report, design, macros, config)
     chains = int(config["PART_CHAINS" if arguments.level == "part" else "TOP_CHAINS"])
-    check_spares(report, designs, macros, config, arguments.level, chains, reach_limit)
+    check_spares(report, designs, macros, config, arguments.level, chains, reach_limit, revision, used_spares)
     print(f"{report.failed} rules broken" if report.failed else "floorplan rules met")
     return 1 if report.failed else 0
 

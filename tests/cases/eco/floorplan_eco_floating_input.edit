@@ -1,0 +1,3 @@
+# breaks: used spares
+# reports: B is floating
+disconnect {used nor2} B

@@ -1,0 +1,3 @@
+# breaks: used spares
+# reports: not of its own group
+connect {used nor2} A {foreign hi0}

@@ -1,0 +1,3 @@
+# breaks: spare ties
+# reports: not on a tie
+unlist {used nor2}
