@@ -14,8 +14,10 @@ release 1.0. The ECO stage and its sign-off configuration carry the fixes of R25
 release run of release 1.1 (runs/eco.rst) covers R23 to R28. Rows S1 to S5 come from the review of
 release 1.2, a new layout of both levels with spare cells, reserved partition ports and a
 revision from tie cells. The flow and the specification (Spare cells, Reserved partition ports)
-carry their fixes. A later change to the architecture is reviewed in the same way and adds its
-rows to this table.
+carry their fixes. Rows M1 to M4 come from the review of release 1.3, which adds PSLVERR on
+unmapped addresses by a metal-only ECO on release 1.2's routed top, and the ECO stage, its checks
+and its sign-off configuration carry their fixes. A later change to the architecture is reviewed
+in the same way and adds its rows to this table.
 
 A high fault breaks the function or a limit in normal operation. A medium fault appears only at
 a limit, after a reset or in scan, or it costs accuracy or margin that the plan had not counted.
@@ -413,6 +415,55 @@ are those of the reference model's self-test. The verification plan describes bo
      - the hold-buffer share script, with and without spares, and the hold-buffer area
      - passes in the release 1.2 run: 1.344% with the spares and 1.437% without, 5,260 µm² of
        hold buffers at the top
+   * - M1
+     - The decode adds loads to the twelve access_addr nets and to the nets of the join. The
+       trial's method destroys a touched net's wiring and routes it again, and the top routes
+       signals up to TopMetal1, so a Metal5 or TopMetal1 piece of such a net would be removed and
+       that mask would change. The trial's frozen table had no layers key and could not show it.
+     - high
+     - A net that gains a load is tapped: its shapes stay, and a branch on Metal2 to Metal4 joins
+       the new pin to a segment of the net that reaches its driver below Metal5. New nets and
+       branches are routed in a scratch session with all other wiring held and spliced back. The
+       stage lists the layers of each touched net before binding spares, and a net that loses a
+       pin must lie below Metal5.
+     - sign-off's frozen check with the layers key and the nets_rerouted goal, the splice's layer
+       check, and the mask comparison in the hand-off notes
+     - passes on the ECO's layout (runs/eco_1_3.rst): 12 of the 16 tapped nets have wire on
+       Metal5 and keep it, Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and TopVia2 show 0
+       changes, 63 nets rerouted of 80, and the GDS differs on Metal1 to Metal4 and Via1 to Via3
+       alone
+   * - M2
+     - ID 0x44424602 is expected in fourteen generated cases, the four-state reset check and the
+       floorplan check's revision rule, and the top's unit bench expects PSLVERR low at 0x034,
+       0x10C, 0x7FC, 0x102 and 0x1C0. A patch of the model, the bench and its case alone would
+       leave all of them failing on the patched tree.
+     - medium
+     - The patch regenerates every case from the patched model and updates the reset check and
+       the unit bench. The floorplan check takes the revision from the RTL that it checks.
+     - sign-off's bench and design checks of the ECO's configuration, the four-state reset check
+       and the floorplan check on the ECO
+     - see runs/eco_1_3.rst
+   * - M3
+     - The decode takes about 19 spare gates while the groups around apb_slave hold few of each
+       type. Once they are used, a cell near apb_slave lies far beyond 150 µm from the next unused
+       gate of those types, and a reach measured over all spares would still read 137.3 µm.
+     - medium
+     - After the ECO the reach is measured over the unused spares alone and stated for each type
+       with where and why it exceeds 150 µm. 150 µm stays the rule of a base layout.
+     - the floorplan check's reach notes on the ECO's DEF
+     - stated on the ECO's layout: nand2 292.4 µm, a21oi 292.7 µm, inv 263.3 µm, nor2 258.0 µm,
+       o21ai 218.8 µm and mux2 175.0 µm around apb_slave, the other types 127.0 µm at most
+       (integration notes, Release 1.3)
+   * - M4
+     - The integration notes say that a change leaves tied every input that it does not need, but
+       the planned rule let a used spare keep no input on a tie net, so an o21ai used as a nor2
+       (B1 on its group's tiehi), which equivalence proves, would fail the floorplan check.
+     - low
+     - A used spare has its output connected and each input on a new signal or on a tie net of
+       its own group at the value that the list of used spares holds.
+     - the floorplan check on the ECO's DEF, and its case with a used spare that is not listed
+     - passes: 25 used spares wired as listed, and the nine cases in tests/cases/eco each fail
+       their rule, an unlisted used spare among them
 
 Budgets
 -------

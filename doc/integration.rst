@@ -15,7 +15,8 @@ and the partition is release 1.0's. Release 1.2 is a new layout of both levels w
 function, built to take later changes in the metal layers alone. It adds spare cells to both
 levels, four reserved ports each way to the partition and revision 0x02 in ID, and changes no pin
 of dbf_top, clock, mode, reset, constraint or outline. Its scan chains and spare cells are given
-below with the figures of the release 1.2 run.
+below with the figures of the release 1.2 run. Release 1.3 is a metal-only change of release 1.2's
+top that answers PSLVERR on unmapped addresses and reads revision 0x03 (Release 1.3 below).
 
 Outline and pins
 ----------------
@@ -298,7 +299,9 @@ out against the mean clock arrival at apb_slave. Every access passes to the core
 through synchronizers, so PREADY stays low for several pclk cycles, and the count is not fixed.
 While the core is in reset, and after either reset until both sides of the handshake are idle,
 every access completes in its first access cycle with PSLVERR and has no effect. The master
-repeats such an access. The register map and the outcome of accesses that meet other requests
+repeats such an access. From release 1.3 an access to an address that the register map does not
+list also ends with PSLVERR, after the usual access cycles, and has no effect, so the chip's
+bus-error logging sees a mistyped address. Release 1.2 and earlier answer it with PSLVERR low. The register map and the outcome of accesses that meet other requests
 are given in the interface specification (Register map, Requests on one resource).
 
 Resets
@@ -687,7 +690,117 @@ moving the read path's pin from one cell to the other. A revision of 0x03, for e
 0 from ``u_low`` to ``u_high``.
 
 A metal-only change on release 1.2 is signed off with a [frozen] table that keeps the base layers,
-placement, pins, pin order, outline and ports, and the frozen check finds the spares by the prefix
-``spare_``. A trial change on a scratch copy of the routed top uses one spare flop, two spare gates
-and one revision bit, and runs sign-off's equivalence, frozen and timing checks on it. The release
-record gives its result.
+placement, pins, pin order, outline and ports, and the layers above Metal4 (Release 1.3 below). A
+trial before release 1.2 used one spare flop, two spare gates and one revision bit on a scratch copy
+of the routed top (runs/spares.rst).
+
+Release 1.3
+-----------
+
+Release 1.3 changes two things that the chip sees: an APB access to an unmapped address ends with
+PSLVERR high (interface specification, Register map), and ID reads 0x44424603. No pin, clock,
+mode, reset, crossing, constraint or timing budget changes, and the partition is release 1.2's,
+with its views, LEF and GDS. The top's views are written again from the ECO's routed top.
+
+The change is made on release 1.2's routed top with the same cells in the same places. Its
+decode and the join to error_state take 25 spare gates of five groups in and around the top
+region: 9 nand2, 6 nor2, 4 a21oi, 3 inv, 2 o21ai and 1 mux2 (eco/used_spares.tsv names each, with
+its use). No spare flop, buffer, xor2 or tie cell is used, and the chains are those of release 1.2.
+Revision bit 0 reads ``u_regs.g_revision[0].u_bit.u_high`` in place of ``u_low``.
+
+.. list-table:: Spares left in the top after release 1.3
+   :header-rows: 1
+   :widths: 14 12 18 56
+
+   * - Type
+     - Unused
+     - Reach
+     - Where the reach exceeds 150 µm
+   * - nand2
+     - 181 of 190
+     - 292.4 µm
+     - around apb_slave (x 2,965 to 3,255 µm, y 1,521 to 1,877 µm)
+   * - nor2
+     - 184 of 190
+     - 258.0 µm
+     - the same area, x 2,965 to 3,167 µm
+   * - inv
+     - 92 of 95
+     - 263.3 µm
+     - the same area, x 2,965 to 3,168 µm
+   * - a21oi
+     - 91 of 95
+     - 292.7 µm
+     - the same area, x 2,986 to 3,264 µm
+   * - o21ai
+     - 93 of 95
+     - 218.8 µm
+     - x 3,056 to 3,186 µm, y 1,521 to 1,873 µm
+   * - mux2
+     - 94 of 95
+     - 175.0 µm
+     - 16 cells at x 2,986 to 3,036 µm, y 1,620 to 1,654 µm
+   * - sdfrbpq, buf, xor2, tielo, tiehi
+     - all
+     - 127.0 µm or less
+     - nowhere
+
+The reach is the floorplan check's figure over the unused spares alone, from every functional cell
+(make check-floorplan-eco). A later change near apb_slave finds the nearest unused gates of these
+types up to 293 µm away, and its wires are longer by that much. The rule of 150 µm stays that of a
+base layout.
+
+The layers Metal1 to Metal4 and Via1 to Via3 carry the change, and every other layer of the top's
+GDS is that of release 1.2, shape for shape, so the masks of release 1.2 serve for Activ, GatPoly,
+Cont, Metal5, Via4, TopVia1, TopMetal1, TopVia2, TopMetal2 and the rest. ``make eco-masks`` compares
+the two GDS layer by layer and cell by cell, and ``make handoff`` puts its list in the hand-off set
+(``dbf_top/masks.txt``).
+
+.. list-table:: Top GDS layers that differ from release 1.2
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Layer
+     - Shapes in 1.2
+     - Shapes in 1.3
+     - Added
+     - Removed
+   * - Metal1
+     - 2,408
+     - 2,408
+     - 40
+     - 17
+   * - Via1
+     - 199
+     - 199
+     - 40
+     - 17
+   * - Metal2
+     - 313,355
+     - 313,601
+     - 712
+     - 211
+   * - Via2
+     - 182
+     - 182
+     - 304
+     - 72
+   * - Metal3
+     - 167,909
+     - 168,148
+     - 702
+     - 139
+   * - Via3
+     - 233
+     - 233
+     - 92
+     - 0
+   * - Metal4
+     - 41,103
+     - 41,186
+     - 175
+     - 0
+
+The shape counts are those drawn in the cell definitions, each cell once (the top cell's wires and
+every library cell's own shapes), and added and removed also count each placed via on each layer
+that it draws. Metal1 therefore changes through Via1's landings alone.

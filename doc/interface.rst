@@ -346,8 +346,12 @@ complete job of its own (Beam enable).
 Register map
 ------------
 
-Byte addresses, 32-bit registers. Reserved bits read as zero and ignore writes. An address not
-listed reads as zero and ignores writes, with PSLVERR low.
+Byte addresses, 32-bit registers, in a 4 KB window (paddr[11:0]). Reserved bits read as zero and
+ignore writes. In release 1.3 an access to an address that the map does not list goes through the
+same handshake and takes the same access cycles as a mapped one, and it ends with PREADY and
+PSLVERR high. A write has no effect and a read returns zero. Release 1.2 and earlier end such an
+access with PSLVERR low, with the same data and no effect. Every listed address answers with
+PSLVERR low, as before.
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +363,7 @@ listed reads as zero and ignores writes, with PSLVERR low.
    * - 0x000
      - ID
      - RO
-     - [31:8] 0x444246, [7:0] revision 0x02
+     - [31:8] 0x444246, [7:0] revision 0x03
    * - 0x004
      - CTRL
      - RW
@@ -410,14 +414,34 @@ listed reads as zero and ignores writes, with PSLVERR low.
      - RW
      - bits 63:32 of an entry
 
+With E = 3 there are 4E = 12 calibration groups, and the addresses below are not in the map.
+
+.. list-table:: Unmapped addresses
+   :header-rows: 1
+
+   * - Addresses
+     - Lies
+   * - any address with paddr[1:0] other than 0
+     - inside a register, misaligned
+   * - 0x034 to 0x0FC
+     - between POINT 3 and the calibration groups
+   * - 0x10C + 16g, g = 0 to 11
+     - the fourth word of each calibration group
+   * - 0x1C0 to 0x1FC
+     - calibration groups 12 to 15, which have no element
+   * - 0x200 to 0x3FC
+     - between the calibration groups and TRAJ_ADDR
+   * - 0x40C to 0xFFC
+     - above TRAJ_HI, to the last word of the window
+
 The four STATUS flags of beam b are set at the end of a job of beam b whose point meets their
 condition (the specification, Steering engine). A write of STATUS clears each flag whose data
 bit is 1 and leaves the others, and rst_n clears them all. WEIGHT_ERR is added in release 1.1,
 and release 1.0 reads zero in bits 23:20.
 
-ID[7:0] is the revision of the layout. Releases 1.0 and 1.1 both read 0x01, so ID does not tell
-them apart. Each revision bit comes from a tie cell, and a metal-only change can set a new
-revision (the specification, Revision tie cells).
+ID[7:0] is the revision of the layout: 0x01 in releases 1.0 and 1.1, which ID does not tell
+apart, 0x02 in release 1.2 and 0x03 in release 1.3. Each revision bit comes from a tie cell, and a
+metal-only change sets a new revision (the specification, Revision tie cells).
 
 Flag set and clear window. steer reports a flag with a set pulse one clk_half cycle long,
 launched at the clk_half edge that starts phase 2, and the sticky bit takes the pulse at the two
@@ -567,12 +591,18 @@ sides of the handshake.
 
 * While rst_n holds the core in reset, and until both sides of the handshake are idle after
   either reset, the slave completes every access in its first access cycle with PREADY and
-  PSLVERR high, and the access has no effect.
+  PSLVERR high, and the access has no effect. This holds for mapped and unmapped addresses alike.
 * During presetn the slave's outputs are low. An access whose request reached the core before
   presetn completes in the core, with the address and data that the master gave it. Its
-  response is lost.
+  response is lost. An unmapped access that reached the core then has no effect there.
 * When rst_n falls during an access, the core forgets it. The slave answers PSLVERR unless it
   had already taken the acknowledge, in which case it completes normally with the held read
-  data.
+  data. An unmapped access that had taken its acknowledge before rst_n fell ends with PSLVERR
+  and read data zero, as it would without the reset.
 * Both sides are idle again at most four pclk cycles and six clk_bf cycles after the later reset
-  has been released. In the first access cycle after that, an access is served normally.
+  has been released. In the first access cycle after that, an access is served normally, and an
+  unmapped one ends with PSLVERR after the same access cycles as a mapped one.
+
+The slave decides PSLVERR of an unmapped access from the address that it holds for the access, at
+the pclk edge at which the synchronized acknowledge ends the request. No pclk cycle is added, and
+the core sees the access as it did in release 1.2: it reads zero and writes nothing there.

@@ -476,6 +476,25 @@ No port accepts a transfer while the logic behind it is in reset. cnv_in ignores
 during rst_n, and the APB slave answers PSLVERR (interface specification, Resets and the APB
 handshake).
 
+Bus error
+---------
+
+From release 1.3 the APB slave answers PSLVERR for every access to an address that the register
+map does not list (interface specification, Register map). The decode sits in apb_slave alone, on
+pclk. It reads the held access address (access_addr), which is loaded when the access is launched
+to the core and kept until the acknowledge, so it has a whole access to settle. At the pclk edge
+that finishes a request (state REQUEST, the synchronized acknowledge high and the core out of
+reset), error_state takes the decode's result, where it used to keep its value (low). The access
+still goes to the core, which reads zero and writes nothing at such an address, so the access
+cycles, the crossings and the core are unchanged, and no flop, port, clock, mode or constraint is
+added. The refusals during and after a reset set error_state as before. Release 1.2 and earlier
+answer PSLVERR low there.
+
+The change is carried by spare cells and metal alone on release 1.2's routed top (Spare cells).
+The eco/ folder holds the patch of the sources and the stage that makes the layout. The decode
+and its join to error_state take 25 spare gates, listed by name in eco/used_spares.tsv, and
+revision bit 0 moves its read path from its tielo to its tiehi (Revision tie cells).
+
 Floorplan
 ---------
 
@@ -793,4 +812,6 @@ followed, with design-review finding R18 as its reason: the beam_clk register ta
 clk_bf through a clock inverter wrapper (commit 6769edb). It touches the top alone, and the
 equivalence of both levels' final netlists with the RTL and every bench run pass on it.
 Release 1.2 takes release 1.1's STATUS.WEIGHT_ERR into the RTL and adds the reserved partition
-ports and the revision tie cells, and the outline of both levels stays as frozen.
+ports and the revision tie cells, and the outline of both levels stays as frozen. Release 1.3's bus error
+stands as a patch of apb_slave and of the revision in eco/, applied to a copy of the sources, so
+that the RTL of main stays release 1.2's and rebuilds its layout exactly.

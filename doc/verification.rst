@@ -430,6 +430,70 @@ Two simulations that sign-off does not run are the project's own. Both run in CI
      - CI, every landing
      - passes at both levels on the routed netlists (release run)
 
+Release 1.3 on the patched copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's bus error is verified on the patched copy of the sources (``make test-eco``,
+``make reset-four-state-eco`` and sign-off's configuration of the ECO). The patch changes the
+model, the bench, every case file that reads ID, the four-state reset check and the top's unit
+bench, and the bench keeps its twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Where
+     - What is added
+   * - model
+     - ``mapped`` and ``slave_error`` decode the register map, an unmapped read returns zero and
+       an unmapped write does nothing, misaligned addresses included. The self-check
+       ``bus_error_on_unmapped_addresses`` compares the decode with an independent list of the
+       registers over all 4,096 byte addresses, writes every unmapped address, reads it back as
+       zero and finds the model's state unchanged, and reads ID as 0x44424603.
+   * - regs run
+     - about 60 unmapped accesses, read and write, of every class of the interface specification's
+       table: misaligned (bit 0, bit 1 and both) on ID, CTRL, CARRIER_RATIO, a calibration field
+       and the three trajectory registers, 0x034 to 0x0FC, the fourth word of groups 0, 3 and 11,
+       groups 12 to 15, 0x200 to 0x3FC, 0x40C and every one-bit change of 0x400 up to 0xC00, and
+       0xFFC. Each must end with PREADY and PSLVERR high after as many access cycles as a mapped
+       read, a read must return zero, and a write carries the complement of the register that it
+       could alias onto, which is read straight after. The calibration registers, CTRL,
+       CARRIER_RATIO, STATUS, TRAJ_ADDR and a staged TRAJ_LO are read back afterwards, and every
+       mapped address still answers with PSLVERR low.
+   * - reset_core, reset_apb, reset_both runs
+     - an unmapped write and read begun in the first cycle after rst_n, after presetn and after
+       both, repeated until one is served, every attempt ending with PSLVERR, and the aliased
+       register unchanged. reset_both repeats its rst_n sweep over a read on an unmapped address:
+       every cycle ends with PSLVERR and zero data, and where the read took its acknowledge before
+       rst_n fell it takes the access cycles of the mapped read.
+   * - four-state reset check
+     - ID 0x44424603, then a write of 0x804 and a read of 0x10C, each with PSLVERR high, and CTRL
+       unchanged
+   * - the top's unit bench
+     - ID 0x44424603, PSLVERR after the normal handshake and a zero read at 0x034, 0x10C, 0x7FC,
+       0x102, 0x1C0, 0x006, 0x009, 0x001, 0x0FC, 0x200, 0x3FC, 0x40C, 0x804 and 0xFFC
+
+Each new check was seen to fail on a faulty copy of the patched RTL: release 1.2's apb_slave
+(the regs and reset runs, the reset check and the unit bench fail), a decode that maps 0x034, a
+decode that ignores address bit 0, a calibration decode in regs that ignores address bits 1:0
+(0x104 changes after a write of 0x107), and unmapped accesses one cycle slower (regs and
+reset_both fail on the access-cycle count). The model's check fails on a model without the write
+guard and on one that ignores bit 0.
+
+On the patched copy the twelve runs pass (4.3 s in all), the model's ten self-checks pass, the
+four-state reset check passes (52 registers, no unknown output in 2,689 clk_bf cycles), and the
+unit bench passes with seeds 1 to 3. Sign-off's bench check of the ECO's configuration passes 17
+of 17, coverage is 99.63% of lines and 99.56% of branches, and mutants are killed 27 of 30
+overall and 19 of 20 in control logic. None of the 50 drawn mutants lies in the new decode, so
+its evidence rests on the faulty copies above. The four survivors are of the kinds of earlier
+releases.
+
+Weak points: the first access after every reset is refused, so the decode is reached on the
+retry, which the bench checks as well. The comparisons of access cycles assume that the two
+accesses meet pclk and clk_bf at the same phase, which holds at the bench's periods. The case
+files have no PSLVERR field, so the unmapped accesses are checked by the model's self-check and
+the bench, not by the cases. The list of unmapped addresses is written for E = 3.
+
 Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~
 
