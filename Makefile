@@ -145,7 +145,7 @@ include eco/eco.mk
 # top, the sign-off command on the partition and on the ECO's top, and the project's own checks and
 # timing scripts on the ECO's top.
 .PHONY: signoff signoff-1.2 handoff
-signoff: route-part gds-part views-part route-top gds-top eco-gds eco-top
+signoff: route-part gds-part views-part route-top gds-top $(ECO_NETLIST) eco-gds eco-top
 	signoff run signoff/dbf_part.toml -j 8 --record --out $(BUILD)/signoff/dbf_part
 	signoff run signoff/dbf_top_eco.toml -j 8 --record --out $(BUILD)/signoff/dbf_top_eco
 	$(MAKE) -k check-floorplan check-floorplan-eco check-route-eco scan-shift-eco reset-four-state-eco sta-eco equiv-eco eco-masks
