@@ -428,10 +428,10 @@ are those of the reference model's self-test. The verification plan describes bo
        pin must lie below Metal5.
      - sign-off's frozen check with the layers key and the nets_rerouted goal, the splice's layer
        check, and the mask comparison in the hand-off notes
-     - passes on the ECO's layout (runs/eco_1_3.rst): 12 of the 16 tapped nets have wire on
+     - passes (runs/eco_1_3.rst): 12 of the 16 tapped nets have wire on
        Metal5 and keep it, Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and TopVia2 show 0
-       changes, 63 nets rerouted of 80, and the GDS differs on Metal1 to Metal4 and Via1 to Via3
-       alone
+       changes, 60 nets rerouted of 80, and the GDS differs on Metal1 to Metal4 and Via1 to Via3
+       alone (release 1.3 run)
    * - M2
      - ID 0x44424602 is expected in fourteen generated cases, the four-state reset check and the
        floorplan check's revision rule, and the top's unit bench expects PSLVERR low at 0x034,
@@ -442,7 +442,9 @@ are those of the reference model's self-test. The verification plan describes bo
        the unit bench. The floorplan check takes the revision from the RTL that it checks.
      - sign-off's bench and design checks of the ECO's configuration, the four-state reset check
        and the floorplan check on the ECO
-     - see runs/eco_1_3.rst
+     - passes in the release 1.3 run: sign-off's bench (17 of 17) and design checks of the ECO's
+       configuration, the four-state reset check, and the floorplan check's revision rule at 0x03
+       from the patched RTL
    * - M3
      - The decode takes about 19 spare gates while the groups around apb_slave hold few of each
        type. Once they are used, a cell near apb_slave lies far beyond 150 µm from the next unused
@@ -453,7 +455,7 @@ are those of the reference model's self-test. The verification plan describes bo
      - the floorplan check's reach notes on the ECO's DEF
      - stated on the ECO's layout: nand2 292.4 µm, a21oi 292.7 µm, inv 263.3 µm, nor2 258.0 µm,
        o21ai 218.8 µm and mux2 175.0 µm around apb_slave, the other types 127.0 µm at most
-       (integration notes, Release 1.3)
+       (integration notes, Release 1.3; release 1.3 run)
    * - M4
      - The integration notes say that a change leaves tied every input that it does not need, but
        the planned rule let a used spare keep no input on a tie net, so an o21ai used as a nor2
@@ -463,7 +465,7 @@ are those of the reference model's self-test. The verification plan describes bo
        its own group at the value that the list of used spares holds.
      - the floorplan check on the ECO's DEF, and its case with a used spare that is not listed
      - passes: 25 used spares wired as listed, and the nine cases in tests/cases/eco each fail
-       their rule, an unlisted used spare among them
+       their rule, an unlisted used spare among them (release 1.3 run and CI)
 
 Budgets
 -------

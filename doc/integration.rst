@@ -561,8 +561,9 @@ Hand-off views
 block's abstract and pin order in ``build/handoff/converter``, and reads every hand-off SDC back
 in a fresh timing session. For release 1.1 the top's layout, netlist, views and SPEF are those of
 the ECO's top, written from its own routed database and sign-off run, and the partition's are
-release 1.0's. In release 1.2 the views of both levels come from their own routed layouts. The
-constraints are the same for every release. runs/handoff.rst records the run of release 1.0.
+release 1.0's. In release 1.2 the views of both levels come from their own routed layouts. In
+release 1.3 the top's come from the ECO's routed top and the partition's are release 1.2's, and
+the set adds ``dbf_top/masks.txt``. The constraints are the same for every release. runs/handoff.rst records the run of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -598,8 +599,8 @@ corner are written from them, so the partition's views that the top was built an
 with carry the corner's wire capacitance. The top's Liberty views contain the partitions through
 their Liberty views.
 
-``make signoff`` builds both levels through GDS and the partition's views, runs the sign-off
-command on the partition and on the top, and then runs the floorplan and routed-layout checks, the
+``make signoff`` builds both levels through GDS and the partition's views, makes release 1.3's
+ECO on the top, runs the sign-off command on the partition and on the ECO's top, and then runs the floorplan and routed-layout checks, the
 scan shift, the four-state reset check and the project's timing scripts. The top's LVS and DRC take
 each partition as a black box that its own passing run covers, so the partition runs first.
 Releases 1.0 and 1.1 are built and signed off from their own commits, 373aa8a and eb8c742.
@@ -697,7 +698,8 @@ of the routed top (runs/spares.rst).
 Release 1.3
 -----------
 
-Release 1.3 changes two things that the chip sees: an APB access to an unmapped address ends with
+The figures of this section come from the release 1.3 run (runs/eco_1_3.rst). Release 1.3
+changes two things that the chip sees: an APB access to an unmapped address ends with
 PSLVERR high (interface specification, Register map), and ID reads 0x44424603. No pin, clock,
 mode, reset, crossing, constraint or timing budget changes, and the partition is release 1.2's,
 with its views, LEF and GDS. The top's views are written again from the ECO's routed top.

@@ -157,3 +157,13 @@ Runs
      - none
      - 0 (sign-off's DRC and the router's check)
      - L 6.898 mm², hold buffers 0.113% and 1.344%, 55 and 95 spare groups
+   * - release 1.3 run (eco_1_3.rst)
+     - 9e537d3
+     - both, ECO on the top
+     - metal-only ECO, GDS, whole sign-off runs: SIGNOFF PASS on dbf_part and dbf_top_eco
+     - +0.316 (partition), +0.242 (top), +0.369 (flat, func slow)
+     - 0
+     - +0.047 (partition), +0.019 (top), +0.019 (flat, fast)
+     - none
+     - 0 (sign-off's DRC and the router's check against release 1.2's DEF)
+     - L 6.898 mm², 25 spare gates used, 60 nets rerouted, masks Metal1 to Metal4 and Via1 to Via3

@@ -35,16 +35,22 @@ dbf_top_eco,bench_beam_samples_per_kcycle,2000
 dbf_top_eco,bench_latency_cycles,32
 dbf_top_eco,bench_workload_end_ns,53431
 dbf_top_eco,bench_workload_start_ns,15801
-dbf_top_eco,cell_area_um2,360282
+dbf_top_eco,cell_area_um2,391286
+dbf_top_eco,cells_added,0
+dbf_top_eco,cells_moved,0
+dbf_top_eco,cells_removed,0
+dbf_top_eco,cells_resized,0
 dbf_top_eco,core_area_um2,1.16426e+07
 dbf_top_eco,die_area_um2,1.16968e+07
 dbf_top_eco,excepted_endpoints,176
 dbf_top_eco,exceptions,10
-dbf_top_eco,hold_slack_ns,0.043158
+dbf_top_eco,hold_slack_ns,0.019306
+dbf_top_eco,ir_drop_pct,0.179917
 dbf_top_eco,max_delays_ns,6.666
+dbf_top_eco,nets_rerouted,60
 dbf_top_eco,period_ns,6.666
-dbf_top_eco,power_mw,235.394
-dbf_top_eco,setup_slack_ns,0.588322
-dbf_top_eco,synth_cells,17102
-dbf_top_eco,timed_endpoints,14777
-dbf_top_eco,wire_length_um,1.99196e+06
+dbf_top_eco,power_mw,245.317
+dbf_top_eco,setup_slack_ns,0.242202
+dbf_top_eco,synth_cells,17168
+dbf_top_eco,timed_endpoints,15157
+dbf_top_eco,wire_length_um,2.11504e+06

@@ -83,7 +83,8 @@ first try that gave every input 0.08 ns delayed scan_in[0] and failed func-mode 
 Trial of the spares
 -------------------
 
-trial/ holds a metal-only change on a copy of the routed top that is not released: beam 0's
+trial/ (in the commits of release 1.2; release 1.3's ECO stage replaced it) held a metal-only
+change on a copy of the routed top that was not released: beam 0's
 WEIGHT_ERR takes only the first clk_bf cycle of a set pulse, with one spare flop on clk_bf
 (spare_top_g032_sdfrbpq_0), its group's inverter and nor2, and revision bit 0 moved from its tielo
 to its tiehi (0x03). The change rewires 9 nets and places, moves or removes no cell.
