@@ -93,6 +93,12 @@ other layer the same as release 1.2's top GDS (integration notes, Release 1.3):
 Release run
 -----------
 
+A first ``make signoff`` on a clean checkout of 4e28d9c signed off the partition, but on the ECO's
+top the size, equiv and gatesim checks stopped with ``files.synth: there is no file
+build/eco/synth/synth.v``, because the target built only the spare-mapped synthesis that the ECO
+stage reads. Every other check that had finished passed, LVS included, and the run was stopped
+during DRC. 9e537d3 adds the patched sources' synthesis to the target.
+
 ``make signoff`` on a clean checkout of 9e537d3 (build folder empty) laid out release 1.2's two
 levels, made the ECO on the top (its DEF equals the working tree's byte for byte), and ended in
 SIGNOFF PASS on the partition and on the ECO's top. Every project script passed. It took 2 h 14 min
