@@ -112,7 +112,7 @@ ci-signoff:
 	signoff run signoff/dbf_top.toml --only $(CI_TOP_CHECKS) -j 4 --out $(BUILD)/signoff/ci_top
 	signoff run signoff/dbf_part.toml --only $(CI_PART_CHECKS) -j 4 --out $(BUILD)/signoff/ci_part
 
-ci: ci-signoff test reset-four-state synth $(CI_FLOW_TARGETS) check-floorplan-cases equiv-part equiv-top early-part early-top scan-shift ci-scan-cases ci-eco
+ci: ci-signoff test reset-four-state synth $(CI_FLOW_TARGETS) check-floorplan-cases equiv-part equiv-top early-part early-top scan-shift ci-scan-cases
 
 # scan shift through every chain of the routed netlists
 SCAN_PART_NETLIST ?= $(PART_EQ_NETLIST)
@@ -138,31 +138,20 @@ scan-shift-cases: $(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST)
 ci-scan-cases:
 	$(MAKE) scan-shift-cases SCAN_CASES="$(CI_SCAN_CASES)"
 
-# release 1.3: the metal-only ECO on release 1.2's routed top
-include eco/eco.mk
-
-# Sign-off of release 1.3 from a clean checkout: release 1.2's layout of both levels, the ECO on its
-# top, the sign-off command on the partition and on the ECO's top, and the project's own checks and
-# timing scripts on the ECO's top.
-.PHONY: signoff signoff-1.2 handoff
-signoff: route-part gds-part views-part route-top gds-top $(ECO_NETLIST) eco-gds eco-top
-	signoff run signoff/dbf_part.toml -j 8 --record --out $(BUILD)/signoff/dbf_part
-	signoff run signoff/dbf_top_eco.toml -j 8 --record --out $(BUILD)/signoff/dbf_top_eco
-	$(MAKE) -k check-floorplan check-floorplan-eco check-route-eco scan-shift-eco reset-four-state-eco sta-eco equiv-eco eco-masks
-
-# release 1.2's top, as it was signed off
-signoff-1.2: route-part gds-part views-part route-top gds-top
+# Sign-off from a clean checkout: the layout of both levels, the sign-off command on the partition
+# and on the top, and the project's own checks and timing scripts on the same layout.
+.PHONY: signoff handoff
+signoff: route-part gds-part views-part route-top gds-top
 	signoff run signoff/dbf_part.toml -j 8 --record --out $(BUILD)/signoff/dbf_part
 	signoff run signoff/dbf_top.toml -j 8 --record --out $(BUILD)/signoff/dbf_top
 	$(MAKE) -k check-floorplan check-route scan-shift reset-four-state sta
 
 # hand-off of both levels: the routed database with its DEF, GDS, LEF, netlist, Liberty and SPEF
 # at each sign-off corner and SDC by mode, the converter block's abstract and pin order, and the
-# crossing report. Release 1.3 hands over the ECO's top with release 1.2's partition, and the list
-# of the top's masks that differ from release 1.2.
+# crossing report.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_TOP_LAYOUT ?= $(ECO_TOP)/eco
-HANDOFF_TOP_VIEWS ?= $(ECO_VIEWS)
+HANDOFF_TOP_LAYOUT ?= $(TOP_DIR)/final
+HANDOFF_TOP_VIEWS ?= $(TOP_VIEWS)
 PART_HANDOFF := $(HANDOFF)/dbf_part
 TOP_HANDOFF := $(HANDOFF)/dbf_top
 HANDOFF_LOGS := $(HANDOFF)/logs
@@ -192,7 +181,7 @@ TOP_HANDOFF_INPUTS := $(TOP_HANDOFF)/dbf_top.v $(filter-out $(SLOW_CORNER) $(TYP
 PART_HANDOFF_FILES := $(addprefix $(PART_HANDOFF)/dbf_part,.odb .def .gds .v .lef $(HANDOFF_VIEWS) _slow.spef _typ.spef _fast.spef) \
   $(foreach mode,$(HANDOFF_MODES),$(PART_HANDOFF)/dbf_part_$(mode).sdc)
 TOP_HANDOFF_FILES := $(addprefix $(TOP_HANDOFF)/dbf_top,.odb .def .gds .v .lef $(HANDOFF_VIEWS) _slow.spef _typ.spef _fast.spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(TOP_HANDOFF)/dbf_top_$(mode).sdc) $(TOP_HANDOFF)/crossings.rst $(TOP_HANDOFF)/masks.txt
+  $(foreach mode,$(HANDOFF_MODES),$(TOP_HANDOFF)/dbf_top_$(mode).sdc) $(TOP_HANDOFF)/crossings.rst
 CONVERTER_HANDOFF_FILES := $(HANDOFF)/converter/cnv_abstract.lef $(HANDOFF)/converter/cnv_pin_order.txt
 HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_LOGS)/dbf_part_$(mode).pass $(HANDOFF_LOGS)/dbf_top_$(mode).pass)
 
@@ -216,13 +205,11 @@ $(CONVERTER_HANDOFF_FILES): $(HANDOFF)/converter/%: $(TOP_DIR)/%
 	$(handoff_copy)
 $(TOP_HANDOFF)/crossings.rst: runs/crossings.rst
 	$(handoff_copy)
-$(TOP_HANDOFF)/masks.txt: $(ECO_TOP)/masks.txt
-	$(handoff_copy)
 
 # Sign-off's own extraction of each corner, taken only when that run judged the DEF as it stands,
 # because a rebuilt layout renames nets and the old parasitics would no longer fit its netlist.
 PART_SIGNOFF ?= $(BUILD)/signoff/dbf_part
-TOP_SIGNOFF ?= $(BUILD)/signoff/dbf_top_eco
+TOP_SIGNOFF ?= $(BUILD)/signoff/dbf_top
 $(PART_HANDOFF)/dbf_part_slow.spef: $(PART_SIGNOFF)/parasitics/$(SLOW_CORNER).spef
 $(PART_HANDOFF)/dbf_part_typ.spef: $(PART_SIGNOFF)/parasitics/$(TYP_CORNER).spef
 $(PART_HANDOFF)/dbf_part_fast.spef: $(PART_SIGNOFF)/parasitics/$(FAST_CORNER).spef

@@ -706,8 +706,8 @@ with its views, LEF and GDS. The top's views are written again from the ECO's ro
 
 The change is made on release 1.2's routed top with the same cells in the same places. Its
 decode and the join to error_state take 25 spare gates of five groups in and around the top
-region: 9 nand2, 6 nor2, 4 a21oi, 3 inv, 2 o21ai and 1 mux2 (eco/used_spares.tsv names each, with
-its use). No spare flop, buffer, xor2 or tie cell is used, and the chains are those of release 1.2.
+region: 9 nand2, 6 nor2, 4 a21oi, 3 inv, 2 o21ai and 1 mux2 (eco/used_spares.tsv at commit 9e537d3
+names each, with its use). No spare flop, buffer, xor2 or tie cell is used, and the chains are those of release 1.2.
 Revision bit 0 reads ``u_regs.g_revision[0].u_bit.u_high`` in place of ``u_low``.
 
 .. list-table:: Spares left in the top after release 1.3
@@ -748,13 +748,13 @@ Revision bit 0 reads ``u_regs.g_revision[0].u_bit.u_high`` in place of ``u_low``
      - nowhere
 
 The reach is the floorplan check's figure over the unused spares alone, from every functional cell
-(make check-floorplan-eco). A later change near apb_slave finds the nearest unused gates of these
+(make check-floorplan-eco at commit 9e537d3). A later change near apb_slave finds the nearest unused gates of these
 types up to 293 µm away, and its wires are longer by that much. The rule of 150 µm stays that of a
 base layout.
 
 The layers Metal1 to Metal4 and Via1 to Via3 carry the change, and every other layer of the top's
 GDS is that of release 1.2, shape for shape, so the masks of release 1.2 serve for Activ, GatPoly,
-Cont, Metal5, Via4, TopVia1, TopMetal1, TopVia2, TopMetal2 and the rest. ``make eco-masks`` compares
+Cont, Metal5, Via4, TopVia1, TopMetal1, TopVia2, TopMetal2 and the rest. ``make eco-masks`` at commit 9e537d3 compares
 the two GDS layer by layer and cell by cell, and ``make handoff`` puts its list in the hand-off set
 (``dbf_top/masks.txt``).
 

@@ -490,10 +490,10 @@ cycles, the crossings and the core are unchanged, and no flop, port, clock, mode
 added. The refusals during and after a reset set error_state as before. Release 1.2 and earlier
 answer PSLVERR low there.
 
-The change is carried by spare cells and metal alone on release 1.2's routed top (Spare cells).
-The eco/ folder holds the patch of the sources and the stage that makes the layout. The decode
-and its join to error_state take 25 spare gates, listed by name in eco/used_spares.tsv, and
-revision bit 0 moves its read path from its tielo to its tiehi (Revision tie cells).
+Release 1.3 carried the change by spare cells and metal alone on release 1.2's routed top (Spare
+cells), with 25 spare gates for the decode and its join to error_state and a move of revision bit
+0 from its tielo to its tiehi (Revision tie cells). Its patch of the sources is the RTL of main
+from release 1.4 on, where synthesis maps the decode afresh.
 
 Floorplan
 ---------
@@ -812,6 +812,6 @@ followed, with design-review finding R18 as its reason: the beam_clk register ta
 clk_bf through a clock inverter wrapper (commit 6769edb). It touches the top alone, and the
 equivalence of both levels' final netlists with the RTL and every bench run pass on it.
 Release 1.2 takes release 1.1's STATUS.WEIGHT_ERR into the RTL and adds the reserved partition
-ports and the revision tie cells, and the outline of both levels stays as frozen. Release 1.3's bus error
-stands as a patch of apb_slave and of the revision in eco/, applied to a copy of the sources, so
-that the RTL of main stays release 1.2's and rebuilds its layout exactly.
+ports and the revision tie cells, and the outline of both levels stays as frozen. Release 1.3's bus error was
+a patch of apb_slave and of the revision, applied to a copy of the sources at commit 9e537d3. From
+release 1.4 on it is the RTL of main, and the outline of both levels stays as frozen.

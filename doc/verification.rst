@@ -430,13 +430,13 @@ Two simulations that sign-off does not run are the project's own. Both run in CI
      - CI, every landing
      - passes at both levels on the routed netlists (release run)
 
-Release 1.3 on the patched copy
+Bus error on unmapped addresses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3's bus error is verified on the patched copy of the sources (``make test-eco``,
-``make reset-four-state-eco`` and sign-off's configuration of the ECO). The patch changes the
-model, the bench, every case file that reads ID, the four-state reset check and the top's unit
-bench, and the bench keeps its twelve runs.
+Release 1.3 added the bus error as a patch of the sources, which main takes from release 1.4 on
+(``make test``, ``make reset-four-state``). It changed the model, the bench, every case file that
+reads ID, the four-state reset check and the top's unit bench, and the bench keeps its twelve runs.
+The figures below come from release 1.3's run on the patched copy at commit 9e537d3.
 
 .. list-table::
    :header-rows: 1

@@ -28,7 +28,7 @@ ACCESS_LINES = 8
 # the longest a job can take from its request, waiting behind every other beam
 JOB_WINDOW = REQUEST_PERIODS + BEAMS * JOB_PERIODS + 2
 
-ID_VALUE = 0x44424602
+ID_VALUE = 0x44424603
 ADDR_ID = 0x000
 ADDR_CTRL = 0x004
 ADDR_CARRIER_RATIO = 0x008
@@ -69,6 +69,22 @@ def cal_offset_addr(element):
 
 def cal_gain_addr(element):
     return ADDR_CAL + 16 * element + 8
+
+
+def mapped(addr):
+    addr &= 0xFFF
+    if addr & 0x3:
+        return False
+    if addr <= ADDR_POINT + 4 * (BEAMS - 1):
+        return True
+    if ADDR_CAL <= addr < ADDR_CAL + 16 * ELEMENTS:
+        return addr % 16 < 12
+    return addr in (ADDR_TRAJ_ADDR, ADDR_TRAJ_LO, ADDR_TRAJ_HI)
+
+
+def slave_error(addr):
+    # PSLVERR of an access served outside a reset
+    return 0 if mapped(addr) else 1
 
 
 def to_signed(value, bits):
@@ -331,6 +347,8 @@ class Model:
     def write(self, addr, data):
         addr &= 0xFFF
         data &= 0xFFFFFFFF
+        if not mapped(addr):
+            return
         if self.streaming:
             if addr not in (ADDR_CTRL, ADDR_STATUS):
                 raise ValueError("only CTRL and STATUS may be written while samples stream")
@@ -367,6 +385,8 @@ class Model:
 
     def read(self, addr):
         addr &= 0xFFF
+        if not mapped(addr):
+            return 0
         if addr == ADDR_ID:
             return ID_VALUE
         if addr == ADDR_CTRL:

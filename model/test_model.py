@@ -340,6 +340,54 @@ def trig_tables_do_not_rest_on_rounding():
            "table peaks")
 
 
+def snapshot(value):
+    if isinstance(value, (list, tuple)):
+        return [snapshot(item) for item in value]
+    if isinstance(value, dict):
+        return {key: snapshot(item) for key, item in value.items()}
+    if hasattr(value, "__dict__"):
+        return snapshot(vars(value))
+    return value
+
+
+def register_map():
+    addresses = {dbf.ADDR_ID, dbf.ADDR_CTRL, dbf.ADDR_CARRIER_RATIO, dbf.ADDR_STATUS,
+                 dbf.ADDR_SAMPLE_COUNT, dbf.ADDR_TRAJ_ADDR, dbf.ADDR_TRAJ_LO, dbf.ADDR_TRAJ_HI}
+    for b in range(dbf.BEAMS):
+        addresses |= {dbf.start_sample_addr(b), dbf.point_addr(b)}
+    for g in range(dbf.ELEMENTS):
+        addresses |= {dbf.cal_pos_addr(g), dbf.cal_offset_addr(g), dbf.cal_gain_addr(g)}
+    return addresses
+
+
+@check
+def bus_error_on_unmapped_addresses():
+    listed = register_map()
+    expect(len(listed) == 16 + 3 * dbf.ELEMENTS, "%d registers in the map" % len(listed))
+    for addr in range(0x1000):
+        expect(dbf.mapped(addr) == (addr in listed), "address 0x%03x mapped %s"
+               % (addr, dbf.mapped(addr)))
+        expect(dbf.slave_error(addr) == (0 if addr in listed else 1), "PSLVERR at 0x%03x" % addr)
+    holes = [0x001, 0x006, 0x10B, 0x40A, 0x034, 0x0FC, 0x10C, 0x10C + 16 * (dbf.ELEMENTS - 1),
+             0x100 + 16 * dbf.ELEMENTS, 0x1FC, 0x200, 0x3FC, 0x40C, 0xFFC]
+    expect(all(dbf.slave_error(addr) for addr in holes), "every class of hole answers PSLVERR")
+
+    # a hole reads zero and a write to it changes nothing
+    model = weight_model(200, 2000, beam=1)
+    model.write(dbf.ADDR_CTRL, 0x2)
+    model.write(dbf.ADDR_CARRIER_RATIO, 0xFFFF)
+    model.write(dbf.ADDR_TRAJ_ADDR, 0x2FE)
+    model.write(dbf.ADDR_TRAJ_LO, 0x12345678)
+    model.range_err = model.dwell_err = 0x5
+    state = snapshot(model)
+    for addr in range(0x1000):
+        if addr not in listed:
+            model.write(addr, 0xFFFFFFFF)
+            expect(model.read(addr) == 0, "read of 0x%03x returns zero" % addr)
+    expect(snapshot(model) == state, "writes and reads of holes leave the model as it was")
+    expect(model.read(dbf.ADDR_ID) == 0x44424603, "ID reads 0x44424603")
+
+
 @check
 def cases_are_up_to_date():
     cases = os.path.join(ROOT, "tests", "cases")

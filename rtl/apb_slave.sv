@@ -62,6 +62,15 @@ module apb_slave (
   logic   ready_state;
   logic   error_state;
 
+  // An access whose held address is not in the register map finishes with PSLVERR. It takes the
+  // same handshake as a mapped one, so the core reads zero and writes nothing there.
+  logic unmapped;
+
+  assign unmapped = access_addr[1:0] != 2'd0
+      || !((access_addr[11:6] == 6'h00 && access_addr[5:2] <= 4'd12)
+        || (access_addr[11:8] == 4'h1 && access_addr[7:6] != 2'd3 && access_addr[3:2] != 2'd3)
+        || (access_addr[11:4] == 8'h40 && access_addr[3:2] != 2'd3));
+
   assign idle = !access_req && !ack_sync;
   assign setup = psel && !penable;
   assign waiting = (state == IDLE && setup) || state == HOLD;
@@ -103,6 +112,7 @@ module apb_slave (
             state <= RESPOND;
             access_req <= 1'b0;
             ready_state <= 1'b1;
+            error_state <= unmapped;
             read_response <= !access_write;
           end
         end

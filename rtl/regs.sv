@@ -38,7 +38,7 @@ module regs
 
   // ID: the design in bits 31:8 and the revision in bits 7:0, each revision bit from a tie cell
   localparam logic [23:0] ID_DESIGN = 24'h444246;
-  localparam logic [7:0] REVISION = 8'h02;
+  localparam logic [7:0] REVISION = 8'h03;
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
   localparam logic [11:0] ADDR_CARRIER_RATIO = 12'h008;

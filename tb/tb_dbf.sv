@@ -8,7 +8,7 @@ module tb_dbf;
   localparam int MAX_LINES = 4096;
   localparam int MAX_OPS = 512;
 
-  localparam logic [31:0] ID_VALUE = 32'h4442_4602;
+  localparam logic [31:0] ID_VALUE = 32'h4442_4603;
   localparam logic [31:0] D_MIN = 32'h0002_0000;
   localparam int JOB_PERIODS = ELEMENTS + 8;
   localparam int MIN_DWELL_FOUR = 4 * JOB_PERIODS + 8;
@@ -38,6 +38,7 @@ module tb_dbf;
   localparam logic [11:0] A_TRAJ_ADDR = 12'h400;
   localparam logic [11:0] A_TRAJ_LO = 12'h404;
   localparam logic [11:0] A_TRAJ_HI = 12'h408;
+  localparam logic [11:0] A_HOLE = 12'h800;
 
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_SETUP = 8'h01;
@@ -177,6 +178,10 @@ module tb_dbf;
   logic [31:0] traj_staging_model = '0;
   logic [63:0] traj_model [int];
 
+  // outcome in each cycle of the last read sweep under rst_n alone
+  bit sweep_served [64];
+  int sweep_cycles [64];
+
   bit run_failed = 1'b0;
 
   // the calling process runs on to its next wait after $finish, so the pass line checks the flag
@@ -203,6 +208,14 @@ module tb_dbf;
 
   function automatic logic [11:0] cal_address(input int element, input int field);
     return 12'h100 + 12'(16 * element) + 12'(4 * field);
+  endfunction
+
+  function automatic logic [31:0] cal_pattern(input int element, input int field);
+    case (field)
+      0: return {16'h0, 8'(3 * element - 20), 8'(100 - 9 * element)};
+      1: return 32'h0010_0000 + 32'(element * 32'h1111);
+      default: return {4'h0, 12'(100 + 50 * element), 4'h0, 12'(2047 - 60 * element)};
+    endcase
   endfunction
 
   function automatic logic [63:0] traj_entry(input int sx, input int sy, input int rx, input int ry,
@@ -660,6 +673,70 @@ module tb_dbf;
     apb_read(addr, data);
     if ((data & mask) !== (expected & mask))
       fail($sformatf("%s: read 0x%08h from 0x%03h, expected 0x%08h under mask 0x%08h", what, data, addr, expected, mask));
+  endtask
+
+  // the mapped read that follows a hole is begun as the hole was, after an access of its own, so
+  // both must take the same access cycles
+  task automatic apb_hole(input logic write, input logic [11:0] addr, input logic [11:0] neighbour,
+                          input logic [31:0] expected);
+    logic [31:0] rdata;
+    logic [31:0] data;
+    logic error;
+    logic neighbour_error;
+    int cycles;
+    int mapped_cycles;
+    bit aborted;
+    real start;
+    string direction;
+    direction = write ? "write" : "read";
+    apb_lock();
+    apb_transfer(write, addr, ~expected, rdata, error, cycles, aborted, start);
+    apb_transfer(1'b0, neighbour, '0, data, neighbour_error, mapped_cycles, aborted, start);
+    apb_unlock();
+    if (error !== 1'b1) fail($sformatf("APB %s of 0x%03h, outside the register map, ended with PSLVERR %b", direction, addr, error));
+    if (!write && rdata !== '0) fail($sformatf("APB read of 0x%03h, outside the register map, returned 0x%08h", addr, rdata));
+    if (aborted || neighbour_error !== 1'b0) fail($sformatf("APB read of 0x%03h answered PSLVERR", neighbour));
+    if (data !== expected)
+      fail($sformatf("0x%03h reads 0x%08h after a %s of 0x%08h to 0x%03h, expected 0x%08h", neighbour, data, direction, ~expected, addr, expected));
+    if (cycles != mapped_cycles)
+      fail($sformatf("APB %s of 0x%03h took %0d access cycles, the read of 0x%03h after it %0d", direction, addr, cycles, neighbour, mapped_cycles));
+  endtask
+
+  // a hole accessed from the first cycle after a reset ends with PSLVERR, whether the access is
+  // refused or served, and it is accessed again until one access is served
+  task automatic hole_after_reset(input bit core, input bit apb, input logic write, input logic [11:0] addr,
+                                  input logic [11:0] neighbour, input logic [31:0] expected);
+    logic [31:0] rdata;
+    logic error;
+    int cycles;
+    int refused;
+    bit aborted;
+    real start;
+    real idle_pclk;
+    real idle_bf;
+    string kind;
+    string direction;
+    kind = core ? (apb ? "both resets" : "rst_n") : "presetn";
+    direction = write ? "write" : "read";
+    apb_lock();
+    pulse_reset(core, apb, RESET_MIN_NS);
+    idle_pclk = edge_after(release_time, PCLK_OFFSET_NS, PCLK_PERIOD_NS, IDLE_PCLK_CYCLES);
+    idle_bf = edge_after(release_time, period_ns / 2.0, period_ns, IDLE_BF_CYCLES);
+    refused = 0;
+    forever begin
+      apb_transfer(write, addr, ~expected, rdata, error, cycles, aborted, start);
+      if (aborted) fail($sformatf("%s of 0x%03h after %s aborted", direction, addr, kind));
+      if (error !== 1'b1) fail($sformatf("%s of 0x%03h after %s ended with PSLVERR %b after %0d access cycles", direction, addr, kind, error, cycles));
+      if (!write && rdata !== '0) fail($sformatf("read of 0x%03h after %s returned 0x%08h", addr, kind, rdata));
+      if (cycles > 1) break;
+      if (start > idle_pclk + 0.001 && start > idle_bf + 0.001)
+        fail($sformatf("%s of 0x%03h refused %0.3f ns after %s ended, when both sides must be idle", direction, addr, start - release_time, kind));
+      refused++;
+    end
+    apb_unlock();
+    $display("%s: %s of 0x%03h from the first cycle after %s: %0d refused, then PSLVERR after %0d access cycles",
+             test_name, direction, addr, kind, refused, cycles);
+    apb_expect(neighbour, expected, 32'hFFFF_FFFF, $sformatf("0x%03h after a %s of 0x%03h following %s", neighbour, direction, addr, kind));
   endtask
 
   task automatic write_entry(input int beam, input int entry, input logic [63:0] value);
@@ -1207,6 +1284,8 @@ module tb_dbf;
       end
     end
     if (checked == 0) fail($sformatf("case %s writes no trajectory entry to check after rst_n", reset_case));
+    hole_after_reset(1'b1, 1'b0, 1'b1, A_CTRL + 12'h2, A_CTRL, 32'h0);
+    hole_after_reset(1'b1, 1'b0, 1'b0, A_ID + 12'h1, A_ID, ID_VALUE);
     case_configure(reset_case);
     case_stream();
     case_finish();
@@ -1259,10 +1338,15 @@ module tb_dbf;
       end
     join
     case_finish();
+    apb_write(A_TRAJ_ADDR, 32'h0000_0155);
+    hole_after_reset(1'b0, 1'b1, 1'b1, A_TRAJ_ADDR + 12'h2, A_TRAJ_ADDR, 32'h0000_0155);
+    hole_after_reset(1'b0, 1'b1, 1'b0, 12'h040, A_ID, ID_VALUE);
   endtask
 
-  // a reset in each pclk cycle of a transfer, each followed by an access in the first cycle after it
-  task automatic reset_sweep(input bit core, input bit apb, input bit write, input int last_cycle);
+  // a reset in each pclk cycle of a transfer, each followed by an access in the first cycle after it.
+  // a read of a hole under rst_n is timed as the read of ID in the sweep before it, and must end
+  // with PSLVERR after the same access cycles wherever that read took its acknowledge before rst_n
+  task automatic reset_sweep(input bit core, input bit apb, input bit write, input int last_cycle, input bit hole);
     logic [31:0] rdata;
     logic [31:0] value;
     logic [31:0] old_value;
@@ -1276,11 +1360,15 @@ module tb_dbf;
     bit seen_served;
     bit kept;
     bit seen_kept;
+    int acknowledged;
+    logic [11:0] target;
     string kind;
     string outcome;
     kind = core ? (apb ? "both resets" : "rst_n") : "presetn";
+    target = hole ? A_HOLE : (write ? A_TRAJ_ADDR : A_ID);
     seen_served = 1'b0;
     seen_kept = 1'b0;
+    acknowledged = 0;
     for (int k = 0; k <= last_cycle; k++) begin
       apb_lock();
       apb_transfer(1'b0, A_TRAJ_ADDR, '0, old_value, error, cycles, aborted, start);
@@ -1289,7 +1377,7 @@ module tb_dbf;
       apb_transfer(write, write ? A_TRAJ_ADDR : A_ID, old_value, rdata, error, normal_cycles, aborted, start);
       if (aborted || error) fail("access ahead of a reset answered PSLVERR");
       fork
-        apb_transfer(write, write ? A_TRAJ_ADDR : A_ID, value, rdata, error, cycles, aborted, start);
+        apb_transfer(write, target, value, rdata, error, cycles, aborted, start);
         begin
           @(posedge pclk);
           repeat (k) @(posedge pclk);
@@ -1298,8 +1386,22 @@ module tb_dbf;
         end
       join
       served = !error && !aborted;
+      if (!hole) begin
+        sweep_served[k] = served;
+        sweep_cycles[k] = cycles;
+      end
       kept = 1'b0;
-      if (k <= normal_cycles) begin
+      if (hole) begin
+        if (aborted || error !== 1'b1)
+          fail($sformatf("%s in cycle %0d: read of 0x%03h ended with PSLVERR %b", kind, k, target, error));
+        if (rdata !== '0) fail($sformatf("%s in cycle %0d: read of 0x%03h returned 0x%08h", kind, k, target, rdata));
+        if (sweep_served[k] && k > 0) begin
+          acknowledged++;
+          if (cycles != sweep_cycles[k])
+            fail($sformatf("%s in cycle %0d: read of 0x%03h took %0d access cycles, the read of ID served in that cycle %0d",
+                           kind, k, target, cycles, sweep_cycles[k]));
+        end
+      end else if (k <= normal_cycles) begin
         if (apb) begin
           if (!aborted) fail($sformatf("%s in cycle %0d: the transfer completed at the master", kind, k));
         end else begin
@@ -1333,9 +1435,12 @@ module tb_dbf;
         if (kept) seen_kept = 1'b1;
       end
       if (apb) outcome = core ? "cleared" : (kept ? "write done" : "write lost");
+      else if (hole) outcome = sweep_served[k] ? "PSLVERR, acknowledged before rst_n" : "PSLVERR";
       else outcome = served ? "served" : "PSLVERR";
-      $display("reset_both: %s in cycle %0d of a %0d-cycle %s: %s", kind, k, normal_cycles, write ? "write" : " read", outcome);
+      $display("reset_both: %s in cycle %0d of a %0d-cycle %s: %s", kind, k, normal_cycles,
+               hole ? "hole read" : (write ? "write" : " read"), outcome);
     end
+    if (hole && acknowledged == 0) fail($sformatf("%s: no cycle of the sweep met an acknowledge taken before it", kind));
   endtask
 
   task automatic test_reset_both();
@@ -1351,11 +1456,14 @@ module tb_dbf;
     apb_transfer(1'b1, A_TRAJ_ADDR, 32'h0, rdata, error, cycles, aborted, start);
     apb_unlock();
     if (aborted || error) fail("write after the first reset answered PSLVERR");
-    extend_deadline(real'(4 * (cycles + 1) * 60) * PCLK_PERIOD_NS);
-    reset_sweep(1'b1, 1'b0, 1'b1, cycles);
-    reset_sweep(1'b1, 1'b0, 1'b0, cycles);
-    reset_sweep(1'b0, 1'b1, 1'b1, cycles);
-    reset_sweep(1'b1, 1'b1, 1'b1, cycles);
+    extend_deadline(real'(5 * (cycles + 1) * 60) * PCLK_PERIOD_NS);
+    reset_sweep(1'b1, 1'b0, 1'b1, cycles, 1'b0);
+    reset_sweep(1'b1, 1'b0, 1'b0, cycles, 1'b0);
+    reset_sweep(1'b1, 1'b0, 1'b0, cycles, 1'b1);
+    reset_sweep(1'b0, 1'b1, 1'b1, cycles, 1'b0);
+    reset_sweep(1'b1, 1'b1, 1'b1, cycles, 1'b0);
+    hole_after_reset(1'b1, 1'b1, 1'b1, A_TRAJ_ADDR ^ 12'h800, A_TRAJ_ADDR, 32'h0);
+    hole_after_reset(1'b1, 1'b1, 1'b0, A_HOLE, A_ID, ID_VALUE);
     case_configure(reset_case);
     case_stream();
     case_finish();
@@ -1509,7 +1617,6 @@ module tb_dbf;
   // register map
   task automatic test_regs();
     logic [31:0] starts [4];
-    logic [11:0] unmapped [10];
     int enable_line;
     int now_line;
     logic [63:0] entries [6];
@@ -1548,23 +1655,74 @@ module tb_dbf;
 
     // every calibration register holds its own value
     for (int g = 0; g < ELEMENTS; g++) begin
-      apb_write(cal_address(g, 0), {16'h0, 8'(3 * g - 20), 8'(100 - 9 * g)});
-      apb_write(cal_address(g, 1), 32'h0010_0000 + 32'(g * 32'h1111));
-      apb_write(cal_address(g, 2), {4'h0, 12'(100 + 50 * g), 4'h0, 12'(2047 - 60 * g)});
+      for (int f = 0; f < 3; f++) apb_write(cal_address(g, f), cal_pattern(g, f));
     end
 
-    // unmapped addresses read zero and ignore writes
-    unmapped = '{12'h034, 12'h038, 12'h0FC, 12'h10C, 12'h10C + 12'(16 * (ELEMENTS - 1)),
-                 12'h100 + 12'(16 * ELEMENTS), 12'h3FC, 12'h40C, 12'h800, 12'hFFC};
-    foreach (unmapped[i]) apb_write(unmapped[i], 32'hFFFF_FFFF);
-    foreach (unmapped[i]) apb_expect(unmapped[i], 32'h0, 32'hFFFF_FFFF, "unmapped address");
-    for (int g = 0; g < ELEMENTS; g++) begin
-      apb_expect(cal_address(g, 0), {16'h0, 8'(3 * g - 20), 8'(100 - 9 * g)}, 32'hFFFF_FFFF, "CAL_POS readback");
-      apb_expect(cal_address(g, 1), 32'h0010_0000 + 32'(g * 32'h1111), 32'hFFFF_FFFF, "CAL_OFFSET readback");
-      apb_expect(cal_address(g, 2), {4'h0, 12'(100 + 50 * g), 4'h0, 12'(2047 - 60 * g)}, 32'hFFFF_FFFF, "CAL_GAIN readback");
+    // every class of hole, each write with the complement of the register that it could alias onto
+    apb_write(A_TRAJ_LO, 32'h5A5A_0F0F);
+    apb_hole(1'b0, 12'h001, A_ID, ID_VALUE);
+    apb_hole(1'b1, 12'h006, A_CTRL, 32'h0);
+    apb_hole(1'b1, 12'h009, A_RATIO, 32'h0000_FFFF);
+    apb_hole(1'b0, 12'h00A, A_RATIO, 32'h0000_FFFF);
+    apb_hole(1'b1, cal_address(0, 1) + 12'h3, cal_address(0, 1), cal_pattern(0, 1));
+    apb_hole(1'b0, cal_address(0, 1) + 12'h2, cal_address(0, 1), cal_pattern(0, 1));
+    apb_hole(1'b1, cal_address(ELEMENTS - 1, 2) + 12'h1, cal_address(ELEMENTS - 1, 2), cal_pattern(ELEMENTS - 1, 2));
+    apb_hole(1'b1, A_TRAJ_ADDR + 12'h2, A_TRAJ_ADDR, 32'h0000_03FF);
+    apb_hole(1'b1, A_TRAJ_LO + 12'h1, A_TRAJ_ADDR, 32'h0000_03FF);
+    apb_hole(1'b1, A_TRAJ_HI + 12'h3, A_TRAJ_ADDR, 32'h0000_03FF);
+    apb_hole(1'b0, A_TRAJ_HI + 12'h2, A_TRAJ_ADDR, 32'h0000_03FF);
+    apb_hole(1'b1, 12'h034, A_CTRL, 32'h0);
+    apb_hole(1'b0, 12'h034, A_ID, ID_VALUE);
+    apb_hole(1'b1, 12'h038, A_RATIO, 32'h0000_FFFF);
+    apb_hole(1'b0, 12'h040, A_ID, ID_VALUE);
+    apb_hole(1'b1, 12'h044, A_CTRL, 32'h0);
+    apb_hole(1'b1, 12'h088, A_RATIO, 32'h0000_FFFF);
+    apb_hole(1'b1, 12'h0FC, A_CTRL, 32'h0);
+    apb_hole(1'b0, 12'h0FC, A_ID, ID_VALUE);
+    apb_hole(1'b1, cal_address(0, 3), cal_address(0, 2), cal_pattern(0, 2));
+    apb_hole(1'b0, cal_address(3, 3), cal_address(3, 2), cal_pattern(3, 2));
+    apb_hole(1'b1, cal_address(ELEMENTS - 1, 3), cal_address(ELEMENTS - 1, 2), cal_pattern(ELEMENTS - 1, 2));
+    for (int g = ELEMENTS; g < 16; g++) begin
+      apb_hole(1'b1, cal_address(g, g % 3), cal_address(g % 8, g % 3), cal_pattern(g % 8, g % 3));
+      apb_hole(1'b0, cal_address(g, (g + 1) % 3), cal_address(g % 8, (g + 1) % 3), cal_pattern(g % 8, (g + 1) % 3));
     end
-    apb_expect(A_RATIO, 32'h0000_FFFF, 32'hFFFF_FFFF, "CARRIER_RATIO after unmapped writes");
-    apb_expect(A_TRAJ_ADDR, 32'h0000_03FF, 32'hFFFF_FFFF, "TRAJ_ADDR after unmapped writes");
+    apb_hole(1'b1, 12'h1FC, A_CTRL, 32'h0);
+    apb_hole(1'b1, 12'h200, A_CTRL, 32'h0);
+    apb_hole(1'b1, 12'h208, A_RATIO, 32'h0000_FFFF);
+    apb_hole(1'b1, 12'h300, cal_address(0, 0), cal_pattern(0, 0));
+    apb_hole(1'b0, 12'h304, cal_address(0, 1), cal_pattern(0, 1));
+    apb_hole(1'b1, 12'h3FC, A_CTRL, 32'h0);
+    apb_hole(1'b0, 12'h3FC, A_ID, ID_VALUE);
+    apb_hole(1'b1, 12'h40C, A_TRAJ_ADDR, 32'h0000_03FF);
+    apb_hole(1'b0, 12'h40C, A_TRAJ_ADDR, 32'h0000_03FF);
+    for (int bit_index = 4; bit_index < 12; bit_index++) begin
+      if (bit_index != 10) apb_hole(1'b1, A_TRAJ_ADDR ^ 12'(1 << bit_index), A_TRAJ_ADDR, 32'h0000_03FF);
+    end
+    apb_hole(1'b1, A_TRAJ_LO ^ 12'h100, A_TRAJ_ADDR, 32'h0000_03FF);
+    apb_hole(1'b0, A_TRAJ_HI ^ 12'h100, A_TRAJ_ADDR, 32'h0000_03FF);
+    apb_hole(1'b0, A_TRAJ_HI ^ 12'h800, A_TRAJ_ADDR, 32'h0000_03FF);
+    apb_hole(1'b1, A_CTRL ^ 12'h800, A_CTRL, 32'h0);
+    apb_hole(1'b0, A_HOLE, A_ID, ID_VALUE);
+    apb_hole(1'b1, cal_address(0, 2) ^ 12'h800, cal_address(0, 2), cal_pattern(0, 2));
+    apb_hole(1'b0, cal_address(0, 1) ^ 12'h800, cal_address(0, 1), cal_pattern(0, 1));
+    apb_hole(1'b1, 12'hFFC, A_CTRL, 32'h0);
+    apb_hole(1'b0, 12'hFFC, A_ID, ID_VALUE);
+
+    // nothing that a hole could alias onto has changed, the staged TRAJ_LO included
+    apb_write(A_TRAJ_HI, 32'hC3C3_3C3C);
+    apb_write(A_TRAJ_ADDR, 32'h0000_03FF);
+    apb_expect(A_TRAJ_LO, 32'h5A5A_0F0F, 32'hFFFF_FFFF, "TRAJ_LO staged across writes of holes");
+    apb_expect(A_TRAJ_HI, 32'hC3C3_3C3C, 32'hFFFF_FFFF, "TRAJ_HI written after writes of holes");
+    apb_write(A_TRAJ_ADDR, 32'h0000_03FF);
+    for (int g = 0; g < ELEMENTS; g++) begin
+      apb_expect(cal_address(g, 0), cal_pattern(g, 0), 32'hFFFF_FFFF, "CAL_POS readback");
+      apb_expect(cal_address(g, 1), cal_pattern(g, 1), 32'hFFFF_FFFF, "CAL_OFFSET readback");
+      apb_expect(cal_address(g, 2), cal_pattern(g, 2), 32'hFFFF_FFFF, "CAL_GAIN readback");
+    end
+    apb_expect(A_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after writes of holes");
+    apb_expect(A_RATIO, 32'h0000_FFFF, 32'hFFFF_FFFF, "CARRIER_RATIO after writes of holes");
+    apb_expect(A_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after writes of holes");
+    apb_expect(A_TRAJ_ADDR, 32'h0000_03FF, 32'hFFFF_FFFF, "TRAJ_ADDR after writes of holes");
 
     // read-only registers ignore writes
     apb_write(A_ID, 32'h0);

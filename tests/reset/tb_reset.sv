@@ -18,7 +18,7 @@ module tb_reset;
   localparam int STREAM_SAMPLES = 160;
   localparam int VALID_WORDS_MIN = 40;
 
-  localparam logic [31:0] ID_VALUE = 32'h4442_4602;
+  localparam logic [31:0] ID_VALUE = 32'h4442_4603;
   localparam logic [31:0] D_MIN = 32'h0002_0000;
   localparam logic [31:0] D_UNWRITTEN = 32'h012C_0000;
   localparam logic [31:0] UNIT_GAIN = 32'h0000_07FF;
@@ -229,6 +229,42 @@ module tb_reset;
     pwdata = '0;
   endtask
 
+  // an address outside the register map ends with PSLVERR, and a read of it returns zero
+  task automatic access_hole(input logic write, input logic [11:0] addr);
+    int cycles;
+    logic [31:0] data;
+    logic error;
+    @(posedge pclk);
+    #(DRIVE_NS);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = addr;
+    pwdata = '1;
+    @(posedge pclk);
+    #(DRIVE_NS);
+    penable = 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge pclk);
+      cycles++;
+      if (cycles > APB_TIMEOUT) begin
+        mismatch($sformatf("access of 0x%03h got no PREADY in %0d cycles", addr, APB_TIMEOUT));
+        break;
+      end
+    end while (pready !== 1'b1);
+    data = prdata;
+    error = pslverr;
+    #(DRIVE_NS);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = '0;
+    pwdata = '0;
+    if (error !== 1'b1) mismatch($sformatf("access of 0x%03h, outside the register map, answered PSLVERR %b", addr, error));
+    if (!write && data !== '0) mismatch($sformatf("read of 0x%03h, outside the register map, returned %08h", addr, data));
+  endtask
+
   // every beam on, with half of the elements so far back that their taps were never written
   task automatic start_beams();
     for (int g = 0; g < ELEMENTS; g++) begin
@@ -315,6 +351,9 @@ module tb_reset;
     repeat (IDLE_PCLK_CYCLES) @(posedge pclk);
     read_reset_values();
     reset_registers = registers;
+    access_hole(1'b1, 12'h804);
+    access_hole(1'b0, 12'h10C);
+    read_register(12'h004, '0, '1, "CTRL after a write of 0x804");
 
     if (cnv_clk_edges > 0) begin
       start_beams();

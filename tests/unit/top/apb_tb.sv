@@ -239,6 +239,21 @@ module apb_tb;
     expect_equal($sformatf("register %h", addr), value, expected);
   endtask
 
+  // an address outside the register map takes the handshake and ends with PSLVERR
+  task automatic hole_check(input logic write, input logic [11:0] addr);
+    logic [31:0] value;
+    logic error;
+    int cycles;
+    apb(write, addr, 32'hFFFF_FFFF, value, error, cycles);
+    checks++;
+    if (error !== 1'b1 || cycles < 2 || cycles >= 400) begin
+      fail($sformatf("%s of hole %h: error %b after %0d cycles", write ? "write" : "read", addr, error, cycles));
+    end
+    if (!write) begin
+      expect_equal($sformatf("hole %h", addr), value, 32'h0);
+    end
+  endtask
+
   // protocol checks in the middle of every pclk cycle
   always @(negedge pclk) begin
     if (pready && !(psel && penable)) begin
@@ -285,7 +300,7 @@ module apb_tb;
     rst_n = 1'b1;
     presetn = 1'b1;
     #(4 * 20 + 6 * 6.666);
-    read_check(12'h000, 32'h44424602);
+    read_check(12'h000, 32'h44424603);
 
     // registers and the map's holes
     write_ok(12'h004, 32'hFFFF_FFF5);
@@ -298,14 +313,25 @@ module apb_tb;
       read_check(12'h024 + 12'(4 * b), 32'(point[b]));
     end
     read_check(12'h00C, 32'h5);
-    read_check(12'h034, 32'h0);
-    read_check(12'h10C, 32'h0);
-    read_check(12'h7FC, 32'h0);
-    write_ok(12'h100 + 12'(16 * ELEMENTS), 32'hFFFF_FFFF);
-    read_check(12'h100 + 12'(16 * ELEMENTS), 32'h0);
-    read_check(12'h102, 32'h0);
-    write_ok(12'h7FC, 32'hFFFF_FFFF);
-    read_check(12'h000, 32'h44424602);
+    hole_check(1'b0, 12'h034);
+    hole_check(1'b0, 12'h10C);
+    hole_check(1'b0, 12'h7FC);
+    hole_check(1'b1, 12'h100 + 12'(16 * ELEMENTS));
+    hole_check(1'b0, 12'h100 + 12'(16 * ELEMENTS));
+    hole_check(1'b0, 12'h102);
+    hole_check(1'b1, 12'h7FC);
+    hole_check(1'b1, 12'h006);
+    hole_check(1'b1, 12'h009);
+    hole_check(1'b0, 12'h001);
+    hole_check(1'b1, 12'h0FC);
+    hole_check(1'b1, 12'h200);
+    hole_check(1'b0, 12'h3FC);
+    hole_check(1'b1, 12'h40C);
+    hole_check(1'b1, 12'h804);
+    hole_check(1'b0, 12'hFFC);
+    read_check(12'h000, 32'h44424603);
+    read_check(12'h004, 32'h5);
+    read_check(12'h008, 32'h1234);
     for (int k = 0; k < 12; k++) begin
       int g;
       int field;
@@ -384,7 +410,7 @@ module apb_tb;
     rst_n = 1'b1;
     #(4 * 20 + 6 * 6.666);
     read_check(12'h004, 32'h0);
-    read_check(12'h000, 32'h44424602);
+    read_check(12'h000, 32'h44424603);
 
     // rst_n in the middle of an access to a stalled configuration write
     job_busy = 1'b1;
@@ -432,7 +458,7 @@ module apb_tb;
     join
     #(4 * 20 + 6 * 6.666);
     read_check(12'h004, 32'hC);
-    read_check(12'h000, 32'h44424602);
+    read_check(12'h000, 32'h44424603);
 
     // presetn during a read that waits for the trajectory RAM
     write_ok(12'h400, 32'h0000_0005);
@@ -469,7 +495,7 @@ module apb_tb;
     refused("core reset after presetn");
     rst_n = 1'b1;
     #(4 * 20 + 6 * 6.666);
-    read_check(12'h000, 32'h44424602);
+    read_check(12'h000, 32'h44424603);
 
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0) begin

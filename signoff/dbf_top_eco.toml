@@ -1,116 +1,0 @@
-include = "signoff/dbf_top.limits.toml"
-name = "dbf_top_eco"
-design = "build/eco/design.json"
-patience = 4
-
-# release 1.3: the patched sources, their synthesis and the metal-only ECO on release 1.2's routed top
-[files]
-synth = "build/eco/synth/synth.v"
-def = "build/eco/top/eco.def"
-gds = "build/eco/top/eco.gds"
-
-# Release 1.3 reuses release 1.2's base masks: only Metal1 to Metal4 and Via1 to Via3 may change.
-[frozen]
-start = "build/pnr/top/final.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
-layers = ["Metal5", "TopMetal1", "TopMetal2", "Via4", "TopVia1", "TopVia2"]
-reason = "release 1.3 is a metal-only change of release 1.2's signed-off top: every cell, fill included, keeps its master and place, the pins, their order, the outline and the ports stay, and nothing is drawn or removed on Metal5, TopMetal1, TopMetal2, Via4, TopVia1 or TopVia2, so that only the Metal1 to Metal4 and Via1 to Via3 masks are new"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# the first ECO run touched 73 nets: 52 new or routed again and 21 tapped
-[[goal]]
-figure = "nets_rerouted"
-max = 80
-
-[[mode]]
-name = "func"
-sdc = ["constraints/dbf_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dbf_top_shift.sdc"]
-
-# scan ports in func: a quarter of the clk_bf period, the tester's share in shift
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 1.67]
-output_ns = [0.0, 1.67]
-driver = "sg13g2_buf_4"
-load_ff = 20.0
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "dbf_part"
-lef = "build/pnr/part/views/dbf_part.lef"
-gds = "build/pnr/part/final.gds"
-lib = { slow = "build/pnr/part/views/dbf_part_slow.lib", typical = "build/pnr/part/views/dbf_part_typ.lib", fast = "build/pnr/part/views/dbf_part_fast.lib" }
-
-# lockup latches where a scan chain passes from one clock tree to another; each feeds only the
-# scan input of the next chain flop
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "scan lockup latches, open while the launching tree's clock is low, between clock trees in a chain"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after global placement"
-
-# crossings between pclk and the core
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_slave.access_req", "u_regs.access_ack"]
-reason = "request and acknowledge of the APB handshake, each through a two-register synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_slave.access_write", "u_apb_slave.access_wdata", "u_apb_slave.access_addr"]
-to = ["u_regs.command_write", "u_regs.command_wdata", "u_regs.command_addr"]
-reason = "held in the pclk domain from the request until the acknowledge returns, and taken by the core only on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.access_rdata"]
-to = ["u_apb_slave.read_data"]
-reason = "held by the core from the acknowledge until the next request, and taken by the APB slave only on the synchronized acknowledge"
-
-# resets
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_clk_rst.u_apb_sync.meta", "u_clk_rst.u_apb_sync.q"]
-reason = "presetn asserts asynchronously and is released through a two-register synchronizer on pclk"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_clk_rst.core_release", "u_clk_rst.u_counter_sync.meta", "u_clk_rst.u_counter_sync.q"]
-reason = "rst_n asserts asynchronously and is released through a synchronizer on clk_bf"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_clk_rst.core_release", "u_clk_rst.u_apb_sync.q"]
-reason = "each domain learns that the other is in reset through a two-register synchronizer of its own, so that the APB slave answers PSLVERR during rst_n and the core drops a pending access during presetn"
