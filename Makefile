@@ -38,6 +38,9 @@ STA_PART_SIGNOFF ?= $(BUILD)/signoff/dbf_part
 STA_TOP_SIGNOFF ?= $(BUILD)/signoff/dbf_top
 include scripts/sta/sta.mk
 
+# power by category and unit, from the activity, parasitics and corner of each sign-off run
+include scripts/power/power.mk
+
 PART_EQ_NETLIST ?= $(PART_NETLIST)
 TOP_EQ_NETLIST ?= $(TOP_NETLIST)
 PART_EQ_CONSTANTS ?=
