@@ -288,6 +288,53 @@ A beam that is not active adds zero to every partial beam, and its running bank 
 clocked. The first commit makes a beam active, and the disable word makes it inactive
 (interface specification, Reload bus).
 
+Register clock gates
+--------------------
+
+Registers that load rarely take their clock through a clock gate of their own, so that they draw
+no clock power between loads. Each gate is an sg13g2_slgcp_1 behind the ``clock_gate`` wrapper
+with scan_en as its test enable, so that every register shifts in shift mode. Each enable is
+decoded from registers on the gate's own clock that reset, and it settles a whole cycle before the
+edge that the gate passes. A gated register loads at the same edge as it did without the gate, so
+no pipeline, latency or register read changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 30 34
+
+   * - Registers
+     - Gates
+     - Bits behind each gate
+     - Opened by
+   * - partition shadows (part_ctrl)
+     - 60
+     - D_FRAC 16, D_INT with the rate sign 10, R_LOW 16, W_I 12, W_Q 12, for one beam and element
+     - a reload word in phase 1 or 3 whose beam, element and field select the gate (word_valid
+       and word_addr, both registered). BEAM_OFF opens none.
+   * - delay RAM read data (ram_2p)
+     - 1 a RAM
+     - 32
+     - read_done, the read enable of the cycle before, because the RAM holds its output between
+       reads
+   * - calibration table (regs)
+     - 36
+     - position 16, delay offset 25 or gain 24, for one element
+     - a write to that field executing (state EXECUTE, command_write and the field's address). A
+       write that waits for the end of a job keeps its gate open and loads when it completes.
+   * - command registers (regs)
+     - 1
+     - command_addr, command_write, command_wdata
+     - start, the synchronized request taken in IDLE
+   * - CARRIER_RATIO and TRAJ_LO staging (regs)
+     - 1 each
+     - 16 and 32
+     - a write to that register executing
+
+command_addr and command_write reset to zero, because the gate enables of regs decode them. The
+root gates and the per-beam bank gates of the partition are unchanged (Clocks, Read slots and the
+read-after-write rule). No spare flop is gated, so that a metal-only change can use any of them at
+the balanced clock.
+
 Farrow filter
 -------------
 

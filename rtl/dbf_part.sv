@@ -168,6 +168,7 @@ module dbf_part
       .write_mask(write_mask),
       .clk_read(clk_bf),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .phase(phase_now),
       .read_enable(read_enable[e]),
       .read_address(read_address[e]),

@@ -131,6 +131,7 @@ module dbf_top
     .clk_bf(clk_bf_gated),
     .rst_n(core_rst_n),
     .apb_rst_n(apb_rst_n),
+    .scan_en(scan_en),
     .access_req(access_req),
     .access_addr(access_addr),
     .access_wdata(access_wdata),

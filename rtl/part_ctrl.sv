@@ -70,30 +70,77 @@ module part_ctrl
   assign word_field = word_addr[2:0];
   assign word_strobe = word_valid && phase_now[0];
 
-  // shadow registers
-  always_ff @(posedge clk_bf or negedge rst_n) begin
-    if (!rst_n) begin
-      shadow_delay <= '0;
-      shadow_rate <= '0;
-      shadow_weight <= '0;
-    end else if (word_strobe) begin
-      for (int b = 0; b < BEAMS; b++) begin
-        for (int e = 0; e < ELEMENTS_PER_PART; e++) begin
-          if (word_beam == 2'(b) && word_element == 3'(e)) begin
-            case (word_field)
-              FIELD_D_FRAC: shadow_delay[b][e][DELAY_FRAC_W-1:0] <= word_data;
-              FIELD_D_INT: begin
-                shadow_delay[b][e][DELAY_W-1:DELAY_FRAC_W] <= word_data[DELAY_INT_W-1:0];
-                shadow_rate[b][e][RATE_W-1] <= word_data[15];
-              end
-              FIELD_R_LOW: shadow_rate[b][e][RATE_W-2:0] <= word_data;
-              FIELD_W_I: shadow_weight[b][e][WEIGHT_W-1:0] <= word_data[WEIGHT_W-1:0];
-              FIELD_W_Q: shadow_weight[b][e][2*WEIGHT_W-1:WEIGHT_W] <= word_data[WEIGHT_W-1:0];
-              default: ;
-            endcase
-          end
+  // shadow registers, a clock gate for each field of each beam and element
+  // A reload word opens the gate of its own field alone, and BEAM_OFF opens none. The gates take
+  // their enables from the reload receiver's registers, so they have a whole cycle to settle.
+  for (genvar b = 0; b < BEAMS; b++) begin : g_shadow_beam
+    for (genvar e = 0; e < ELEMENTS_PER_PART; e++) begin : g_shadow_element
+      logic [4:0]              field_open;
+      logic [4:0]              field_clk;
+      logic [DELAY_FRAC_W-1:0] delay_frac;
+      logic [DELAY_INT_W-1:0]  delay_int;
+      logic                    rate_sign;
+      logic [RATE_W-2:0]       rate_low;
+      logic [WEIGHT_W-1:0]     weight_i;
+      logic [WEIGHT_W-1:0]     weight_q;
+
+      for (genvar f = 0; f < 5; f++) begin : g_field
+        assign field_open[f] = word_strobe && word_beam == 2'(b) && word_element == 3'(e)
+                               && word_field == 3'(f);
+
+        clock_gate u_gate (
+          .clk(clk_bf),
+          .enable(field_open[f]),
+          .test_enable(scan_en),
+          .gated_clk(field_clk[f])
+        );
+      end
+
+      always_ff @(posedge field_clk[FIELD_D_FRAC] or negedge rst_n) begin
+        if (!rst_n) begin
+          delay_frac <= '0;
+        end else begin
+          delay_frac <= word_data;
         end
       end
+
+      always_ff @(posedge field_clk[FIELD_D_INT] or negedge rst_n) begin
+        if (!rst_n) begin
+          delay_int <= '0;
+          rate_sign <= 1'b0;
+        end else begin
+          delay_int <= word_data[DELAY_INT_W-1:0];
+          rate_sign <= word_data[15];
+        end
+      end
+
+      always_ff @(posedge field_clk[FIELD_R_LOW] or negedge rst_n) begin
+        if (!rst_n) begin
+          rate_low <= '0;
+        end else begin
+          rate_low <= word_data;
+        end
+      end
+
+      always_ff @(posedge field_clk[FIELD_W_I] or negedge rst_n) begin
+        if (!rst_n) begin
+          weight_i <= '0;
+        end else begin
+          weight_i <= word_data[WEIGHT_W-1:0];
+        end
+      end
+
+      always_ff @(posedge field_clk[FIELD_W_Q] or negedge rst_n) begin
+        if (!rst_n) begin
+          weight_q <= '0;
+        end else begin
+          weight_q <= word_data[WEIGHT_W-1:0];
+        end
+      end
+
+      assign shadow_delay[b][e] = {delay_int, delay_frac};
+      assign shadow_rate[b][e] = {rate_sign, rate_low};
+      assign shadow_weight[b][e] = {weight_q, weight_i};
     end
   end
 

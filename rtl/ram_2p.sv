@@ -8,6 +8,7 @@ module ram_2p
   input  logic [RAM_DATA_W-1:0] write_mask,
   input  logic                  clk_read,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [1:0]            phase,
   input  logic                  read_enable,
   input  logic [RAM_ADDR_W-1:0] read_address,
@@ -57,8 +58,27 @@ module ram_2p
     .B_BIST_BM('0)
   );
 
-  // read data register at the macro pins
+  // read data register at the macro pins, clocked only in the cycle after a read, because the
+  // macro holds its output between reads
+  logic read_done;
+  logic read_clk;
+
   always_ff @(posedge clk_read or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= read_enable;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk(clk_read),
+    .enable(read_done),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
     end else begin

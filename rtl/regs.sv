@@ -4,6 +4,7 @@ module regs
   input  logic                          clk_bf,
   input  logic                          rst_n,
   input  logic                          apb_rst_n,
+  input  logic                          scan_en,
   input  logic                          access_req,
   input  logic [11:0]                   access_addr,
   input  logic [31:0]                   access_wdata,
@@ -85,12 +86,28 @@ module regs
 
   assign start = state == IDLE && req_sync && !apb_in_reset;
 
-  always_ff @(posedge clk_bf) begin
-    if (start) begin
+  logic command_clk;
+
+  clock_gate u_command_gate (
+    .clk(clk_bf),
+    .enable(start),
+    .test_enable(scan_en),
+    .gated_clk(command_clk)
+  );
+
+  // address and direction are reset, because the register gates below decode them
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_addr <= '0;
+      command_write <= 1'b0;
+    end else begin
       command_addr <= access_addr;
-      command_wdata <= access_wdata;
       command_write <= access_write;
     end
+  end
+
+  always_ff @(posedge command_clk) begin
+    command_wdata <= access_wdata;
   end
 
   // address decode
@@ -201,14 +218,29 @@ module regs
   always_ff @(posedge clk_bf or negedge rst_n) begin
     if (!rst_n) begin
       beam_enable <= '0;
+    end else if (write_strobe && hit_ctrl) begin
+      beam_enable <= command_wdata[BEAMS-1:0];
+    end
+  end
+
+  // gated registers open while a write to them executes, and load once it completes
+  logic write_execute;
+  logic ratio_clk;
+
+  assign write_execute = state == EXECUTE && command_write;
+
+  clock_gate u_ratio_gate (
+    .clk(clk_bf),
+    .enable(write_execute && hit_ratio),
+    .test_enable(scan_en),
+    .gated_clk(ratio_clk)
+  );
+
+  always_ff @(posedge ratio_clk or negedge rst_n) begin
+    if (!rst_n) begin
       carrier_ratio <= '0;
     end else if (write_strobe) begin
-      if (hit_ctrl) begin
-        beam_enable <= command_wdata[BEAMS-1:0];
-      end
-      if (hit_ratio) begin
-        carrier_ratio <= command_wdata[15:0];
-      end
+      carrier_ratio <= command_wdata[15:0];
     end
   end
 
@@ -227,23 +259,50 @@ module regs
     end
   end
 
-  // calibration table
-  always_ff @(posedge clk_bf or negedge rst_n) begin
-    if (!rst_n) begin
-      cal_position <= '0;
-      cal_delay <= '0;
-      cal_gain <= '0;
-    end else if (write_strobe) begin
-      for (int g = 0; g < ELEMENTS; g++) begin
-        if (hit_element[g]) begin
-          case (cal_field)
-            2'd0: cal_position[g] <= command_wdata[15:0];
-            2'd1: cal_delay[g] <= command_wdata[DELAY_W-1:0];
-            default: cal_gain[g] <= {command_wdata[27:16], command_wdata[11:0]};
-          endcase
-        end
+  // calibration table, a clock gate for each field of each element
+  // A write that waits for the end of a job keeps its gate open, and loads when it completes.
+  for (genvar g = 0; g < ELEMENTS; g++) begin : g_cal
+    logic [2:0]         field_clk;
+    logic [15:0]        position;
+    logic [DELAY_W-1:0] delay;
+    logic [23:0]        gain;
+
+    for (genvar f = 0; f < 3; f++) begin : g_field
+      clock_gate u_gate (
+        .clk(clk_bf),
+        .enable(write_execute && hit_element[g] && cal_field == 2'(f)),
+        .test_enable(scan_en),
+        .gated_clk(field_clk[f])
+      );
+    end
+
+    always_ff @(posedge field_clk[0] or negedge rst_n) begin
+      if (!rst_n) begin
+        position <= '0;
+      end else if (write_strobe) begin
+        position <= command_wdata[15:0];
       end
     end
+
+    always_ff @(posedge field_clk[1] or negedge rst_n) begin
+      if (!rst_n) begin
+        delay <= '0;
+      end else if (write_strobe) begin
+        delay <= command_wdata[DELAY_W-1:0];
+      end
+    end
+
+    always_ff @(posedge field_clk[2] or negedge rst_n) begin
+      if (!rst_n) begin
+        gain <= '0;
+      end else if (write_strobe) begin
+        gain <= {command_wdata[27:16], command_wdata[11:0]};
+      end
+    end
+
+    assign cal_position[g] = position;
+    assign cal_delay[g] = delay;
+    assign cal_gain[g] = gain;
   end
 
   // element selected by the steering engine, which never asks past the last element
@@ -276,17 +335,30 @@ module regs
   assign traj_entry = traj_addr[7:0];
   assign traj_wdata = {command_wdata, traj_staging};
 
+  logic staging_clk;
+
+  clock_gate u_staging_gate (
+    .clk(clk_bf),
+    .enable(write_execute && hit_traj_lo),
+    .test_enable(scan_en),
+    .gated_clk(staging_clk)
+  );
+
+  always_ff @(posedge staging_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      traj_staging <= '0;
+    end else if (write_strobe) begin
+      traj_staging <= command_wdata;
+    end
+  end
+
   always_ff @(posedge clk_bf or negedge rst_n) begin
     if (!rst_n) begin
       traj_addr <= '0;
-      traj_staging <= '0;
       traj_held <= '0;
     end else begin
       if (write_strobe && hit_traj_addr) begin
         traj_addr <= command_wdata[9:0];
-      end
-      if (write_strobe && hit_traj_lo) begin
-        traj_staging <= command_wdata;
       end
       if (memory_done && !command_write) begin
         traj_held <= traj_rdata[63:32];

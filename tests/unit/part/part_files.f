@@ -2,6 +2,7 @@ rtl/dbf_pkg.sv
 rtl/sync_2ff.sv
 rtl/clock_gate.sv
 rtl/clock_mux.sv
+rtl/tie_cell.sv
 rtl/ram_2p.sv
 rtl/part_write.sv
 rtl/part_ctrl.sv
