@@ -142,12 +142,13 @@ ci-scan-cases:
 	$(MAKE) scan-shift-cases SCAN_CASES="$(CI_SCAN_CASES)"
 
 # Sign-off from a clean checkout: the layout of both levels, the sign-off command on the partition
-# and on the top, and the project's own checks and timing scripts on the same layout.
+# and on the top, and the project's own checks, timing scripts and power breakdown on the same
+# layout.
 .PHONY: signoff handoff
 signoff: route-part gds-part views-part route-top gds-top
 	signoff run signoff/dbf_part.toml -j 8 --record --out $(BUILD)/signoff/dbf_part
 	signoff run signoff/dbf_top.toml -j 8 --record --out $(BUILD)/signoff/dbf_top
-	$(MAKE) -k check-floorplan check-route scan-shift reset-four-state sta
+	$(MAKE) -k check-floorplan check-route scan-shift reset-four-state sta power-breakdown power-breakdown-cases
 
 # hand-off of both levels: the routed database with its DEF, GDS, LEF, netlist, Liberty and SPEF
 # at each sign-off corner and SDC by mode, the converter block's abstract and pin order, and the

@@ -18,6 +18,10 @@ sdc = ["constraints/dbf_part_func.sdc"]
 name = "shift"
 sdc = ["constraints/dbf_part_shift.sdc"]
 
+# power from the whole workload run of the top's bench
+[power]
+workload = "test=workload"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

@@ -24,6 +24,14 @@ output_ns = [0.0, 1.67]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
+# power from the whole workload run, as release 1.3 was measured
+[power]
+workload = "test=workload"
+
+[[goal]]
+figure = "power_mw"
+max = 220.8
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
