@@ -18,6 +18,14 @@ sdc = ["constraints/dbf_part_func.sdc"]
 name = "shift"
 sdc = ["constraints/dbf_part_shift.sdc"]
 
+# the partition on its own, with reload words in random order and stray values on the reload bus
+# between words, against the bench's own model of the partition
+[[extra_bench]]
+top = "dbf_part_tb"
+files = ["tests/unit/part/dbf_part_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+run=partition"]
+
 # power from the whole workload run of the top's bench
 [power]
 workload = "test=workload"

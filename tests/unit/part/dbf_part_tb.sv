@@ -39,7 +39,7 @@ module dbf_part_tb;
   logic                     part_valid;
   logic [PART_CHAINS-1:0]   scan_out;
 
-  dbf_part u_dut (
+  dbf_part dut (
     .clk_bf(clk_bf),
     .clk_qtr(clk_qtr),
     .rst_n(rst_n),
@@ -121,9 +121,10 @@ module dbf_part_tb;
       period_valid[p] = (p > 0) && ((p < 40) || ($urandom_range(0, 19) != 0));
       commit_plan[p] = '0;
       for (int slot = 0; slot < 2; slot++) begin
+        // the bus carries stray values while no word is valid
         word_valid[p][slot] = 1'b0;
-        word_addr[p][slot] = '0;
-        word_data[p][slot] = '0;
+        word_addr[p][slot] = 8'($urandom);
+        word_data[p][slot] = 16'($urandom);
       end
       for (int e = 0; e < E; e++) begin
         sample_i[p][e] = 8'($urandom);
@@ -457,8 +458,10 @@ module dbf_part_tb;
     end
     $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) begin
+      $display("BENCH FAIL");
       $fatal(1, "dbf_part_tb failed");
     end
+    $display("BENCH PASS");
     $finish;
   end
 
