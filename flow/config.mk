@@ -20,7 +20,9 @@ export TOP_MASTER = dbf_top
 export CNV_MASTER = cnv_block
 
 # floorplan, partition
+# the outline frozen at RTL freeze, where 62% starting utilization gave this height
 export PART_WIDTH = 1510.08
+export PART_HEIGHT = 880.74
 export PART_CORE_MARGIN_X = 1.92
 export PART_CORE_MARGIN_Y = 3.78
 export CORE_UTILIZATION = 62

@@ -247,8 +247,9 @@ def check_utilization(report, design, macros, target, row_height):
     ux = max(row[2] for row in design["rows"])
     uy = max(row[1] for row in design["rows"]) + row_height
     utilization = 100 * cells / ((ux - lx) * (uy - ly))
-    report.check("utilization", target - 1.0 <= utilization <= target + 0.05,
-                 f"{utilization:.2f}% of the core at the floorplan, before scan, against {target:g}%")
+    # the outline is frozen, so a smaller netlist leaves the core below the starting utilization
+    report.check("utilization", utilization <= target + 0.05,
+                 f"{utilization:.2f}% of the core at the floorplan, before scan, at most {target:g}%")
 
 
 def scan_flops(design, config):
@@ -393,9 +394,12 @@ def check_part(report, design, macros, config, floorplan):
     rams = sorted(name for name, c in design["components"].items() if c["master"] == config["PART_RAM"])
     die = design["die"]
     width = max(x for x, _ in die) - min(x for x, _ in die)
+    height = max(y for _, y in die) - min(y for _, y in die)
     middle = (max(y for _, y in die) + min(y for _, y in die)) / 2
-    report.check("outline", abs(width - float(config["PART_WIDTH"])) < 0.01,
-                 f"partition {width:.2f} um wide against {config['PART_WIDTH']} um")
+    report.check("outline", abs(width - float(config["PART_WIDTH"])) < 0.01
+                 and abs(height - float(config["PART_HEIGHT"])) < 0.01,
+                 f"partition {width:.2f} x {height:.2f} um against the frozen "
+                 f"{config['PART_WIDTH']} x {config['PART_HEIGHT']} um")
 
     for name in rams:
         component = design["components"][name]

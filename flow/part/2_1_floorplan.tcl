@@ -19,7 +19,13 @@ set margin_x $::env(PART_CORE_MARGIN_X)
 set margin_y $::env(PART_CORE_MARGIN_Y)
 set core_width [expr {$width - 2 * $margin_x}]
 set core_height [snap_up [expr {($cell_area + $ram_area) / ($::env(CORE_UTILIZATION) / 100.0) / $core_width}] $::env(ROW_HEIGHT)]
-set height [expr {$core_height + 2 * $margin_y}]
+puts [format "cells %.0f um2 and RAMs %.0f um2 need a core %.2f um high at %s%%" $cell_area $ram_area $core_height $::env(CORE_UTILIZATION)]
+
+# The outline stays the one frozen at RTL freeze, so that the top and the chip keep their floorplan.
+set height $::env(PART_HEIGHT)
+if {$core_height + 2 * $margin_y > $height + 0.001} {
+  error [format "the cells need %.2f um, over the frozen height of %.2f um" [expr {$core_height + 2 * $margin_y}] $height]
+}
 puts [format "partition %.2f x %.2f um, cells %.0f um2, RAMs %.0f um2" $width $height $cell_area $ram_area]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
