@@ -23,6 +23,8 @@ def main():
                            help="the partition's core margin inside its die, in um")
     arguments.add_argument("--max-area", type=float, required=True, help="largest L in mm2")
     arguments.add_argument("--utilization", type=float, required=True, help="starting utilization in percent")
+    arguments.add_argument("--outline", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"),
+                           help="the partition's die frozen at RTL freeze, in um")
     args = arguments.parse_args()
 
     masters, sites = read_lef(args.lef)
@@ -51,6 +53,9 @@ def main():
         xs = [x for x, _ in layout["die"]]
         ys = [y for _, y in layout["die"]]
         boxes[stage] = (min(xs) + margin_x, min(ys) + margin_y, max(xs) - margin_x, max(ys) - margin_y)
+        die = (max(xs) - min(xs), max(ys) - min(ys))
+        verdict.check(f"outline, {stage}", all(abs(side - frozen) < 0.01 for side, frozen in zip(die, args.outline)),
+                      f"{die[0]:.2f} x {die[1]:.2f} um against the frozen {args.outline[0]:g} x {args.outline[1]:g} um")
     if boxes["floorplan"] != boxes["placed"]:
         raise Failure(f"the placed core {boxes['placed']} differs from the floorplan's {boxes['floorplan']}")
     left, bottom, right, top_edge = boxes["floorplan"]
@@ -70,13 +75,11 @@ def main():
     print(f"partition core {width:.2f} x {height:.2f} um, {core:.0f} um2")
     print(table(["partition", "cells (um2)", "macros (um2)", "utilization (%)"], rows))
 
-    # The core is a whole number of rows, so the starting figure lies within one row below the
-    # target, and one row less would put it above.
+    # The outline is frozen, so the netlist must fit it at the target, and a smaller one leaves the
+    # core below it.
     start = figures["floorplan"]
-    row_height = min(sites[row["site"]][1] for row in layouts["floorplan"]["rows"])
-    one_row_less = start * core / (core - width * row_height)
-    verdict.check("starting utilization", start <= args.utilization < one_row_less,
-                  f"{start:.2f}% at the floorplan against {args.utilization:g}%, {one_row_less:.2f}% with one row less")
+    verdict.check("starting utilization", start <= args.utilization,
+                  f"{start:.2f}% at the floorplan in the frozen outline, at most {args.utilization:g}%")
     print(f"placed utilization {figures['placed']:.2f}%, reported only")
     return verdict.finish("area and utilization")
 

@@ -88,7 +88,7 @@ sta-area:
 	$(PYTHON) $(STA_SCRIPTS)/area_util.py $(foreach lef,$(STA_LEFS),--lef $(lef)) \
 	  --top-def $(STA_TOP_DEF) --part-floorplan-def $(STA_PART_FLOORPLAN_DEF) --part-def $(STA_PART_DEF) \
 	  --part-master $(PART_MASTER) --core-margin $(PART_CORE_MARGIN_X) $(PART_CORE_MARGIN_Y) \
-	  --max-area $(MAX_L_AREA) --utilization $(CORE_UTILIZATION)
+	  --max-area $(MAX_L_AREA) --utilization $(CORE_UTILIZATION) --outline $(PART_WIDTH) $(PART_HEIGHT)
 
 # The cases time a small top with parasitics estimated from its placement, because it has no
 # extraction of its own.
