@@ -16,8 +16,11 @@ release 1.2, a new layout of both levels with spare cells, reserved partition po
 revision from tie cells. The flow and the specification (Spare cells, Reserved partition ports)
 carry their fixes. Rows M1 to M4 come from the review of release 1.3, which adds PSLVERR on
 unmapped addresses by a metal-only ECO on release 1.2's routed top, and the ECO stage, its checks
-and its sign-off configuration carry their fixes. A later change to the architecture is reviewed
-in the same way and adds its rows to this table.
+and its sign-off configuration carry their fixes. Rows P1 to P5 come from the review of release
+1.4, a new layout of both levels with release 1.3's function at 10% less power on the bench's
+workload, and the power breakdown, the register clock gates (Register clock gates) and the
+sign-off configurations carry their fixes. A later change to the architecture is reviewed in the
+same way and adds its rows to this table.
 
 A high fault breaks the function or a limit in normal operation. A medium fault appears only at
 a limit, after a reset or in scan, or it costs accuracy or margin that the plan had not counted.
@@ -466,6 +469,65 @@ are those of the reference model's self-test. The verification plan describes bo
      - the floorplan check on the ECO's DEF, and its case with a used spare that is not listed
      - passes: 25 used spares wired as listed, and the nine cases in tests/cases/eco each fail
        their rule, an unlisted used spare among them (release 1.3 run and CI)
+   * - P1
+     - 24.5 mW must be saved. At 4.5 µW a flop the listed changes give about 20.6 mW gross
+       (shadows 14.3, calibration 3.5, spare flops 2.8), less the new gates' own clock power, and
+       24 to 27 mW with the leaf wire and buffers counted, within what two layouts differ by
+       themselves. The SRAM item pays nothing, since the RAMs are enabled only on a read or a
+       valid write, nor does the cluster size, already 8.
+     - high
+     - SRAM and cluster items dropped. A breakdown by category and unit comes before any RTL
+       change, each saving is estimated from the categories of one run, and the layout starts
+       once the chosen changes reach 30 mW by that estimate.
+     - the power breakdown on release 1.3's layout, and the release run's power_mw with release
+       1.3's workload end time
+     - passes in the release 1.4 run: 199.51 mW against 220.8, with the workload ending at 53,431 ns;
+       the breakdown on release 1.3's layout gave 55.373 and 245.317 mW, sign-off's figures, and
+       the kept changes 38.0 mW by estimate and 36.1 mW measured (runs/power_1_4.rst)
+   * - P2
+     - A gate for each beam clocks all 198 shadow flops of that beam. With the feedback muxes
+       removed, one W_I word for beam 1, element 2 would overwrite beam 1's D, R and W of all
+       three elements.
+     - medium
+     - One gate for each field group of one beam and element (D_FRAC, D_INT with the rate sign,
+       R_LOW, W_I, W_Q: 60 gates a partition), opened by the registered word strobe and address.
+       A BEAM_OFF word opens none.
+     - the bench's reload and workload runs, the partition's unit bench with stray bus values,
+       equivalence, mutants on the enables
+     - passes: the twelve bench runs, the unit bench with stray bus values (it fails on a gate that
+       opens without the strobe or on its inverse), equivalence of both levels; two survivors in
+       the gates remain, stated in the verification plan
+   * - P3
+     - Lifting release 1.2's lock also unlocks the two design descriptions, which hold the bench's
+       runs, plusargs and clock period, and a power window of one line would change the measured
+       power without touching a locked file.
+     - high
+     - Both design descriptions are locked with the bench, release 1.4 adds no RTL file, power
+       comes from the whole workload run, which the configurations name, and the release run's
+       workload end time equals release 1.3's.
+     - sign-off's lock and bench checks, and bench_workload_end_ns against release 1.3's
+       53,431 ns
+     - passes in the release 1.4 run: sign-off's lock check with the bench and both descriptions
+       locked, the bench 17 of 17 at the top, and bench_workload_end_ns 53,431 ns
+   * - P4
+     - Gating the spare flops with a tie-low enable leaves all 630 unclocked in func: the skew
+       script and the floorplan check fail, the tree builder does not balance them, and a later
+       metal-only use clocks the flop a gate delay behind its neighbours, for about 1.4 mW.
+     - medium
+     - Dropped. No spare flop is gated.
+     - the floorplan check's spare rules and the skew script on the new layout
+     - passes in the release 1.4 run: the floorplan check's spare rules at both levels and the skew
+       script (0.452 ns slow at most), with every spare flop on the balanced tree
+   * - P5
+     - Downsizing after routing on setup slack alone speeds up the driver's other paths at the
+       fast corner, where the top's hold is +0.019 ns, and a resize moves pins and reroutes its
+       nets, for about 1 mW of leakage that is negligible at 25 C.
+     - medium
+     - Dropped. No cell is resized after routing.
+     - sign-off timing in both modes at both corners, flat timing, hold-buffer share
+     - passes in the release 1.4 run: sign-off timing in both modes at every corner (hold +0.068 ns
+       partition, +0.021 ns top), flat timing (+0.023 ns hold, fast), hold buffers 0.136% and
+       1.543%
 
 Budgets
 -------

@@ -17,6 +17,8 @@ levels, four reserved ports each way to the partition and revision 0x02 in ID, a
 of dbf_top, clock, mode, reset, constraint or outline. Its scan chains and spare cells are given
 below with the figures of the release 1.2 run. Release 1.3 is a metal-only change of release 1.2's
 top that answers PSLVERR on unmapped addresses and reads revision 0x03 (Release 1.3 below).
+Release 1.4 is a new layout of both levels with release 1.3's function at lower power (Release 1.4
+below).
 
 Outline and pins
 ----------------
@@ -806,3 +808,52 @@ the two GDS layer by layer and cell by cell, and ``make handoff`` puts its list 
 The shape counts are those drawn in the cell definitions, each cell once (the top cell's wires and
 every library cell's own shapes), and added and removed also count each placed via on each layer
 that it draws. Metal1 therefore changes through Via1's landings alone.
+
+Release 1.4
+-----------
+
+The figures of this section come from the release 1.4 run (runs/power_1_4.rst). Release 1.4 is a
+new layout of both levels with release 1.3's function, and it is the base for later metal-only
+changes. The chip sees no change of pin, pin order, outline, clock, mode, reset, crossing,
+constraint, timing budget or register. Registers that load seldom take their clock through gates
+of their own (specification, Register clock gates), which lowers the power on the bench's
+sustained workload.
+
+.. list-table:: Power on the bench's workload (sign-off, typical corner, func, the whole run to 53,431 ns)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Level
+     - Release 1.3
+     - Release 1.4
+     - Change
+   * - each partition
+     - 55.37 mW
+     - 45.64 mW
+     - -17.6%
+   * - top's own cells
+     - 23.82 mW
+     - 16.97 mW
+     - -28.8%
+   * - the block, partitions counted at their own runs' power
+     - 245.32 mW
+     - 199.51 mW
+     - -18.7%
+
+The activity comes from a simulation without cell delays, so glitch power is left out, and the
+new gates change none of the datapath's activity.
+
+ID still reads 0x44424603, because the revision byte counts changes that software can see, and
+release 1.4 has release 1.3's register map and function. The two releases are told apart by their
+mask sets: release 1.4 is placed and routed anew, so every layer of its GDS differs from release
+1.3's, and the hand-off set's checksums (SHA256SUMS) name its files. A chip that must know the
+release from software cannot do so from ID.
+
+The spare cells follow release 1.2's rules at both levels, with 55 groups in the partition and 95
+at the top, and none of them is gated, so a spare flop stands on the balanced clock as before.
+
+
+The scan chains keep the structure given under Scan, with 23,488 flops in all: 772 in each of the
+top's chains and 1,275 in each partition chain, where the three read_done flops of each partition
+have joined, with the same seven lockup latches. The static drop is 0.162% inside each partition
+and 0.187% at the top, 0.35% for the block against 3.0%.

@@ -494,6 +494,64 @@ accesses meet pclk and clk_bf at the same phase, which holds at the bench's peri
 files have no PSLVERR field, so the unmapped accesses are checked by the model's self-check and
 the bench, not by the cases. The list of unmapped addresses is written for E = 3.
 
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 puts the registers that load seldom behind clock gates of their own (specification,
+Register clock gates) and changes no function, so the bench, the case files and both design
+descriptions stay as release 1.3 left them, and they are locked. The gates are checked by the
+bench's twelve runs, whose reload and workload runs load every shadow field of every beam and
+element and the regs run every calibration field, by the four-state reset check (no unknown
+clock after reset), by scan shift through every chain, and by equivalence of each level's final
+netlist with the RTL.
+
+The partition's unit bench (tests/unit/part/dbf_part_tb.sv) also runs in sign-off's checks of
+the partition as an extra bench. It drives the partition alone against its own model with
+reload words of all beams, elements and fields in random order, BEAM_OFF words, jumps and
+saturated delays, and between valid words it drives random addresses and data on the reload
+bus. A shadow gate that opens without the word strobe, or on its inverse, fails it (both tried
+on faulty copies of part_ctrl, and both mutants of that kind in sign-off's draw are caught by it
+alone).
+
+.. list-table:: Mutants of release 1.4 (sign-off's draw on the release 1.4 RTL)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Level
+     - All modules
+     - Control logic
+     - On the locked bench alone
+   * - dbf_part
+     - 26 of 30 (86.7%)
+     - 19 of 20 (95%)
+     - 25 of 30 (83.3%) and 17 of 20 (85%)
+   * - dbf_top
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%)
+     - the same
+
+Sign-off counts an extra bench at its ordinary bars but not at ``--release``, where the
+partition's 25 of 30 on the locked bench alone falls one short of 26. This stays open, because
+the locked bench cannot take a better test. The partition's survivors in new logic:
+
+.. list-table:: Surviving mutants in the new gates
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why the ports do not show it
+   * - CLK inverted at the D_INT gate of beam 0, element 0
+     - the gate then passes a pulse in the low half of the strobe cycle, while the reload
+       receiver still holds the same word, so the shadow takes the same value half a cycle
+       early, and no commit reads it within four periods of a word (Reloads and commits)
+   * - delay_int of beam 1, element 2 never reset
+     - every commit follows a complete job, which writes every D_INT of its beam, so the reset
+       value is never read
+
+The other survivors (farrow b_term1 and delay_acc delay_bank never reset at the partition,
+part_write write_index never reset at the top, elem_sum part_valid never reset in control
+logic) are of the kinds listed above for earlier releases.
+
 Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~
 

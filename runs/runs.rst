@@ -167,3 +167,53 @@ Runs
      - none
      - 0 (sign-off's DRC and the router's check against release 1.2's DEF)
      - L 6.898 mm², 25 spare gates used, 60 nets rerouted, masks Metal1 to Metal4 and Via1 to Via3
+   * - first layout of the merged sources (power_1_4.rst)
+     - 7ac06ec
+     - both
+     - GDS, sign-off's power check alone at each level
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - 0 (the router's check)
+     - 244.77 mW (partition 55.373 mW, release 1.2's layout, top cells 23.281 mW)
+   * - first gated layout (power_1_4.rst)
+     - f770c2e
+     - both
+     - GDS, sign-off's power check alone at each level
+     - +0.54 (partition), +0.56 (top), the flow's check
+     - 0
+     - +0.05 (partition), +0.06 (top), the flow's check
+     - none
+     - 0 (the router's check)
+     - 198.21 mW, partition outline shrunk to 861.84 µm high
+   * - first release 1.4 run (power_1_4.rst)
+     - 3c35140
+     - both
+     - stopped by hand in the partition's DRC, after its mutants failed (25 of 30, under 26)
+     - not recorded
+     - 0
+     - not recorded
+     - none
+     - not reached
+     - partition outline shrunk, as at f770c2e
+   * - second release 1.4 run (power_1_4.rst)
+     - 0fedefb
+     - both
+     - SIGNOFF PASS on dbf_part, stopped in the top's sign-off: outline shrunk
+     - not recorded
+     - 0
+     - not recorded
+     - none
+     - 0 (partition)
+     - die 1,301,450 µm² against the frozen 1,329,988 µm²
+   * - release 1.4 run (power_1_4.rst)
+     - 52d4f5c
+     - both
+     - GDS, whole sign-off runs: SIGNOFF PASS on dbf_part and dbf_top
+     - +0.239 (partition), +0.533 (top), +0.239 (flat, func slow)
+     - 0
+     - +0.068 (partition), +0.021 (top), +0.023 (flat, fast)
+     - none
+     - 0 (sign-off's DRC and the router's check)
+     - L 6.898 mm², 199.51 mW, hold buffers 0.136% and 1.543%
