@@ -22,6 +22,10 @@ PART_RESETS := $(call design_info,designs/dbf_part.json,resets)
 SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 slow_macro_libs = $(foreach macro,$(1),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
+# synthesis and layout take the faster grade's functional constraints
+PART_SYNTH_SDC := constraints/dbf_part_func_160.sdc
+TOP_SYNTH_SDC := constraints/dbf_top_func_160.sdc
+
 # synthesis outputs
 PART_SYNTH := $(BUILD)/synth/dbf_part
 TOP_SYNTH := $(BUILD)/synth/dbf_top
@@ -48,7 +52,8 @@ TOP_EQ_CONSTANTS ?=
 PART_EQ_REMOVE ?=
 TOP_EQ_REMOVE ?=
 
-.PHONY: synth synth-part synth-top equiv-part equiv-top early-part early-top
+.PHONY: synth synth-part synth-top equiv-part equiv-top early-part early-top early-part-160 early-top-160
+.PHONY: constraints constraints-check constraints-cases
 .PHONY: test test-four-state ci ci-signoff
 
 synth: synth-part synth-top
@@ -65,16 +70,16 @@ STAMPS := $(BUILD)/stamps
 FORCE:
 
 $(STAMPS)/synth-part.sum: FORCE
-	@scripts/stamp.sh $@ $(PART_FILES) constraints/dbf_part_func.sdc $(SYNTH_SCRIPTS)
+	@scripts/stamp.sh $@ $(PART_FILES) $(PART_SYNTH_SDC) $(SYNTH_SCRIPTS)
 
 $(STAMPS)/synth-top.sum: FORCE
-	@scripts/stamp.sh $@ $(TOP_FILES) constraints/dbf_top_func.sdc $(SYNTH_SCRIPTS)
+	@scripts/stamp.sh $@ $(TOP_FILES) $(TOP_SYNTH_SDC) $(SYNTH_SCRIPTS)
 
 $(PART_NETLIST): $(STAMPS)/synth-part.sum
-	$(call synthesize,dbf_part,$(PART_SYNTH),constraints/dbf_part_func.sdc,$(PART_FILES),$(PART_MACROS),,$(PART_RESETS))
+	$(call synthesize,dbf_part,$(PART_SYNTH),$(PART_SYNTH_SDC),$(PART_FILES),$(PART_MACROS),,$(PART_RESETS))
 
 $(TOP_NETLIST): $(STAMPS)/synth-top.sum
-	$(call synthesize,dbf_top,$(TOP_SYNTH),constraints/dbf_top_func.sdc,$(TOP_FILES),$(TOP_MACROS),dbf_part,$(TOP_RESETS))
+	$(call synthesize,dbf_top,$(TOP_SYNTH),$(TOP_SYNTH_SDC),$(TOP_FILES),$(TOP_MACROS),dbf_part,$(TOP_RESETS))
 
 # equivalence with the RTL; the top takes its partitions as black boxes
 equiv-part: $(PART_EQ_NETLIST)
@@ -88,10 +93,41 @@ PART_EARLY = $(or $(PART_PLACED_DEF),$(PART_NETLIST))
 TOP_EARLY = $(or $(TOP_PLACED_DEF),$(TOP_NETLIST))
 
 early-part: $(PART_EARLY)
-	signoff run signoff/dbf_part.toml --early $(PART_EARLY)
+	signoff run signoff/dbf_part.toml --early $(PART_EARLY) --out $(BUILD)/signoff/dbf_part.early
 
 early-top: $(TOP_EARLY)
-	signoff run signoff/dbf_top.toml --early $(TOP_EARLY)
+	signoff run signoff/dbf_top.toml --early $(TOP_EARLY) --out $(BUILD)/signoff/dbf_top.early
+
+early-part-160: $(PART_EARLY)
+	signoff run signoff/dbf_part_160.toml --early $(PART_EARLY) --out $(BUILD)/signoff/dbf_part_160.early
+
+early-top-160: $(TOP_EARLY)
+	signoff run signoff/dbf_top_160.toml --early $(TOP_EARLY) --out $(BUILD)/signoff/dbf_top_160.early
+
+# Both grades' constraints and sign-off modes, power workloads and port budgets are written from
+# one source by constraints/generate.py; the check fails when a written file is stale.
+constraints:
+	python3 constraints/generate.py
+
+constraints-check:
+	python3 constraints/generate.py --check
+
+# a stale SDC and an unknown figure in a template must each stop the generator
+CONSTRAINTS_CASES := $(BUILD)/constraints_cases
+constraints-cases:
+	@rm -rf $(CONSTRAINTS_CASES) && mkdir -p $(CONSTRAINTS_CASES)/stale/constraints $(CONSTRAINTS_CASES)/stale/signoff
+	@cp constraints/*.sdc $(CONSTRAINTS_CASES)/stale/constraints/ && cp signoff/*_grade.toml $(CONSTRAINTS_CASES)/stale/signoff/
+	@sed -i 's/-setup 0.19 /-setup 0.10 /' $(CONSTRAINTS_CASES)/stale/constraints/dbf_part_func_160.sdc
+	@if python3 constraints/generate.py --check --root $(CONSTRAINTS_CASES)/stale > $(CONSTRAINTS_CASES)/stale.log 2>&1; then \
+	  echo "constraints: a stale SDC passed the check"; exit 1; fi
+	@grep -q '^stale: constraints/dbf_part_func_160.sdc' $(CONSTRAINTS_CASES)/stale.log || { cat $(CONSTRAINTS_CASES)/stale.log; exit 1; }
+	@echo "constraints: a stale SDC fails the check as it should"
+	@mkdir -p $(CONSTRAINTS_CASES)/unknown && cp -r constraints $(CONSTRAINTS_CASES)/unknown/ && mkdir -p $(CONSTRAINTS_CASES)/unknown/signoff
+	@sed -i 's/-period @bf_period@/-period @bf_periodd@/' $(CONSTRAINTS_CASES)/unknown/constraints/src/dbf_part_func.sdc.in
+	@if python3 $(CONSTRAINTS_CASES)/unknown/constraints/generate.py --check > $(CONSTRAINTS_CASES)/unknown.log 2>&1; then \
+	  echo "constraints: an unknown figure passed"; exit 1; fi
+	@grep -q 'unknown figure @bf_periodd@' $(CONSTRAINTS_CASES)/unknown.log || { cat $(CONSTRAINTS_CASES)/unknown.log; exit 1; }
+	@echo "constraints: an unknown figure in a template stops the generator as it should"
 
 # testbench and reference model
 test:
@@ -114,8 +150,11 @@ CI_FLOW_TARGETS ?= route-part route-top gds-part gds-top check-floorplan check-r
 ci-signoff:
 	signoff run signoff/dbf_top.toml --only $(CI_TOP_CHECKS) -j 4 --out $(BUILD)/signoff/ci_top
 	signoff run signoff/dbf_part.toml --only $(CI_PART_CHECKS) -j 4 --out $(BUILD)/signoff/ci_part
+	signoff validate signoff/dbf_part_160.toml
+	signoff validate signoff/dbf_top_160.toml
 
-ci: ci-signoff test reset-four-state synth $(CI_FLOW_TARGETS) check-floorplan-cases equiv-part equiv-top early-part early-top scan-shift ci-scan-cases
+ci: constraints-check constraints-cases ci-signoff test reset-four-state synth $(CI_FLOW_TARGETS) check-floorplan-cases equiv-part equiv-top \
+  early-part early-top early-part-160 early-top-160 scan-shift ci-scan-cases
 
 # scan shift through every chain of the routed netlists
 SCAN_PART_NETLIST ?= $(PART_EQ_NETLIST)
@@ -141,14 +180,28 @@ scan-shift-cases: $(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST)
 ci-scan-cases:
 	$(MAKE) scan-shift-cases SCAN_CASES="$(CI_SCAN_CASES)"
 
-# Sign-off from a clean checkout: the layout of both levels, the sign-off command on the partition
-# and on the top, and the project's own checks, timing scripts and power breakdown on the same
-# layout.
+# Sign-off from a clean checkout: one layout of both levels, the sign-off command on the partition
+# at both grades and then on the top at both grades, and the project's own checks, timing scripts
+# and power breakdown on the same layout. The two grades of a level run side by side, each in its
+# own folder at a fixed thread count; the second starts a minute later, so that the two runs do
+# not write the record at the same moment. Each top names its own grade's partition run.
+SIGNOFF_THREADS ?= 7
+SIGNOFF_STAGGER ?= 60
+# $(call signoff_pair,level): both grades of a level side by side; fails if either fails
+define signoff_pair
+	@signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1 & first=$$!; \
+	sleep $(SIGNOFF_STAGGER); \
+	signoff run signoff/$(1)_160.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$(1)_160 > $(BUILD)/signoff/$(1)_160.log 2>&1 & second=$$!; \
+	wait $$first; one=$$?; wait $$second; two=$$?; \
+	cat $(BUILD)/signoff/$(1).log $(BUILD)/signoff/$(1)_160.log; \
+	[ $$one -eq 0 ] && [ $$two -eq 0 ]
+endef
 .PHONY: signoff handoff
 signoff: route-part gds-part views-part route-top gds-top
-	signoff run signoff/dbf_part.toml -j 8 --record --out $(BUILD)/signoff/dbf_part
-	signoff run signoff/dbf_top.toml -j 8 --record --out $(BUILD)/signoff/dbf_top
-	$(MAKE) -k check-floorplan check-route scan-shift reset-four-state sta power-breakdown power-breakdown-cases
+	@mkdir -p $(BUILD)/signoff
+	$(call signoff_pair,dbf_part)
+	$(call signoff_pair,dbf_top)
+	$(MAKE) -k constraints-check check-floorplan check-route scan-shift reset-four-state sta sta-160 power-breakdown power-breakdown-cases
 
 # hand-off of both levels: the routed database with its DEF, GDS, LEF, netlist, Liberty and SPEF
 # at each sign-off corner and SDC by mode, the converter block's abstract and pin order, and the

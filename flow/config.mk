@@ -29,6 +29,9 @@ export CORE_UTILIZATION = 62
 export PORT_WINDOW_MIN = 100
 export PART_RAM_HALO_X = 4.8
 export PART_RAM_HALO_Y = 7.56
+# Synthesized standard cells a partition may have: 62% of the frozen outline's core less the three
+# RAMs, the most that the floorplan can size at the starting utilization.
+export PART_SYNTH_CELL_BUDGET = 526600
 
 # floorplan, top
 export TOP_CORE_MARGIN_X = 3.84

@@ -10,8 +10,10 @@ PYTHON ?= python3
 
 PART_NETLIST ?= build/synth/dbf_part/synth.v
 TOP_NETLIST ?= build/synth/dbf_top/synth.v
-PART_SDC ?= constraints/dbf_part_func.sdc
-TOP_SDC ?= constraints/dbf_top_func.sdc
+# One layout serves both speed grades, laid out with the faster grade's constraints in both modes
+# (shift is the same at both grades).
+PART_SDC ?= constraints/dbf_part_func_160.sdc
+TOP_SDC ?= constraints/dbf_top_func_160.sdc
 
 PART_STAGES := 2_1_floorplan 2_2_pins 2_3_scan_replace 2_4_pdn 3_1_global_place 3_2_spares 3_3_scan_stitch 3_4_detail_place
 TOP_STAGES := 2_1_floorplan 2_2_pins 2_3_scan_replace 2_4_pdn 3_1_global_place 3_2_spares 3_3_scan_stitch 3_4_detail_place
@@ -80,7 +82,15 @@ $(TOP_DIR)/constraints.sdc: $(wildcard $(TOP_SDC))
 	@mkdir -p $(dir $@)
 	@if [ -f $(TOP_SDC) ]; then cp $(TOP_SDC) $@; else : > $@; fi
 
-$(PART_DIR)/2_1_floorplan.odb: flow/part/2_1_floorplan.tcl flow/common.tcl flow/tracks.tcl flow/config.mk $(PART_NETLIST)
+# The floorplan sizes the frozen outline's core from the synthesized cells at the starting
+# utilization, so synthesis keeps within the cell area that leaves; upsizing and buffering for
+# timing come after placement.
+$(PART_DIR)/synth_area.pass: scripts/synth_report.py $(PART_NETLIST) flow/config.mk
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/synth_report.py $(dir $(PART_NETLIST)) --max-cell-area $(PART_SYNTH_CELL_BUDGET)
+	@touch $@
+
+$(PART_DIR)/2_1_floorplan.odb: flow/part/2_1_floorplan.tcl flow/common.tcl flow/tracks.tcl flow/config.mk $(PART_NETLIST) $(PART_DIR)/synth_area.pass
 	$(call run_stage,$<,$(part_env))
 $(PART_DIR)/2_2_pins.odb: flow/part/2_2_pins.tcl $(PART_DIR)/2_1_floorplan.odb
 	$(call run_stage,$<,$(part_env))

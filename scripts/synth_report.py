@@ -34,7 +34,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folders", nargs="+", type=pathlib.Path,
                         help="synthesis output folders, such as build/synth/dbf_part")
+    parser.add_argument("--max-cell-area", type=float,
+                        help="fail if a level's standard cells, RAMs and blocks left out, exceed this many um2")
     arguments = parser.parse_args()
+    over = []
 
     print(f"{'level':<12}{'cells':>10}{'buffers':>10}{'flops':>10}"
           f"{'cell um2':>14}{'RAM um2':>14}{'RAMs':>6}{'blocks':>8}")
@@ -56,6 +59,18 @@ def main():
 
         print(f"{folder.name:<12}{logic:>10}{buffers:>10}{flops:>10}"
               f"{cell_area:>14.0f}{ram_area:>14.0f}{ram_count:>6}{blocks:>8}")
+        if arguments.max_cell_area is not None:
+            if cell_area > arguments.max_cell_area:
+                over.append(f"FAIL area_budget: {folder.name} has {cell_area:.0f} um2 of cells, "
+                            f"over the budget of {arguments.max_cell_area:.0f} um2")
+            else:
+                print(f"PASS area_budget: {folder.name} has {cell_area:.0f} um2 of cells, "
+                      f"{arguments.max_cell_area - cell_area:.0f} um2 under the budget of "
+                      f"{arguments.max_cell_area:.0f} um2")
+    for line in over:
+        print(line)
+    if over:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -1,94 +1,16 @@
-include = "signoff/dbf_top.limits.toml"
-design = "design.json"
-patience = 4
+# dbf_top at the 150 MHz grade, on the same layout as the other grade
+include = ["signoff/dbf_top.limits.toml", "signoff/dbf_top_common.toml", "signoff/dbf_top_grade.toml"]
 
-[files]
-synth = "build/synth/dbf_top/synth.v"
-def = "build/pnr/top/final.def"
-gds = "build/pnr/top/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/dbf_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dbf_top_shift.sdc"]
-
-# scan ports in func: a quarter of the clk_bf period, the tester's share in shift
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 1.67]
-output_ns = [0.0, 1.67]
-driver = "sg13g2_buf_4"
-load_ff = 20.0
-
-# power from the whole workload run, as release 1.3 was measured
-[power]
-workload = "test=workload"
-
-[[goal]]
-figure = "power_mw"
-max = 220.8
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
+# The partition, signed off on the same GDS at both grades: the levels check and the power of
+# each partition copy take the partition run of this grade, not the newest one.
 [[macro]]
 name = "dbf_part"
 lef = "build/pnr/part/views/dbf_part.lef"
 gds = "build/pnr/part/final.gds"
 lib = { slow = "build/pnr/part/views/dbf_part_slow.lib", typical = "build/pnr/part/views/dbf_part_typ.lib", fast = "build/pnr/part/views/dbf_part_fast.lib" }
+report = "build/signoff/dbf_part/report.json"
 
-# lockup latches where a scan chain passes from one clock tree to another; each feeds only the
-# scan input of the next chain flop
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "scan lockup latches, open while the launching tree's clock is low, between clock trees in a chain"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after global placement"
-
-# crossings between pclk and the core
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_slave.access_req", "u_regs.access_ack"]
-reason = "request and acknowledge of the APB handshake, each through a two-register synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_slave.access_write", "u_apb_slave.access_wdata", "u_apb_slave.access_addr"]
-to = ["u_regs.command_write", "u_regs.command_wdata", "u_regs.command_addr"]
-reason = "held in the pclk domain from the request until the acknowledge returns, and taken by the core only on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.access_rdata"]
-to = ["u_apb_slave.read_data"]
-reason = "held by the core from the acknowledge until the next request, and taken by the APB slave only on the synchronized acknowledge"
-
-# resets
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_clk_rst.u_apb_sync.meta", "u_clk_rst.u_apb_sync.q"]
-reason = "presetn asserts asynchronously and is released through a two-register synchronizer on pclk"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_clk_rst.core_release", "u_clk_rst.u_counter_sync.meta", "u_clk_rst.u_counter_sync.q"]
-reason = "rst_n asserts asynchronously and is released through a synchronizer on clk_bf"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_clk_rst.core_release", "u_clk_rst.u_apb_sync.q"]
-reason = "each domain learns that the other is in reset through a two-register synchronizer of its own, so that the APB slave answers PSLVERR during rst_n and the core drops a pending access during presetn"
+# release 1.4's power goal on the whole workload run at 150 MHz
+[[goal]]
+figure = "power_mw"
+max = 220.8
