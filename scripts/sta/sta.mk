@@ -52,9 +52,20 @@ STA_FRAMER_WINDOW ?= 6.7 0.0
 STA_CONVERTER := cnv_clk:cnv_data*,cnv_valid
 STA_CONVERTER_WINDOW ?= 1.5 10.5
 
-.PHONY: sta sta-parasitics sta-flat sta-skew sta-windows sta-crossings sta-hold sta-area sta-cases
+.PHONY: sta sta-160 sta-parasitics sta-flat sta-skew sta-windows sta-crossings sta-hold sta-area sta-cases
+.PHONY: sta-classes sta-ram-skew
 
-sta: sta-flat sta-skew sta-windows sta-crossings sta-hold sta-area
+sta: sta-flat sta-skew sta-windows sta-crossings sta-ram-skew sta-classes sta-hold sta-area
+
+# The 160 MHz grade on the same layout: flat timing, skew and insertion, port windows, crossings,
+# the clock skew at the delay RAMs and the path classes, with that grade's constraints. Hold-buffer
+# share and area belong to the layout and are made once.
+STA_160_DIR ?= $(BUILD)/sta_160
+STA_160_CROSSING_RECORD ?= $(STA_160_DIR)/crossings.rst
+sta-160:
+	$(MAKE) -k sta-flat sta-skew sta-windows sta-crossings sta-ram-skew sta-classes STA_DIR=$(STA_160_DIR) \
+	  STA_FUNC_SDC=constraints/dbf_top_func_160.sdc STA_PART_FUNC_SDC=constraints/dbf_part_func_160.sdc \
+	  STA_CROSSING_RECORD=$(STA_160_CROSSING_RECORD)
 
 sta-flat:
 	$(PYTHON) $(STA_SCRIPTS)/flat_timing.py $(STA_DESIGN) --out $(STA_DIR)/flat \
@@ -78,6 +89,28 @@ STA_CROSSING_RECORD ?= $(STA_DIR)/crossings.rst
 sta-crossings:
 	$(PYTHON) $(STA_SCRIPTS)/crossing_report.py $(STA_DESIGN) --out $(STA_DIR)/crossings --sdc $(STA_FUNC_SDC) \
 	  --corner slow --corner fast $(STA_CLOCKS) --parasitics "$(STA_PARASITICS)" --rst $(STA_CROSSING_RECORD)
+
+# clk_qtr at the registers that reach each delay RAM's read address against B_CLK, and B_CLK's
+# lead over its B_DOUT registers, against the cap of 0.6 ns for skew and lead together
+sta-ram-skew:
+	$(PYTHON) $(STA_SCRIPTS)/ram_skew.py $(STA_DESIGN) --out $(STA_DIR)/ram_skew --sdc $(STA_FUNC_SDC) \
+	  --corner slow --corner fast --ram $(PART_RAM) --cap 0.6
+
+# Setup at the slow corner and hold at the fast one by path class, for the partition alone with its
+# own constraints and for both levels flat; a report, which fails only when it cannot be made.
+STA_PART_FUNC_SDC ?= constraints/dbf_part_func.sdc
+STA_PART_SHIFT_SDC ?= constraints/dbf_part_shift.sdc
+sta_part_alone = --part-master $(PART_MASTER) --part-netlist $(STA_PART_NETLIST) $(STA_LIBERTY) \
+  --part-spef slow:$(STA_PART_SIGNOFF)/parasitics/$(SLOW_CORNER).spef \
+  --part-spef fast:$(STA_PART_SIGNOFF)/parasitics/$(FAST_CORNER).spef \
+  --threads $(STA_THREADS) --timer $(STA_TIMER)
+sta-classes:
+	$(PYTHON) $(STA_SCRIPTS)/path_classes.py --alone $(sta_part_alone) --out $(STA_DIR)/classes_part \
+	  --mode func:$(STA_PART_FUNC_SDC) --mode shift:$(STA_PART_SHIFT_SDC) --slack-max 1.0 --jobs 2 \
+	  --rst $(STA_DIR)/classes_part.rst
+	$(PYTHON) $(STA_SCRIPTS)/path_classes.py $(STA_DESIGN) --out $(STA_DIR)/classes_flat \
+	  --mode func:$(STA_FUNC_SDC) --mode shift:$(STA_SHIFT_SDC) --slack-max 1.0 --jobs 2 \
+	  --rst $(STA_DIR)/classes_flat.rst
 
 sta-hold:
 	$(PYTHON) $(STA_SCRIPTS)/hold_buffer_share.py $(foreach lef,$(STA_LEFS) $(STA_PART_LEF),--lef $(lef)) \
@@ -134,6 +167,13 @@ sta_case = $(call sta_fails,$(notdir $(1)),$(shell sed -n 's@^\(#\|//\) breaks: 
 STA_TINY_WINDOWS := --output 'beam_clk:q_out' --input 'cnv_clk:d_in'
 
 sta-cases: $(STA_TINY_SPEFS)
+	$(call sta_fails,ram_skew_no_ram,no $(PART_RAM),$(PYTHON) $(STA_SCRIPTS)/ram_skew.py $(STA_TINY) $(STA_TINY_PART) \
+	  --sdc $(STA_TINY_FUNC) --corner slow --ram $(PART_RAM) --out $(STA_CASE_DIR)/ram_skew_no_ram)
+	$(call sta_fails,classes_no_parasitics,cannot read partition parasitics,$(PYTHON) $(STA_SCRIPTS)/path_classes.py \
+	  --alone --part-master tiny_part --part-netlist $(STA_CASES)/sta_tiny_part.v \
+	  $(foreach lib,$(STA_SLOW_LIBS),--liberty slow:$(lib)) --part-spef slow:$(STA_CASE_DIR)/tiny/missing.spef \
+	  --mode func:$(STA_CASES)/sta_tiny_part.sdc --setup-corner slow --hold-corner slow --timer $(STA_TIMER) \
+	  --out $(STA_CASE_DIR)/classes_no_parasitics)
 	$(call sta_case,$(STA_CASES)/sta_tiny_fast_clock.sdc,$(PYTHON) $(STA_SCRIPTS)/flat_timing.py $(STA_TINY) \
 	  $(STA_TINY_PART) --mode func:$(STA_CASES)/sta_tiny_fast_clock.sdc --corner slow --out $(STA_CASE_DIR)/fast_clock)
 	$(call sta_fails,flat_hold_margin,func_slow hold,$(PYTHON) $(STA_SCRIPTS)/flat_timing.py $(STA_TINY) \
@@ -177,4 +217,4 @@ sta-cases: $(STA_TINY_SPEFS)
 	$(call sta_case,$(STA_CASES)/sta_area_l_over.def,$(PYTHON) $(STA_SCRIPTS)/area_util.py \
 	  $(foreach lef,$(STA_KIT_LEFS),--lef $(lef)) --top-def $(STA_CASES)/sta_area_l_over.def \
 	  --part-floorplan-def $(STA_CASES)/sta_area_part.def --part-def $(STA_CASES)/sta_area_part.def \
-	  --core-margin 0 0 --max-area $(MAX_L_AREA) --utilization $(CORE_UTILIZATION))
+	  --core-margin 0 0 --max-area $(MAX_L_AREA) --utilization $(CORE_UTILIZATION) --outline 48.0 37.8)
