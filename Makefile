@@ -204,8 +204,8 @@ signoff: route-part gds-part views-part route-top gds-top
 	$(MAKE) -k constraints-check check-floorplan check-route scan-shift reset-four-state sta sta-160 power-breakdown power-breakdown-cases
 
 # hand-off of both levels: the routed database with its DEF, GDS, LEF, netlist, Liberty and SPEF
-# at each sign-off corner and SDC by mode, the converter block's abstract and pin order, and the
-# crossing report.
+# at each sign-off corner, SDC by mode at both grades (func, func_160, shift), the converter
+# block's abstract and pin order, and the crossing report.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_TOP_LAYOUT ?= $(TOP_DIR)/final
 HANDOFF_TOP_VIEWS ?= $(TOP_VIEWS)
@@ -217,7 +217,7 @@ HANDOFF_TIMER ?= sta
 HANDOFF_EXPECTED := scripts/handoff/check_setup_expected.tsv
 HANDOFF_SCRIPTS := scripts/handoff/session.tcl scripts/handoff/resolve_sdc.tcl scripts/handoff/check_sdc.tcl $(HANDOFF_EXPECTED)
 HANDOFF_ARRIVAL_TCL := /opt/signoff/sdc.tcl
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func func_160 shift
 HANDOFF_CORNERS := $(SLOW_CORNER) $(TYP_CORNER) $(FAST_CORNER)
 HANDOFF_VIEWS := _slow.lib _typ.lib _fast.lib
 
