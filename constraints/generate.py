@@ -67,8 +67,9 @@ def plain(value):
     return text if "." in text else text + ".0"
 
 
-def figures(grade):
-    bf = Decimal(GRADES[grade]["bf_period"])
+def figures(grade, period=None):
+    """The figures of a grade, or of a trial period that no grade has (for a study of fmax)."""
+    bf = Decimal(period if period is not None else GRADES[grade]["bf_period"])
     share = Decimal(FIXED["setup_share"])
     half = bf * 2
     qtr = bf * 4
@@ -185,6 +186,14 @@ def outputs():
         if not used:
             raise SystemExit(f"{template}: names no figure")
     return files
+
+
+def trial_sdc(period, level, mode="func"):
+    """The func SDC of a level at a trial clk_bf period, with every figure derived as for a grade."""
+    template = ROOT / "constraints" / "src" / f"{level}_{mode}.sdc.in"
+    text, _ = render(template, figures(None, period))
+    return (f"# Written by constraints/generate.py at a trial clk_bf period of {period} ns, for a study;\n"
+            f"# no grade is signed off with it.\n") + text
 
 
 def main():
