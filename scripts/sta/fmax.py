@@ -33,6 +33,7 @@ def main():
     arguments.add_argument("--liberty", action="append", metavar="CORNER:FILE", required=True)
     arguments.add_argument("--top-spef", action="append", metavar="CORNER:FILE", default=[])
     arguments.add_argument("--part-spef", action="append", metavar="CORNER:FILE", required=True)
+    arguments.add_argument("--template", help="the level whose constraint template to use (default: the level)")
     arguments.add_argument("--corner", default="slow")
     arguments.add_argument("--low", default="5.5", help="a clk_bf period in ns that must fail")
     arguments.add_argument("--high", default="6.666", help="a clk_bf period in ns that must close")
@@ -65,7 +66,7 @@ def main():
         folder = out / f"period_{key}"
         folder.mkdir(parents=True, exist_ok=True)
         sdc = folder / f"{level}_func.sdc"
-        sdc.write_text(generate.trial_sdc(key, level))
+        sdc.write_text(generate.trial_sdc(key, args.template or level))
         env = {
             "STA_ALONE": "1" if args.alone else "0",
             "STA_TOP": args.top, "STA_PART_MASTER": args.part_master,

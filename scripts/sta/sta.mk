@@ -53,9 +53,9 @@ STA_CONVERTER := cnv_clk:cnv_data*,cnv_valid
 STA_CONVERTER_WINDOW ?= 1.5 10.5
 
 .PHONY: sta sta-160 sta-parasitics sta-flat sta-skew sta-windows sta-crossings sta-hold sta-area sta-cases
-.PHONY: sta-classes sta-ram-skew
+.PHONY: sta-classes sta-ram-skew sta-fmax
 
-sta: sta-flat sta-skew sta-windows sta-crossings sta-ram-skew sta-classes sta-hold sta-area
+sta: sta-flat sta-skew sta-windows sta-crossings sta-ram-skew sta-classes sta-fmax sta-hold sta-area
 
 # The 160 MHz grade on the same layout: flat timing, skew and insertion, port windows, crossings,
 # the clock skew at the delay RAMs and the path classes, with that grade's constraints. Hold-buffer
@@ -112,6 +112,12 @@ sta-classes:
 	  --mode func:$(STA_FUNC_SDC) --mode shift:$(STA_SHIFT_SDC) --slack-max 1.0 --jobs 2 \
 	  --rst $(STA_DIR)/classes_flat.rst
 
+# the highest clk_bf frequency at which the routed layout closes setup at the slow corner, for the
+# partition alone and for both levels flat; the same layout serves both grades, so once
+sta-fmax:
+	$(PYTHON) $(STA_SCRIPTS)/fmax.py --alone $(sta_part_alone) --out $(STA_DIR)/fmax_part --low 5.5 --high 6.666
+	$(PYTHON) $(STA_SCRIPTS)/fmax.py $(STA_DESIGN) --out $(STA_DIR)/fmax_flat --low 5.5 --high 6.666
+
 sta-hold:
 	$(PYTHON) $(STA_SCRIPTS)/hold_buffer_share.py $(foreach lef,$(STA_LEFS) $(STA_PART_LEF),--lef $(lef)) \
 	  --level part:$(STA_PART_DEF) --level top:$(STA_TOP_DEF) \
@@ -167,6 +173,9 @@ sta_case = $(call sta_fails,$(notdir $(1)),$(shell sed -n 's@^\(#\|//\) breaks: 
 STA_TINY_WINDOWS := --output 'beam_clk:q_out' --input 'cnv_clk:d_in'
 
 sta-cases: $(STA_TINY_SPEFS)
+	$(call sta_fails,fmax_no_close,does not close,$(PYTHON) $(STA_SCRIPTS)/fmax.py --alone --part-master tiny_part \
+	  --part-netlist $(STA_CASES)/sta_tiny_part.v $(foreach lib,$(STA_SLOW_LIBS),--liberty slow:$(lib)) \
+	  $(STA_TINY_PART) --template dbf_part --low 0.1 --high 0.2 --timer $(STA_TIMER) --out $(STA_CASE_DIR)/fmax_no_close)
 	$(call sta_fails,ram_skew_no_ram,no $(PART_RAM),$(PYTHON) $(STA_SCRIPTS)/ram_skew.py $(STA_TINY) $(STA_TINY_PART) \
 	  --sdc $(STA_TINY_FUNC) --corner slow --ram $(PART_RAM) --out $(STA_CASE_DIR)/ram_skew_no_ram)
 	$(call sta_fails,classes_no_parasitics,cannot read partition parasitics,$(PYTHON) $(STA_SCRIPTS)/path_classes.py \
