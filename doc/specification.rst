@@ -112,7 +112,7 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Period (ns)
+     - Period at the 150 MHz grade (ns)
      - Source
      - Loads
    * - clk_bf
@@ -204,6 +204,108 @@ half a cycle early in a chain of rising-edge flops, so it stays out of the chain
 
 Setup uncertainty is 3% of each period, hold uncertainty 0.05 ns, and the derates are 5% early
 and late on cells and nets.
+
+Speed grades
+------------
+
+The block is signed off at two speed grades on one layout. The 150 MHz grade serves converters
+at 37.5 MS/s and the 160 MHz grade converters at 40 MS/s, since clk_bf is four times the element
+rate. The function, the register map, the identification word and the cycle behaviour of every
+port are the same at both grades, so every latency and rate that this specification gives in
+clk_bf cycles holds at both. The layout is made with the 160 MHz grade's constraints in both
+modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - 150 MHz grade (ns)
+     - 160 MHz grade (ns)
+     - Setup uncertainty, 150 / 160 (ns)
+   * - clk_bf
+     - 6.666
+     - 6.25
+     - 0.20 / 0.19
+   * - clk_half
+     - 13.332
+     - 12.5
+     - 0.40 / 0.38
+   * - clk_qtr
+     - 26.664
+     - 25.0
+     - 0.80 / 0.75
+   * - pclk
+     - 20.0
+     - 20.0
+     - 0.60 / 0.60
+   * - scan_clk
+     - 40.0
+     - 40.0
+     - 1.20 / 1.20
+
+Setup uncertainty is 3% of each period, rounded to 0.01 ns. Hold uncertainty (0.05 ns), the
+derates and the hold relations between the related clocks are the same at both grades, because
+the divided clocks keep their ratios to clk_bf. Both grades' constraints are written from one
+source, constraints/generate.py, which sets the periods, the uncertainties and every figure that
+follows from the period; the shift mode's constraints are the same at both grades.
+
+Port budgets, and where each comes from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - 150 MHz grade
+     - 160 MHz grade
+     - Source
+   * - cnv_data, cnv_valid
+     - 1.5 to 10.5 ns after cnv_clk
+     - the same
+     - the converter's output delay at the pin, a time of that block, which does not scale
+   * - beam_data, beam_index, beam_valid
+     - 6.7 ns before beam_clk, 0 ns hold
+     - the same
+     - the framer's setup at the pin, a time of that block
+   * - APB3 ports
+     - 9.0 ns in and out
+     - the same
+     - the APB3 master's share of the pclk period, which does not change
+   * - scan ports in func
+     - 1.67 ns
+     - 1.56 ns
+     - a quarter of the clk_bf period, the tester's share in shift
+   * - pclk to core and core to pclk crossings, rst_n and presetn
+     - 6.666 ns, clock latency ignored
+     - 6.25 ns
+     - one clk_bf period, the bound of each asynchronous crossing
+   * - partition reload_data, reload_addr, reload_valid, commit, phase, rst_n
+     - 0.1 to 3.3 ns
+     - 0.1 to 3.1 ns
+     - the top's share, half the clk_bf period rounded down to 0.1 ns, for its clock-to-output and
+       the repeated route around the notch; the partition keeps 3.17 and 2.96 ns after the setup
+       uncertainty
+   * - partition elem_data, elem_valid
+     - 0.1 to 4.0 ns
+     - 0.1 to 4.0 ns
+     - the top's share for cnv_in's registers at the element pins, a time of the top's route that
+       does not scale; the partition keeps 2.47 and 2.06 ns to a clk_bf register
+   * - partition part_i, part_q, part_beam, part_valid
+     - 4.0 ns
+     - 4.0 ns
+     - the top's share for the route to beam_sum's first register, which does not scale; the
+       partition keeps 2.47 and 2.06 ns, of which it needs about 0.6 ns
+   * - scan ports in shift, both levels
+     - 10 ns
+     - 10 ns
+     - the tester's budget
+
+The input minimum of the partition ports, 0.1 ns, lies just below the fast-corner clock-to-output
+of the launching register at both grades. The framer's sampling edge comes 1.5 clk_bf periods
+after the launch of the word, 10.0 ns at 150 MHz and 9.375 ns at 160 MHz, so the 6.7 ns that the
+framer needs leaves about 3.3 and 2.7 ns for the beam_out register's clock-to-output and the
+route to the pin. The converter's data is valid from 1.5 to 10.5 ns after cnv_clk and cnv_in
+captures it a full clk_qtr period later, 26.664 or 25.0 ns, so its window has more than 14 ns to
+spare at both grades.
 
 Data flow
 ---------
