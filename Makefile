@@ -153,7 +153,7 @@ ci-signoff:
 	signoff validate signoff/dbf_part_160.toml
 	signoff validate signoff/dbf_top_160.toml
 
-ci: constraints-check constraints-cases ci-signoff test reset-four-state synth $(CI_FLOW_TARGETS) check-floorplan-cases equiv-part equiv-top \
+ci: constraints-check constraints-cases ci-signoff test reset-four-state synth synth-area-cases $(CI_FLOW_TARGETS) check-floorplan-cases equiv-part equiv-top \
   early-part early-top early-part-160 early-top-160 scan-shift ci-scan-cases
 
 # scan shift through every chain of the routed netlists
@@ -238,7 +238,8 @@ TOP_HANDOFF_INPUTS := $(TOP_HANDOFF)/dbf_top.v $(filter-out $(SLOW_CORNER) $(TYP
 PART_HANDOFF_FILES := $(addprefix $(PART_HANDOFF)/dbf_part,.odb .def .gds .v .lef $(HANDOFF_VIEWS) _slow.spef _typ.spef _fast.spef) \
   $(foreach mode,$(HANDOFF_MODES),$(PART_HANDOFF)/dbf_part_$(mode).sdc)
 TOP_HANDOFF_FILES := $(addprefix $(TOP_HANDOFF)/dbf_top,.odb .def .gds .v .lef $(HANDOFF_VIEWS) _slow.spef _typ.spef _fast.spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(TOP_HANDOFF)/dbf_top_$(mode).sdc) $(TOP_HANDOFF)/crossings.rst
+  $(foreach mode,$(HANDOFF_MODES),$(TOP_HANDOFF)/dbf_top_$(mode).sdc) $(TOP_HANDOFF)/crossings.rst \
+  $(TOP_HANDOFF)/crossings_160.rst
 CONVERTER_HANDOFF_FILES := $(HANDOFF)/converter/cnv_abstract.lef $(HANDOFF)/converter/cnv_pin_order.txt
 HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_LOGS)/dbf_part_$(mode).pass $(HANDOFF_LOGS)/dbf_top_$(mode).pass)
 
@@ -261,6 +262,8 @@ $(addprefix $(TOP_HANDOFF)/dbf_top,.lef $(HANDOFF_VIEWS)): $(TOP_HANDOFF)/dbf_to
 $(CONVERTER_HANDOFF_FILES): $(HANDOFF)/converter/%: $(TOP_DIR)/%
 	$(handoff_copy)
 $(TOP_HANDOFF)/crossings.rst: runs/crossings.rst
+	$(handoff_copy)
+$(TOP_HANDOFF)/crossings_160.rst: runs/crossings_160.rst
 	$(handoff_copy)
 
 # Sign-off's own extraction of each corner, taken only when that run judged the DEF as it stands,

@@ -90,6 +90,15 @@ $(PART_DIR)/synth_area.pass: scripts/synth_report.py $(PART_NETLIST) flow/config
 	$(PYTHON) scripts/synth_report.py $(dir $(PART_NETLIST)) --max-cell-area $(PART_SYNTH_CELL_BUDGET)
 	@touch $@
 
+# the budget check must stop a netlist that has more cells than the budget
+.PHONY: synth-area-cases
+synth-area-cases: $(PART_NETLIST)
+	@mkdir -p $(PART_DIR)
+	@if $(PYTHON) scripts/synth_report.py $(dir $(PART_NETLIST)) --max-cell-area 500000 > $(PART_DIR)/synth_area_case.log 2>&1; then \
+	  echo "synth-area-cases: a netlist over a budget of 500,000 um2 passed"; exit 1; fi
+	@grep -q '^FAIL area_budget' $(PART_DIR)/synth_area_case.log || { cat $(PART_DIR)/synth_area_case.log; exit 1; }
+	@echo "synth-area-cases: a budget under the netlist's cells fails as it should"
+
 $(PART_DIR)/2_1_floorplan.odb: flow/part/2_1_floorplan.tcl flow/common.tcl flow/tracks.tcl flow/config.mk $(PART_NETLIST) $(PART_DIR)/synth_area.pass
 	$(call run_stage,$<,$(part_env))
 $(PART_DIR)/2_2_pins.odb: flow/part/2_2_pins.tcl $(PART_DIR)/2_1_floorplan.odb
