@@ -34,218 +34,218 @@ Register paths
      - clk_half
      - slow
      - setup
-     - 1089
-     - +1.124
-     - -0.064
-     - -0.150 to +0.030
-     - ``u_regs.traj_addr[9]$_DFFE_PP0P_/Q`` to ``u_steer.g_traj[3].u_ram.u_macro/A_MEN``
+     - 1095
+     - +1.417
+     - -0.102
+     - -0.197 to +0.032
+     - ``u_regs.traj_addr[8]$_DFFE_PP0P_/Q`` to ``u_steer.g_traj[2].u_ram.u_macro/A_MEN``
    * - clk_bf
      - clk_half
      - slow
      - hold
-     - 1089
-     - +0.237
-     - -0.093
-     - -0.150 to +0.051
-     - ``u_regs.command_wdata[28]$_DFFE_PP_/Q`` to ``u_steer.g_traj[0].u_ram.u_macro/A_DIN[60]``
+     - 1095
+     - +0.216
+     - -0.119
+     - -0.189 to +0.032
+     - ``u_regs.traj_staging[27]$_DFFE_PP0P_/Q`` to ``u_steer.g_traj[0].u_ram.u_macro/A_DIN[27]``
    * - clk_bf
      - clk_qtr
      - slow
      - setup
      - 89
-     - +1.444
-     - -0.020
-     - -0.161 to +0.030
-     - ``u_part2/scan_lockup_1/Q`` to ``u_part2/u_part_write.sample_valid$_DFF_PN0_/SCD``
+     - +1.527
+     - +0.077
+     - -0.161 to +0.206
+     - ``u_part1/scan_lockup_1/Q`` to ``u_part1/u_part_write.sample_valid$_DFF_PN0_/SCD``
    * - clk_bf
      - clk_qtr
      - slow
      - hold
      - 89
-     - +0.957
-     - +0.028
-     - -0.161 to +0.030
-     - ``u_clk_rst.core_release$_DFF_PN0_/Q`` to ``u_cnv_in.next_valid$_DFF_PP0_/RESET_B``
+     - +0.917
+     - -0.003
+     - -0.161 to +0.206
+     - ``u_clk_rst.core_release$_DFF_PN0_/Q`` to ``u_cnv_in.elem_valid[1]$_DFF_PP0_/RESET_B``
    * - clk_half
      - clk_bf
      - slow
      - setup
-     - 1038
-     - +1.666
+     - 1042
+     - +2.385
+     - -0.004
+     - -0.312 to +0.142
+     - ``u_steer.traj_done$_DFFE_PP0P_/Q`` to ``u_regs.access_rdata[2]$_DFF_P_/D``
+   * - clk_half
+     - clk_bf
+     - slow
+     - hold
+     - 1042
+     - +0.390
+     - +0.048
+     - -0.312 to +0.142
+     - ``u_steer.range_set[1]$_DFF_PP0_/Q`` to ``u_regs.range_err[1]$_DFF_PP0_/D``
+   * - clk_half
+     - clk_qtr
+     - slow
+     - setup
+     - 1
+     - +8.082
      - +0.049
-     - -0.212 to +0.163
-     - ``u_steer.traj_done$_DFFE_PP0P_/Q`` to ``u_regs.traj_held[25]$_DFFE_PP0P_/D``
+     - +0.049 to +0.049
+     - ``scan_lockup_3/Q`` to ``u_cnv_in.elem_valid[3]$_DFF_PP0_/SCD``
    * - clk_half
+     - clk_qtr
+     - slow
+     - hold
+     - 1
+     - +3.692
+     - +0.049
+     - +0.049 to +0.049
+     - ``scan_lockup_3/Q`` to ``u_cnv_in.elem_valid[3]$_DFF_PP0_/SCD``
+   * - clk_qtr
+     - clk_bf
+     - slow
+     - setup
+     - 280
+     - +1.576
+     - -0.340
+     - -0.642 to -0.028
+     - ``u_part2/u_part_write.write_index[0]$_DFFE_PN0P_/Q`` to ``u_part2/g_element[0].u_ram.u_macro/B_ADDR[7]``
+   * - clk_qtr
      - clk_bf
      - slow
      - hold
-     - 1038
-     - +0.674
+     - 280
+     - +0.622
+     - -0.056
+     - -0.628 to -0.028
+     - ``u_part1/u_part_write.sample_valid$_DFF_PN0_/Q`` to ``u_part1/u_part_ctrl.slot_valid[0]$_DFF_PN0_/D``
+   * - clk_qtr
+     - clk_half
+     - slow
+     - setup
+     - 166
+     - +7.189
+     - +0.024
+     - -0.010 to +0.087
+     - ``u_cnv_in.next_valid$_DFF_PP0_/Q`` to ``u_steer.sample_count[15]$_DFFE_PP0P_/D``
+   * - clk_qtr
+     - clk_half
+     - slow
+     - hold
+     - 166
+     - +0.757
+     - +0.020
+     - -0.010 to +0.087
+     - ``u_cnv_in.next_valid$_DFF_PP0_/Q`` to ``u_steer.first_q[0]$_DFF_PP0_/D``
+   * - clk_bf
+     - clk_half
+     - fast
+     - setup
+     - 1095
+     - +2.379
+     - -0.003
+     - -0.105 to -0.000
+     - ``scan_lockup_2/Q`` to ``u_steer.reload_data[24]$_DFFE_PP0P_/SCD``
+   * - clk_bf
+     - clk_half
+     - fast
+     - hold
+     - 1095
+     - +0.075
+     - -0.036
+     - -0.105 to +0.001
+     - ``u_regs.traj_addr[0]$_DFFE_PP0P_/Q`` to ``u_steer.g_traj[0].u_ram.u_macro/A_ADDR[0]``
+   * - clk_bf
+     - clk_qtr
+     - fast
+     - setup
+     - 89
+     - +2.089
      - +0.021
-     - -0.212 to +0.163
-     - ``u_steer.reload_valid[2]$_DFF_PP0_/Q`` to ``u_part2/u_part_ctrl.word_valid$_DFF_PN0_/D``
-   * - clk_half
-     - clk_qtr
-     - slow
-     - setup
-     - 1
-     - +8.389
-     - +0.029
-     - +0.029 to +0.029
-     - ``scan_lockup_3/Q`` to ``u_cnv_in.elem_valid[3]$_DFF_PP0_/SCD``
-   * - clk_half
-     - clk_qtr
-     - slow
-     - hold
-     - 1
-     - +3.453
-     - +0.029
-     - +0.029 to +0.029
-     - ``scan_lockup_3/Q`` to ``u_cnv_in.elem_valid[3]$_DFF_PP0_/SCD``
-   * - clk_qtr
-     - clk_bf
-     - slow
-     - setup
-     - 268
-     - +1.041
-     - -0.147
-     - -0.593 to +0.011
-     - ``u_part1/u_part_write.write_index[0]$_DFFE_PN0P_/Q`` to ``u_part1/g_element[1].u_ram.u_macro/B_ADDR[7]``
-   * - clk_qtr
-     - clk_bf
-     - slow
-     - hold
-     - 268
-     - +0.266
-     - -0.083
-     - -0.591 to -0.004
-     - ``u_part2/u_part_write.write_index[8]$_DFFE_PN0P_/Q`` to ``u_part2/g_element[2].u_ram.u_macro/B_ADDR[7]``
-   * - clk_qtr
-     - clk_half
-     - slow
-     - setup
-     - 167
-     - +6.304
-     - -0.066
-     - -0.177 to -0.010
-     - ``u_cnv_in.next_valid$_DFF_PP0_/Q`` to ``u_steer.sample_count[15]$_DFFE_PP0P_/D``
-   * - clk_qtr
-     - clk_half
-     - slow
-     - hold
-     - 167
-     - +1.434
-     - -0.142
-     - -0.177 to -0.010
-     - ``u_cnv_in.next_valid$_DFF_PP0_/Q`` to ``u_steer.running[2]$_DFF_PP0_/D``
-   * - clk_bf
-     - clk_half
-     - fast
-     - setup
-     - 1089
-     - +2.403
-     - -0.043
-     - -0.093 to +0.012
-     - ``scan_lockup_2/Q`` to ``u_steer.flag_short$_DFFE_PP0P_/SCD``
-   * - clk_bf
-     - clk_half
-     - fast
-     - hold
-     - 1089
-     - +0.060
-     - -0.048
-     - -0.091 to +0.019
-     - ``u_regs.command_wdata[28]$_DFFE_PP_/Q`` to ``u_steer.g_traj[0].u_ram.u_macro/A_DIN[60]``
-   * - clk_bf
-     - clk_qtr
-     - fast
-     - setup
-     - 89
-     - +2.030
-     - -0.050
-     - -0.072 to +0.071
-     - ``u_part0/scan_lockup_1/Q`` to ``u_part0/u_part_write.sample_valid$_DFF_PN0_/SCD``
+     - -0.067 to +0.061
+     - ``u_part1/scan_lockup_1/Q`` to ``u_part1/u_part_write.sample_valid$_DFF_PN0_/SCD``
    * - clk_bf
      - clk_qtr
      - fast
      - hold
      - 89
-     - +0.389
-     - -0.018
-     - -0.072 to +0.071
-     - ``u_clk_rst.core_release$_DFF_PN0_/Q`` to ``u_cnv_in.next_valid$_DFF_PP0_/RESET_B``
+     - +0.313
+     - +0.044
+     - -0.067 to +0.061
+     - ``u_clk_rst.core_release$_DFF_PN0_/Q`` to ``u_cnv_in.elem_valid[1]$_DFF_PP0_/RESET_B``
    * - clk_half
      - clk_bf
      - fast
      - setup
-     - 1038
-     - +4.588
-     - +0.010
-     - -0.036 to +0.084
-     - ``u_steer.traj_done$_DFFE_PP0P_/Q`` to ``u_regs.traj_held[25]$_DFFE_PP0P_/D``
+     - 1042
+     - +4.884
+     - +0.025
+     - -0.077 to +0.064
+     - ``u_steer.job_active$_DFFE_PP0P_/Q`` to ``u_regs.traj_addr[9]$_DFFE_PP0P_/D``
    * - clk_half
      - clk_bf
      - fast
      - hold
-     - 1038
-     - +0.166
-     - +0.053
-     - -0.036 to +0.084
-     - ``u_steer.reload_valid[2]$_DFF_PP0_/Q`` to ``u_part2/u_part_ctrl.word_valid$_DFF_PN0_/D``
+     - 1042
+     - +0.128
+     - +0.013
+     - -0.077 to +0.064
+     - ``u_steer.range_set[1]$_DFF_PP0_/Q`` to ``u_regs.range_err[1]$_DFF_PP0_/D``
    * - clk_half
      - clk_qtr
      - fast
      - setup
      - 1
-     - +8.849
-     - -0.005
-     - -0.005 to -0.005
+     - +8.763
+     - +0.013
+     - +0.013 to +0.013
      - ``scan_lockup_3/Q`` to ``u_cnv_in.elem_valid[3]$_DFF_PP0_/SCD``
    * - clk_half
      - clk_qtr
      - fast
      - hold
      - 1
-     - +3.371
-     - -0.005
-     - -0.005 to -0.005
+     - +3.430
+     - +0.013
+     - +0.013 to +0.013
      - ``scan_lockup_3/Q`` to ``u_cnv_in.elem_valid[3]$_DFF_PP0_/SCD``
    * - clk_qtr
      - clk_bf
      - fast
      - setup
-     - 268
-     - +4.275
-     - -0.058
-     - -0.269 to +0.040
-     - ``u_part3/u_part_write.write_index[0]$_DFFE_PN0P_/Q`` to ``u_part3/g_element[1].u_ram.u_macro/B_ADDR[7]``
+     - 280
+     - +4.525
+     - -0.121
+     - -0.298 to -0.019
+     - ``u_part0/u_part_write.write_index[0]$_DFFE_PN0P_/Q`` to ``u_part0/g_element[0].u_ram.u_macro/B_ADDR[7]``
    * - clk_qtr
      - clk_bf
      - fast
      - hold
-     - 268
-     - +0.032
-     - -0.018
-     - -0.268 to +0.034
-     - ``u_part0/u_part_write.write_index[8]$_DFFE_PN0P_/Q`` to ``u_part0/g_element[2].u_ram.u_macro/B_ADDR[7]``
+     - 280
+     - +0.176
+     - -0.082
+     - -0.294 to -0.019
+     - ``u_part1/u_part_write.write_index[5]$_DFFE_PN0P_/Q`` to ``u_part1/g_element[0].u_ram.u_macro/B_ADDR[4]``
    * - clk_qtr
      - clk_half
      - fast
      - setup
-     - 167
-     - +10.465
-     - -0.006
-     - -0.067 to +0.019
+     - 166
+     - +10.743
+     - +0.014
+     - -0.003 to +0.027
      - ``u_cnv_in.next_valid$_DFF_PP0_/Q`` to ``u_steer.sample_count[15]$_DFFE_PP0P_/D``
    * - clk_qtr
      - clk_half
      - fast
      - hold
-     - 167
-     - +0.492
-     - -0.045
-     - -0.067 to +0.019
-     - ``u_cnv_in.next_valid$_DFF_PP0_/Q`` to ``u_steer.running[2]$_DFF_PP0_/D``
+     - 166
+     - +0.253
+     - +0.012
+     - -0.003 to +0.027
+     - ``u_cnv_in.next_valid$_DFF_PP0_/Q`` to ``u_steer.first_q[0]$_DFF_PP0_/D``
 
 Port paths
 ----------
@@ -264,30 +264,30 @@ Port paths
      - clk_half
      - slow
      - setup
-     - 1
-     - +3.401
-     - ``scan_in[3]`` to ``u_steer.traj_rdata[60]$_DFFE_PP_/SCD``
+     - 2
+     - +3.198
+     - ``scan_in[2]`` to ``u_steer.phase_set[2]$_DFF_PP0_/SCD``
    * - clk_bf
      - clk_half
      - slow
      - hold
-     - 1
-     - +0.436
-     - ``scan_in[3]`` to ``u_steer.traj_rdata[60]$_DFFE_PP_/SCD``
+     - 2
+     - +0.305
+     - ``scan_in[3]`` to ``spare_top_g077_sdfrbpq_0/SCD``
    * - clk_bf
      - clk_half
      - fast
      - setup
-     - 1
-     - +4.078
-     - ``scan_in[3]`` to ``u_steer.traj_rdata[60]$_DFFE_PP_/SCD``
+     - 2
+     - +4.066
+     - ``scan_in[2]`` to ``u_steer.phase_set[2]$_DFF_PP0_/SCD``
    * - clk_bf
      - clk_half
      - fast
      - hold
-     - 1
-     - +0.178
-     - ``scan_in[3]`` to ``u_steer.traj_rdata[60]$_DFFE_PP_/SCD``
+     - 2
+     - +0.132
+     - ``scan_in[3]`` to ``spare_top_g077_sdfrbpq_0/SCD``
 
 Multicycle paths
 ----------------

@@ -217,3 +217,34 @@ Runs
      - none
      - 0 (sign-off's DRC and the router's check)
      - L 6.898 mm², 199.51 mW, hold buffers 0.136% and 1.543%
+   * - release 1.4's layout at 160 MHz (speed_1_5.rst)
+     - 52d4f5c's build, 039d77d's constraints
+     - both
+     - sign-off's timing group at each level, flat timing and path classes
+     - -0.167 (partition, complex weight), +0.227 (top) with min_period -0.267, -0.167 (flat)
+     - -0.419 (partition), -1.676 (flat)
+     - +0.068 (partition), +0.021 (top), +0.024 (flat, fast)
+     - none
+     - not run
+     - highest frequency 155.8 MHz; clk_qtr-to-B_CLK skew +0.288 ns at most
+   * - first 160 MHz layout (speed_1_5.rst)
+     - 039d77d
+     - both
+     - GDS, sign-off's timing group at both grades, power of the partition at both grades
+     - 150 MHz: +0.287 (partition), +0.367 (top); 160 MHz: +0.081 (partition), +0.061 (top)
+     - 0
+     - +0.054 (partition), +0.061 (top)
+     - none
+     - 0 (the router's check)
+     - partition 44.67 mW at 150 MHz, 47.46 mW at 160 MHz
+   * - release 1.5 run (speed_1_5.rst)
+     - 0c04613
+     - both
+     - GDS, whole sign-off runs: SIGNOFF PASS on dbf_part, dbf_part_160, dbf_top, dbf_top_160
+     - 150 MHz: +0.287 (partition), +0.367 (top), +0.569 (flat); 160 MHz: +0.081, +0.061, +0.234
+     - 0
+     - +0.054 (partition), +0.056 (top), +0.054 (flat, fast)
+     - none
+     - 0 (sign-off's DRC and the router's check)
+     - 195.67 mW at 150 MHz, 207.90 mW at 160 MHz; hold buffers 0.142% and 1.219%; fmax 165.0 MHz
+       (partition), 166.4 MHz (flat)
