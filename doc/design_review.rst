@@ -19,8 +19,11 @@ unmapped addresses by a metal-only ECO on release 1.2's routed top, and the ECO 
 and its sign-off configuration carry their fixes. Rows P1 to P5 come from the review of release
 1.4, a new layout of both levels with release 1.3's function at 10% less power on the bench's
 workload, and the power breakdown, the register clock gates (Register clock gates) and the
-sign-off configurations carry their fixes. A later change to the architecture is reviewed in the
-same way and adds its rows to this table.
+sign-off configurations carry their fixes. Rows G1 to G5 come from the review of release 1.5, one
+new layout of both levels signed off at 150 and 160 MHz, and the constraints' generator, the
+sign-off configurations of both grades, the flow's check after synthesis and the skew script at
+the delay RAMs carry their fixes. A later change to the architecture is reviewed in the same way
+and adds its rows to this table.
 
 A high fault breaks the function or a limit in normal operation. A medium fault appears only at
 a limit, after a reset or in scan, or it costs accuracy or margin that the plan had not counted.
@@ -528,6 +531,61 @@ are those of the reference model's self-test. The verification plan describes bo
      - passes in the release 1.4 run: sign-off timing in both modes at every corner (hold +0.068 ns
        partition, +0.021 ns top), flat timing (+0.023 ns hold, fast), hold buffers 0.136% and
        1.543%
+   * - G1
+     - dbf_part and dbf_part_160 are signed off on one GDS. With no report named, each top's levels
+       check and power take the newest partition run: the 150 MHz top would count each partition
+       at its 160 MHz power (47.46 against 44.67 mW on this layout, 11 mW for the block) and stay
+       open while dbf_part_160 is open; in the other order the 160 MHz top would count the
+       partitions 11 mW low.
+     - high
+     - Each top's configuration names its own grade's partition run as the macro's report
+       (build/signoff/dbf_part/report.json and build/signoff/dbf_part_160/report.json).
+     - both tops' levels and power checks in the release run; the power of each grade in the record
+     - passes in the release 1.5 run: the 150 MHz top's levels check reads
+       build/signoff/dbf_part/report.json and counts each partition at 44.67 mW (195.67 mW, goal
+       met), the 160 MHz top reads dbf_part_160's and counts 47.46 mW (207.90 mW)
+   * - G2
+     - The power check runs the workload at the SDC's period within 1%, and the bench runs at
+       6.666 ns unless told otherwise, more than 1.01 x 6.25 ns, so both 160 MHz power checks fail.
+     - medium
+     - The 160 MHz configurations run the workload with +period_ns=6.25, written by the
+       constraints' generator from the grade's period; its end time differs from 53,431 ns, which
+       only the 150 MHz goal refers to.
+     - power checks of dbf_part_160 and dbf_top_160
+     - passes in the release 1.5 run: both 160 MHz power checks ran the workload at 6.25 ns
+       (47.46 and 207.90 mW); the bench's workload still ends at 53,431 ns
+   * - G3
+     - The floorplan sizes the partition from the synthesized netlist at 62% and stops above the
+       frozen height. Release 1.4 fills 60.63% of the 1,315,219 µm² core, so synthesis at 160 MHz
+       may grow by only about 18,000 µm² before the flow stops; placed utilization has no limit.
+     - medium
+     - The flow checks the synthesized cells against 526,600 µm² a partition before the floorplan
+       (PART_SYNTH_CELL_BUDGET), and upsizing and buffering for 160 MHz come after placement.
+     - the flow's check after synthesis; the floorplan check and the area script in the release run
+     - passes in the release 1.5 run: 511,417 µm² of synthesized cells, 15,183 µm² under the
+       budget; 60.85% at the floorplan in the frozen outline, area script and floorplan check pass;
+       CI sees the check fail on a budget of 500,000 µm²
+   * - G4
+     - Each delay RAM is also where clk_qtr meets clk_bf (the write index reaches B_ADDR), and
+       release 1.0 showed B_CLK 0.593 ns ahead of that register, so a further 0.3 ns of lead for
+       the read would give about 0.89 ns against 0.6.
+     - medium
+     - Any lead is capped at 0.6 ns less the worst clk_qtr-to-B_CLK skew at that RAM, measured on
+       release 1.4's layout at both grades; where nothing is left, the read closes by placement.
+     - scripts/sta/ram_skew.py at both grades on release 1.4 and on the release run, at every RAM
+     - passes: on release 1.4 the worst skew is +0.288 ns slow and +0.121 ns fast at both grades,
+       leaving 0.31 ns; no lead was added, and on the release run B_CLK is 0.18 to 0.23 ns ahead of
+       its B_DOUT registers as the tree left it, within the cap at every RAM (skew +0.340 ns at
+       most)
+   * - G5
+     - The plan chose 160 over 165 MHz from the RAM read, but its own figures leave 0.04 to 0.26 ns
+       at 160 MHz without a lead, so the argument did not follow.
+     - low
+     - The grade follows from the converters' 40 MS/s; the RAM read keeps its margin at that grade
+       with no lead counted.
+     - the baseline of release 1.4 at 160 MHz, RAM read class, and the release run's classes
+     - passes: the RAM read class had +0.166 ns at 160 MHz on release 1.4 with no lead and has
+       +0.275 ns on the release run (runs/speed_1_5.rst)
 
 Budgets
 -------

@@ -18,7 +18,8 @@ of dbf_top, clock, mode, reset, constraint or outline. Its scan chains and spare
 below with the figures of the release 1.2 run. Release 1.3 is a metal-only change of release 1.2's
 top that answers PSLVERR on unmapped addresses and reads revision 0x03 (Release 1.3 below).
 Release 1.4 is a new layout of both levels with release 1.3's function at lower power (Release 1.4
-below).
+below). Release 1.5 is a new layout of both levels with release 1.4's function, signed off at 150
+and at 160 MHz (Release 1.5 below).
 
 Outline and pins
 ----------------
@@ -857,3 +858,164 @@ The scan chains keep the structure given under Scan, with 23,488 flops in all: 7
 top's chains and 1,275 in each partition chain, where the three read_done flops of each partition
 have joined, with the same seven lockup latches. The static drop is 0.162% inside each partition
 and 0.187% at the top, 0.35% for the block against 3.0%.
+
+Release 1.5
+-----------
+
+The figures of this section come from the release 1.5 run (runs/speed_1_5.rst), ``make signoff``
+on a clean checkout of commit 0c04613. Release 1.5 is one new layout of both levels with release
+1.4's function, signed off at two speed grades: 150 MHz as before and 160 MHz for converters at
+40 MS/s (specification, Speed grades). The chip sees no change of pin, pin order, outline, mode,
+reset, crossing, register or port budget of the outside blocks. The grade is chosen by the clock
+that the chip provides, and nothing in the block is set for it.
+
+.. list-table:: Clocks at each grade
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - 150 MHz grade
+     - 160 MHz grade
+     - Note
+   * - clk_bf (pin)
+     - 150 MHz, 6.666 ns
+     - 160 MHz, 6.25 ns
+     - duty cycle 40% to 60% at both
+   * - clk_half (inside)
+     - 75 MHz
+     - 80 MHz
+     - a clk_bf high phase wide
+   * - clk_qtr (inside)
+     - 37.5 MHz
+     - 40 MHz
+     - a clk_bf high phase wide
+   * - cnv_clk (pin, forwarded)
+     - 37.5 MHz
+     - 40 MHz
+     - the converter's sample rate
+   * - beam_clk (pin, forwarded)
+     - 75 MHz
+     - 80 MHz
+     - the framer's word rate
+   * - pclk (pin)
+     - 50 MHz
+     - 50 MHz
+     - unchanged
+   * - scan_clk (pin)
+     - 25 MHz
+     - 25 MHz
+     - unchanged
+
+The converter's window (1.5 to 10.5 ns after cnv_clk at its pin), the framer's (6.7 ns before
+beam_clk at its pin, 0 ns after) and APB's 9 ns are the same at both grades. The hand-off carries
+the functional SDC of each grade (dbf_top_func.sdc and dbf_top_func_160.sdc, and the partition's
+likewise) and the shift SDC that both share; a chip-level timer reads the grade it builds for.
+
+.. list-table:: Interface windows at the pins, slow corner (release 1.5 run; fast corner in the record)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Budget
+     - 150 MHz
+     - 160 MHz
+   * - beam outputs settle before beam_clk rises
+     - 6.7 ns
+     - 10.210 ns
+     - 9.586 ns
+   * - beam outputs change after beam_clk rises
+     - 0 ns
+     - 2.125 ns
+     - 1.917 ns
+   * - earliest cnv_data change that cnv_in tolerates, after cnv_clk
+     - 1.5 ns
+     - from -1.268 ns
+     - from -1.268 ns
+   * - latest cnv_data arrival that cnv_in accepts, after cnv_clk
+     - 10.5 ns
+     - up to +23.848 ns
+     - up to +22.184 ns
+
+.. list-table:: Power on the bench's workload (sign-off, typical corner, func, the whole workload run)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Level
+     - Release 1.4, 150 MHz
+     - Release 1.5, 150 MHz
+     - Release 1.5, 160 MHz
+   * - each partition
+     - 45.64 mW
+     - 44.67 mW
+     - 47.46 mW
+   * - the block, partitions counted at their own runs' power
+     - 199.51 mW
+     - 195.67 mW
+     - 207.90 mW
+
+At 160 MHz the workload runs with clk_bf at 6.25 ns and ends sooner; power scales about with the
+clock, and leakage is negligible at 25 C. Glitch power is left out at both grades.
+
+.. list-table:: Clock crossings between clk_bf, clk_half and clk_qtr, flat, worst register path (runs/crossings.rst and runs/crossings_160.rst)
+   :header-rows: 1
+   :widths: 22 12 22 22 22
+
+   * - Crossing
+     - Check
+     - 150 MHz, slow / fast
+     - 160 MHz, slow / fast
+     - Skew range, slow
+   * - clk_bf to clk_half
+     - setup
+     - +1.417 / +2.379 ns
+     - +1.021 / +2.191 ns
+     - -0.197 to +0.032 ns
+   * - clk_bf to clk_half
+     - hold
+     - +0.216 / +0.075 ns
+     - +0.216 / +0.075 ns
+     - -0.189 to +0.032 ns
+   * - clk_bf to clk_qtr
+     - setup
+     - +1.527 / +2.089 ns
+     - +1.369 / +1.931 ns
+     - -0.161 to +0.206 ns
+   * - clk_half to clk_bf
+     - setup
+     - +2.385 / +4.884 ns
+     - +1.978 / +4.478 ns
+     - -0.312 to +0.142 ns
+   * - clk_half to clk_bf
+     - hold
+     - +0.390 / +0.128 ns
+     - +0.390 / +0.128 ns
+     - -0.312 to +0.142 ns
+   * - clk_qtr to clk_bf (the RAM read address among them)
+     - setup
+     - +1.576 / +4.525 ns
+     - +1.170 / +4.119 ns
+     - -0.642 to -0.028 ns
+   * - clk_qtr to clk_bf
+     - hold
+     - +0.622 / +0.176 ns
+     - +0.622 / +0.176 ns
+     - -0.628 to -0.028 ns
+   * - clk_qtr to clk_half
+     - hold
+     - +0.757 / +0.253 ns
+     - +0.757 / +0.253 ns
+     - -0.010 to +0.087 ns
+
+Hold is the same at both grades, because the divided clocks keep their edges' ratios to clk_bf.
+Both full reports, with every crossing, corner and port path, go with the hand-off as
+crossings.rst and crossings_160.rst.
+
+ID still reads 0x44424603 at both grades and in release 1.5, which has release 1.4's register map
+and function. Release 1.5 is told apart from release 1.4 by its mask set: both levels are placed
+and routed anew, so every layer of its GDS differs, and the hand-off set's checksums (SHA256SUMS)
+name its files. The grade is not visible to software, so the chip that uses the block states which
+clock it provides. The spare cells keep release 1.2's rules (55 groups in the partition, 95 at the
+top, every cell within 132.5 and 133.6 µm of a spare of each type), the reserved ports and the
+revision ties are unchanged, and the scan chains keep 772 flops at the top and 1,275 in each
+partition chain. The static drop is 0.140% in each partition and 0.169% at the top at 150 MHz
+(0.31% for the block), and 0.149% and 0.180% at 160 MHz (0.33%), against 3.0%.
