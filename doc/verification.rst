@@ -748,3 +748,59 @@ parasitics of both levels.
 
 The crossing report is handed over with the design (runs/crossings.rst). No multicycle path is
 planned between the related clocks, and the report lists none.
+
+Speed grades
+------------
+
+Release 1.5 is signed off at 150 and 160 MHz on one layout. The checks that the grades add, each
+with the bad input on which it was seen to fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 18 20
+
+   * - Check
+     - What it holds
+     - Run by
+     - Seen to fail on
+   * - generated constraints
+     - every SDC and sign-off grade file equals what constraints/generate.py writes from its
+       templates and figures
+     - ``make constraints-check`` (CI, make signoff)
+     - a changed uncertainty in the 160 MHz partition SDC, and a template that names an unknown
+       figure (``make constraints-cases``, CI)
+   * - synthesis budget
+     - a partition's synthesized cells, RAMs aside, stay within 526,600 µm², before the floorplan
+     - the flow, ahead of the partition's floorplan
+     - a budget of 500,000 µm² (``make synth-area-cases``, CI)
+   * - sign-off of both grades
+     - SIGNOFF PASS of dbf_part, dbf_part_160, dbf_top and dbf_top_160 on one build, each top
+       counting its own grade's partition run
+     - ``make signoff``
+     - release 1.4's layout with the 160 MHz configurations (the baseline of runs/speed_1_5.rst)
+   * - project scripts at 160 MHz
+     - flat timing, skew and insertion, interface windows, crossings, RAM skew and path classes
+       with the 160 MHz constraints
+     - ``make sta-160`` (make signoff)
+     - flat timing failed on release 1.4's layout at 160 MHz (-0.167 ns)
+   * - skew at the delay RAMs
+     - at each delay RAM, B_CLK's lead over its B_DOUT registers is within 0.6 ns less the worst
+       clk_qtr-to-B_CLK skew
+     - ``make sta-ram-skew`` at both grades
+     - a design with no delay RAM (``make sta-cases``, run by hand, not in CI)
+   * - path classes
+     - a report of violating endpoints, worst slack and TNS by class, which fails only when it
+       cannot be made or its classes do not add up to the timer's count
+     - ``make sta-classes`` at both grades
+     - missing parasitics (``make sta-cases``, by hand)
+   * - highest frequency
+     - the clk_bf period bisected to 5 ps at which each level closes setup at the slow corner
+     - ``make sta-fmax``
+     - a range whose top does not close (``make sta-cases``, by hand)
+
+The bench, the cases and the design descriptions are unchanged and locked, so the bench runs at
+150 MHz and its cycle counts hold at both grades; only the power check runs the workload at
+6.25 ns, through the 160 MHz configurations' workload plusarg. No RTL changed in release 1.5, so
+mutants and coverage are release 1.4's (partition 26 of 30 and 19 of 20 with its unit bench, top
+29 of 30 and 20 of 20), and equivalence of both levels' final netlists was proved again by
+sign-off's equiv and rtl checks in all four runs.
