@@ -614,7 +614,10 @@ Each case ``tests/cases/scan_*.v`` and ``scan_*.edit`` fails with the fault that
 except ``scan_lockup.v``, the netlist with a correct lockup latch, which must pass. CI runs both
 levels and three cases (``scan_lockup.v``, ``scan_sync_end.v`` and ``scan_hold.edit``), and
 ``make scan-shift-cases`` runs all of them. ``scan_clock.edit`` moves a partition register to
-clk_qtr inside a clk_bf stretch of a chain, where no latch stands.
+clk_qtr inside a clk_bf stretch of a chain, where no latch stands. ``scan_hold.edit`` holds the
+scan enable of flop 501 of the partition's chain 0 low; the script refuses a case that holds the
+enable of a flop whose D takes the net of its scan input, since no shift could see that, which
+flop 500 became in release 1.5's netlist.
 
 The simulation has no delays, so it shows the order of the chains and not their shift timing,
 which rests on sign-off's slack in shift and on the project's flat timing. Capture is not

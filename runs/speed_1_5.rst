@@ -491,6 +491,14 @@ within the cap at every RAM), the hold-buffer share, the area script (6.898 mm²
 floorplan), the floorplan check with the spare rules, scan shift through all 20 chains, the
 four-state reset check and the power breakdown (44.672 and 195.668 mW, sign-off's figures).
 
+Hand-off
+--------
+
+``make handoff`` on the release run's build, at commit 49a81c3 (whose later commits add the 160 MHz
+crossing report to the set and documents only), wrote both levels' views, SPEF of each corner,
+the func SDC of each grade and the shift SDC, and both crossing reports. Each SDC, read in a fresh
+session at each corner, passed all 72 checks (load, read, check_setup, same).
+
 Runs that failed
 ----------------
 
@@ -500,6 +508,14 @@ Runs that failed
   gave skews of 2.5 ns; it now takes each register's clock pin from the timer's list of register
   clock pins.
 * No layout or sign-off run of release 1.5 failed.
+* CI on a clean clone of commit 5ab09d3 failed at its scan case ``scan_hold.edit`` (19 minutes, every
+  other step passed): the case holds the scan enable of flop 500 of the partition's chain 0 low and
+  expects the chain to break, but in release 1.5's netlist that flop
+  (g_element[2].u_farrow.g_part[1].k1_term2[5]) takes the same net, k1_h2[5], on D and on its scan
+  input, so a held enable there changes nothing that any shift can see, and the chain passed.
+  The fault was no fault on this netlist, not a miss of the script. The script now refuses a held
+  enable on such a flop with that reason (it does on flop 500), and the case holds flop 501,
+  where it fails as it should; every other scan case still fails with its own fault.
 
 Pictures
 --------

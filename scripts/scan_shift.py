@@ -890,6 +890,15 @@ def apply_edits(design, chains, edits, texts):
             change(leaf, leaf[1].scan_in, "1'b0")
         elif verb == "hold" and len(args) == 2:
             leaf = flop(*args)
+            # A held enable is a fault only where the functional data differs from the scan data:
+            # a flop whose D takes the net of its scan input shifts the same either way.
+            scan_net = span_text(leaf, leaf[1].scan_in).strip()
+            others = [pin for pin in leaf[1].inputs if pin in leaf[4].spans
+                      and pin not in (leaf[1].clock, leaf[1].scan_in, leaf[1].scan_enable)]
+            same = [pin for pin in others if span_text(leaf, pin).strip() == scan_net]
+            if same:
+                raise Failure(f"the case holds the scan enable of flop {args[1]} of chain {args[0]}, whose "
+                              f"{same[0]} takes the net of its scan input, so no shift can see it: name another flop")
             change(leaf, leaf[1].scan_enable, "1'b0")
         elif verb == "invert" and len(args) == 2:
             leaf = flop(*args)
