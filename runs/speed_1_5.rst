@@ -499,6 +499,14 @@ crossing report to the set and documents only), wrote both levels' views, SPEF o
 the func SDC of each grade and the shift SDC, and both crossing reports. Each SDC, read in a fresh
 session at each corner, passed all 72 checks (load, read, check_setup, same).
 
+CI
+--
+
+CI on a clean clone of commit 1fbbce3 with an empty HOME (``.ci/run``) passed in 18 minutes 31
+seconds. It lays out both levels with the 160 MHz constraints and runs the early check of all
+four configurations, the constraints check with its two failing cases and the synthesis budget's
+failing case.
+
 Runs that failed
 ----------------
 
