@@ -709,6 +709,40 @@ RAMs' Metal4 supply pins) and TopMetal1 straps, which are the partition's supply
 routes signals up to TopMetal1 and keeps TopMetal2 for its straps, which join the partitions'
 TopMetal1 pins. The static drop is split as 2.0% inside a partition and 1.0% in the top.
 
+Metal1 and Metal5 both run horizontally in SG13G2, so a Metal5 strap could meet a rail only by
+lying on it, and the grid generator would join the two with via metal along the whole rail,
+which closes Metal2 to Metal4 there. The core's Metal5 straps therefore stand between two rails
+and join the TopMetal1 straps alone, and every rail reaches each TopMetal1 strap that it crosses
+through a via stack. A core strap is centred on the Metal5 track 1.68 µm above a row edge. At
+1.0 µm it is the widest strap that the kit's 0.24 µm spacing for wide Metal5 lets close only
+three tracks (its own and one on each side), and it still holds a row of TopVia1 cuts. At the
+TopMetal1 pitch of 75.6 µm the VDD and VSS straps take 6 of every 180 Metal5 tracks, which is
+3.3% of the layer over the logic.
+
+.. list-table:: Partition grid (VDD and VSS alternate at half the pitch)
+   :header-rows: 1
+
+   * - Layer
+     - Wires
+     - Width (µm)
+     - Pitch (µm)
+   * - Metal1
+     - rails on the row edges
+     - 0.44
+     - 7.56
+   * - Metal5
+     - straps over the core, between rails
+     - 1.0
+     - 75.6
+   * - Metal5
+     - straps across the RAMs' Metal4 supply pins
+     - 1.6
+     - 20.16
+   * - TopMetal1
+     - straps, the partition's supply pins
+     - 2.2
+     - 75.6
+
 Clock trees
 -----------
 

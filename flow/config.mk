@@ -70,6 +70,11 @@ export PIN_LENGTH = 0.72
 export RAIL_WIDTH = 0.44
 export PART_STRAP_WIDTH = 2.2
 export PART_STRAP_PITCH = 75.6
+# Each Metal5 strap of the partition's core is centred on the Metal5 track 1.68 um above a row
+# edge, between two rails, so its offset is half the pitch plus 1.68 um.
+export PART_METAL5_STRAP_WIDTH = 1.0
+export PART_METAL5_STRAP_PITCH = 75.6
+export PART_METAL5_STRAP_OFFSET = 39.48
 export RAM_STRAP_WIDTH = 1.6
 export RAM_STRAP_PITCH = 20.16
 export TOP_STRAP_WIDTH = 4.0

@@ -206,7 +206,74 @@ def read_def(path):
         if match:
             for box in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry):
                 design["regions"].append((match.group(1), tuple(int(value) / units for value in box)))
+    design["special"] = read_special(text, units)
     return design
+
+
+def read_special(text, units):
+    """Wires and vias of each supply net: wires as (layer, shape, box), vias as (lower layer, upper
+    layer, x, y)."""
+    via_layers = {}
+    section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.S | re.M)
+    for entry in (section.group(1).split(";") if section else []):
+        match = re.match(r"\s*-\s+(\S+)", entry)
+        if not match:
+            continue
+        layers = re.search(r"\+\s+LAYERS\s+(\S+)\s+\S+\s+(\S+)", entry)
+        metals = sorted({layer for layer in re.findall(r"\+\s+RECT\s+(\S+)", entry) if layer in LAYERS},
+                        key=LAYERS.index)
+        if layers:
+            via_layers[match.group(1)] = (layers.group(1), layers.group(2))
+        elif metals:
+            via_layers[match.group(1)] = (metals[0], metals[-1])
+
+    special = {}
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    for entry in (section.group(1).split(";\n") if section else []):
+        tokens = entry.replace("(", " ( ").replace(")", " ) ").split()
+        if len(tokens) < 2 or tokens[0] != "-":
+            continue
+        net = special.setdefault(tokens[1], {"wires": [], "vias": []})
+        index = 2
+        while index < len(tokens):
+            starts = tokens[index] == "NEW" or (tokens[index] in ("ROUTED", "FIXED", "COVER")
+                                                and tokens[index - 1] == "+")
+            if not starts or index + 2 >= len(tokens):
+                index += 1
+                continue
+            layer, width = tokens[index + 1], int(tokens[index + 2]) / units
+            index += 3
+            shape, points = None, []
+            while index < len(tokens) and tokens[index] != "NEW":
+                word = tokens[index]
+                if word == "+" and index + 2 < len(tokens) and tokens[index + 1] in ("SHAPE", "STYLE", "MASK"):
+                    if tokens[index + 1] == "SHAPE":
+                        shape = tokens[index + 2]
+                    index += 3
+                elif word == "+":
+                    break
+                elif word == "(":
+                    close = tokens.index(")", index)
+                    x, y = tokens[index + 1:index + 3]
+                    last = points[-1] if points else (0.0, 0.0)
+                    points.append((last[0] if x == "*" else int(x) / units,
+                                   last[1] if y == "*" else int(y) / units))
+                    index = close + 1
+                elif word == "DO":
+                    index += 7
+                else:
+                    # a via of the kit's technology is not listed in the DEF, and goes up from the wire's layer
+                    above = LAYERS[LAYERS.index(layer) + 1] if layer in LAYERS[:-1] else None
+                    if points:
+                        net["vias"].append((*via_layers.get(word, (layer, above)), *points[-1]))
+                    index += 1
+            for (x0, y0), (x1, y1) in zip(points, points[1:]):
+                half = width / 2
+                if y0 == y1:
+                    net["wires"].append((layer, shape, (min(x0, x1), y0 - half, max(x0, x1), y0 + half)))
+                elif x0 == x1:
+                    net["wires"].append((layer, shape, (x0 - half, min(y0, y1), x0 + half, max(y0, y1))))
+    return special
 
 
 def area(points):
@@ -388,6 +455,76 @@ def check_layers(report, design, config, level):
     report.check("supply pins", supplies and not wrong, f"{len(supplies)} supply pins on {wanted[1]}")
 
 
+def merged_straps(boxes):
+    """Horizontal wires of one layer joined end to end into straps."""
+    straps = []
+    for box in sorted(boxes, key=lambda box: (box[1], box[3], box[0])):
+        last = straps[-1] if straps else None
+        if last and abs(last[1] - box[1]) < 1e-3 and abs(last[3] - box[3]) < 1e-3 and box[0] <= last[2] + 1e-3:
+            straps[-1] = (last[0], last[1], max(last[2], box[2]), last[3])
+        else:
+            straps.append(box)
+    return straps
+
+
+def check_grid(report, design, macros, config, rams, row_height):
+    pitch = float(config["PART_METAL5_STRAP_PITCH"])
+    reach = float(config["PART_STRAP_PITCH"])
+    halo_x, halo_y = float(config["PART_RAM_HALO_X"]), float(config["PART_RAM_HALO_Y"])
+    keepouts = [(x0 - halo_x, y0 - halo_y, x1 + halo_x, y1 + halo_y)
+                for x0, y0, x1, y1 in (box_of(design["components"][name], macros) for name in rams)]
+    core_lx = min(row[0] for row in design["rows"])
+    core_ux = max(row[2] for row in design["rows"])
+    core_ly = min(row[1] for row in design["rows"])
+    core_uy = max(row[1] for row in design["rows"]) + row_height
+
+    # the logic band between the RAM rows, or up to the core edge where a row is missing
+    middle = (min(y for _, y in design["die"]) + max(y for _, y in design["die"])) / 2
+    boxes = [box_of(design["components"][name], macros) for name in rams]
+    band_low = max([box[3] for box in boxes if (box[1] + box[3]) / 2 < middle], default=core_ly)
+    band_high = min([box[1] for box in boxes if (box[1] + box[3]) / 2 >= middle], default=core_uy)
+
+    for name in ("VDD", "VSS"):
+        wiring = design["special"].get(name, {"wires": [], "vias": []})
+        wires, vias = wiring["wires"], wiring["vias"]
+        rails = [box for layer, shape, box in wires if layer == "Metal1" and shape == "FOLLOWPIN"]
+        rail_vias = [via for via in vias if via[0] == "Metal1"]
+        report.check("power grid", bool(rails and rail_vias),
+                     f"{name} has {len(rails)} Metal1 rails with {len(rail_vias)} vias up from them")
+        upper = [box for layer, shape, box in wires
+                 if layer == "TopMetal1" and shape == "STRIPE" and box[3] - box[1] > box[2] - box[0]]
+        report.check("power grid", bool(upper), f"{name} has {len(upper)} TopMetal1 straps")
+
+        # Metal5 straps clear of every RAM and its halo, joined to TopMetal1 and spread over the band
+        straps = merged_straps([box for layer, shape, box in wires
+                                if layer == "Metal5" and shape == "STRIPE" and box[2] - box[0] > box[3] - box[1]])
+        clear = [box for box in straps if not any(box[0] < x1 and box[2] > x0 and box[1] < y1 and box[3] > y0
+                                                  for x0, y0, x1, y1 in keepouts)]
+        joined = [box for box in clear if any(lower == "Metal5" and upper_layer == "TopMetal1"
+                                              and box[0] <= x <= box[2] and box[1] <= y <= box[3]
+                                              for lower, upper_layer, x, y in vias)]
+        band = sorted((box for box in clear if band_low < (box[1] + box[3]) / 2 < band_high),
+                      key=lambda box: box[1])
+        levels = [band_low] + [(box[1] + box[3]) / 2 for box in band] + [band_high]
+        gap = max(high - low for low, high in zip(levels, levels[1:]))
+        short = [box for box in band if box[0] > core_lx + reach + 1e-3 or box[2] < core_ux - reach - 1e-3]
+        faults = []
+        if not clear:
+            faults.append("no Metal5 strap stands clear of the RAMs")
+        if len(joined) < len(clear):
+            faults.append(f"{len(clear) - len(joined)} of them without a via to TopMetal1")
+        if gap > pitch + 1e-3:
+            faults.append(f"a gap of {gap:.2f} um between Metal5 straps in the logic band, over the pitch of "
+                          f"{pitch:g} um")
+        if short:
+            faults.append(f"the strap at y {(short[0][1] + short[0][3]) / 2:.2f} um spans only "
+                          f"{short[0][0]:.2f} to {short[0][2]:.2f} um, more than {reach:g} um inside a core edge")
+        report.check("power grid", not faults,
+                     f"{name} has {len(clear)} Metal5 straps clear of the RAMs, {len(band)} of them across the "
+                     f"logic band from {band_low:.2f} to {band_high:.2f} um at most {gap:.2f} um apart"
+                     + fault_text(faults))
+
+
 def check_part(report, design, macros, config, floorplan):
     if floorplan:
         check_utilization(report, floorplan, macros, float(config["CORE_UTILIZATION"]), float(config["ROW_HEIGHT"]))
@@ -430,6 +567,7 @@ def check_part(report, design, macros, config, floorplan):
         report.check("clock pins", abs(order.index("clk_bf") - order.index("clk_qtr")) == 1,
                      "clk_bf and clk_qtr on adjacent pins")
     check_layers(report, design, config, "part")
+    check_grid(report, design, macros, config, rams, float(config["ROW_HEIGHT"]))
     check_scan(report, design, macros, config, int(config["PART_CHAINS"]))
 
 
