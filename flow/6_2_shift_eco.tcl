@@ -23,6 +23,10 @@ if {[llength $converter]} {
   set_input_delay {*}$tester -min [expr {-$::env(SHIFT_ECO_CONVERTER_MARGIN)}] $converter
 }
 
+# The scan inputs' port buffers keep their size. Turned into a delay cell, such a buffer drives the
+# long wire to its chain's first flop with a slow edge, and that path's func budget is then missed.
+set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets scan_in*] -filter "direction == input"]]
+
 # Func repairs on the routed layout may take back delay that only shift mode needs, such as on the
 # path from a scan input to its chain's first flop, so shift-mode hold is mended last, on
 # extracted wires, with the router's incremental repair.
