@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 """Worst slack, skew and endpoint count of every crossing between the related clocks, setup and hold at each
 corner, register paths apart from port paths, with the enable that each multicycle path of the constraints
-names, as a table and as a run record."""
+names, and the synchronizer, scheme and recovery and removal slack of each asynchronous reset, as a table and
+as a run record."""
 
+import json
 import re
 import textwrap
+import tomllib
 from pathlib import Path
 
 from sta_common import (Failure, Verdict, add_design_arguments, design_environment, main_wrapper, parser,
@@ -57,6 +60,42 @@ def multicycles(path):
     return rows
 
 
+def reset_inputs(path):
+    """The asynchronous reset inputs of the design description."""
+    try:
+        design = json.loads(Path(path).read_text())
+    except (OSError, json.JSONDecodeError) as error:
+        raise Failure(f"cannot read the reset inputs of {path}: {error}")
+    resets = [design.get("reset")] + list(design.get("more_resets") or [])
+    return [item["port"] for item in resets if item and not item.get("sync")], design.get("macros", [])
+
+
+def crossing_entries(path):
+    """The [[crossing]] entries of a sign-off configuration and of the files that it includes."""
+    try:
+        data = tomllib.loads(Path(path).read_text())
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Failure(f"cannot read the crossings of {path}: {error}")
+    entries = list(data.get("crossing", []))
+    included = data.get("include", [])
+    for item in [included] if isinstance(included, str) else included:
+        entries += crossing_entries(item)
+    return entries
+
+
+def register_name(cell):
+    """The RTL name of a register instance, without the suffix that synthesis adds."""
+    return re.sub(r"\$.*$", "", cell).replace("/", ".")
+
+
+def names(cells):
+    return ", ".join(register_name(cell) for cell in cells)
+
+
+def few_names(cells):
+    return names(cells) if len(cells) <= 3 else f"{len(cells)} registers ({register_name(cells[0])} and others)"
+
+
 def main():
     arguments = parser(__doc__)
     add_design_arguments(arguments)
@@ -66,7 +105,12 @@ def main():
     arguments.add_argument("--max-paths", type=int, default=100000, help="paths counted in one crossing at most")
     arguments.add_argument("--parasitics", default="extracted", help="where the parasitics come from, for the record")
     arguments.add_argument("--rst", required=True, help="run record to write")
+    arguments.add_argument("--design", default="design.json", help="design description naming the reset inputs")
+    arguments.add_argument("--crossing-config", default="signoff/dbf_top_common.toml",
+                           help="sign-off configuration whose [[crossing]] entries give each reset's scheme")
     args = arguments.parse_args()
+    resets, macros = reset_inputs(args.design)
+    entries = crossing_entries(args.crossing_config)
 
     verdict = Verdict()
     exceptions = multicycles(args.sdc)
@@ -80,7 +124,8 @@ def main():
         env = design_environment(args, corner)
         env.update(STA_MODE="func", STA_SDC=args.sdc, STA_CLOCKS=" ".join(args.clock),
                    STA_MAX_PATHS=str(args.max_paths),
-                   STA_ENABLES=" ".join(item["enable"] for item in exceptions if item["enable"]))
+                   STA_ENABLES=" ".join(item["enable"] for item in exceptions if item["enable"]),
+                   STA_RESETS=" ".join(resets), STA_MACROS=" ".join(macros))
         jobs.append(("crossing_report.tcl", f"crossings_{corner}", env))
     results = run_sessions(args, jobs)
 
@@ -128,7 +173,22 @@ def main():
             verdict.check(f"enable {item['enable']}", count > 0,
                           "found in the design" if count else "names no net, pin or instance of the design")
 
-    write_record(args, rows, exceptions, trees, found)
+    resets_found = check_resets(args, verdict, entries, trees)
+    if resets_found:
+        print()
+        print(table(["reset", "synchronizer", "clock", "direct clears", "scheme"],
+                    [[item["port"], names(item["first"] + item["second"]) or "none", ", ".join(item["clocks"]),
+                      len(item["clears"]), item["scheme"]] for item in resets_found["inputs"]]))
+        print()
+        print(table(["driver", "input", "clock", "cleared clock", "pins"] +
+                    [f"{check} {corner}" for check in ("recovery", "removal") for corner in args.corner],
+                    clear_rows(args, resets_found)))
+        print()
+        print(table(["driver", "ram", "pin", "instances", "pins", "clock"] +
+                    [f"{check} {corner}" for check in ("setup", "hold") for corner in args.corner],
+                    macro_rows(args, resets_found)))
+        print()
+    write_record(args, rows, exceptions, trees, found, resets_found)
     print(f"record in {args.rst}")
     return verdict.finish("crossing report")
 
@@ -158,7 +218,258 @@ def literal_path(paths):
     return f"``{paths['startpoint']}`` to ``{paths['endpoint']}``"
 
 
-def write_record(args, rows, exceptions, trees, found):
+def schemes_of(entries, name):
+    return [entry for entry in entries if name in entry.get("from", [])]
+
+
+def synchronizer_fault(item):
+    """Why the registers that a reset reaches are no two-register synchronizer, or None."""
+    if not item["first"]:
+        return "reaches the D pin of no register"
+    if len(item["clocks"]) != 1:
+        clocks = ", ".join(item["clocks"]) or "no clock"
+        return f"reaches {few_names(item['first'])} on {clocks}, not one clock"
+    if not item["second"]:
+        return f"reaches {few_names(item['first'])}, which drive no register of {item['clocks'][0]}"
+    if item["stray"]:
+        return (f"reaches {few_names(item['first'])}, which also drive {len(item['stray'])} other pins, "
+                f"first {item['stray'][0]}")
+    extra = item.get("ports", []) + item.get("macro_pins", []) + item.get("others", [])
+    if extra:
+        return f"also reaches {len(extra)} pins that are neither D nor clear pins of a register, first {extra[0]}"
+    return None
+
+
+def check_resets(args, verdict, entries, trees):
+    """Judge each reset input and the registers that clear from it; the structure is the first corner's."""
+    if not trees:
+        return None
+    structure = trees[0]
+    inputs = []
+    for item in structure["reset_inputs"]:
+        port = item["port"]
+        if not item["found"]:
+            verdict.fail(f"reset {port} synchronizer", "the design has no such input port")
+            continue
+        fault = synchronizer_fault(item)
+        verdict.check(f"reset {port} synchronizer", fault is None,
+                      fault or f"{names(item['first'])} and {names(item['second'])} on {item['clocks'][0]}")
+        listed = schemes_of(entries, port)
+        first = {register_name(cell) for cell in item["first"]}
+        named = [entry for entry in listed if "to" not in entry or first <= set(entry["to"])]
+        if not listed:
+            verdict.fail(f"reset {port} scheme", f"no [[crossing]] entry of {args.crossing_config} has it in 'from'")
+        else:
+            verdict.check(f"reset {port} scheme", bool(named),
+                          f"{', '.join(entry['scheme'] for entry in listed)}" if named else
+                          f"the entry names {', '.join(listed[0]['to'])}, the netlist's first register is "
+                          f"{names(item['first'])}")
+        inputs.append(dict(item, scheme=", ".join(entry["scheme"] for entry in listed) or "none"))
+
+    drivers = []
+    for item in structure["reset_drivers"]:
+        name = register_name(item["register"])
+        listed = schemes_of(entries, name)
+        for crossing in item["crossings"]:
+            fault = synchronizer_fault(crossing)
+            target = names(crossing["first"])
+            verdict.check(f"reset {name} to {target}", fault is None and bool(listed),
+                          fault or (f"{', '.join(entry['scheme'] for entry in listed)}, into {target} and "
+                                    f"{names(crossing['second'])} on {crossing['clocks'][0]}" if listed else
+                                    f"no [[crossing]] entry of {args.crossing_config} has {name} in 'from'"))
+        drivers.append(dict(item, name=name, scheme=", ".join(entry["scheme"] for entry in listed) or "none",
+                            corners={}))
+
+    for result in trees:
+        corner = result["corner"]
+        if len(result["reset_drivers"]) != len(drivers):
+            verdict.fail(f"{corner} resets", "the corners find different reset drivers")
+            continue
+        loose = result["loose_clears"]
+        verdict.check(f"{corner} clear pins", not loose,
+                      "every clear pin that is not tied has a timed path from a reset driver" if not loose else
+                      f"{len(loose)} clear pins that are not tied have no timed path from a reset driver, "
+                      f"first {loose[0]}")
+        for driver, item in zip(drivers, result["reset_drivers"]):
+            driver["corners"][corner] = item
+            for check in ("recovery", "removal"):
+                groups = item["by_clock"]
+                open_pins = sum(group[f"{check}_unconstrained"] for group in groups)
+                timed = [group for group in groups if group.get(check) is not None]
+                label = f"{corner} {driver['name']} {check}"
+                if open_pins or not timed:
+                    verdict.fail(label, f"{open_pins} of {item['clears']} clear pins have no {check} check")
+                    continue
+                worst = min(timed, key=lambda group: group[check])
+                verdict.check(label, worst[check] >= 0,
+                              f"worst slack {worst[check]:+.3f} ns over {item['clears']} clear pins, at "
+                              f"{worst[f'{check}_pin']}")
+    return {"inputs": inputs, "drivers": drivers, "loose": structure["loose_clears"]}
+
+
+def slack_text(value):
+    return "no check" if value is None else f"{value:+.3f}"
+
+
+def clear_rows(args, resets):
+    rows = []
+    for driver in resets["drivers"]:
+        for group in driver["by_clock"]:
+            cells = [driver["name"], driver["origin"], ", ".join(driver["clocks"]), group["clock"],
+                     str(group["pins"])]
+            for check in ("recovery", "removal"):
+                for corner in args.corner:
+                    groups = {item["clock"]: item for item in driver["corners"].get(corner, {}).get("by_clock", [])}
+                    cells.append(slack_text(groups.get(group["clock"], {}).get(check)))
+            rows.append(cells)
+    return rows
+
+
+def macro_groups(args, driver):
+    """RAM inputs that the clears of a driver reach, by master, pin and clock, with the worst slack at each
+    corner of the paths through the clears."""
+    groups = {}
+    for corner in args.corner:
+        for pin, master, clocks, setup, hold in driver["corners"].get(corner, {}).get("macro_paths", []):
+            instance, _, port = pin.rpartition("/")
+            key = (master, re.sub(r"\[\d+\]$", "", port), ", ".join(clocks) or "none")
+            group = groups.setdefault(key, {"pins": set(), "instances": set(), "setup": {}, "hold": {}})
+            group["pins"].add(pin)
+            group["instances"].add(instance)
+            for check, value in (("setup", setup), ("hold", hold)):
+                if value is not None:
+                    group[check][corner] = min(value, group[check].get(corner, value))
+    return groups
+
+
+def macro_rows(args, resets):
+    rows = []
+    for driver in resets["drivers"]:
+        for (master, port, clock), group in sorted(macro_groups(args, driver).items()):
+            rows.append([driver["name"], master, port, str(len(group["instances"])), str(len(group["pins"])), clock] +
+                        [slack_text(group[check].get(corner)) for check in ("setup", "hold") for corner in args.corner])
+    return rows
+
+
+def worst(driver, check):
+    """The worst slack of a check over every clock and corner, with its corner."""
+    found = [(group[check], corner) for corner, item in driver["corners"].items()
+             for group in item["by_clock"] if group.get(check) is not None]
+    return min(found) if found else (None, None)
+
+
+def listing(items):
+    items = list(items)
+    return ", ".join(items[:-1]) + " and " + items[-1] if len(items) > 1 else "".join(items)
+
+
+def reset_story(args, resets):
+    """The scheme as the figures show it, one paragraph for each reset input."""
+    paragraphs = []
+    for item in resets["inputs"]:
+        port = item["port"]
+        text = []
+        if item["clears"]:
+            text.append(f"{port} reaches {len(item['clears'])} clear pins directly, so it asserts without a clock.")
+        else:
+            text.append(f"{port} reaches no clear pin directly.")
+        fault = synchronizer_fault(item)
+        if fault:
+            text.append(f"It {fault}, so it has no two-register synchronizer.")
+        else:
+            clock = item["clocks"][0]
+            text.append(f"It is sampled by {names(item['first'])} and {names(item['second'])} on {clock}"
+                        + (f", so it asserts and releases in step with {clock}." if not item["clears"] else "."))
+        for driver in [driver for driver in resets["drivers"] if driver["origin"] == port]:
+            clocks = listing(group["clock"] for group in driver["by_clock"])
+            source = ("the synchronizer's output" if not driver["feeder"] else
+                      f"which takes {register_name(driver['feeder'])} on the next {listing(driver['clocks'])} edge")
+            recovery, recovery_corner = worst(driver, "recovery")
+            removal, removal_corner = worst(driver, "removal")
+            text.append(f"{driver['name']}, {source}, drives {driver['clears']} clear pins of registers on {clocks}.")
+            if recovery is not None and removal is not None:
+                text.append(f"Its worst recovery slack is {recovery:+.3f} ns at the {recovery_corner} corner and its "
+                            f"worst removal slack {removal:+.3f} ns at the {removal_corner} corner.")
+            cleared = {group["clock"] for group in driver["by_clock"]}
+            for crossing in driver["crossings"]:
+                target = names(crossing["first"])
+                clocks = listing(crossing["clocks"]) or "no clock"
+                if synchronizer_fault(crossing):
+                    text.append(f"It also reaches {target} on {clocks}, which is no two-register synchronizer.")
+                elif cleared & set(crossing["clocks"]):
+                    text.append(f"It reaches the D pin of {target} on {clocks}, the first register of a "
+                                f"two-register synchronizer.")
+                else:
+                    text.append(f"It reaches {clocks} only at the D pin of {target}, the first register of a "
+                                f"two-register synchronizer.")
+            if driver["ports"]:
+                text.append(f"It also drives the output{'s' if len(driver['ports']) > 1 else ''} "
+                            f"{listing(driver['ports'])}.")
+            groups = macro_groups(args, driver)
+            if groups:
+                by_clock = {}
+                for (master, pin, clock), group in sorted(groups.items()):
+                    by_clock.setdefault(clock, {}).setdefault(master, []).append((pin, group))
+                parts = []
+                for clock, masters in sorted(by_clock.items()):
+                    for master, pins in masters.items():
+                        count = len(set().union(*(group["instances"] for _, group in pins)))
+                        parts.append(f"{listing(pin for pin, _ in pins)} of the {count} {master} on {clock}")
+                total = sum(len(group["pins"]) for group in groups.values())
+                text.append(f"The registers that it clears drive {total} RAM input pins: {listing(parts)}.")
+                setup = [(value, corner) for group in groups.values() for corner, value in group["setup"].items()]
+                hold = [(value, corner) for group in groups.values() for corner, value in group["hold"].items()]
+                if setup and hold:
+                    text.append(f"Timed through the clears from the edge that launches {driver['name']}, with the "
+                                f"next edge of each RAM clock as the capture, the worst setup slack at these pins is "
+                                f"{min(setup)[0]:+.3f} ns at the {min(setup)[1]} corner and the worst hold slack "
+                                f"{min(hold)[0]:+.3f} ns at the {min(hold)[1]} corner.")
+        paragraphs += [" ".join(text), ""]
+    if resets["loose"]:
+        paragraphs += [f"{len(resets['loose'])} clear pins that are not tied have no timed path from these "
+                       f"registers, the first being ``{resets['loose'][0]}``.", ""]
+    else:
+        paragraphs += ["Every clear pin that is not tied has a timed path from one of these registers.", ""]
+    return paragraphs
+
+
+def reset_section(args, resets):
+    text = ["Resets", "------", "",
+            f"Each asynchronous reset input of ``{args.design}`` is followed through the timing graph. The "
+            "registers whose D pin it reaches, and the registers of the same clock that their output alone "
+            "reaches, form its synchronizer. From the synchronizer's output on, through the registers of its clock "
+            "that take it, every register whose output reaches a clear pin drives the reset. A clear pin is any "
+            "asynchronous set or clear pin of a register, and recovery and removal are the checks at those pins. "
+            "A driver's path through the clear-to-output arcs of the registers it clears is timed to the RAM inputs "
+            "that they drive, for reference, and is not judged. The scheme is that of the ``[[crossing]]`` entry "
+            f"of ``{args.crossing_config}`` which names the input or driver.", ""]
+    if resets is None:
+        return text + ["No session gave a result, so the resets are not reported.", ""]
+    text += ["Reset inputs", "~~~~~~~~~~~~", "",
+             rst_table(["Input", "Synchronizer", "Clock", "Clear pins reached directly", "Scheme"],
+                       [[item["port"], names(item["first"] + item["second"]) or "none",
+                         ", ".join(item["clocks"]) or "none", str(len(item["clears"])), item["scheme"]]
+                        for item in resets["inputs"]]), "",
+             "Clear pins", "~~~~~~~~~~", "",
+             rst_table(["Driver", "Input", "Clock", "Cleared clock", "Pins"] +
+                       [f"{check} {corner} (ns)" for check in ("Recovery", "Removal") for corner in args.corner],
+                       clear_rows(args, resets)), ""]
+    crossings = [[driver["name"], ", ".join(driver["clocks"]), names(crossing["first"] + crossing["second"]),
+                  ", ".join(crossing["clocks"]), driver["scheme"]]
+                 for driver in resets["drivers"] for crossing in driver["crossings"]]
+    if crossings:
+        text += ["Reset crossings", "~~~~~~~~~~~~~~~", "",
+                 rst_table(["Driver", "Clock", "Synchronizer", "Its clock", "Scheme"], crossings), ""]
+    rows = macro_rows(args, resets)
+    if rows:
+        text += ["RAM inputs behind the clears", "~~~~~~~~~~~~~~~~~~~~~~~~~~~~", "",
+                 rst_table(["Driver", "RAM", "Pin", "Instances", "Pins", "Clock"] +
+                           [f"{check} {corner} (ns)" for check in ("Setup", "Hold") for corner in args.corner],
+                           rows), ""]
+    return text + ["Scheme", "~~~~~~", ""] + reset_story(args, resets)
+
+
+def write_record(args, rows, exceptions, trees, found, resets):
     corners = " and ".join(args.corner)
     clocks = ", ".join(args.clock[:-1]) + " and " + args.clock[-1] if len(args.clock) > 1 else args.clock[0]
     text = ["Clock crossings", "===============", "",
@@ -205,6 +516,7 @@ def write_record(args, rows, exceptions, trees, found):
             table_rows.append([str(item["line"]), f"``{item['command']}``", f"``{enable}``" if item["enable"] else enable,
                                state if item["enable"] else "", item["comment"]])
         text += [rst_table(["Line", "Command", "Enable", "Enable found", "Comment"], table_rows), ""]
+    text += reset_section(args, resets)
     Path(args.rst).parent.mkdir(parents=True, exist_ok=True)
     Path(args.rst).write_text("\n".join(wrap(line) for line in text))
 
