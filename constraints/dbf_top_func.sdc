@@ -84,8 +84,8 @@ set_max_delay 6.666 -ignore_clock_latency -from $core_clocks -to [get_clocks pcl
 set_false_path -hold -from $core_clocks -to [get_clocks pclk]
 
 # asynchronous resets
-# rst_n and presetn assert asynchronously and are released through reset synchronizers,
-# so only their route to the synchronizers is bounded
+# rst_n and presetn change at any time and are sampled by two-register synchronizers, so only
+# their route to the first stage is bounded
 set_max_delay 6.666 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # the reset inputs have no hold relation to any clock
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -39,7 +39,7 @@ module beam_sum
 
   // the four partitions step in lockstep
   for (genvar p = 1; p < PARTS; p++) begin : g_lockstep
-    assert property (@(posedge clk_bf) disable iff (!rst_n)
+    assert property (@(posedge clk_bf) disable iff (rst_n !== 1'b1)
                      first_valid[p] == first_valid[0] && first_beam[p] == first_beam[0])
       else $error("beam_sum: partition %0d out of step with partition 0", p);
   end

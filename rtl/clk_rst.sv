@@ -62,13 +62,16 @@ module clk_rst
   );
 
   // counter reset
+  // rst_n is sampled, not taken as an asynchronous clear, so that the core's reset asserts in
+  // step with clk_bf as well. No register that drives a RAM or the APB handshake can then change
+  // between clock edges while a clock still runs.
   logic counter_sync;
   logic counter_rst_n;
 
   sync_2ff u_counter_sync (
     .clk(clk_bf_gated),
-    .rst_n(rst_n),
-    .d(1'b1),
+    .rst_n(1'b1),
+    .d(rst_n),
     .q(counter_sync)
   );
 
@@ -98,12 +101,8 @@ module clk_rst
   // core reset, released at the edge that starts phase 3
   logic core_release;
 
-  always_ff @(posedge clk_bf_gated or negedge rst_n) begin
-    if (!rst_n) begin
-      core_release <= 1'b0;
-    end else begin
-      core_release <= counter_sync;
-    end
+  always_ff @(posedge clk_bf_gated) begin
+    core_release <= counter_sync;
   end
 
   assign core_rst_n = core_release || scan_mode;
@@ -134,13 +133,13 @@ module clk_rst
     end
   end
 
-  // apb reset
+  // apb reset, sampled like rst_n
   logic apb_sync;
 
   sync_2ff u_apb_sync (
     .clk(pclk_root),
-    .rst_n(presetn),
-    .d(1'b1),
+    .rst_n(1'b1),
+    .d(presetn),
     .q(apb_sync)
   );
 

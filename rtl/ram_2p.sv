@@ -86,9 +86,9 @@ module ram_2p
     end
   end
 
-  // the write port is clocked at the clk_read edge that ends phase 3
+  // the write port is clocked at the clk_read edge that ends phase 3; shift makes no functional read
   always_ff @(posedge clk_read) begin
-    if (read_enable && write_enable && phase == 2'd3) begin
+    if (!scan_en && read_enable && write_enable && phase == 2'd3) begin
       assert (read_address != write_address)
         else $error("ram_2p: read and write of word %0d at one edge", read_address);
     end

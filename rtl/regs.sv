@@ -156,6 +156,21 @@ module regs
   assign complete = complete_now || memory_done;
   assign write_strobe = complete_now && command_write;
 
+  // An access is cut when its request falls, or presetn is seen, before the core answers it. The
+  // core still completes it, but answers nothing, because the request that stands by then is the
+  // next access's.
+  logic cut;
+
+  always_ff @(posedge clk_bf or negedge rst_n) begin
+    if (!rst_n) begin
+      cut <= 1'b0;
+    end else if (start) begin
+      cut <= 1'b0;
+    end else if ((state == EXECUTE || state == MEMORY) && (!req_sync || apb_in_reset)) begin
+      cut <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk_bf or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -179,7 +194,7 @@ module regs
           end
           // the core finishes an access even when presetn has cleared the request meanwhile
           if (complete) begin
-            if (req_sync && !apb_in_reset) begin
+            if (req_sync && !apb_in_reset && !cut) begin
               state <= ACKNOWLEDGE;
               access_ack <= 1'b1;
             end else begin

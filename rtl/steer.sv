@@ -236,6 +236,7 @@ module steer
   logic [10:0]        min_dwell;
   logic [BEAMS-1:0][63:0] ram_rdata;
   logic [BEAMS-1:0][7:0]  next_entry;
+  logic [BEAMS-1:0][10:0] point_dwell;
   logic signed [27:0] rate_dwell;
 
   always_comb begin
@@ -267,6 +268,31 @@ module steer
       job_active <= 1'b0;
     end else if (job_active) begin
       job_cycle <= job_cycle + 6'd1;
+    end
+  end
+
+  // minimum dwell again at the request for the next point
+  // Beams enabled after the point's own job started have their first jobs queued ahead of this
+  // request, so the point runs at least the minimum for the beams enabled now.
+  logic [10:0]            request_min;
+  logic [BEAMS-1:0]       extend_now;
+  logic [BEAMS-1:0][10:0] extend;
+
+  assign request_min = 11'(enabled_beams) * 11'(JOB_PERIODS) + 11'd8;
+
+  always_comb begin
+    for (int b = 0; b < BEAMS; b++) begin
+      extend_now[b] = arrival[b] && running[b] && point_dwell[b] < request_min;
+    end
+  end
+
+  always_ff @(posedge clk_half or negedge rst_n) begin
+    if (!rst_n) begin
+      extend <= '0;
+    end else if (edge_phase2) begin
+      for (int b = 0; b < BEAMS; b++) begin
+        extend[b] <= extend_now[b] ? request_min - point_dwell[b] : 11'd0;
+      end
     end
   end
 
@@ -654,7 +680,7 @@ module steer
     end else begin
       range_set <= flag_range ? flag_select : '0;
       weight_set <= flag_weight ? flag_select : '0;
-      dwell_set <= flag_short ? flag_select : '0;
+      dwell_set <= (flag_short ? flag_select : '0) | extend_now;
       phase_set <= serial_acc > DRIFT_LIMIT ? flag_select : '0;
     end
   end
@@ -684,6 +710,7 @@ module steer
     assign first_seen = b < 2 ? first_q[b] : !running[b];
     assign loading = job_active && job_beam == 2'(b) && job_cycle >= 6'd2;
     assign next_entry[b] = entry;
+    assign point_dwell[b] = pending_dwell;
     assign point[b] = running_point;
     assign start_sample[b] = first_sample;
     assign left_zero[b] = left == 11'd0;
@@ -723,7 +750,9 @@ module steer
             entry <= '0;
             left <= '0;
           end else if (next_valid && left != 11'd0) begin
-            left <= left - 11'd1;
+            left <= left - 11'd1 + extend[b];
+          end else begin
+            left <= left + extend[b];
           end
         end
         if (loading) begin

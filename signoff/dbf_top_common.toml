@@ -48,18 +48,18 @@ reason = "held by the core from the acknowledge until the next request, and take
 
 # resets
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["presetn"]
-to = ["u_clk_rst.u_apb_sync.meta", "u_clk_rst.u_apb_sync.q"]
-reason = "presetn asserts asynchronously and is released through a two-register synchronizer on pclk"
+to = ["u_clk_rst.u_apb_sync.meta"]
+reason = "presetn is sampled by a two-register synchronizer on pclk, whose output clears the APB slave, so that the request and the held access to the core change only at pclk edges"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n"]
-to = ["u_clk_rst.core_release", "u_clk_rst.u_counter_sync.meta", "u_clk_rst.u_counter_sync.q"]
-reason = "rst_n asserts asynchronously and is released through a synchronizer on clk_bf"
+to = ["u_clk_rst.u_counter_sync.meta"]
+reason = "rst_n is sampled by a two-register synchronizer on clk_bf, and core_release clears the core and the partitions one clk_bf edge later, so that every register that drives a RAM (the trajectory RAMs' and delay RAMs' enables, write enables, addresses and data) changes only at clk_bf edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_clk_rst.core_release", "u_clk_rst.u_apb_sync.q"]
-reason = "each domain learns that the other is in reset through a two-register synchronizer of its own, so that the APB slave answers PSLVERR during rst_n and the core drops a pending access during presetn"
+reason = "each domain learns that the other is in reset through a two-register synchronizer of its own, so that the APB slave answers PSLVERR during rst_n, and the core completes an access whose request presetn withdrew without acknowledging it"

@@ -191,7 +191,7 @@ module output_tb;
 
   // forwarded clocks and outputs in the middle of each clk_bf cycle
   always @(negedge clk_bf) begin
-    if (!rst_n || !core_rst_n) begin
+    if (!core_rst_n) begin
       if (cnv_clk || beam_clk || beam_valid || beam_index != '0 || beam_data != '0) begin
         fail("outputs or forwarded clocks not low in reset");
       end
