@@ -142,6 +142,11 @@ test-four-state:
 reset-four-state:
 	tests/reset/run.sh
 
+# either reset falling in mid-traffic changes the RAM pins and the APB request only at clock edges
+.PHONY: reset-step
+reset-step:
+	tests/reset/run_step.sh
+
 # continuous integration
 CI_TOP_CHECKS ?= lock,design,bench,mutants,coverage
 CI_PART_CHECKS ?= lock,design,bench,mutants,coverage
@@ -153,7 +158,7 @@ ci-signoff:
 	signoff validate signoff/dbf_part_160.toml
 	signoff validate signoff/dbf_top_160.toml
 
-ci: constraints-check constraints-cases ci-signoff test reset-four-state synth synth-area-cases $(CI_FLOW_TARGETS) check-floorplan-cases equiv-part equiv-top \
+ci: constraints-check constraints-cases ci-signoff test reset-four-state reset-step synth synth-area-cases $(CI_FLOW_TARGETS) check-floorplan-cases equiv-part equiv-top \
   early-part early-top early-part-160 early-top-160 scan-shift ci-scan-cases
 
 # scan shift through every chain of the routed netlists

@@ -293,6 +293,9 @@ class BeamState:
         self.entry_index = 0
         self.start_sample = 0
         self.next_commit = None
+        self.point_start = None
+        self.point_dwell = 0
+        self.request_line = None
         self.delay = [D_MIN] * ELEMENTS
         self.committed = [D_MIN] * ELEMENTS
         self.limits = set()
@@ -585,6 +588,44 @@ class Model:
                 bits |= self._run_job(b, job, last_line).flag_bits(b)
         return bits
 
+    def _counts_at(self, beam_index, line):
+        # counts of enabled beams that the core may see at a line while the beam itself is
+        # enabled, since a write issued at a line is done in the core within ACCESS_LINES lines
+        values = set()
+        for stamp, value in self.ctrl_history:
+            if stamp[0] + ACCESS_LINES <= line:
+                values = {value}
+            elif stamp[0] <= line + 1:
+                values.add(value)
+        return {popcount(value) for value in values if value >> beam_index & 1}
+
+    def _check_requests(self, line):
+        # a point runs at least the minimum for the beams enabled when its request for the next
+        # point's job reaches the engine, and a longer run sets DWELL_ERR there
+        for b, beam in enumerate(self.beams):
+            request = beam.request_line
+            if request is None or request + 1 > line:
+                continue
+            beam.request_line = None
+            if not beam.enabled or not beam.active or beam.stopping:
+                continue
+            counts = self._counts_at(b, request)
+            if not counts:
+                continue
+            dwells = {max(beam.point_dwell, min_dwell(count)) for count in counts}
+            if len(dwells) > 1:
+                self._ambiguous("beam %d point from sample %d runs %s samples, as CTRL is written "
+                                "near its request" % (b, beam.point_start, sorted(dwells)))
+            dwell = max(dwells)
+            if dwell > beam.point_dwell:
+                beam.next_commit = beam.point_start + dwell
+                bit = 1 << b
+                self.dwell_err |= bit
+                self.undecided &= ~(bit << 12)
+                report = Job(-1, (request, 0))
+                report.reported = True
+                self.reports.append((request, request + FLAG_PERIODS, bit << 12, report))
+
     def _drop_job(self, beam_index, job):
         if job.reported:
             return
@@ -598,6 +639,7 @@ class Model:
                             % (beam_index, job.entry_index))
 
     def finish(self):
+        self._check_requests(self.line + REQUEST_PERIODS + 2)
         self._report_ended(self.line)
         for b, beam in enumerate(self.beams):
             if beam.stopping:
@@ -615,6 +657,7 @@ class Model:
 
     def period(self, valid, samples=None):
         self.streaming = True
+        self._check_requests(self.line)
         output = None
         if valid:
             if self.last_write_line is not None:
@@ -663,6 +706,9 @@ class Model:
         if first:
             beam.start_sample = sample
         beam.next_commit = sample + load.dwell
+        beam.point_start = sample
+        beam.point_dwell = load.dwell
+        beam.request_line = self.line + REQUEST_PERIODS
         following = 0 if load.entry.last else (load.entry_index + 1) % ENTRIES
         beam.job = Job(following, (self.line + REQUEST_PERIODS, 0))
         self.commits.append(Commit(beam_index, sample, load, first, jumps, steps))

@@ -361,6 +361,39 @@ def register_map():
 
 
 @check
+def dwell_follows_the_beams_enabled_at_the_request():
+    # Beam 0 alone loads its second point for one beam, and three more beams are enabled before
+    # that point commits. Its request for the third point's job then sees four beams, so the
+    # second point runs the four-beam minimum and sets DWELL_ERR.
+    model = dbf.Model()
+    entries = {0: [dbf.Entry(dwell=150), dbf.Entry(sx=40, dwell=dbf.min_dwell(1)),
+                   dbf.Entry(sx=-40, dwell=150, last=True)]}
+    for beam in range(1, dbf.BEAMS):
+        entries[beam] = [dbf.Entry(dwell=150, last=True)]
+    for beam, points in entries.items():
+        model.write(dbf.ADDR_TRAJ_ADDR, beam << 8)
+        for entry in points:
+            model.write(dbf.ADDR_TRAJ_LO, entry.pack() & 0xFFFFFFFF)
+            model.write(dbf.ADDR_TRAJ_HI, entry.pack() >> 32)
+    model.write(dbf.ADDR_CTRL, 0x1)
+    samples = [(10, -5)] * dbf.ELEMENTS
+    for _ in range(100):
+        model.period(1, samples)
+    model.write(dbf.ADDR_CTRL, 0xF)
+    for _ in range(dbf.GAP_PERIODS + 1):
+        model.period(0)
+    for _ in range(500):
+        model.period(1, samples)
+    model.finish()
+    commits = [commit.sample for commit in model.commits if commit.beam == 0]
+    four = dbf.min_dwell(dbf.BEAMS)
+    expect(commits[:4] == [0, 150, 150 + four, 300 + four],
+           "beam 0 commits at %s, expected 0, 150, %d and %d" % (commits[:4], 150 + four, 300 + four))
+    expect(model.dwell_err == 0x1, "DWELL_ERR %x, expected beam 0 alone" % model.dwell_err)
+    expect(not model.ambiguities, "; ".join(model.ambiguities))
+
+
+@check
 def bus_error_on_unmapped_addresses():
     listed = register_map()
     expect(len(listed) == 16 + 3 * dbf.ELEMENTS, "%d registers in the map" % len(listed))

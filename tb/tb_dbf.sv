@@ -17,6 +17,9 @@ module tb_dbf;
   localparam int LOW_WORD_CYCLES = 26;
   localparam int HIGH_WORD_CYCLES = 28;
   localparam int RESTART_CYCLES = 6;
+  localparam int CLOCK_STOP_EDGES = 2;
+  localparam int CORE_RESET_EDGES = 3;
+  localparam int APB_RESET_EDGES = 2;
   localparam int IDLE_PCLK_CYCLES = 4;
   localparam int IDLE_BF_CYCLES = 6;
   localparam int APB_TIMEOUT = 64;
@@ -161,6 +164,14 @@ module tb_dbf;
   bit latency_on = 1'b0;
   real first_change [4];
 
+  // commits of beam 0, seen as the three muted samples that a jump starts
+  bit commit_watch = 1'b0;
+  bit beam0_seen = 1'b0;
+  int zero_start = -1;
+  int zero_run = 0;
+  int commit_samples [$];
+  int commit_runs [$];
+
   // clock monitor
   typedef enum logic [1:0] {CLOCKS_IDLE, CLOCKS_RESET, CLOCKS_WAIT, CLOCKS_RUN} clocks_t;
   clocks_t clocks = CLOCKS_IDLE;
@@ -170,6 +181,8 @@ module tb_dbf;
   real beam_restart = -1.0;
   real bf_rise = 0.0;
   real bf_fall = 0.0;
+  int reset_edges = 0;
+  int apb_reset_edges = 0;
 
   // apb master
   bit apb_busy = 1'b0;
@@ -200,6 +213,12 @@ module tb_dbf;
     edges = $floor((at - first_edge) / period) + 1.0;
     if (edges < 0.0) edges = 0.0;
     return first_edge + (edges + real'(count - 1)) * period;
+  endfunction
+
+  // both sides of the handshake are idle again at most four pclk cycles plus six clk_bf cycles
+  // after the later reset is released, and an access whose setup phase begins then is served
+  function automatic real idle_bound(input real released);
+    return released + real'(IDLE_PCLK_CYCLES) * PCLK_PERIOD_NS + real'(IDLE_BF_CYCLES) * period_ns;
   endfunction
 
   function automatic void extend_deadline(input real duration_ns);
@@ -366,6 +385,7 @@ module tb_dbf;
   // the other edge
   always @(posedge clk_bf) begin
     bf_rise = $realtime;
+    if (clocks == CLOCKS_RESET) reset_edges++;
     if (clocks == CLOCKS_WAIT) restart_edges++;
     if (clocks == CLOCKS_RUN) begin
       if (beam_clk !== phase_now[0])
@@ -377,11 +397,14 @@ module tb_dbf;
   always @(negedge clk_bf) begin
     bf_fall = $realtime;
     case (clocks)
+      // rst_n is sampled, so the forwarded clocks stop at the second rising clk_bf edge after it
+      // falls and the core clears its outputs at the third
       CLOCKS_RESET: begin
-        if (cnv_clk !== 1'b0 || beam_clk !== 1'b0)
-          fail($sformatf("cnv_clk %b and beam_clk %b during rst_n, expected both low", cnv_clk, beam_clk));
-        if (beam_valid !== 1'b0 || beam_index !== 2'b00 || beam_data !== '0)
-          fail("beam_valid, beam_index or beam_data not low during rst_n");
+        if (reset_edges >= CLOCK_STOP_EDGES && (cnv_clk !== 1'b0 || beam_clk !== 1'b0))
+          fail($sformatf("cnv_clk %b and beam_clk %b %0d clk_bf edges into rst_n, expected both low",
+                         cnv_clk, beam_clk, reset_edges));
+        if (reset_edges >= CORE_RESET_EDGES && (beam_valid !== 1'b0 || beam_index !== 2'b00 || beam_data !== '0))
+          fail($sformatf("beam_valid, beam_index or beam_data not low %0d clk_bf edges into rst_n", reset_edges));
       end
       CLOCKS_WAIT: begin
         if (restart_edges > RESTART_CYCLES)
@@ -433,12 +456,17 @@ module tb_dbf;
     end
   end
 
-  // apb protocol monitor
+  // apb protocol monitor, with the slave in reset from the second rising pclk edge after presetn falls
+  always @(posedge pclk) begin
+    if (presetn !== 1'b1) apb_reset_edges++;
+    else apb_reset_edges = 0;
+  end
+
   always @(negedge pclk) begin
     if (apb_checks) begin
       if (presetn !== 1'b1) begin
-        if (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== '0)
-          fail("pready, pslverr or prdata not low during presetn");
+        if (apb_reset_edges >= APB_RESET_EDGES && (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== '0))
+          fail($sformatf("pready, pslverr or prdata not low %0d pclk edges into presetn", apb_reset_edges));
       end else begin
         if ($isunknown({pready, pslverr})) fail("pready or pslverr unknown after reset");
         if (pready && !(psel && penable)) fail("PREADY high outside the access phase");
@@ -512,6 +540,20 @@ module tb_dbf;
         if (first_change[beam] < 0.0 && sample[32*beam +: 32] != '0) first_change[beam] = beam < 2 ? low_launch : high_launch;
       end
     end
+    if (commit_watch) begin
+      if (sample[31:0] == '0) begin
+        if (beam0_seen && zero_run == 0) zero_start = out_count;
+        zero_run++;
+      end else begin
+        if (zero_start >= 0) begin
+          commit_samples.push_back(zero_start);
+          commit_runs.push_back(zero_run);
+        end
+        beam0_seen = 1'b1;
+        zero_start = -1;
+        zero_run = 0;
+      end
+    end
     out_count++;
   endfunction
 
@@ -527,6 +569,7 @@ module tb_dbf;
   task automatic core_reset_assert();
     rst_n = 1'b0;
     clocks = CLOCKS_RESET;
+    reset_edges = 0;
     stream_abort = 1'b1;
     compare_on = 1'b0;
     capture_queue.delete();
@@ -712,16 +755,14 @@ module tb_dbf;
     int refused;
     bit aborted;
     real start;
-    real idle_pclk;
-    real idle_bf;
+    real idle;
     string kind;
     string direction;
     kind = core ? (apb ? "both resets" : "rst_n") : "presetn";
     direction = write ? "write" : "read";
     apb_lock();
     pulse_reset(core, apb, RESET_MIN_NS);
-    idle_pclk = edge_after(release_time, PCLK_OFFSET_NS, PCLK_PERIOD_NS, IDLE_PCLK_CYCLES);
-    idle_bf = edge_after(release_time, period_ns / 2.0, period_ns, IDLE_BF_CYCLES);
+    idle = idle_bound(release_time);
     refused = 0;
     forever begin
       apb_transfer(write, addr, ~expected, rdata, error, cycles, aborted, start);
@@ -729,8 +770,9 @@ module tb_dbf;
       if (error !== 1'b1) fail($sformatf("%s of 0x%03h after %s ended with PSLVERR %b after %0d access cycles", direction, addr, kind, error, cycles));
       if (!write && rdata !== '0) fail($sformatf("read of 0x%03h after %s returned 0x%08h", addr, kind, rdata));
       if (cycles > 1) break;
-      if (start > idle_pclk + 0.001 && start > idle_bf + 0.001)
-        fail($sformatf("%s of 0x%03h refused %0.3f ns after %s ended, when both sides must be idle", direction, addr, start - release_time, kind));
+      if (start - PCLK_PERIOD_NS > idle - 0.001)
+        fail($sformatf("%s of 0x%03h begun %0.3f ns after %s ended refused, when both sides must be idle",
+                       direction, addr, start - PCLK_PERIOD_NS - release_time, kind));
       refused++;
     end
     apb_unlock();
@@ -745,17 +787,12 @@ module tb_dbf;
     apb_write(A_TRAJ_HI, value[63:32]);
   endtask
 
-  // both sides of the handshake are idle by the later of these edges
   task automatic wait_apb_ready(input real released);
     logic [31:0] rdata;
     logic error;
     int cycles;
     bit aborted;
     real start;
-    real idle_pclk;
-    real idle_bf;
-    idle_pclk = edge_after(released, PCLK_OFFSET_NS, PCLK_PERIOD_NS, IDLE_PCLK_CYCLES);
-    idle_bf = edge_after(released, period_ns / 2.0, period_ns, IDLE_BF_CYCLES);
     forever begin
       apb_lock();
       apb_transfer(1'b0, A_ID, '0, rdata, error, cycles, aborted, start);
@@ -766,9 +803,9 @@ module tb_dbf;
         break;
       end
       if (cycles != 1) fail($sformatf("PSLVERR after %0d access cycles, expected in the first", cycles));
-      if (start > idle_pclk + 0.001 && start > idle_bf + 0.001)
-        fail($sformatf("PSLVERR in an access that began %0.3f ns after the reset ended, when both sides must be idle",
-                       start - released));
+      if (start - PCLK_PERIOD_NS > idle_bound(released) - 0.001)
+        fail($sformatf("PSLVERR in an access begun %0.3f ns after the reset ended, when both sides must be idle",
+                       start - PCLK_PERIOD_NS - released));
     end
   endtask
 
@@ -868,6 +905,24 @@ module tb_dbf;
       cnv_data = '0;
     end
     stream_line = in_count;
+  endtask
+
+  // a sample in every period, the same on every element, with no beam values to compare
+  task automatic steady_stream(input string name, input int lines);
+    case_name = name;
+    in_count = lines;
+    cfg_count = 0;
+    exp_count = 0;
+    for (int i = 0; i < lines; i++) begin
+      in_mem[i] = '0;
+      in_mem[i][IN_BITS-4] = 1'b1;
+      for (int g = 0; g < ELEMENTS; g++) in_mem[i][16*g +: 16] = 16'hE040;
+    end
+    compare_on = 1'b0;
+    out_count = 0;
+    stream_abort = 1'b0;
+    stream_line = -1;
+    extend_deadline(real'(4 * lines + 400) * period_ns);
   endtask
 
   // an op 03 write or op 04 read starts in the first pclk cycle after cnv_clk launches its line, and
@@ -1249,11 +1304,13 @@ module tb_dbf;
         if (mismatches > 0) fail($sformatf("case %s: %0d beam values differ before rst_n", reset_case, mismatches));
         fork
           pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+          // the write reaches the core after rst_n has cleared it, and the slave learns that only
+          // through its synchronizer, so PSLVERR may come after the first access cycle
           begin
             @(posedge pclk);
             apb_transfer(1'b1, cal_address(0, 1), 32'h0012_3456, rdata, error, cycles, aborted, start);
-            if (aborted || !error || cycles != 1)
-              fail($sformatf("write during rst_n: PSLVERR %b after %0d access cycles, expected PSLVERR in the first", error, cycles));
+            if (aborted || !error)
+              fail($sformatf("write during rst_n: PSLVERR %b after %0d access cycles, expected PSLVERR", error, cycles));
           end
         join
         apb_transfer(1'b1, cal_address(1, 1), 32'h0065_4321, rdata, error, cycles, aborted, start);
@@ -1341,6 +1398,116 @@ module tb_dbf;
     apb_write(A_TRAJ_ADDR, 32'h0000_0155);
     hole_after_reset(1'b0, 1'b1, 1'b1, A_TRAJ_ADDR + 12'h2, A_TRAJ_ADDR, 32'h0000_0155);
     hole_after_reset(1'b0, 1'b1, 1'b0, 12'h040, A_ID, ID_VALUE);
+    cut_write_trials();
+  endtask
+
+  // four beams at the four-beam minimum dwell keep a job running most of the time. in each trial a
+  // CARRIER_RATIO write waits for a job to end and the next job starts, and a write of CARRIER_RATIO
+  // or CAL_OFFSET is then cut by presetn 20 to 40 ns into its access phase, after its request has
+  // reached the core. the access that follows from the first cycle after the idle bound must be
+  // served as itself, at the latest when the cut write is done, and the cut write done as given.
+  task automatic cut_write_trials();
+    localparam int TRIALS = 16;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] follow_value;
+    logic [11:0] cut_addr;
+    logic [11:0] follow_addr;
+    logic error;
+    bit aborted;
+    int cycles;
+    int normal_cycles;
+    int waited;
+    real start;
+    real offset;
+    string follow;
+
+    start_run(200.0, 1'b0);
+    for (int g = 0; g < ELEMENTS; g++) begin
+      apb_write(cal_address(g, 0), cal_pattern(g, 0));
+      apb_write(cal_address(g, 1), cal_pattern(g, 1));
+      apb_write(cal_address(g, 2), cal_pattern(g, 2));
+    end
+    apb_write(A_RATIO, 32'h0000_0140);
+    for (int b = 0; b < 4; b++) write_entry(b, 0, traj_entry(30 * b, -20 * b, 0, 0, 128, MIN_DWELL_FOUR, 1'b1));
+    steady_stream("cut write", 2400);
+    extend_deadline(real'(TRIALS) * 200.0 * PCLK_PERIOD_NS);
+
+    fork
+      stream_lines();
+      begin
+        wait (stream_line >= 8);
+        apb_write(A_CTRL, 32'hF);
+        wait (stream_line >= 8 + 4 * JOB_PERIODS);
+        // the last read before a trial returns neither ID, CTRL nor zero
+        apb_lock();
+        apb_transfer(1'b0, A_RATIO, '0, rdata, error, normal_cycles, aborted, start);
+        if (aborted || error || rdata !== 32'h0000_0140)
+          fail($sformatf("CARRIER_RATIO reads 0x%08h with PSLVERR %b before the cut writes", rdata, error));
+        waited = 0;
+        for (int trial = 0; trial < TRIALS; trial++) begin
+          cut_addr = trial % 2 == 0 ? A_RATIO : cal_address(trial % ELEMENTS, 1);
+          value = trial % 2 == 0 ? 32'h0000_0200 + 32'(trial * 32'h0111) : 32'h0003_0000 + 32'(trial * 32'h1357);
+          offset = 20.0 + real'((trial * 13) % 21);
+          case (trial % 4)
+            0: begin follow = "read of ID"; follow_addr = A_ID; end
+            1: begin follow = "read of CTRL"; follow_addr = A_CTRL; end
+            2: begin follow = "read of 0x034"; follow_addr = 12'h034; end
+            default: begin follow = "write of TRAJ_ADDR"; follow_addr = A_TRAJ_ADDR; end
+          endcase
+          follow_value = 32'h0000_0100 + 32'(trial * 37);
+
+          apb_transfer(1'b1, A_RATIO, 32'h0000_0180 + 32'(trial), rdata, error, cycles, aborted, start);
+          if (aborted || error) fail("CARRIER_RATIO write ahead of a cut write answered PSLVERR");
+          fork
+            apb_transfer(1'b1, cut_addr, value, rdata, error, cycles, aborted, start);
+            begin
+              @(posedge pclk);
+              @(posedge pclk);
+              #(offset);
+              pulse_reset(1'b0, 1'b1, RESET_MIN_NS);
+            end
+          join
+          if (!aborted) fail($sformatf("trial %0d: the write of 0x%03h completed at the master before presetn", trial, cut_addr));
+
+          // the first access cycle after both sides must be idle
+          #(idle_bound(release_time) - $realtime);
+          apb_transfer(follow_addr == A_TRAJ_ADDR, follow_addr, follow_value, rdata, error, cycles, aborted, start);
+          if (aborted) fail($sformatf("trial %0d: %s after presetn aborted", trial, follow));
+          if (follow_addr == A_ID && (error || rdata !== ID_VALUE))
+            fail($sformatf("trial %0d: %s after a write cut by presetn returned 0x%08h with PSLVERR %b, expected 0x%08h",
+                           trial, follow, rdata, error, ID_VALUE));
+          if (follow_addr == A_CTRL && (error || rdata !== 32'hF))
+            fail($sformatf("trial %0d: %s after a write cut by presetn returned 0x%08h with PSLVERR %b, expected 0x0000000f",
+                           trial, follow, rdata, error));
+          if (follow_addr == 12'h034 && (!error || rdata !== '0))
+            fail($sformatf("trial %0d: %s after a write cut by presetn returned 0x%08h with PSLVERR %b, expected zero with PSLVERR",
+                           trial, follow, rdata, error));
+          if (follow_addr == A_TRAJ_ADDR && error)
+            fail($sformatf("trial %0d: %s after a write cut by presetn answered PSLVERR", trial, follow));
+          $display("reset_apb: trial %0d, presetn %0.0f ns into a write of 0x%03h, %s begun %0.3f ns after presetn rose served after %0d access cycles",
+                   trial, offset, cut_addr, follow, start - PCLK_PERIOD_NS - release_time, cycles);
+          if (cycles > normal_cycles + 1) waited++;
+          apb_unlock();
+          if (follow_addr == A_TRAJ_ADDR) begin
+            note_access(1'b1, A_TRAJ_ADDR, follow_value);
+            apb_expect(A_TRAJ_ADDR, follow_value, 32'hFFFF_FFFF, $sformatf("TRAJ_ADDR written after a write cut by presetn in trial %0d", trial));
+          end
+          apb_expect(cut_addr, value, 32'hFFFF_FFFF, $sformatf("0x%03h after its write was cut by presetn in trial %0d", cut_addr, trial));
+          apb_lock();
+        end
+        apb_unlock();
+        stream_abort = 1'b1;
+      end
+    join
+    // the trials count only where the access after presetn met a cut write still waiting
+    if (waited < TRIALS / 4)
+      fail($sformatf("the access after presetn waited for a cut write in %0d of %0d trials", waited, TRIALS));
+    $display("reset_apb: the access after presetn waited for the cut write in %0d of %0d trials, %0d access cycles without a wait",
+             waited, TRIALS, normal_cycles);
+    cnv_valid = 1'b0;
+    cnv_data = '0;
+    repeat (HIGH_WORD_CYCLES + 16) @(posedge clk_bf);
   endtask
 
   // a reset in each pclk cycle of a transfer, each followed by an access in the first cycle after it.
@@ -1467,6 +1634,102 @@ module tb_dbf;
     case_configure(reset_case);
     case_stream();
     case_finish();
+  endtask
+
+  // beam 0 runs alone until three more beams are enabled shortly before its second point commits.
+  // that point's own job saw one beam, but its request for the next point's job sees four, so the
+  // point runs the four-beam minimum and sets DWELL_ERR. every jump mutes the beam for three
+  // samples, which shows each commit of beam 0 at the output.
+  localparam int DWELL_LONG = 150;
+  localparam int DWELL_SHORT = 28;
+  localparam int MUTED_SAMPLES = 3;
+
+  // entries 0 and 2 run their own dwell, and entry 1 the four-beam minimum
+  function automatic int check_beam0_commits(input int first);
+    int dwells [3];
+    int expected;
+    int entry;
+    dwells[0] = DWELL_LONG;
+    dwells[1] = MIN_DWELL_FOUR;
+    dwells[2] = DWELL_LONG;
+    expected = first;
+    entry = 0;
+    foreach (commit_samples[k]) begin
+      expected += dwells[entry];
+      entry = (entry + 1) % 3;
+      if (commit_samples[k] != expected)
+        fail($sformatf("beam 0 committed entry %0d at sample %0d, %0d after its first point, expected %0d (commits at%s)",
+                       entry, commit_samples[k], commit_samples[k] - first, expected - first, commit_list(first)));
+      if (commit_runs[k] != MUTED_SAMPLES)
+        fail($sformatf("beam 0 sent %0d zero samples from sample %0d, expected the %0d of a jump",
+                       commit_runs[k], commit_samples[k], MUTED_SAMPLES));
+    end
+    return expected + dwells[entry];
+  endfunction
+
+  function automatic string commit_list(input int first);
+    string text;
+    text = "";
+    foreach (commit_samples[k]) text = {text, $sformatf(" +%0d", commit_samples[k] - first)};
+    return text;
+  endfunction
+
+  task automatic test_dwell_enable();
+    localparam int FILL_LINES = 320;
+    localparam int ENABLE_AT = 142;
+    localparam int WATCHED = 800;
+    logic [31:0] data;
+    int first;
+    int next_commit;
+
+    start_run(200.0, 1'b0);
+    for (int g = 0; g < ELEMENTS; g++) begin
+      apb_write(cal_address(g, 0), 32'h0000_0001);
+      apb_write(cal_address(g, 1), 32'((200 + 9 * g) << 16) + 32'h4000);
+      apb_write(cal_address(g, 2), 32'h0000_07FF);
+    end
+    write_entry(0, 0, traj_entry(0, 0, 0, 0, 128, DWELL_LONG, 1'b0));
+    write_entry(0, 1, traj_entry(4096, 0, 0, 0, 128, DWELL_SHORT, 1'b0));
+    write_entry(0, 2, traj_entry(-4096, 0, 0, 0, 128, DWELL_LONG, 1'b1));
+    for (int b = 1; b < 4; b++) write_entry(b, 0, traj_entry(0, 0, 0, 0, 128, DWELL_LONG, 1'b1));
+
+    // the taps of every element are written before beam 0 starts
+    steady_stream("dwell with beams enabled during a point", FILL_LINES + JOB_PERIODS + 40 + WATCHED);
+    commit_samples.delete();
+    commit_runs.delete();
+    beam0_seen = 1'b0;
+    zero_start = -1;
+    zero_run = 0;
+    commit_watch = 1'b1;
+    first = -1;
+    fork
+      stream_lines();
+      begin
+        wait (stream_line >= FILL_LINES);
+        apb_write(A_CTRL, 32'h1);
+        wait (stream_line >= FILL_LINES + JOB_PERIODS + 12);
+        apb_read(A_START, data);
+        first = int'(data[15:0]);
+        if (first < FILL_LINES || first > FILL_LINES + JOB_PERIODS + 8)
+          fail($sformatf("START_SAMPLE 0 is %0d for BEAM_EN set at sample %0d", first, FILL_LINES));
+        wait (stream_line >= first + ENABLE_AT);
+        apb_write(A_CTRL, 32'hF);
+        wait (stream_line >= first + 200);
+        apb_expect(A_POINT, 32'h1, 32'hFF, "POINT 0 in its second point");
+        wait (stream_line >= first + 300);
+        void'(check_beam0_commits(first));
+        apb_expect(A_POINT, 32'h2, 32'hFF, "POINT 0 in its third point");
+        apb_expect(A_STATUS, 32'h0000_100F, 32'h00FF_FF0F,
+                   "STATUS after beam 0's second point ran the four-beam minimum dwell");
+      end
+    join
+    repeat (HIGH_WORD_CYCLES + 16) @(posedge clk_bf);
+    commit_watch = 1'b0;
+    next_commit = check_beam0_commits(first);
+    if (commit_samples.size() < 5 || next_commit + MUTED_SAMPLES < in_count)
+      fail($sformatf("%0d commits of beam 0 seen in the %0d samples after its first point, at%s",
+                     commit_samples.size(), in_count - first, commit_list(first)));
+    $display("dwell: beam 0 started at sample %0d, later commits at%s", first, commit_list(first));
   endtask
 
   task automatic test_phase();
@@ -1857,7 +2120,10 @@ module tb_dbf;
         test_case("weight");
         for (int b = 0; b < 4; b++) test_case($sformatf("race%0d", b));
       end
-      "dwell": test_case("dwell");
+      "dwell": begin
+        test_case("dwell");
+        test_dwell_enable();
+      end
       "enable": test_case("enable");
       "reload": test_reload();
       "regs": test_regs();
