@@ -123,11 +123,12 @@ clock gates, and it forwards a clock to the converter block and one to the frame
        the middle of phases 2 and 0
      - the framer, which samples on its rising edge
 
-Both are held low while rst_n is low. After rst_n beam_clk rises first, in the middle of phase 3,
-and cnv_clk rises half a clk_bf cycle later with the first clk_qtr edge. The registers that make
-them stand at their ports, and the beam_clk register takes clk_bf through an inverter. The
-block's functional constraints give each forwarded clock as a generated clock on its pin, and the
-port budgets of the converter and the framer count from those pins.
+Both are held low while rst_n holds the block in reset (the specification, Resets). After rst_n
+beam_clk rises first, in the middle of phase 3, and cnv_clk rises half a clk_bf cycle later with
+the first clk_qtr edge. The registers that make them stand at their ports, and the beam_clk
+register takes clk_bf through an inverter. The block's functional constraints give each forwarded
+clock as a generated clock on its pin, and the port budgets of the converter and the framer count
+from those pins.
 
 The falling clk_bf edge places beam_clk's rising edge about 10 ns after the launch of the word that
 it samples and 3.3 ns before the next launch. clk_half and clk_qtr are pulses one clk_bf high
@@ -190,7 +191,7 @@ Converter block
 The converter launches cnv_data and cnv_valid from the rising edge of cnv_clk, and cnv_in
 captures them at the next clk_qtr edge, a full clk_qtr period later. The converter may hold
 cnv_valid low in any period, and the block then writes nothing, steps no delay and sends the
-period's beam words with beam_valid low. cnv_valid is ignored while rst_n is low.
+period's beam words with beam_valid low. cnv_valid is ignored while the core is in reset.
 
 The converter's outputs must change no earlier than 1.5 ns and settle no later than 10.5 ns
 after the rising edge of cnv_clk at the block's cnv_clk pin. The window counts the converter's
@@ -265,9 +266,9 @@ consecutive edges.
      - the next clk_half edge, which starts phase 0
 
 While cnv_valid is high in every period the stream carries two beam samples in every clk_half
-cycle. The block has no stall input, so the framer must take every word. beam_valid is high
-with both words of a sample and low with both words of a period without a sample, whose data is
-zero. A beam that is not enabled sends zero with beam_valid high. While rst_n is low every beam
+cycle. The block has no stall input, so the framer must take every word. beam_valid is high with
+both words of a sample and low with both words of a period without a sample, whose data is zero.
+A beam that is not enabled sends zero with beam_valid high. While the core is in reset every beam
 output and beam_clk are low. At the smallest delay a sample captured by cnv_in is the newest tap
 of a beam word at most 32 clk_bf cycles later (the specification, Latency), and the programmed
 delay of a beam adds to that.
@@ -330,22 +331,26 @@ Resets
      - 80 ns
      - synchronized to pclk
 
-Both resets assert asynchronously and can be asserted alone, together or in either order. clk_bf
-and pclk must run while either reset is low, because each reset is carried into the other
-domain by a synchronizer and the minimum length counts their edges. rst_n leaves the trajectory
-RAMs as they were, so after it the software must write the calibration, CARRIER_RATIO and CTRL
-again but may keep the trajectories. An access whose request had reached the core when presetn
-fell completes there, and only its response is lost.
+Each reset is sampled by a synchronizer on its own clock, so it asserts as well as releases at a
+clock edge (the specification, Resets). The resets can be asserted alone, together or in either
+order. clk_bf and pclk must run while either reset is low, because each reset is carried into the
+other domain by a synchronizer and the minimum length counts their edges. Outside the resets pclk
+may stop between accesses. rst_n leaves the trajectory RAMs as they were, so after it the
+software must write the calibration, CARRIER_RATIO and CTRL again but may keep the trajectories,
+apart from an entry whose write rst_n cut. What presetn does to an access under way is given in
+the interface specification (Resets and the APB handshake).
 
 In shift the reset synchronizers' outputs are held inactive, so rst_n and presetn do not act.
-Shifting leaves every register in an arbitrary state, and both resets must be asserted for
-their minimum lengths before the block returns to func.
+Shifting leaves every register and the contents of the delay and trajectory RAMs arbitrary,
+because the RAMs are clocked and written from that state. Both resets must be asserted for their
+minimum lengths before the block returns to func, and the trajectories must then be written
+again.
 
 A start-up sequence that follows these rules:
 
 #. Run clk_bf and pclk, hold scan_mode and scan_en low, and hold rst_n and presetn low for at
    least 80 ns.
-#. Release both resets and read ID (0x44424602) until it answers without PSLVERR.
+#. Release both resets and read ID (0x44424603) until it answers without PSLVERR.
 #. Write the calibration registers of every element, CARRIER_RATIO and the trajectory entries
    of each beam.
 #. Set the BEAM_EN bits. Each beam starts at entry 0, and its RUNNING bit rises with its first

@@ -118,7 +118,7 @@ Converter interface
 cnv_clk is high in phases 0 and 1 and low in phases 2 and 3, so it rises with the clk_qtr edge
 that starts phase 0. The converter launches cnv_data and cnv_valid on the rising edge of
 cnv_clk, and cnv_in captures them on the next clk_qtr edge, one clk_qtr period later. cnv_in
-ignores cnv_valid during rst_n.
+ignores cnv_valid while the core is in reset.
 
 The converter's outputs must change no earlier than 1.5 ns and settle no later than 10.5 ns after
 the rising edge of cnv_clk at the cnv_clk pin. The window that cnv_in accepts at the pins is
@@ -170,19 +170,21 @@ and nothing after it.
 The figures come from flat timing of the release layout on sign-off's extraction of each corner
 (runs/closure.rst).
 
-On the edge that starts phase 2 beam_out sends beams 0 and 1 of a sample with beam_index = 0,
-and on the edge that starts the following phase 0 it sends beams 2 and 3 of the same sample with
-beam_index = 2. For the sample written at the edge that starts period P, these are the edges
-4P + 22 and 4P + 24. beam_data[31:0] holds the lower beam and beam_data[63:32] the upper one,
-each as {Q[15:0], I[15:0]}. beam_valid is high with both words of a sample and low with both words of
-a period that carried no sample, whose data is zero. A beam that is not active sends zero.
+On the edge that starts phase 2 beam_out sends beams 0 and 1 of a sample, and on the edge that
+starts the following phase 0 it sends beams 2 and 3 of the same sample. For the sample written
+at the edge that starts period P, these are the edges 4P + 22 and 4P + 24. beam_index is 0 on
+every word launched at a phase-2 edge and 2 on every word launched at a phase-0 edge, whether or
+not the word carries a sample, the first word after rst_n included. beam_data[31:0] holds the
+lower beam and beam_data[63:32] the upper one, each as {Q[15:0], I[15:0]}. beam_valid is high
+with both words of a sample and low with both words of a period that carried no sample, whose
+data is zero. A beam that is not active sends zero.
 
-During rst_n, cnv_clk, beam_clk, beam_valid, beam_index and beam_data are low. After rst_n the
-phase counter leaves its reset state through phase 3, so beam_clk rises first, in the middle of
-phase 3, and cnv_clk rises half a clk_bf cycle later with the first clk_qtr edge, at most six
-clk_bf cycles after rst_n has risen. The framer's first sample after rst_n, in that phase 3, sees
-the reset values with beam_valid low, because the first word is launched at the following phase
-0 edge.
+While rst_n holds the core in reset, cnv_clk, beam_clk, beam_valid, beam_index and beam_data are
+low. After rst_n the phase counter leaves its reset state through phase 3, so beam_clk rises
+first, in the middle of phase 3, and cnv_clk rises half a clk_bf cycle later with the first
+clk_qtr edge, at most six clk_bf cycles after rst_n has risen. The framer's first sample after
+rst_n, in that phase 3, sees the reset values with beam_valid low, because the first word is
+launched at the following phase 0 edge.
 
 Partition ports
 ---------------
@@ -204,7 +206,7 @@ Partition ports
      - in
      - 1
      - clk_bf
-     - core reset from clk_rst, asynchronous assertion, released at a phase-3 start
+     - core reset from clk_rst, asserted at a clk_bf edge, released at a phase-3 start
    * - phase
      - in
      - 2
@@ -435,9 +437,10 @@ With E = 3 there are 4E = 12 calibration groups, and the addresses below are not
      - above TRAJ_HI, to the last word of the window
 
 The four STATUS flags of beam b are set at the end of a job of beam b whose point meets their
-condition (the specification, Steering engine). A write of STATUS clears each flag whose data
-bit is 1 and leaves the others, and rst_n clears them all. WEIGHT_ERR is added in release 1.1,
-and release 1.0 reads zero in bits 23:20.
+condition, and DWELL_ERR also at the request for the next point's job if the dwell is short for
+the beams enabled then (the specification, Steering engine and Minimum dwell). A write of STATUS
+clears each flag whose data bit is 1 and leaves the others, and rst_n clears them all. WEIGHT_ERR
+is added in release 1.1, and release 1.0 reads zero in bits 23:20.
 
 ID[7:0] is the revision of the layout: 0x01 in releases 1.0 and 1.1, which ID does not tell
 apart, 0x02 in release 1.2 and 0x03 in release 1.3. Each revision bit comes from a tie cell, and a
@@ -511,12 +514,13 @@ Beam enable
 
 Setting BEAM_EN[b] starts beam b at entry 0: steer requests a job for the point, and the point
 commits at the first sample after the job has ended. RUNNING[b] rises with that commit, and
-START_SAMPLE b takes its sample index. Each later point commits exactly its effective dwell
-after the point before. Clearing BEAM_EN[b] stops the beam: steer sends BEAM_OFF on every
-partition bus, RUNNING[b] falls, and from the sample after that word arrives the beam sends
-zero. A job takes the carrier ratio and each element's calibration as it starts, and a write of
-them is done in the core at a clk_bf edge before PREADY rises. A configuration change of a
-running beam (calibration, ρ) therefore takes effect at the next point whose job starts after
+START_SAMPLE b takes its sample index. Each later point commits exactly its effective dwell after
+the point before. Clearing BEAM_EN[b] stops the beam: steer sends BEAM_OFF on every partition
+bus, RUNNING[b] falls at the clk_half edge that launches BEAM_OFF, and from the sample after that
+word arrives the beam sends zero. RUNNING[b] therefore reads 0 while the beam's last samples
+still leave. A job takes the carrier ratio and each element's calibration as it starts, and a
+write of them is done in the core at a clk_bf edge before PREADY rises. A configuration change of
+a running beam (calibration, ρ) therefore takes effect at the next point whose job starts after
 the write is done.
 
 Requests on one resource
@@ -559,9 +563,9 @@ Requests on one resource
    * - commits of several beams in one period
      - each beam commits independently in that period.
    * - write and read of one delay RAM word at one edge
-     - never happens: port A writes on clk_qtr and port B reads on clk_bf, and the read slots
-       and D_min keep them apart (the specification, Read slots and the read-after-write rule).
-       ram_2p asserts it.
+     - never happens in func: port A writes on clk_qtr and port B reads on clk_bf, and the read
+       slots and D_min keep them apart (the specification, Read slots and the read-after-write
+       rule). ram_2p asserts it.
    * - write of STATUS that clears RANGE_ERR, DWELL_ERR, PHASE_ERR or WEIGHT_ERR while steer
        sets the same flag
      - the flag is set, because setting wins over clearing. The set pulse acts at two clk_bf
@@ -572,9 +576,11 @@ Requests on one resource
        above. TRAJ_ADDR advances only as part of a TRAJ_HI access, and every other RW register
        is written by APB alone.
    * - read of STATUS, SAMPLE_COUNT, START_SAMPLE or POINT while the core changes it
-     - the read returns the register as it stands at the one clk_bf edge at which the core
-       serves the access, between the access's setup phase and PREADY. All its bits come from
-       that edge.
+     - the read returns the value that the register holds just before the one clk_bf edge at
+       which the core serves the access, between the access's setup phase and PREADY, so a change
+       made at that edge is not seen. All its bits come from that edge. A read of a STATUS flag
+       served at edge 1 of the set and clear window does not see the new report, and one served
+       at edge 2 does.
    * - APB access and either reset
      - below.
 
@@ -589,19 +595,27 @@ changes what an access already under way reads or writes. Only the request, ackn
 control state are reset. Each domain's reset is synchronized into the other and clears both
 sides of the handshake.
 
-* While rst_n holds the core in reset, and until both sides of the handshake are idle after
-  either reset, the slave completes every access in its first access cycle with PREADY and
+* While rst_n holds the core in reset, from the second pclk edge after the reset has taken
+  effect in the core (the specification, Resets), and until both sides of the handshake are idle
+  after either reset, the slave completes every access in its first access cycle with PREADY and
   PSLVERR high, and the access has no effect. This holds for mapped and unmapped addresses alike.
-* During presetn the slave's outputs are low. An access whose request reached the core before
-  presetn completes in the core, with the address and data that the master gave it. Its
-  response is lost. An unmapped access that reached the core then has no effect there.
-* When rst_n falls during an access, the core forgets it. The slave answers PSLVERR unless it
-  had already taken the acknowledge, in which case it completes normally with the held read
-  data. An unmapped access that had taken its acknowledge before rst_n fell ends with PSLVERR
-  and read data zero, as it would without the reset.
-* Both sides are idle again at most four pclk cycles and six clk_bf cycles after the later reset
-  has been released. In the first access cycle after that, an access is served normally, and an
-  unmapped one ends with PSLVERR after the same access cycles as a mapped one.
+  An access begun earlier is treated as one during which rst_n falls.
+* While presetn holds the slave in reset, its outputs are low. An access whose request reached
+  the core before presetn took effect completes in the core, with the address and data that the
+  master gave it. Its response is lost, and the core answers no access that presetn cut, so no
+  later access takes its response. An unmapped access that reached the core then has no effect
+  there.
+* When rst_n falls during an access, the core forgets it, although a trajectory write may
+  already be done (the specification, Resets). The slave answers PSLVERR unless it had already
+  taken the acknowledge, in which case it completes normally with the held read data. An
+  unmapped access that had taken its acknowledge before rst_n fell ends with PSLVERR and read
+  data zero, as it would without the reset.
+* Both sides are idle again at most four pclk cycles plus six clk_bf cycles after the later
+  reset has been released. An access begun in the first access cycle after that bound is served
+  normally, and an unmapped one ends with PSLVERR after the same access cycles as a mapped one.
+  If presetn cut a write that waits for the end of a job (Requests on one resource), that write
+  completes in the core when the job ends, and the first access after the bound waits with
+  PREADY low until then and is then served.
 
 The slave decides PSLVERR of an unmapped access from the address that it holds for the access, at
 the pclk edge at which the synchronized acknowledge ends the request. No pclk cycle is added, and

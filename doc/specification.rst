@@ -341,8 +341,8 @@ Beam b's read slot is the clk_bf edge that ends phase b. The read address is pre
 phase b, from registers. Port A writes at the edge that starts phase 0, which is beam 3's read
 slot of the period before. Each word is written twice, its low half for an even n and its high
 half for the following odd n, and the macro does not resolve a read and a write of one word at
-one edge. The reader therefore never reads a word at an edge at which port A writes it. The
-ram_2p wrapper asserts this rule at every edge.
+one edge. In func the reader therefore never reads a word at an edge at which port A writes it.
+The ram_2p wrapper asserts this rule at every edge in func. In shift no functional read is made.
 
 In period P the newest written sample is n. Beams 0 to 2 read after that write and can read
 x[n]. Beam 3 reads at the edge that writes n + 1, and when n is even that write goes into the
@@ -379,10 +379,10 @@ commit applies to the point's first sample.
 * D and R take the shadow values at the step of the first sample.
 * W takes the shadow value for the first sample. The partition copies it when that sample
   reaches cweight.
-* A commit whose integer delay floor(D) differs from the running value's by more than one is a
-  jump for that element. The first commit after a beam becomes active is a jump for every
-  element. After a jump the element adds zero to that beam in the first sample of the point and
-  the two samples after it, while the window refills.
+* A commit whose integer delay floor(D) differs by more than one from floor(D) of the element's
+  last sample before the commit is a jump for that element. The first commit after a beam becomes
+  active is a jump for every element. After a jump the element adds zero to that beam in the
+  first sample of the point and the two samples after it, while the window refills.
 * The steering engine sends no word for a beam from its commit until four periods after it,
   so the shadows are stable until D, R and W are copied.
 
@@ -502,7 +502,8 @@ carrier ratio ρ (interface specification, Register map), the engine computes:
 COS[k] = floor(2047 · cos(2πk/1024) + 0.5) and SIN[k] = floor(2047 · sin(2πk/1024) + 0.5). The
 rotation C − jS is exp(−j2π · ρ · geo), the carrier phase of the geometric delay, which a delay
 of the down-converted samples alone does not restore. sat12 limits to −2048 and 2047. dwell is
-the effective dwell below. The point sets the beam's flags as follows.
+the entry's dwell, raised to MIN_DWELL for the beams enabled at the job's start (Minimum dwell).
+The point sets the beam's flags as follows.
 
 .. list-table::
    :header-rows: 1
@@ -530,11 +531,13 @@ clk_half cycle long for each flag that the point sets, on the job's beam only. T
 inside the next job. regs ORs each pulse into the flag's sticky bit in STATUS at every clk_bf
 edge, and setting wins over a write that clears the bit (interface specification, Register map).
 rst_n clears every flag. A job cut short by a disable does not end and reports nothing, and its
-bits are cleared at the next job's start.
+bits are cleared at the next job's start. A dwell that is short only for the beams enabled at
+the next point's request sets DWELL_ERR with a pulse launched at the phase-2 edge at which that
+request reaches the engine (Minimum dwell).
 
 The points of a beam run from entry 0 upward. After an entry with LAST set, the beam continues
-with entry 0. A point lasts its dwell in samples, counted only in periods with a sample. A dwell
-below the minimum is run as the minimum and sets DWELL_ERR.
+with entry 0. A point lasts its effective dwell (Minimum dwell) in samples, counted only in
+periods with a sample.
 
 Minimum dwell
 -------------
@@ -543,16 +546,23 @@ A reload job loads one point of one beam into the shadows of all four partitions
 entry, computes the 4E elements one period each, and sends five words for each element over
 that element's partition bus. A job ends at most J = 4E + 8 periods after it starts. A job is
 requested four periods after the beam's commit, and the engine serves requests one at a time in
-the order they arrive, the lower beam first among requests of one period. With N beams enabled
-a job may wait for N − 1 others, and the commit needs two periods of lead, so the minimum dwell
-is
+the order they arrive, the lower beam first among requests of one period. An idle engine starts a
+requested job at the phase-2 edge one period after the request. With N beams enabled a job may
+wait for N − 1 others, and the commit needs two periods of lead, so the minimum dwell is
 
 .. code-block:: text
 
    MIN_DWELL = N · (4E + 8) + 8 samples      (88 for four beams and E = 3)
 
-The first point of a newly enabled beam commits at the first sample after its job has ended.
-START_SAMPLE records that sample.
+N is the larger of the number of beams enabled when the point's own job starts and the number
+enabled when the beam's request for the next point's job reaches the engine, a few periods after
+the point commits. A dwell below the minimum for either count is run as MIN_DWELL and sets
+DWELL_ERR. The dwell as run is the point's effective dwell, and the delay keeps the slope that
+the job computed through it.
+
+A newly enabled beam requests its first job at the first phase-2 edge at least three clk_bf
+cycles after its CTRL write is done. Its first point commits at the first sample after its job
+has ended, and START_SAMPLE records that sample.
 
 Latency
 -------
@@ -613,17 +623,24 @@ Resets
      - synchronized to pclk
      - 80 ns
 
-Both resets assert asynchronously. A reset of one domain reaches the other through a
-two-register synchronizer, which needs the reset held over at least two pclk edges plus one for
-the sampling uncertainty, 60 ns, and the clear of the handshake needs one more pclk edge. 80 ns
-(four pclk periods, twelve clk_bf periods) covers that and the core's two-stage synchronizer
-and phase alignment, which take at most six clk_bf cycles. The trajectory RAMs and the delay
-RAMs are not cleared. The fill count marks the old samples, and the trajectory RAMs keep their
-points.
+rst_n and presetn are each sampled at every rising edge of their own clock by a two-register
+synchronizer, so each reset asserts as well as releases in step with its clock. The core, the
+partitions and the phase counter are cleared at the third rising clk_bf edge after rst_n falls,
+and cnv_clk and beam_clk are held low from the second. presetn clears the APB slave at the second
+rising pclk edge after it falls. The registers that drive the RAMs and the APB handshake
+therefore change only at clock edges, and an access that rst_n cuts changes no trajectory entry
+other than its own, which keeps its old value or takes the new one. clk_bf must run for at least
+three cycles while rst_n is low, and pclk for at least two while presetn is low. A reset of one
+domain reaches the other through a two-register synchronizer, which needs the reset held over at
+least two pclk edges plus one for the sampling uncertainty, 60 ns, and the clear of the handshake
+needs one more pclk edge. 80 ns (four pclk periods, twelve clk_bf periods) covers that and the
+core's two-stage synchronizer and phase alignment, which take at most six clk_bf cycles. The
+trajectory RAMs and the delay RAMs are not cleared. The fill count marks the old samples, and the
+trajectory RAMs keep their points.
 
-No port accepts a transfer while the logic behind it is in reset. cnv_in ignores cnv_valid
-during rst_n, and the APB slave answers PSLVERR (interface specification, Resets and the APB
-handshake).
+No port accepts a transfer while the logic behind it is in reset. cnv_in ignores cnv_valid while
+the core is in reset, and the APB slave answers PSLVERR (interface specification, Resets and the
+APB handshake).
 
 Bus error
 ---------

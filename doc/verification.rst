@@ -183,7 +183,9 @@ clk_half and clk_qtr, whose clocks stop during rst_n, then keep their start valu
 first reset. The resets that the runs apply themselves therefore start from a reset state, and
 reset from an unknown start is covered by the four-state reset check below.
 
-Its assertions hold in every run. cnv_clk and beam_clk stay low while rst_n is low. cnv_clk
+Its assertions hold in every run. cnv_clk and beam_clk are low from the second rising clk_bf
+edge after rst_n falls, and the beam outputs from the third, until rst_n rises. pready, pslverr
+and prdata are low from the second rising pclk edge after presetn falls. cnv_clk
 changes only at rising clk_bf edges and is high in phases 0 and 1. beam_clk changes only at
 falling clk_bf edges and is high from the middle of phase 1 to the middle of phase 2 and from the
 middle of phase 3 to the middle of phase 0. After rst_n, beam_clk rises first and cnv_clk half a
@@ -237,10 +239,14 @@ partition's two runs pass in its own.
      - passes (release 1.2 run)
    * - reset_apb
      - presetn alone for 80 ns in mid-traffic and in the middle of an APB access, an access in
-       the first cycle after it ends
+       the first cycle after it ends. Then 16 trials with four beams at dwell 88: a write of
+       CARRIER_RATIO held by a job, presetn 20 to 39 ns into its access phase for 80 ns, and at
+       the bound a read of ID, CTRL or 0x034 or a write of TRAJ_ADDR
      - beam outputs still equal to the case, the interrupted write done in the core with the
-       master's address and data, the first access served normally
-     - passes (release 1.2 run)
+       master's address and data, the first access served normally. In the trials the cut
+       write takes effect, and the next access is served as itself, never with the cut write's
+       response (on release 1.5's RTL the first trial's ID read returned 0x00000140)
+     - passes (release 1.6 run)
    * - reset_both
      - both resets together for 80 ns, and a reset in each pclk cycle of an APB transfer, each
        followed by an access in the first cycle after it ends
@@ -267,9 +273,13 @@ partition's two runs pass in its own.
        relies on a read and a write begun at one pclk edge being served at one clk_bf edge.
      - passes (release 1.2 run)
    * - dwell
-     - case dwell
-     - DWELL_ERR, START_SAMPLE and POINT, outputs against the model, which places every commit
-     - passes (release 1.2 run)
+     - case dwell, then beam 0 alone with dwells 150, 28 and 150, and CTRL = 0xF written ten
+       samples before its 28-sample point commits
+     - DWELL_ERR, START_SAMPLE and POINT, outputs against the model, which places every commit.
+       After the late enable the short point runs 88 samples (four beams), every later point
+       commits exactly its dwell after the one before, and DWELL_ERR of beam 0 is set (on
+       release 1.5's RTL the point ran 63 samples with DWELL_ERR clear)
+     - passes (release 1.6 run)
    * - reload
      - case enable, then beam 0 alone with its own D and W for every element, a calibration
        write during the first reload job, a disable, a job cut short by a second disable, a new
@@ -282,10 +292,10 @@ partition's two runs pass in its own.
      - passes (release 1.2 run)
    * - regs
      - accesses to every register of the map
-     - ID (0x44424602), CTRL, CARRIER_RATIO, STATUS with write-one-to-clear, WEIGHT_ERR set
+     - ID (0x44424603), CTRL, CARRIER_RATIO, STATUS with write-one-to-clear, WEIGHT_ERR set
        by a taper of 255 on beam 3, kept by a W1C of the other beams' bits and cleared by its
        own, the calibration registers, trajectory writes and reads with staging and
-       auto-increment, zero and no PSLVERR from unmapped addresses
+       auto-increment, zero and PSLVERR from unmapped addresses
      - passes (release 1.2 run)
    * - phase
      - case phase, and rst_n asserted once in each of the four phases of the sample period
@@ -313,11 +323,11 @@ ones.
 RTL assertions
 --------------
 
-``ram_2p`` holds an immediate assertion, evaluated at every clk_bf edge, that port B does not
-read the word that port A writes at the same edge. Every delay RAM is an instance of
-``ram_2p``, so the read-after-write rule is checked at all 16 RAMs in every bench run, and a
-violation fails the run. Netlists carry no assertion, so in the gate-level runs the rule rests
-on the proof that the netlist equals the RTL. Sign-off also draws its mutants without
+``ram_2p`` holds an immediate assertion, evaluated at every clk_bf edge in func (scan_en low),
+that port B does not read the word that port A writes at the same edge. Every delay RAM is an
+instance of ``ram_2p``, so the read-after-write rule is checked at all 12 RAMs in every bench
+run, and a violation fails the run. Netlists carry no assertion, so in the gate-level runs the
+rule rests on the proof that the netlist equals the RTL. Sign-off also draws its mutants without
 assertions, so a mutant is caught only by its effect on the outputs.
 
 Sign-off measures
@@ -425,6 +435,10 @@ Two simulations that sign-off does not run are the project's own. Both run in CI
      - ``make reset-four-state``
      - CI, every landing
      - passes on the RTL (release run), netlists not run
+   * - reset step check
+     - ``make reset-step``
+     - CI, every landing
+     - passes on the RTL (release 1.6 run), netlists not run
    * - scan shift
      - ``make scan-shift``, ``make scan-shift-cases``
      - CI, every landing
@@ -572,6 +586,32 @@ mismatches, among them an access that never gets PREADY).
 The plan also named the synthesized netlist, but the check runs on the RTL only. A netlist
 register that has lost a reset which the RTL gives it is therefore left to the equivalence check
 and to sign-off's gate-level runs from random starts.
+
+Reset step check
+~~~~~~~~~~~~~~~~
+
+``tests/reset/run_step.sh`` runs ``tests/reset/tb_reset_step.sv`` around ``dbf_top`` in the same
+simulator. Unlike the top testbench it looks inside the design, at the pins of every trajectory
+RAM and delay RAM and at the APB slave's request and held access. A delay without cells cannot
+show a write that a clear inside a RAM's setup window corrupts, so the check looks at its cause:
+a RAM pin may change only at a rising clk_bf edge, so that at each RAM clock edge it holds the
+value that it had at the falling clk_bf edge before, and the request and held access may change
+only at a rising pclk edge. Three runs:
+
+* rst_n: ten trials that write TRAJ_LO and TRAJ_HI of beam 2 while the beams run and assert
+  rst_n in the half clk_bf cycle before the clk_half edge that serves TRAJ_HI. Every entry of
+  beam 2 is read back afterwards and must hold what was written, apart from the cut one.
+* presetn: 24 trials that drop presetn at arbitrary times, just after a pclk edge that launches
+  an access among them.
+* shift: four beams running, then scan_mode and scan_en high for 2,000 scan_clk cycles at 40 ns
+  and both resets. The RTL has no scan chains, so the run forces the delay RAM wrappers' phase,
+  enables and addresses from changing data, as the chains would leave them, and no assertion
+  may fire.
+
+On release 1.5's RTL the rst_n run found 220 pin changes off their clock edge, the presetn run
+23, and the shift run the read-after-write assertion 367 times. On release 1.6's RTL all three
+pass. The shift run stands in for the chains by forcing and is no test of the netlist, which
+carries no assertion. The write mask pins A_BM are not watched.
 
 Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~
