@@ -206,7 +206,7 @@ signoff: route-part gds-part views-part route-top gds-top
 	@mkdir -p $(BUILD)/signoff
 	$(call signoff_pair,dbf_part)
 	$(call signoff_pair,dbf_top)
-	$(MAKE) -k constraints-check check-floorplan check-route scan-shift reset-four-state sta sta-160 power-breakdown power-breakdown-cases
+	$(MAKE) -k constraints-check check-floorplan check-route scan-shift reset-four-state reset-step sta sta-160 power-breakdown power-breakdown-cases
 
 # hand-off of both levels: the routed database with its DEF, GDS, LEF, netlist, Liberty and SPEF
 # at each sign-off corner, SDC by mode at both grades (func, func_160, shift), the converter
