@@ -37,9 +37,18 @@ module beam_sum
     end
   end
 
-  // the four partitions step in lockstep
+  // the four partitions step in lockstep once the core's reset has acted, which takes three clk_bf
+  // edges from power-up; the flag serves the assertion alone
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk_bf) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar p = 1; p < PARTS; p++) begin : g_lockstep
-    assert property (@(posedge clk_bf) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk_bf) disable iff (!reset_seen || rst_n !== 1'b1)
                      first_valid[p] == first_valid[0] && first_beam[p] == first_beam[0])
       else $error("beam_sum: partition %0d out of step with partition 0", p);
   end
