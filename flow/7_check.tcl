@@ -18,12 +18,24 @@ set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
 }
+# The first stage of a reset synchronizer takes an input that only a maximum delay bounds, which
+# the timer times as a path delay but lists as unconstrained.
+proc bounded_by_max_delay {name} {
+  foreach end [find_timing_paths -to [get_pins -quiet $name] -path_delay max] {
+    if {[$end is_path_delay] && ![$end is_unconstrained]} { return 1 }
+  }
+  return 0
+}
 set warnings 0
 set listed 0
 foreach line [split $text "\n"] {
   if {[regexp -nocase {^warning: there are \d+ unconstrained endpoints} $line]} { set listed 1; continue }
   if {[regexp -nocase {^warning} $line]} { set listed 0; incr warnings; continue }
   if {$listed && [regexp {^\s+(\S+)$} $line -> name] && [lsearch -exact $clock_ports $name] < 0} {
+    if {[bounded_by_max_delay $name]} {
+      puts "endpoint bounded by a maximum delay $name"
+      continue
+    }
     puts "unconstrained endpoint $name"
     incr warnings
   }
