@@ -248,3 +248,14 @@ Runs
      - 0 (sign-off's DRC and the router's check)
      - 195.67 mW at 150 MHz, 207.90 mW at 160 MHz; hold buffers 0.142% and 1.219%; fmax 165.0 MHz
        (partition), 166.4 MHz (flat)
+   * - release 1.6 run (repair_1_6.rst)
+     - 38697e5, with 14f9a8f's route check
+     - both
+     - GDS, whole sign-off runs: SIGNOFF PASS on dbf_part, dbf_part_160, dbf_top, dbf_top_160
+     - 150 MHz: +0.382 (partition), +0.440 (top), +0.601 (flat); 160 MHz: +0.176, +0.134, +0.195
+     - 0
+     - +0.064 (partition), +0.044 (top), +0.044 (flat, fast)
+     - none
+     - 0 (sign-off's DRC and the router's check)
+     - 197.32 mW at 150 MHz, 209.66 mW at 160 MHz; hold buffers 0.133% and 1.347%; fmax 165.9 MHz
+       (partition), 165.4 MHz (flat)
