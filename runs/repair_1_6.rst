@@ -211,7 +211,8 @@ Runs that failed
 - CI on 38697e5 failed the routed-layout check: the reset synchronizers' first stages are bounded
   only by the maximum delay from the reset ports, which the check counted as unconstrained. Commit
   14f9a8f counts an endpoint whose worst path is a path delay as constrained, and the check still
-  fails when the ports' maximum delay is taken out. CI on 14f9a8f passed in 21 minutes 5 s.
+  fails when the ports' maximum delay is taken out. CI on 14f9a8f passed in 21 minutes 5 s, and CI on 14762f3, with the records and the hand-off
+  check's expected findings, in 22 minutes 25 s.
 
 Not checked
 -----------
