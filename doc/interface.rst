@@ -437,8 +437,9 @@ With E = 3 there are 4E = 12 calibration groups, and the addresses below are not
      - above TRAJ_HI, to the last word of the window
 
 The four STATUS flags of beam b are set at the end of a job of beam b whose point meets their
-condition, and DWELL_ERR also at the request for the next point's job if the dwell is short for
-the beams enabled then (the specification, Steering engine and Minimum dwell). A write of STATUS
+condition. When the request for the next point's job raises the point's dwell for the beams
+enabled then, that request sets DWELL_ERR, and RANGE_ERR and PHASE_ERR if the raised dwell meets
+their condition (the specification, Steering engine and Minimum dwell). A write of STATUS
 clears each flag whose data bit is 1 and leaves the others, and rst_n clears them all. WEIGHT_ERR
 is added in release 1.1, and release 1.0 reads zero in bits 23:20.
 

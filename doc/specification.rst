@@ -502,8 +502,8 @@ carrier ratio ρ (interface specification, Register map), the engine computes:
 COS[k] = floor(2047 · cos(2πk/1024) + 0.5) and SIN[k] = floor(2047 · sin(2πk/1024) + 0.5). The
 rotation C − jS is exp(−j2π · ρ · geo), the carrier phase of the geometric delay, which a delay
 of the down-converted samples alone does not restore. sat12 limits to −2048 and 2047. dwell is
-the entry's dwell, raised to MIN_DWELL for the beams enabled at the job's start (Minimum dwell).
-The point sets the beam's flags as follows.
+the point's effective dwell, the dwell as run (Minimum dwell). The point sets the beam's flags as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -531,9 +531,15 @@ clk_half cycle long for each flag that the point sets, on the job's beam only. T
 inside the next job. regs ORs each pulse into the flag's sticky bit in STATUS at every clk_bf
 edge, and setting wins over a write that clears the bit (interface specification, Register map).
 rst_n clears every flag. A job cut short by a disable does not end and reports nothing, and its
-bits are cleared at the next job's start. A dwell that is short only for the beams enabled at
-the next point's request sets DWELL_ERR with a pulse launched at the phase-2 edge at which that
-request reaches the engine (Minimum dwell).
+bits are cleared at the next job's start.
+
+A job judges its point over the dwell known at its start, the entry's dwell raised to MIN_DWELL
+for the beams enabled then. It also keeps RANGE_ERR and PHASE_ERR over each larger MIN_DWELL
+that the request for the next point's job can raise the point to. When that request raises the
+dwell (Minimum dwell), it sets DWELL_ERR, and RANGE_ERR and PHASE_ERR where the raised dwell
+meets their condition, with a pulse launched at the phase-2 edge at which the request reaches
+the engine. If the point's job has not reported by then, RANGE_ERR and PHASE_ERR over the raised
+dwell are pulsed with that job's own flags at edge 8E + 26 instead.
 
 The points of a beam run from entry 0 upward. After an entry with LAST set, the beam continues
 with entry 0. A point lasts its effective dwell (Minimum dwell) in samples, counted only in

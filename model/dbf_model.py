@@ -244,9 +244,9 @@ def steer_element(entry, element, rho, dwell):
     return (delay, rate, w_i, w_q), out_of_range, drift > PHASE_LIMIT, limited
 
 
-def steer(entry_index, entry, elements, rho, beams_enabled):
+def steer(entry_index, entry, elements, rho, beams_enabled, raised=None):
     minimum = min_dwell(beams_enabled)
-    dwell = max(entry.dwell, minimum)
+    dwell = max(entry.dwell, minimum) if raised is None else raised
     loads = []
     range_err = False
     phase_err = False
@@ -295,6 +295,8 @@ class BeamState:
         self.next_commit = None
         self.point_start = None
         self.point_dwell = 0
+        self.point_load = None
+        self.point_job = None
         self.request_line = None
         self.delay = [D_MIN] * ELEMENTS
         self.committed = [D_MIN] * ELEMENTS
@@ -625,6 +627,19 @@ class Model:
                 report = Job(-1, (request, 0))
                 report.reported = True
                 self.reports.append((request, request + FLAG_PERIODS, bit << 12, report))
+                # RANGE_ERR and PHASE_ERR over the dwell as run, at the request or with the
+                # point's own job report if that comes later
+                load = beam.point_load
+                raised = steer(load.entry_index, load.entry, self.elements(), self.rho,
+                               max(counts), dwell)
+                flag_bits = (raised.range_err << 8 | raised.phase_err << 16) << b
+                if flag_bits:
+                    self.range_err |= (flag_bits >> 8) & 0xF
+                    self.phase_err |= (flag_bits >> 16) & 0xF
+                    self.undecided &= ~flag_bits
+                    last = max(request + FLAG_PERIODS,
+                               self._report_window(b, beam.point_job)[1])
+                    self.reports.append((request, last, flag_bits, report))
 
     def _drop_job(self, beam_index, job):
         if job.reported:
@@ -708,6 +723,8 @@ class Model:
         beam.next_commit = sample + load.dwell
         beam.point_start = sample
         beam.point_dwell = load.dwell
+        beam.point_load = load
+        beam.point_job = beam.job
         beam.request_line = self.line + REQUEST_PERIODS
         following = 0 if load.entry.last else (load.entry_index + 1) % ENTRIES
         beam.job = Job(following, (self.line + REQUEST_PERIODS, 0))

@@ -393,6 +393,56 @@ def dwell_follows_the_beams_enabled_at_the_request():
     expect(not model.ambiguities, "; ".join(model.ambiguities))
 
 
+def raised_point(x, offset, rho, rates):
+    # beam 0 alone runs its second point, of one beam's minimum dwell, until three more beams
+    # are enabled late in it and the next request raises it to the four-beam minimum
+    model = dbf.Model()
+    for g in range(dbf.ELEMENTS):
+        model.write(dbf.cal_pos_addr(g), x & 0xFF)
+        model.write(dbf.cal_offset_addr(g), offset)
+        model.write(dbf.cal_gain_addr(g), 0x07FF)
+    model.write(dbf.ADDR_CARRIER_RATIO, rho)
+    entries = {0: [dbf.Entry(dwell=150), dbf.Entry(rx=rates[0], dwell=dbf.min_dwell(1)),
+                   dbf.Entry(rx=rates[1], dwell=150, last=True)]}
+    for beam in range(1, dbf.BEAMS):
+        entries[beam] = [dbf.Entry(dwell=150, last=True)]
+    for beam, points in entries.items():
+        model.write(dbf.ADDR_TRAJ_ADDR, beam << 8)
+        for entry in points:
+            model.write(dbf.ADDR_TRAJ_LO, entry.pack() & 0xFFFFFFFF)
+            model.write(dbf.ADDR_TRAJ_HI, entry.pack() >> 32)
+    model.write(dbf.ADDR_CTRL, 0x1)
+    samples = [(10, -5)] * dbf.ELEMENTS
+    for _ in range(140):
+        model.period(1, samples)
+    model.write(dbf.ADDR_CTRL, 0xF)
+    for _ in range(dbf.GAP_PERIODS + 1):
+        model.period(0)
+    for _ in range(200):
+        model.period(1, samples)
+    model.finish()
+    commits = [commit.sample for commit in model.commits if commit.beam == 0]
+    four = dbf.min_dwell(dbf.BEAMS)
+    expect(commits[:3] == [0, 150, 150 + four],
+           "beam 0 commits at %s, expected 0, 150 and %d" % (commits[:3], 150 + four))
+    expect(not model.ambiguities, "; ".join(model.ambiguities))
+    return model
+
+
+@check
+def raised_point_flags_its_dwell_as_run():
+    # over one beam's minimum the second point stays inside the range and below the drift
+    # limit, and over the four-beam minimum it leaves both
+    model = raised_point(127, dbf.D_MAX - 40 * 127 * 127, 0, (127, -127))
+    expect((model.range_err, model.dwell_err, model.phase_err) == (0x1, 0x1, 0),
+           "RANGE_ERR %x, DWELL_ERR %x, PHASE_ERR %x, expected 1, 1 and 0"
+           % (model.range_err, model.dwell_err, model.phase_err))
+    model = raised_point(1, 200 << 16, 5000, (1, 0))
+    expect((model.range_err, model.dwell_err, model.phase_err) == (0, 0x1, 0x1),
+           "RANGE_ERR %x, DWELL_ERR %x, PHASE_ERR %x, expected 0, 1 and 1"
+           % (model.range_err, model.dwell_err, model.phase_err))
+
+
 @check
 def bus_error_on_unmapped_addresses():
     listed = register_map()

@@ -47,8 +47,17 @@ module steer
   localparam logic [19:0] DRIFT_CAP = 20'h80000;
   localparam logic [19:0] DRIFT_LIMIT = 20'h40000;
 
+  // A finished job counts its own beam, so a later request can raise its point to the minimum
+  // dwell of two beams or more, one slot each.
+  localparam int RAISES = BEAMS - 1;
+  localparam int SLOT_W = $clog2(RAISES);
+
   function automatic int pair_index(int first, int second);
     return first * BEAMS - first * (first + 1) / 2 + second - first - 1;
+  endfunction
+
+  function automatic int raised_dwell(int slot);
+    return (slot + 2) * JOB_PERIODS + 8;
   endfunction
 
   typedef struct packed {
@@ -232,6 +241,7 @@ module steer
   logic [19:0]        drift_rate;
   logic [15:0]        max_rate;
   logic               job_range;
+  logic [RAISES-1:0]  job_raised_range;
   logic               job_weight;
   logic [10:0]        min_dwell;
   logic [BEAMS-1:0][63:0] ram_rdata;
@@ -472,7 +482,12 @@ module steer
   logic signed [11:0] trig_value;
   logic signed [30:0] delay_end;
   logic [DELAY_W-1:0] delay_clamped;
+  logic               draw_outside;
   logic               delay_outside;
+  logic signed [23:0] raised_rate [RAISES];
+  logic signed [30:0] raised_end [RAISES];
+  logic [RAISES-1:0]  raised_outside;
+  logic [RAISES-1:0]  stage2_raised_range;
   logic [DELAY_W-1:0] stage2_delay;
   logic               stage2_range;
   logic signed [11:0] trig_latest;
@@ -496,8 +511,17 @@ module steer
   );
 
   assign delay_end = 31'(half_draw) + 31'(half_rate_dwell);
-  assign delay_outside = 31'(half_draw) < DELAY_LOW || 31'(half_draw) > DELAY_HIGH
-                         || delay_end < DELAY_LOW || delay_end > DELAY_HIGH;
+  assign draw_outside = 31'(half_draw) < DELAY_LOW || 31'(half_draw) > DELAY_HIGH;
+  assign delay_outside = draw_outside || delay_end < DELAY_LOW || delay_end > DELAY_HIGH;
+
+  // Dend at each raised dwell, from the R that stage1_rate still holds at the phase-2 edge
+  always_comb begin
+    for (int k = 0; k < RAISES; k++) begin
+      raised_rate[k] = stage1_rate * $signed(12'(raised_dwell(k)));
+      raised_end[k] = 31'(half_draw) + 31'(raised_rate[k]);
+      raised_outside[k] = draw_outside || raised_end[k] < DELAY_LOW || raised_end[k] > DELAY_HIGH;
+    end
+  end
 
   always_comb begin
     if (31'(half_draw) < DELAY_LOW) begin
@@ -513,6 +537,7 @@ module steer
     if (edge_phase2 && stage1_tag.valid) begin
       stage2_delay <= delay_clamped;
       stage2_range <= delay_outside;
+      stage2_raised_range <= raised_outside;
       stage2_gain_i <= stage1_gain_i;
       stage2_gain_q <= stage1_gain_q;
       stage2_rate_sign <= stage1_rate[16];
@@ -601,10 +626,12 @@ module steer
     if (!rst_n) begin
       max_rate <= '0;
       job_range <= 1'b0;
+      job_raised_range <= '0;
       job_weight <= 1'b0;
     end else if (job_start) begin
       max_rate <= '0;
       job_range <= 1'b0;
+      job_raised_range <= '0;
       job_weight <= 1'b0;
     end else begin
       if (edge_phase0 && stage1_tag.valid) begin
@@ -614,6 +641,7 @@ module steer
       end
       if (edge_phase0 && stage2_tag.valid) begin
         job_range <= job_range | stage2_range;
+        job_raised_range <= job_raised_range | stage2_raised_range;
       end
       if (stage3_tag.valid && weight_limited) begin
         job_weight <= 1'b1;
@@ -622,6 +650,7 @@ module steer
   end
 
   // carrier drift of the job, |R| max times dwell times ratio, bit-serially after its end
+  // A second sum takes |R| max times ratio alone, which the raised dwells are judged by.
   logic [15:0]  serial_bits;
   logic [19:0]  serial_addend;
   logic [19:0]  serial_acc;
@@ -633,8 +662,14 @@ module steer
   logic         flag_weight;
   logic         flag_short;
   logic [BEAMS-1:0] flag_select;
+  logic [15:0]  serial_ratio;
+  logic [19:0]  ratio_acc;
+  logic [20:0]  ratio_sum;
+  logic [RAISES-1:0] flag_raised_range;
+  logic [RAISES-1:0] raised_drift;
 
   assign serial_sum = {serial_acc, 1'b0} + (serial_bits[15] ? 21'(serial_addend) : 21'd0);
+  assign ratio_sum = {ratio_acc, 1'b0} + (serial_bits[15] ? 21'(serial_ratio) : 21'd0);
 
   always_ff @(posedge clk_half or negedge rst_n) begin
     if (!rst_n) begin
@@ -643,8 +678,11 @@ module steer
       serial_acc <= '0;
       serial_bits <= '0;
       serial_addend <= '0;
+      serial_ratio <= '0;
+      ratio_acc <= '0;
       flag_beam <= '0;
       flag_range <= 1'b0;
+      flag_raised_range <= '0;
       flag_weight <= 1'b0;
       flag_short <= 1'b0;
     end else if (job_finish) begin
@@ -653,14 +691,18 @@ module steer
       serial_acc <= '0;
       serial_bits <= max_rate;
       serial_addend <= drift_rate;
+      serial_ratio <= job_ratio;
+      ratio_acc <= '0;
       flag_beam <= job_beam;
       flag_range <= job_range;
+      flag_raised_range <= job_raised_range;
       flag_weight <= job_weight;
       flag_short <= job_short;
     end else if (serial_count != 5'd0) begin
       serial_count <= serial_count - 5'd1;
       serial_bits <= serial_bits << 1;
       serial_acc <= serial_sum >= 21'(DRIFT_CAP) ? DRIFT_CAP : serial_sum[19:0];
+      ratio_acc <= ratio_sum >= 21'(DRIFT_CAP) ? DRIFT_CAP : ratio_sum[19:0];
     end else begin
       serial_busy <= 1'b0;
     end
@@ -671,6 +713,72 @@ module steer
     flag_select[flag_beam] = serial_busy && serial_count == 5'd0;
   end
 
+  // drift over a raised dwell d exceeds the limit exactly when |R| max times ratio exceeds limit / d
+  always_comb begin
+    for (int k = 0; k < RAISES; k++) begin
+      raised_drift[k] = ratio_acc > 20'(int'(DRIFT_LIMIT) / raised_dwell(k));
+    end
+  end
+
+  // flags over a raised dwell
+  // The request that raises a running point reports RANGE_ERR and PHASE_ERR over the raised dwell
+  // from what the point's job left for each slot. A request that arrives before that job has
+  // reported waits, and the flags go out with the job's own.
+  logic [BEAMS-1:0][RAISES-1:0] beam_raised_range;
+  logic [BEAMS-1:0][RAISES-1:0] beam_raised_drift;
+  logic [BEAMS-1:0]             raise_known;
+  logic [BEAMS-1:0]             raise_waiting;
+  logic [BEAMS-1:0][SLOT_W-1:0] raise_slot;
+  logic [SLOT_W-1:0]            request_slot;
+  logic [BEAMS-1:0][RAISES-1:0] range_now;
+  logic [BEAMS-1:0][RAISES-1:0] drift_now;
+  logic [BEAMS-1:0][SLOT_W-1:0] slot_now;
+  logic [BEAMS-1:0]             raise_report;
+  logic [BEAMS-1:0]             raised_range_set;
+  logic [BEAMS-1:0]             raised_drift_set;
+
+  assign request_slot = SLOT_W'(enabled_beams - 3'd2);
+
+  always_comb begin
+    for (int b = 0; b < BEAMS; b++) begin
+      range_now[b] = flag_select[b] ? flag_raised_range : beam_raised_range[b];
+      drift_now[b] = flag_select[b] ? raised_drift : beam_raised_drift[b];
+      slot_now[b] = extend_now[b] ? request_slot : raise_slot[b];
+      raise_report[b] = (extend_now[b] && (raise_known[b] || flag_select[b]))
+                        || (raise_waiting[b] && flag_select[b]);
+      raised_range_set[b] = raise_report[b] && range_now[b][slot_now[b]];
+      raised_drift_set[b] = raise_report[b] && drift_now[b][slot_now[b]];
+    end
+  end
+
+  always_ff @(posedge clk_half or negedge rst_n) begin
+    if (!rst_n) begin
+      beam_raised_range <= '0;
+      beam_raised_drift <= '0;
+      raise_known <= '0;
+      raise_waiting <= '0;
+      raise_slot <= '0;
+    end else begin
+      for (int b = 0; b < BEAMS; b++) begin
+        if (flag_select[b]) begin
+          beam_raised_range[b] <= flag_raised_range;
+          beam_raised_drift[b] <= raised_drift;
+        end
+        if (grant[b]) begin
+          raise_known[b] <= 1'b0;
+        end else if (flag_select[b]) begin
+          raise_known[b] <= 1'b1;
+        end
+        if (flag_select[b]) begin
+          raise_waiting[b] <= 1'b0;
+        end else if (extend_now[b] && !raise_known[b]) begin
+          raise_waiting[b] <= 1'b1;
+          raise_slot[b] <= request_slot;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk_half or negedge rst_n) begin
     if (!rst_n) begin
       range_set <= '0;
@@ -678,10 +786,10 @@ module steer
       dwell_set <= '0;
       phase_set <= '0;
     end else begin
-      range_set <= flag_range ? flag_select : '0;
+      range_set <= (flag_range ? flag_select : '0) | raised_range_set;
       weight_set <= flag_weight ? flag_select : '0;
       dwell_set <= (flag_short ? flag_select : '0) | extend_now;
-      phase_set <= serial_acc > DRIFT_LIMIT ? flag_select : '0;
+      phase_set <= (serial_acc > DRIFT_LIMIT ? flag_select : '0) | raised_drift_set;
     end
   end
 
