@@ -29,6 +29,7 @@
     "rtl/dbf_top.sv"
   ],
   "inc": [],
+  "defines": ["DBF_TOP_SCAN_MODE"],
   "clocks": [
     {
       "port": "clk_bf",

@@ -86,12 +86,23 @@ module ram_2p
     end
   end
 
-  // the write port is clocked at the clk_read edge that ends phase 3; shift makes no functional read
+  // The write port is clocked at the clk_read edge that ends phase 3, and the rule holds in func
+  // only. Capture holds the divided clock gates open, so both ports are clocked at every scan_clk
+  // edge. The partition has no scan_mode pin, so a simulation of the whole top defines
+  // DBF_TOP_SCAN_MODE and the check reads the top's pin by name. Without it, scan_en low is func.
+`ifdef DBF_TOP_SCAN_MODE
+  `define DBF_RAM_CAPTURE dbf_top.scan_mode
+`else
+  `define DBF_RAM_CAPTURE 1'b0
+`endif
+
   always_ff @(posedge clk_read) begin
     if (!scan_en && read_enable && write_enable && phase == 2'd3) begin
-      assert (read_address != write_address)
+      assert (`DBF_RAM_CAPTURE || read_address != write_address)
         else $error("ram_2p: read and write of word %0d at one edge", read_address);
     end
   end
+
+`undef DBF_RAM_CAPTURE
 
 endmodule

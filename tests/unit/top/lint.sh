@@ -13,6 +13,6 @@ for unit in ram_1p clk_rst cnv_in apb_slave regs trig_table steer beam_sum beam_
   verilator --lint-only -Wall +define+FUNCTIONAL --top-module "$unit" $common $extra "rtl/$unit.sv"
 done
 echo "lint dbf_top"
-verilator --lint-only -Wall +define+FUNCTIONAL --top-module dbf_top $common \
+verilator --lint-only -Wall +define+FUNCTIONAL +define+DBF_TOP_SCAN_MODE --top-module dbf_top $common \
   $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(python3 scripts/design_info.py design.json files | tr ' ' '\n' | grep -v -e dbf_pkg -e sync_2ff -e clock_gate -e clock_mux -e clock_inv -e tie_cell -e revision_bit)
