@@ -147,6 +147,11 @@ reset-four-state:
 reset-step:
 	tests/reset/run_step.sh
 
+# unit benches of the steering engine, the APB slave and the output stage, seeds 1 to 3
+.PHONY: unit-top
+unit-top:
+	sh tests/unit/top/run.sh
+
 # continuous integration
 CI_TOP_CHECKS ?= lock,design,bench,mutants,coverage
 CI_PART_CHECKS ?= lock,design,bench,mutants,coverage
@@ -158,7 +163,7 @@ ci-signoff:
 	signoff validate signoff/dbf_part_160.toml
 	signoff validate signoff/dbf_top_160.toml
 
-ci: constraints-check constraints-cases ci-signoff test reset-four-state reset-step synth synth-area-cases $(CI_FLOW_TARGETS) check-floorplan-cases equiv-part equiv-top \
+ci: constraints-check constraints-cases ci-signoff test unit-top reset-four-state reset-step synth synth-area-cases $(CI_FLOW_TARGETS) check-floorplan-cases equiv-part equiv-top \
   early-part early-top early-part-160 early-top-160 scan-shift ci-scan-cases
 
 # scan shift through every chain of the routed netlists

@@ -274,12 +274,18 @@ partition's two runs pass in its own.
      - passes (release 1.2 run)
    * - dwell
      - case dwell, then beam 0 alone with dwells 150, 28 and 150, and CTRL = 0xF written ten
-       samples before its 28-sample point commits
+       samples before its 28-sample point commits. The same late enable twice more, with the
+       28-sample point's R and the calibration chosen so that Dend (x = 127, R = 16,129, offset
+       D_max − 40 R) or the drift (x = 1, R = 1, ρ = 5000) stays within its limit over 28
+       samples and leaves it over 88
      - DWELL_ERR, START_SAMPLE and POINT, outputs against the model, which places every commit.
        After the late enable the short point runs 88 samples (four beams), every later point
        commits exactly its dwell after the one before, and DWELL_ERR of beam 0 is set (on
-       release 1.5's RTL the point ran 63 samples with DWELL_ERR clear)
-     - passes (release 1.6 run)
+       release 1.5's RTL the point ran 63 samples with DWELL_ERR clear). In the two added
+       scenarios STATUS is clear before the enable, and after the raised point RANGE_ERR or
+       PHASE_ERR of beam 0 is set with DWELL_ERR and nothing else (on release 1.6's RTL both
+       stayed clear)
+     - passes (release 1.7 run)
    * - reload
      - case enable, then beam 0 alone with its own D and W for every element, a calibration
        write during the first reload job, a disable, a job cut short by a second disable, a new
@@ -323,10 +329,15 @@ ones.
 RTL assertions
 --------------
 
-``ram_2p`` holds an immediate assertion, evaluated at every clk_bf edge in func (scan_en low),
-that port B does not read the word that port A writes at the same edge. Every delay RAM is an
-instance of ``ram_2p``, so the read-after-write rule is checked at all 12 RAMs in every bench
-run, and a violation fails the run. Netlists carry no assertion, so in the gate-level runs the
+``ram_2p`` holds an immediate assertion, evaluated at every clk_bf edge in func, that port B does
+not read the word that port A writes at the same edge. Func is scan_en low and, inside the top,
+scan_mode low. The partition has no scan_mode pin, so the assertion reads the top's pin by
+hierarchical name where DBF_TOP_SCAN_MODE is defined. The top's design description defines it,
+and the project's simulations of the whole top take their defines from there. The partition's
+own description cannot name a top, and without the define the assertion takes scan_en low as
+func, so a simulation of the top that leaves the define out stops in capture. Every delay RAM
+is an instance of ``ram_2p``, so the read-after-write rule is checked at all 12 RAMs in every
+bench run, and a violation fails the run. Netlists carry no assertion, so in the gate-level runs the
 rule rests on the proof that the netlist equals the RTL. Sign-off also draws its mutants without
 assertions, so a mutant is caught only by its effect on the outputs.
 
@@ -421,7 +432,7 @@ of sign-off as well, and the project proves both levels' final netlists equal to
 Project simulations
 -------------------
 
-Two simulations that sign-off does not run are the project's own. Both run in CI.
+The simulations below are the project's own, and sign-off does not run them. All run in CI.
 
 .. list-table::
    :header-rows: 1
@@ -435,10 +446,14 @@ Two simulations that sign-off does not run are the project's own. Both run in CI
      - ``make reset-four-state``
      - CI, every landing
      - passes on the RTL (release run), netlists not run
+   * - unit benches of the steering engine, APB slave and output stage
+     - ``make unit-top``
+     - CI, every landing
+     - passes with seeds 1 to 3 (release 1.7 run)
    * - reset step check
      - ``make reset-step``
      - CI, every landing
-     - passes on the RTL (release 1.6 run), netlists not run
+     - passes on the RTL (release 1.7 run), netlists not run
    * - scan shift
      - ``make scan-shift``, ``make scan-shift-cases``
      - CI, every landing
@@ -596,7 +611,7 @@ RAM and delay RAM and at the APB slave's request and held access. A delay withou
 show a write that a clear inside a RAM's setup window corrupts, so the check looks at its cause:
 a RAM pin may change only at a rising clk_bf edge, so that at each RAM clock edge it holds the
 value that it had at the falling clk_bf edge before, and the request and held access may change
-only at a rising pclk edge. Three runs:
+only at a rising pclk edge. Four runs:
 
 * rst_n: ten trials that write TRAJ_LO and TRAJ_HI of beam 2 while the beams run and assert
   rst_n in the half clk_bf cycle before the clk_half edge that serves TRAJ_HI. Every entry of
@@ -607,11 +622,40 @@ only at a rising pclk edge. Three runs:
   and both resets. The RTL has no scan chains, so the run forces the delay RAM wrappers' phase,
   enables and addresses from changing data, as the chains would leave them, and no assertion
   may fire.
+* capture: four beams enabled, with beams 0 to 2 running and beam 3's first point still
+  loading, then scan_mode high and scan_en low from the middle of phase 1, for 500 scan_clk
+  cycles at 40 ns. The divided clock gates are open, so both ports of every delay RAM are
+  clocked at every scan_clk edge, and the run counts the phase-3 edges at which a RAM reads and
+  writes one word. It fails if it sees none, and no assertion may fire.
 
 On release 1.5's RTL the rst_n run found 220 pin changes off their clock edge, the presetn run
-23, and the shift run the read-after-write assertion 367 times. On release 1.6's RTL all three
-pass. The shift run stands in for the chains by forcing and is no test of the netlist, which
-carries no assertion. The write mask pins A_BM are not watched.
+23, and the shift run the read-after-write assertion 367 times. On release 1.6's RTL these three
+pass. On release 1.6's RTL the capture run stops at its first read and write of one word, 22
+cycles into capture (word 220 of u_part0's third delay RAM), and on release 1.7's it passes with
+18 such edges. Capture drops every other reload word, because the partitions take them only in
+phases 1 and 3, so a beam whose first point commits in capture can start from D_INT at its reset
+value of 0. The delays of a beam loaded before capture stay within 2 to 507, where the read slot
+keeps clear of the written word, so the run starts capture while beam 3 still loads. The shift
+run stands in for the chains by forcing and is no test of the netlist, which carries no
+assertion. The write mask pins A_BM are not watched.
+
+Raised dwell in the steering engine's unit bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/unit/top/steer_tb.sv`` runs the clock unit and steer alone and watches steer's outputs at
+clk_half edges. Besides its random trajectories it runs six directed cases in which the request
+for the next point's job raises a point of beam 0. Three are built so that the point's job has
+reported before the request (28 raised to 88, 68 and 48 samples) and three so that the request
+comes first (48 raised to 88, 68 and 88), the second kind by enabling beams 2 and 3 during beam
+0's job while beams 0 and 1 start together. In each pair one case crosses the range limit (Dend =
+D_max + 1 over the raised dwell), one the drift limit, and one is a control that reaches D_max
+exactly and stays below the drift limit. The bench requires DWELL_ERR eight clk_half edges after
+the point's commit, RANGE_ERR or PHASE_ERR at the later of that edge and edge 8E + 26 of the
+point's job, no other flag pulse on any beam, the raised point's commit exactly its raised dwell
+later, and the order of the pulses that the case was built for. On release 1.6's steer every
+seed fails the four crossing cases (``RANGE_ERR of beam 0 at none, expected at 8``). The drift
+compare is not tested at its edge, because the bench's element grid cannot place |R| · ρ exactly
+on the threshold, so a compare of at least the limit in place of above it passes.
 
 Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~

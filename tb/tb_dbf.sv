@@ -10,6 +10,7 @@ module tb_dbf;
 
   localparam logic [31:0] ID_VALUE = 32'h4442_4603;
   localparam logic [31:0] D_MIN = 32'h0002_0000;
+  localparam logic [31:0] D_MAX = 32'h01FB_FFFF;
   localparam int JOB_PERIODS = ELEMENTS + 8;
   localparam int MIN_DWELL_FOUR = 4 * JOB_PERIODS + 8;
   localparam int LATENCY_CYCLES = 32;
@@ -1732,6 +1733,86 @@ module tb_dbf;
     $display("dwell: beam 0 started at sample %0d, later commits at%s", first, commit_list(first));
   endtask
 
+  // entry 1's own job sees beam 0 alone, and the request for entry 2's job sees four beams and
+  // raises it to the four-beam minimum. RANGE_ERR and PHASE_ERR must then be judged over the
+  // raised dwell. entries 0 and 2 start about four samples from entry 1's delay, which makes
+  // every commit a jump.
+  task automatic dwell_raise(input string what, input int position, input int offset, input int ratio,
+                             input int rate, input int return_rate, input logic [31:0] raised_flag);
+    localparam int FILL_LINES = 520;
+    localparam int CHECK_AT = 120;
+    localparam int ENABLE_AT = 140;
+    localparam int WATCHED = 400;
+    logic [31:0] data;
+    int first;
+    int next_commit;
+
+    start_run(200.0, 1'b0);
+    for (int g = 0; g < ELEMENTS; g++) begin
+      apb_write(cal_address(g, 0), {24'h0, 8'(position)});
+      apb_write(cal_address(g, 1), 32'(offset));
+      apb_write(cal_address(g, 2), 32'h0000_07FF);
+    end
+    apb_write(A_RATIO, 32'(ratio));
+    write_entry(0, 0, traj_entry(-4096 / position, 0, 0, 0, 128, DWELL_LONG, 1'b0));
+    write_entry(0, 1, traj_entry(0, 0, rate, 0, 128, DWELL_SHORT, 1'b0));
+    write_entry(0, 2, traj_entry(4096 / position, 0, return_rate, 0, 128, DWELL_LONG, 1'b1));
+    for (int b = 1; b < 4; b++) write_entry(b, 0, traj_entry(0, 0, 0, 0, 128, DWELL_LONG, 1'b1));
+
+    // near D_max the oldest tap is 509 samples old, and the stream fills the whole delay RAM
+    // before beam 0 starts
+    steady_stream(what, FILL_LINES + JOB_PERIODS + 40 + WATCHED);
+    commit_samples.delete();
+    commit_runs.delete();
+    beam0_seen = 1'b0;
+    zero_start = -1;
+    zero_run = 0;
+    commit_watch = 1'b1;
+    first = -1;
+    fork
+      stream_lines();
+      begin
+        wait (stream_line >= FILL_LINES);
+        apb_write(A_CTRL, 32'h1);
+        wait (stream_line >= FILL_LINES + JOB_PERIODS + 12);
+        apb_read(A_START, data);
+        first = int'(data[15:0]);
+        if (first < FILL_LINES || first > FILL_LINES + JOB_PERIODS + 8)
+          fail($sformatf("%s: START_SAMPLE 0 is %0d for BEAM_EN set at sample %0d", what, first, FILL_LINES));
+
+        // entry 1 reported over DWELL_SHORT alone
+        wait (stream_line >= first + CHECK_AT);
+        apb_expect(A_STATUS, 32'h0000_0001, 32'h00FF_FF0F,
+                   $sformatf("%s: STATUS before the request that raises entry 1", what));
+
+        // raised by the request for entry 2
+        wait (stream_line >= first + ENABLE_AT);
+        apb_write(A_CTRL, 32'hF);
+        wait (stream_line >= first + 200);
+        apb_expect(A_POINT, 32'h1, 32'hFF, $sformatf("%s: POINT 0 in its second point", what));
+        wait (stream_line >= first + 300);
+        void'(check_beam0_commits(first));
+        apb_expect(A_POINT, 32'h2, 32'hFF, $sformatf("%s: POINT 0 in its third point", what));
+        apb_expect(A_STATUS, 32'h0000_100F | raised_flag, 32'h00FF_FF0F,
+                   $sformatf("%s: STATUS after entry 1 ran the four-beam minimum dwell", what));
+      end
+    join
+    repeat (HIGH_WORD_CYCLES + 16) @(posedge clk_bf);
+    commit_watch = 1'b0;
+    next_commit = check_beam0_commits(first);
+    if (commit_samples.size() < 3 || next_commit + MUTED_SAMPLES < in_count)
+      fail($sformatf("%s: %0d commits of beam 0 seen in the %0d samples after its first point, at%s",
+                     what, commit_samples.size(), in_count - first, commit_list(first)));
+    $display("dwell: %s, beam 0 started at sample %0d, later commits at%s", what, first, commit_list(first));
+  endtask
+
+  // Dend over DWELL_SHORT lies 12 R inside D_max and over the four-beam minimum 48 R outside it.
+  // drift over DWELL_SHORT is 140,000 and over the minimum 440,000, against a limit of 2^18.
+  task automatic test_dwell_flags();
+    dwell_raise("range over the raised dwell", 127, D_MAX - 40 * 127 * 127, 0, 127, -127, 32'h0000_0100);
+    dwell_raise("phase over the raised dwell", 1, 200 << 16, 5000, 1, 0, 32'h0001_0000);
+  endtask
+
   task automatic test_phase();
     start_run(200.0, 1'b0);
     case_configure("phase");
@@ -2123,6 +2204,7 @@ module tb_dbf;
       "dwell": begin
         test_case("dwell");
         test_dwell_enable();
+        test_dwell_flags();
       end
       "enable": test_case("enable");
       "reload": test_reload();

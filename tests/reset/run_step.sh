@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tests/reset/run_step.sh [rst_n|presetn|shift ...]
+# usage: tests/reset/run_step.sh [rst_n|presetn|shift|capture ...]
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -11,6 +11,7 @@ mkdir -p "$work"
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 {
   echo "+define+FUNCTIONAL"
+  python3 -c 'import json, sys; print("\n".join("+define+" + name for name in json.load(open(sys.argv[1])).get("defines", [])))' "$design"
   echo "tb/cells/sg13g2_slgcp_1.v"
   echo "tb/cells/sg13g2_mux2_2.v"
   echo "tb/cells/sg13g2_inv_2.v"
@@ -25,7 +26,7 @@ sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 } > "$work/files.f"
 
 tests=("$@")
-[ ${#tests[@]} -gt 0 ] || tests=(rst_n presetn shift)
+[ ${#tests[@]} -gt 0 ] || tests=(rst_n presetn shift capture)
 
 # a run passes on exit 0 with its pass line and no failure line
 failed=0

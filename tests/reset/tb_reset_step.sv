@@ -19,6 +19,8 @@ module tb_reset_step;
   localparam real SCAN_PERIOD_NS = 40.0;
   localparam int SHIFT_CYCLES = 2000;
   localparam int RUN_SAMPLES = 200;
+  localparam int CAPTURE_CYCLES = 500;
+  localparam int STATUS_TRIES = 100;
 
   localparam int CORE_TRIALS = 10;
   localparam int APB_TRIALS = 24;
@@ -29,6 +31,9 @@ module tb_reset_step;
 
   localparam logic [11:0] A_ID = 12'h000;
   localparam logic [11:0] A_CTRL = 12'h004;
+  localparam logic [11:0] A_CARRIER_RATIO = 12'h008;
+  localparam logic [11:0] A_STATUS = 12'h00C;
+  localparam logic [11:0] A_CAL = 12'h100;
   localparam logic [11:0] A_TRAJ_ADDR = 12'h400;
   localparam logic [11:0] A_TRAJ_LO = 12'h404;
   localparam logic [11:0] A_TRAJ_HI = 12'h408;
@@ -591,10 +596,119 @@ module tb_reset_step;
     $display("shift: %0d scan_clk cycles, %0d wrapper cycles with a read and a write of one word in phase 3", SHIFT_CYCLES, scan_reads);
   endtask
 
+  // both ports of every delay RAM at each clock edge in capture
+  bit capture_on = 1'b0;
+  int capture_cycle = 0;
+  int capture_edges = 0;
+  int same_word_edges = 0;
+
+  function automatic void capture_edge(input int p, input int e, input logic read_enable, input logic write_enable,
+                                       input logic [1:0] phase, input logic [7:0] read_address,
+                                       input logic [7:0] write_address);
+    if (!capture_on) return;
+    if ($isunknown({read_enable, write_enable, phase}) || (read_enable && $isunknown(read_address))
+        || (write_enable && $isunknown(write_address))) begin
+      mismatch($sformatf("delay RAM u_part%0d.g_element[%0d] in capture cycle %0d: read %b of word %0d, write %b of word %0d, phase %0d",
+                         p, e, capture_cycle, read_enable, read_address, write_enable, write_address, phase));
+    end else if (read_enable && write_enable && phase == 2'd3) begin
+      capture_edges++;
+      if (read_address == write_address) begin
+        same_word_edges++;
+        if (same_word_edges == 1)
+          $display("capture: first read and write of one word in phase 3 at %0.3f ns in capture cycle %0d, word %0d of u_part%0d.g_element[%0d]",
+                   $realtime, capture_cycle, read_address, p, e);
+      end
+    end
+  endfunction
+
+  for (genvar e = 0; e < E; e++) begin : g_part0_capture
+    always @(posedge dut.u_part0.g_element[e].u_ram.clk_read)
+      capture_edge(0, e, dut.u_part0.g_element[e].u_ram.read_enable, dut.u_part0.g_element[e].u_ram.write_enable,
+                   dut.u_part0.g_element[e].u_ram.phase, dut.u_part0.g_element[e].u_ram.read_address,
+                   dut.u_part0.g_element[e].u_ram.write_address);
+  end
+
+  for (genvar e = 0; e < E; e++) begin : g_part1_capture
+    always @(posedge dut.u_part1.g_element[e].u_ram.clk_read)
+      capture_edge(1, e, dut.u_part1.g_element[e].u_ram.read_enable, dut.u_part1.g_element[e].u_ram.write_enable,
+                   dut.u_part1.g_element[e].u_ram.phase, dut.u_part1.g_element[e].u_ram.read_address,
+                   dut.u_part1.g_element[e].u_ram.write_address);
+  end
+
+  for (genvar e = 0; e < E; e++) begin : g_part2_capture
+    always @(posedge dut.u_part2.g_element[e].u_ram.clk_read)
+      capture_edge(2, e, dut.u_part2.g_element[e].u_ram.read_enable, dut.u_part2.g_element[e].u_ram.write_enable,
+                   dut.u_part2.g_element[e].u_ram.phase, dut.u_part2.g_element[e].u_ram.read_address,
+                   dut.u_part2.g_element[e].u_ram.write_address);
+  end
+
+  for (genvar e = 0; e < E; e++) begin : g_part3_capture
+    always @(posedge dut.u_part3.g_element[e].u_ram.clk_read)
+      capture_edge(3, e, dut.u_part3.g_element[e].u_ram.read_enable, dut.u_part3.g_element[e].u_ram.write_enable,
+                   dut.u_part3.g_element[e].u_ram.phase, dut.u_part3.g_element[e].u_ram.read_address,
+                   dut.u_part3.g_element[e].u_ram.write_address);
+  end
+
+  // calibration of every element and three points for each beam
+  function automatic logic [63:0] point(input int sx, input int sy, input int rx, input int ry, input int dwell,
+                                         input bit last);
+    return {last, 11'(dwell), 8'd128, 8'(ry), 8'(rx), 14'(sy), 14'(sx)};
+  endfunction
+
+  task automatic configure_beams();
+    logic [63:0] entry;
+    write_register(A_CARRIER_RATIO, 32'h0000_0140);
+    for (int g = 0; g < dbf_pkg::ELEMENTS; g++) begin
+      write_register(A_CAL + 12'(16 * g), {16'd0, 8'(g / 4 - 1), 8'(g % 4 - 2)});
+      write_register(A_CAL + 12'(16 * g + 4), 32'((40 + 9 * g) << 16) | 32'(g * 32'h1357));
+      write_register(A_CAL + 12'(16 * g + 8), {4'd0, 12'(1500 - 40 * g), 4'd0, 12'(900 + 50 * g)});
+    end
+    for (int b = 0; b < 4; b++) begin
+      write_register(A_TRAJ_ADDR, 32'(256 * b));
+      for (int t = 0; t < 3; t++) begin
+        entry = point(300 * (b + 1) - 250 * t, 200 * t - 180 * b, 40 - 25 * t + 7 * b, 13 * b - 30 + 20 * t,
+                      100 + 10 * t, t == 2);
+        write_register(A_TRAJ_LO, entry[31:0]);
+        write_register(A_TRAJ_HI, entry[63:32]);
+      end
+    end
+    write_register(A_CTRL, 32'hF);
+  endtask
+
+  // beams 0 to 2 running and the first point of beam 3 still loading, then capture from the
+  // middle of phase 1, with ram_2p's assertion on. the partitions take every other reload word
+  // in capture and, from phase 1 or 2, some commits, so beam 3 starts on delays that its job
+  // never wrote.
+  task automatic test_capture();
+    logic [31:0] status;
+    configure_beams();
+    status = '0;
+    for (int k = 0; k < STATUS_TRIES && status[3:0] !== 4'b0111; k++) read_register(A_STATUS, status);
+    if (status[3:0] !== 4'b0111)
+      mismatch($sformatf("STATUS 0x%08h before capture, expected beams 0 to 2 running and beam 3 loading", status));
+
+    @(posedge cnv_clk);
+    @(negedge clk_bf);
+    @(negedge clk_bf);
+    scan_mode = 1'b1;
+    capture_on = 1'b1;
+    for (int k = 0; k < CAPTURE_CYCLES; k++) begin
+      capture_cycle = k;
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1'b0;
+    end
+    capture_on = 1'b0;
+    $display("capture: %0d scan_clk cycles, %0d delay RAM edges with a read and a write in phase 3, %0d of them of one word",
+             CAPTURE_CYCLES, capture_edges, same_word_edges);
+  endtask
+
   initial begin
     logic [31:0] rdata;
     if (!$value$plusargs("test=%s", test_name)) test_name = "rst_n";
-    if (test_name != "rst_n" && test_name != "presetn" && test_name != "shift") $fatal(1, "+test takes rst_n, presetn or shift");
+    if (test_name != "rst_n" && test_name != "presetn" && test_name != "shift" && test_name != "capture")
+      $fatal(1, "+test takes rst_n, presetn, shift or capture");
     $display("tb_reset_step: %s", test_name);
 
     #(1.0);
@@ -610,14 +724,16 @@ module tb_reset_step;
 
     if (test_name == "rst_n") test_core_reset();
     else if (test_name == "presetn") test_apb_reset();
-    else test_shift();
+    else if (test_name == "shift") test_shift();
+    else test_capture();
     watch_on = 1'b0;
 
     // the checks must have seen what they watch
-    if (test_name != "shift" && ram_edges == 0) mismatch("no RAM clock edge seen");
-    if (test_name != "shift" && apb_changes == 0) mismatch("no change of the APB request seen");
+    if ((test_name == "rst_n" || test_name == "presetn") && ram_edges == 0) mismatch("no RAM clock edge seen");
+    if ((test_name == "rst_n" || test_name == "presetn") && apb_changes == 0) mismatch("no change of the APB request seen");
     if (test_name == "shift" && scan_reads < SHIFT_CYCLES / 16)
       mismatch($sformatf("%0d wrapper cycles in shift with a read and a write of one word in phase 3", scan_reads));
+    if (test_name == "capture" && same_word_edges == 0) mismatch("no read and write of one word in phase 3 in capture");
     if (test_name == "rst_n" && windows_hit != CORE_TRIALS)
       mismatch($sformatf("rst_n met a TRAJ_HI write in %0d of %0d trials", windows_hit, CORE_TRIALS));
     if (test_name == "presetn" && requests_cut < APB_TRIALS / 2)
@@ -626,6 +742,9 @@ module tb_reset_step;
     if (violations == 0 && mismatches == 0) begin
       if (test_name == "shift")
         $display("STEP PASS: shift, %0d scan_clk cycles and both resets", SHIFT_CYCLES);
+      else if (test_name == "capture")
+        $display("STEP PASS: capture, %0d scan_clk cycles, %0d reads and writes of one word in phase 3", CAPTURE_CYCLES,
+                 same_word_edges);
       else
         $display("STEP PASS: %s, %0d RAM clock edges and %0d changes of the APB request checked, %0d trials",
                  test_name, ram_edges, apb_changes, test_name == "rst_n" ? CORE_TRIALS : APB_TRIALS);

@@ -426,6 +426,57 @@ module steer_tb;
     end
   end
 
+  // outputs of steer by the clk_half edge that launched them
+  longint half_edges = 0;
+  logic   watching = 1'b0;
+  logic   busy_before = 1'b0;
+  longint job_starts [$];
+  longint job_ends [$];
+  longint commit_edges [BEAMS][$];
+  int     commit_samples [BEAMS][$];
+  int     committed_points [BEAMS][$];
+  int     point_wait [BEAMS] = '{default: 0};
+  longint range_pulses [BEAMS][$];
+  longint dwell_pulses [BEAMS][$];
+  longint phase_pulses [BEAMS][$];
+
+  always @(posedge clk_half) begin
+    longint launched;
+    launched = half_edges;
+    half_edges++;
+    if (watching) begin
+      if (job_busy && !busy_before) begin
+        job_starts.push_back(launched);
+      end
+      if (!job_busy && busy_before) begin
+        job_ends.push_back(launched);
+      end
+      for (int b = 0; b < BEAMS; b++) begin
+        // POINT follows a commit of beams 0 and 1 one edge late
+        if (commit[0][b]) begin
+          commit_edges[b].push_back(launched);
+          commit_samples[b].push_back(int'(sample_count));
+          point_wait[b] = 3;
+        end else if (point_wait[b] != 0) begin
+          point_wait[b]--;
+          if (point_wait[b] == 0) begin
+            committed_points[b].push_back(int'(point[b]));
+          end
+        end
+        if (range_set[b]) begin
+          range_pulses[b].push_back(launched);
+        end
+        if (dwell_set[b]) begin
+          dwell_pulses[b].push_back(launched);
+        end
+        if (phase_set[b]) begin
+          phase_pulses[b].push_back(launched);
+        end
+      end
+    end
+    busy_before = job_busy;
+  end
+
   // trajectory RAM access as the register file drives it
   task automatic traj_access(input logic write, input int beam, input int entry,
                              input logic [63:0] data, output logic [63:0] read_back);
@@ -447,6 +498,312 @@ module steer_tb;
                                              logic last);
     return {last, 11'(dwell), 8'(taper), 8'(ry), 8'(rx), 14'(sy), 14'(sx)};
   endfunction
+
+  // points raised by the request for the next point's job
+  typedef enum {RAISE_RANGE, RAISE_PHASE, RAISE_NONE} raise_t;
+
+  localparam int SLOPE = 10;
+  localparam int STEEPEST = 48 * SLOPE;
+  localparam int REQUEST_EDGES = 8;
+  localparam int REPORT_EDGES = 8 * ELEMENTS_PER_PART + 26;
+  localparam int MID_DELAY = 32'h0800000;
+  localparam int FIRST_DWELL = 150;
+
+  function automatic int min_dwell(int beams);
+    return beams * JOB_PERIODS + 8;
+  endfunction
+
+  function automatic logic edges_match(longint seen [$], longint expected [$]);
+    if (seen.size() != expected.size()) begin
+      return 1'b0;
+    end
+    foreach (seen[k]) begin
+      if (seen[k] != expected[k]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string edge_list(longint edges [$], longint origin);
+    string text;
+    text = "";
+    foreach (edges[k]) begin
+      text = {text, $sformatf(" %0d", edges[k] - origin)};
+    end
+    return text == "" ? " none" : text;
+  endfunction
+
+  task automatic raise_case(input logic request_first, input logic [BEAMS-1:0] late,
+                            input raise_t kind);
+    string       name;
+    int          start_beams;
+    int          request_beams;
+    int          raised;
+    int          entry_dwell;
+    int          offset;
+    int          ratio;
+    int          base;
+    int          point_commit;
+    logic [63:0] flat;
+    logic [63:0] sloped;
+    logic [63:0] read_back;
+    point_t      own;
+    point_t      over_raised;
+    longint      enable_edge;
+    longint      commit_edge;
+    longint      request_edge;
+    longint      report_edge;
+    longint      expected_dwell [$];
+    longint      expected_range [$];
+    longint      expected_phase [$];
+    longint      judged [$];
+    logic        raise_seen;
+    string       order;
+    string       intended;
+
+    name = kind == RAISE_RANGE ? "RANGE_ERR" : kind == RAISE_PHASE ? "PHASE_ERR" : "control";
+    start_beams = request_first ? 2 : 1;
+    request_beams = start_beams + $countones(late);
+    raised = min_dwell(request_beams);
+
+    // the control's own short dwell makes its job's report visible
+    entry_dwell = kind == RAISE_NONE ? min_dwell(start_beams) - 8 : min_dwell(start_beams);
+
+    // limits crossed by the steepest element only at the raised dwell
+    offset = MID_DELAY;
+    ratio = 1;
+    if (kind == RAISE_RANGE) begin
+      offset = int'(D_MAX) - STEEPEST * raised + 1;
+    end else if (kind == RAISE_PHASE) begin
+      ratio = (1 << 18) / (STEEPEST * raised) + 1;
+    end else begin
+      offset = int'(D_MAX) - STEEPEST * raised;
+      ratio = (1 << 18) / (STEEPEST * raised);
+    end
+
+    // stop every beam and reset the core
+    @(negedge clk_bf);
+    beam_enable = '0;
+    valid_percent = 0;
+    repeat (200) @(posedge clk_bf);
+    checks++;
+    if (job_busy) begin
+      fail("job still busy after every beam was disabled");
+    end
+    rst_n = 1'b0;
+    repeat (20) @(posedge clk_bf);
+    rst_n = 1'b1;
+    repeat (20) @(posedge clk_bf);
+
+    // calibration on a plain grid, so that R = x * SLOPE and every Draw is the offset
+    for (int g = 0; g < ELEMENTS; g++) begin
+      cal_pos_x[g] = 32 * (g % 4) - 48;
+      cal_pos_y[g] = 32 * (g / 4) - 48;
+      cal_delay[g] = offset;
+      cal_gi[g] = 1024;
+      cal_gq[g] = 0;
+    end
+    carrier_ratio = 16'(ratio);
+
+    flat = pack_entry(0, 0, 0, 0, 128, MIN_DWELL, 1'b0);
+    sloped = pack_entry(0, 0, SLOPE, 0, 128, entry_dwell, 1'b0);
+    if (request_first) begin
+      traj_access(1'b1, 0, 0, sloped, read_back);
+      traj_access(1'b1, 0, 1, flat, read_back);
+    end else begin
+      traj_access(1'b1, 0, 0, pack_entry(0, 0, 0, 0, 128, FIRST_DWELL, 1'b0), read_back);
+      traj_access(1'b1, 0, 1, sloped, read_back);
+    end
+    traj_access(1'b1, 0, 2, flat, read_back);
+    for (int b = 0; b < BEAMS; b++) begin
+      traj_access(1'b1, b, b == 0 ? 3 : 0, flat | (64'd1 << 63), read_back);
+    end
+
+    own = steer_point(sloped, longint'(ratio), start_beams);
+    over_raised = steer_point(sloped, longint'(ratio), request_beams);
+    checks++;
+    if (own.range_err || own.phase_err || own.dwell_err != (kind == RAISE_NONE)
+        || over_raised.dwell != longint'(raised) || !over_raised.dwell_err
+        || over_raised.range_err != (kind == RAISE_RANGE)
+        || over_raised.phase_err != (kind == RAISE_PHASE)) begin
+      fail($sformatf("%s case: flags over dwell %0d and %0d do not differ as intended", name,
+                     own.dwell, raised));
+    end
+
+    job_starts.delete();
+    job_ends.delete();
+    for (int b = 0; b < BEAMS; b++) begin
+      commit_edges[b].delete();
+      commit_samples[b].delete();
+      committed_points[b].delete();
+      range_pulses[b].delete();
+      dwell_pulses[b].delete();
+      phase_pulses[b].delete();
+    end
+    watching = 1'b1;
+    base = samples_written;
+
+    if (request_first) begin
+      // beams 0 and 1 at once, so that beam 0's first job counts two and commits as it ends
+      valid_percent = 100;
+      repeat (40) @(posedge clk_bf);
+      @(negedge clk_bf);
+      beam_enable = 4'b0011;
+      for (int k = 0; k < 400 && job_starts.size() == 0; k++) @(posedge clk_half);
+      repeat (10) @(posedge clk_half);
+      @(negedge clk_bf);
+      enable_edge = half_edges + 1;
+      beam_enable = 4'b0011 | late;
+      point_commit = 0;
+    end else begin
+      // beam 0 alone until the job of its second point has reported
+      @(negedge clk_bf);
+      beam_enable = 4'b0001;
+      for (int k = 0; k < 400 && job_ends.size() == 0; k++) @(posedge clk_half);
+      valid_percent = 85;
+      for (int k = 0; k < 400 && job_ends.size() < 2; k++) @(posedge clk_half);
+      repeat (20) @(posedge clk_half);
+      @(negedge clk_bf);
+      enable_edge = half_edges + 1;
+      beam_enable = 4'b0001 | late;
+      point_commit = 1;
+    end
+    for (int k = 0; k < 2000 && commit_edges[0].size() < point_commit + 2; k++) @(posedge clk_half);
+    repeat (100) @(posedge clk_half);
+    watching = 1'b0;
+
+    checks++;
+    if (commit_edges[0].size() < point_commit + 2 || job_starts.size() <= point_commit
+        || committed_points[0].size() < point_commit + 2) begin
+      fail($sformatf("%s case: beam 0 made %0d commits in %0d jobs", name, commit_edges[0].size(),
+                     job_starts.size()));
+      return;
+    end
+    commit_edge = commit_edges[0][point_commit];
+    request_edge = commit_edge + REQUEST_EDGES;
+    report_edge = job_starts[point_commit] + REPORT_EDGES;
+
+    // the point's job, and when the late beams were enabled
+    checks++;
+    if (request_first) begin
+      if (commit_edge <= job_ends[0] || commit_edge > job_ends[0] + 2
+          || enable_edge <= job_starts[0] || enable_edge >= request_edge) begin
+        fail($sformatf("%s case: job %0d to %0d, first commit %0d, late beams at %0d", name,
+                       job_starts[0], job_ends[0], commit_edge, enable_edge));
+      end
+    end else begin
+      if (job_starts[1] != commit_edges[0][0] + REQUEST_EDGES + 2 || enable_edge <= report_edge
+          || enable_edge >= commit_edge) begin
+        fail($sformatf("%s case: first commit %0d, job at %0d, late beams at %0d, next commit %0d",
+                       name, commit_edges[0][0], job_starts[1], enable_edge, commit_edge));
+      end
+    end
+
+    // DWELL_ERR at the request, the raised flags at the later of the request and the report
+    expected_dwell.push_back(request_edge);
+    if (own.dwell_err) begin
+      expected_dwell.push_back(report_edge);
+    end
+    expected_dwell.sort();
+    if (over_raised.range_err) begin
+      expected_range.push_back(request_edge > report_edge ? request_edge : report_edge);
+    end
+    if (over_raised.phase_err) begin
+      expected_phase.push_back(request_edge > report_edge ? request_edge : report_edge);
+    end
+    checks++;
+    if (!edges_match(dwell_pulses[0], expected_dwell)) begin
+      fail($sformatf("%s case: DWELL_ERR of beam 0 at%s, expected at%s", name,
+                     edge_list(dwell_pulses[0], commit_edge), edge_list(expected_dwell, commit_edge)));
+    end
+    checks++;
+    if (!edges_match(range_pulses[0], expected_range)) begin
+      fail($sformatf("%s case: RANGE_ERR of beam 0 at%s, expected at%s", name,
+                     edge_list(range_pulses[0], commit_edge), edge_list(expected_range, commit_edge)));
+    end
+    checks++;
+    if (!edges_match(phase_pulses[0], expected_phase)) begin
+      fail($sformatf("%s case: PHASE_ERR of beam 0 at%s, expected at%s", name,
+                     edge_list(phase_pulses[0], commit_edge), edge_list(expected_phase, commit_edge)));
+    end
+    for (int b = 1; b < BEAMS; b++) begin
+      checks++;
+      if (range_pulses[b].size() != 0 || dwell_pulses[b].size() != 0
+          || phase_pulses[b].size() != 0) begin
+        fail($sformatf("%s case: flags pulsed on beam %0d", name, b));
+      end
+    end
+
+    // order of the request and the job's report, judged from the pulses
+    if (kind == RAISE_RANGE) begin
+      judged = range_pulses[0];
+    end else if (kind == RAISE_PHASE) begin
+      judged = phase_pulses[0];
+    end else begin
+      foreach (dwell_pulses[0][k]) begin
+        if (dwell_pulses[0][k] != request_edge) begin
+          judged.push_back(dwell_pulses[0][k]);
+        end
+      end
+    end
+    raise_seen = 1'b0;
+    foreach (dwell_pulses[0][k]) begin
+      if (dwell_pulses[0][k] == request_edge) begin
+        raise_seen = 1'b1;
+      end
+    end
+    if (!raise_seen || judged.size() == 0) begin
+      order = "order not seen";
+    end else if (judged[0] > request_edge) begin
+      order = "request before the job's report";
+    end else begin
+      order = "job's report before the request";
+    end
+    if (request_first) begin
+      intended = "request before the job's report";
+    end else begin
+      intended = "job's report before the request";
+    end
+    checks++;
+    if (order != intended) begin
+      fail($sformatf("%s case: %s, built for the %s", name, order, intended));
+    end
+
+    // commit times in samples, and POINT after each commit
+    checks++;
+    if (commit_samples[0][point_commit + 1] - commit_samples[0][point_commit] != raised
+        || (!request_first && commit_samples[0][1] - commit_samples[0][0] != FIRST_DWELL)
+        || (request_first && commit_edges[0][1] - commit_edge != 2 * raised)) begin
+      fail($sformatf("%s case: beam 0 commits at samples %0d %0d %0d, raised dwell %0d", name,
+                     commit_samples[0][0], commit_samples[0][1],
+                     commit_samples[0].size() > 2 ? commit_samples[0][2] : -1, raised));
+    end
+    foreach (committed_points[0][k]) begin
+      checks++;
+      if (committed_points[0][k] != k) begin
+        fail($sformatf("%s case: POINT %0d after commit %0d", name, committed_points[0][k], k));
+      end
+    end
+    checks++;
+    if (!running[0] || int'(start_sample[0]) != commit_samples[0][0]) begin
+      fail($sformatf("%s case: RUNNING %b START_SAMPLE %0d, first commit at sample %0d", name,
+                     running[0], start_sample[0], commit_samples[0][0]));
+    end
+
+    valid_percent = 0;
+    repeat (20) @(posedge clk_bf);
+    checks++;
+    if (int'(sample_count) != samples_written - base) begin
+      fail($sformatf("%s case: sample count %0d, %0d written", name, sample_count,
+                     samples_written - base));
+    end
+
+    $display("%s case, dwell %0d raised to %0d, %s, clk_half edges from the commit to DWELL_ERR%s,",
+             name, own.dwell, raised, order, edge_list(dwell_pulses[0], commit_edge));
+    $display("  RANGE_ERR%s, PHASE_ERR%s", edge_list(range_pulses[0], commit_edge),
+             edge_list(phase_pulses[0], commit_edge));
+  endtask
 
   initial begin
     logic [63:0] read_back;
@@ -597,6 +954,14 @@ module steer_tb;
     if (flags_raised == 0 || phase_flags == 0 || flags_raised == 3 * (flag_jobs[0] + flag_jobs[1] + flag_jobs[2] + flag_jobs[3])) begin
       fail("the flag checks saw no variety");
     end
+
+    // a point raised after its job reported, then one raised before
+    raise_case(1'b0, 4'b1110, RAISE_RANGE);
+    raise_case(1'b0, 4'b0110, RAISE_PHASE);
+    raise_case(1'b0, 4'b0010, RAISE_NONE);
+    raise_case(1'b1, 4'b1100, RAISE_RANGE);
+    raise_case(1'b1, 4'b0100, RAISE_PHASE);
+    raise_case(1'b1, 4'b1100, RAISE_NONE);
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0) begin
       $error("steer_tb failed");
