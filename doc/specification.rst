@@ -920,7 +920,11 @@ share. The tree builder then places the flop like any other sink, so a later use
 it needs no new clock branch. The spare flops carry no dont_touch, which would stop the tree
 builder, and the flow removes no cell whose name starts with ``spare_``. They are stitched into
 the chains by clock domain and location like every scan flop, so every pattern shifts through
-them, and a later use leaves the chain intact.
+them, and a later use leaves the chain intact. Detailed placement can move registers by tens of
+µm, so after it the top judges each spare flop again. A spare flop whose tree clocks fewer than two
+of its eight nearest functional scan flops moves to the tree of most of them, and leaves its chain
+for the chain of its nearest register on that tree, behind that register, so that no chain gains
+a change of tree. The chains' lengths then differ by up to three flops.
 
 .. list-table:: Spare groups of the release 1.2 layout (flow logs of the spare and stitching stages of the release 1.2 run)
    :header-rows: 1

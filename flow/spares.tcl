@@ -291,6 +291,92 @@ proc nearest_tree {flops x y count} {
   return [dict get $trees $best]
 }
 
+# votes of the trees that clock the registers nearest to a point: {root net name} -> {count tree}
+proc tree_votes {flops x y count} {
+  set ranked {}
+  foreach flop $flops {
+    lappend ranked [list [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}] [lindex $flop 2]]
+  }
+  set votes {}
+  foreach item [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {
+    set tree [clock_root [lindex $item 1]]
+    set net [[lindex $tree 1] getName]
+    if {[dict exists $votes $net]} {
+      dict set votes $net [list [expr {[lindex [dict get $votes $net] 0] + 1}] $tree]
+    } else {
+      dict set votes $net [list 1 $tree]
+    }
+  }
+  return $votes
+}
+
+# the flop that the scan input of a flop's chain successor takes from its Q, if it is one
+proc chain_successor {inst} {
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# Spare flops take their tree at global placement, but detailed placement can move registers by
+# tens of um. A spare flop whose tree clocks fewer than share of its count nearest registers after
+# detailed placement moves to the tree of most of them, leaves its chain and joins the chain of
+# its nearest register on that tree, behind it, so that no chain gains a change of tree.
+proc reclock_spare_flops {count share} {
+  set flops [functional_flops]
+  foreach inst [[block] getInsts] {
+    if {![string match spare_*_sdfrbpq_* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set votes [tree_votes $flops $x $y $count]
+    set own [[lindex [clock_root $inst] 1] getName]
+    if {[dict exists $votes $own] && [lindex [dict get $votes $own] 0] >= $share} continue
+    set best ""
+    dict for {net vote} $votes {
+      if {$best eq "" || [lindex $vote 0] > [lindex [dict get $votes $best] 0]} { set best $net }
+    }
+    set root [lindex [dict get $votes $best] 1 1]
+
+    # the nearest register on the new tree whose chain successor is on that tree too
+    set ranked {}
+    foreach flop $flops {
+      lappend ranked [list [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}] [lindex $flop 2]]
+    }
+    set after ""
+    foreach item [lsort -real -index 0 $ranked] {
+      set candidate [lindex $item 1]
+      if {[[lindex [clock_root $candidate] 1] getName] ne $best} continue
+      set next [chain_successor $candidate]
+      if {$next eq "" || [[lindex [clock_root $next] 1] getName] ne $best} continue
+      set after $candidate
+      break
+    }
+    if {$after eq ""} { error "no chain on $best takes [$inst getName]" }
+
+    # out of its chain: what its Q fed takes its scan input's net
+    set scan_in [[$inst findITerm SCD] getNet]
+    set scan_out [[$inst findITerm Q] getNet]
+    foreach iterm [$scan_out getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $scan_in
+    }
+    [$inst findITerm SCD] disconnect
+
+    # into the new chain behind the register, and onto its tree
+    set next [chain_successor $after]
+    set link [$next findITerm SCD]
+    set link_net [$link getNet]
+    $link disconnect
+    [$inst findITerm SCD] connect $link_net
+    $link connect $scan_out
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $root
+    puts "[$inst getName] moves from $own to $best, [lindex [dict get $votes $best] 0] of its $count nearest registers, behind [$after getName] in its chain"
+  }
+}
+
 # one group with its cells fixed from the bottom-left corner x y
 proc place_group {level index x y shape flops} {
   set group [format "spare_%s_g%03d" $level $index]

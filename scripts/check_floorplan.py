@@ -1021,8 +1021,9 @@ def check_spare_clocks(report, design, macros, config, groups, pin_net, drivers)
         return
     points = numpy.array([center(design["components"][name], macros) for name in functional])
     # A spare flop takes the tree of most of the registers nearest to it at global placement, and
-    # detailed placement moves registers by a few um, so at the border of two trees it passes while
-    # its tree clocks at least TREE_SHARE of its NEAREST_REGISTERS nearest registers.
+    # again after detailed placement where its tree lost them. Later steps move registers by a few
+    # um, so at the border of two trees it passes while its tree clocks at least TREE_SHARE of its
+    # NEAREST_REGISTERS nearest registers.
     trees = {}
     for name in functional:
         net = pin_net.get((name, "CLK"))

@@ -1,4 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/spares.tcl
 load_stage 3_3_scan_stitch
 read_timing
 set_thread_count $::env(THREADS)
@@ -71,6 +73,9 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 improve_placement
 check_placement -verbose
+
+# the spare flops' trees, judged as the floorplan check judges them
+reclock_spare_flops 8 2
 
 estimate_parasitics -placement
 report_utilization placed
