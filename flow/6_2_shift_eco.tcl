@@ -1,5 +1,11 @@
 source $::env(FLOW_DIR)/common.tcl
-load_stage 6_1_routed
+
+# Shift hold is judged at the fast corner alone. With both corners in one session, a clock that
+# passes a root mux or a gate takes the slow corner's latency at the fast one too, and the repair
+# then adds delay that sign-off does not need, such as a slow delay cell on a scan input's path
+# that has a func-mode setup budget.
+read_libraries fast
+read_db $::results/6_1_routed.odb
 set ::clock_tree_built 1
 set ::env(SDC_FILE) $::env(SHIFT_SDC_FILE)
 read_timing
@@ -16,11 +22,15 @@ set_input_delay {*}$tester -min [expr {-$::env(SHIFT_ECO_INPUT_MARGIN)}] [all_in
 
 # Flat timing counts the partitions' registers into the mean arrival that the tester's budget
 # follows, which reads the converter inputs about 15 ps tighter than the top alone, so they take a
-# larger margin. The scan inputs keep the smaller one: their path to a chain's first flop also
-# carries a func-mode setup budget.
+# larger margin. The scan inputs take their own, smaller one: their path to a chain's first flop
+# also carries a func-mode setup budget.
 set converter [get_ports -quiet $::env(SHIFT_ECO_CONVERTER_PORTS)]
 if {[llength $converter]} {
   set_input_delay {*}$tester -min [expr {-$::env(SHIFT_ECO_CONVERTER_MARGIN)}] $converter
+}
+set scan [get_ports -quiet $::env(SHIFT_ECO_SCAN_PORTS)]
+if {[llength $scan]} {
+  set_input_delay {*}$tester -min [expr {-$::env(SHIFT_ECO_SCAN_MARGIN)}] $scan
 }
 
 # The scan inputs' port buffers keep their size. Turned into a delay cell, such a buffer drives the
@@ -40,7 +50,7 @@ check_placement -verbose
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::results/final.spef
 write_corner_spefs
-read_corner_spefs
+read_spef $::results/final_fast.spef
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 5 -format end
