@@ -746,8 +746,14 @@ module steer
       slot_now[b] = extend_now[b] ? request_slot : raise_slot[b];
       raise_report[b] = (extend_now[b] && (raise_known[b] || flag_select[b]))
                         || (raise_waiting[b] && flag_select[b]);
-      raised_range_set[b] = raise_report[b] && range_now[b][slot_now[b]];
-      raised_drift_set[b] = raise_report[b] && drift_now[b][slot_now[b]];
+      raised_range_set[b] = 1'b0;
+      raised_drift_set[b] = 1'b0;
+      for (int k = 0; k < RAISES; k++) begin
+        if (slot_now[b] == SLOT_W'(k)) begin
+          raised_range_set[b] = raise_report[b] && range_now[b][k];
+          raised_drift_set[b] = raise_report[b] && drift_now[b][k];
+        end
+      end
     end
   end
 
