@@ -22,15 +22,11 @@ set_input_delay {*}$tester -min [expr {-$::env(SHIFT_ECO_INPUT_MARGIN)}] [all_in
 
 # Flat timing counts the partitions' registers into the mean arrival that the tester's budget
 # follows, which reads the converter inputs about 15 ps tighter than the top alone, so they take a
-# larger margin. The scan inputs take their own, smaller one: their path to a chain's first flop
-# also carries a func-mode setup budget.
+# larger margin. The scan inputs keep the smaller one: their path to a chain's first flop also
+# carries a func-mode setup budget.
 set converter [get_ports -quiet $::env(SHIFT_ECO_CONVERTER_PORTS)]
 if {[llength $converter]} {
   set_input_delay {*}$tester -min [expr {-$::env(SHIFT_ECO_CONVERTER_MARGIN)}] $converter
-}
-set scan [get_ports -quiet $::env(SHIFT_ECO_SCAN_PORTS)]
-if {[llength $scan]} {
-  set_input_delay {*}$tester -min [expr {-$::env(SHIFT_ECO_SCAN_MARGIN)}] $scan
 }
 
 # The scan inputs' port buffers keep their size. Turned into a delay cell, such a buffer drives the

@@ -150,10 +150,6 @@ export TOP_SHIFT_INPUT_MARGIN = -1.0
 export TOP_SHIFT_ECO_INPUT_MARGIN = 0.05
 export TOP_SHIFT_ECO_CONVERTER_PORTS = cnv_data* cnv_valid
 export TOP_SHIFT_ECO_CONVERTER_MARGIN = 0.08
-# The scan inputs take no input margin in that repair, only its hold margin, because their path to
-# a chain's first flop also carries a func-mode setup budget, which a stacked margin spent.
-export TOP_SHIFT_ECO_SCAN_PORTS = scan_in*
-export TOP_SHIFT_ECO_SCAN_MARGIN = 0.0
 export TOP_MAX_TRANSITION = 1.5
 
 # spares: the reach of 150 um less 10 um for the targets' spacing, and a grid whose diamonds
