@@ -20,7 +20,7 @@ mkdir -p "$logs" "$work/cache"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 {
   echo "+define+FUNCTIONAL"
-  python3 -c 'import json, os; print("\n".join("+define+" + name for name in json.load(open(os.environ.get("BENCH_DESIGN", "design.json"))).get("defines", [])))'
+  python3 -c 'import json, os; d = json.load(open(os.environ.get("BENCH_DESIGN", "design.json"))); print("\n".join("+define+" + name for name in d.get("defines", []) + d.get("bench", {}).get("defines", [])))'
   echo "tb/cells/sg13g2_slgcp_1.v"
   echo "tb/cells/sg13g2_mux2_2.v"
   echo "tb/cells/sg13g2_inv_2.v"

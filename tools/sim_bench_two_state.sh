@@ -18,7 +18,7 @@ mkdir -p "$logs"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 {
   echo "+define+FUNCTIONAL"
-  python3 -c 'import json, os; print("\n".join("+define+" + name for name in json.load(open(os.environ.get("BENCH_DESIGN", "design.json"))).get("defines", [])))'
+  python3 -c 'import json, os; d = json.load(open(os.environ.get("BENCH_DESIGN", "design.json"))); print("\n".join("+define+" + name for name in d.get("defines", []) + d.get("bench", {}).get("defines", [])))'
   printf '%s\n' tb/cells/*.v
   echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   echo "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
