@@ -29,7 +29,6 @@
     "rtl/dbf_top.sv"
   ],
   "inc": [],
-  "defines": ["DBF_TOP_SCAN_MODE"],
   "clocks": [
     {
       "port": "clk_bf",
@@ -65,6 +64,7 @@
       "tb/tb_dbf.sv"
     ],
     "inc": [],
+    "defines": ["DBF_TOP_SCAN_MODE"],
     "data": [
       "tests/cases"
     ],

@@ -462,8 +462,8 @@ between the pclk tree and the core trees, which func treats as asynchronous, the
 check, so a pattern set must not rely on what they capture. In capture the delay RAMs' ports
 are both clocked at every scan_clk edge, and a RAM can read the word that it writes. The delay
 RAM wrapper's read-after-write assertion holds in func only, and a simulation of the top's RTL
-in capture must define DBF_TOP_SCAN_MODE, which the top's design description lists, for the
-assertion to see scan_mode.
+in capture must define DBF_TOP_SCAN_MODE, which the top's design description lists among its
+bench's defines, for the assertion to see scan_mode.
 
 A pattern is loaded and unloaded with scan_mode and scan_en high for as many scan_clk cycles as
 the longest chain has flops, with the shorter chains padded at their scan inputs. The tester

@@ -332,10 +332,12 @@ RTL assertions
 ``ram_2p`` holds an immediate assertion, evaluated at every clk_bf edge in func, that port B does
 not read the word that port A writes at the same edge. Func is scan_en low and, inside the top,
 scan_mode low. The partition has no scan_mode pin, so the assertion reads the top's pin by
-hierarchical name where DBF_TOP_SCAN_MODE is defined. The top's design description defines it,
-and the project's simulations of the whole top take their defines from there. The partition's
-own description cannot name a top, and without the define the assertion takes scan_en low as
-func, so a simulation of the top that leaves the define out stops in capture. Every delay RAM
+hierarchical name where DBF_TOP_SCAN_MODE is defined. The top's design description lists it
+among its bench's defines, so that it reaches every simulation of the top's bench and not the
+partition's model compiled on its own, and the project's simulations of the whole top take their
+defines from the same list. The partition's own description cannot name a top, and without the
+define the assertion takes scan_en low as func, so a simulation of the top that leaves the define
+out stops in capture. Every delay RAM
 is an instance of ``ram_2p``, so the read-after-write rule is checked at all 12 RAMs in every
 bench run, and a violation fails the run. Netlists carry no assertion, so in the gate-level runs the
 rule rests on the proof that the netlist equals the RTL. Sign-off also draws its mutants without

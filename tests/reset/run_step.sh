@@ -11,7 +11,7 @@ mkdir -p "$work"
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 {
   echo "+define+FUNCTIONAL"
-  python3 -c 'import json, sys; print("\n".join("+define+" + name for name in json.load(open(sys.argv[1])).get("defines", [])))' "$design"
+  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join("+define+" + name for name in d.get("defines", []) + d.get("bench", {}).get("defines", [])))' "$design"
   echo "tb/cells/sg13g2_slgcp_1.v"
   echo "tb/cells/sg13g2_mux2_2.v"
   echo "tb/cells/sg13g2_inv_2.v"
