@@ -645,7 +645,7 @@ Raised dwell in the steering engine's unit bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``tests/unit/top/steer_tb.sv`` runs the clock unit and steer alone and watches steer's outputs at
-clk_half edges. Besides its random trajectories it runs six directed cases in which the request
+clk_half edges. Besides its random trajectories it runs seven directed cases in which the request
 for the next point's job raises a point of beam 0. Three are built so that the point's job has
 reported before the request (28 raised to 88, 68 and 48 samples) and three so that the request
 comes first (48 raised to 88, 68 and 88), the second kind by enabling beams 2 and 3 during beam
@@ -655,9 +655,14 @@ exactly and stays below the drift limit. The bench requires DWELL_ERR eight clk_
 the point's commit, RANGE_ERR or PHASE_ERR at the later of that edge and edge 8E + 26 of the
 point's job, no other flag pulse on any beam, the raised point's commit exactly its raised dwell
 later, and the order of the pulses that the case was built for. On release 1.6's steer every
-seed fails the four crossing cases (``RANGE_ERR of beam 0 at none, expected at 8``). The drift
-compare is not tested at its edge, because the bench's element grid cannot place |R| · ρ exactly
-on the threshold, so a compare of at least the limit in place of above it passes.
+seed fails the four crossing cases (``RANGE_ERR of beam 0 at none, expected at 8``). The seventh
+case puts the drift exactly on its threshold: every element at x = 127 and rx = 43 give |R| =
+5,461, the largest rate whose drift over a dwell of 48 (262,128) does not pass 2^18, and a point of
+28 samples is raised to 48 after its job has reported. It requires DWELL_ERR and no PHASE_ERR.
+With a compare of at least the limit in place of above it in steer.sv, every seed fails it
+(``threshold case: PHASE_ERR of beam 0 at 8, expected at none``); it was run so once, by hand, and
+that mutant is not part of the mutation runs. The threshold is tested in this order of report and
+request only.
 
 Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~

@@ -500,10 +500,15 @@ module steer_tb;
   endfunction
 
   // points raised by the request for the next point's job
-  typedef enum {RAISE_RANGE, RAISE_PHASE, RAISE_NONE} raise_t;
+  typedef enum {RAISE_RANGE, RAISE_PHASE, RAISE_NONE, RAISE_EDGE} raise_t;
 
   localparam int SLOPE = 10;
   localparam int STEEPEST = 48 * SLOPE;
+  // threshold case: every element at x = 127 with rx = 43 gives |R| = 5461 = floor(2^18 / 48), so
+  // the drift over a dwell raised to 48 is 262,128, on the limit but not past it, and one more
+  // unit of rate would pass it
+  localparam int EDGE_X = 127;
+  localparam int EDGE_RX = 43;
   localparam int REQUEST_EDGES = 8;
   localparam int REPORT_EDGES = 8 * ELEMENTS_PER_PART + 26;
   localparam int MID_DELAY = 32'h0800000;
@@ -562,13 +567,15 @@ module steer_tb;
     string       order;
     string       intended;
 
-    name = kind == RAISE_RANGE ? "RANGE_ERR" : kind == RAISE_PHASE ? "PHASE_ERR" : "control";
+    name = kind == RAISE_RANGE ? "RANGE_ERR" : kind == RAISE_PHASE ? "PHASE_ERR"
+         : kind == RAISE_EDGE ? "threshold" : "control";
     start_beams = request_first ? 2 : 1;
     request_beams = start_beams + $countones(late);
     raised = min_dwell(request_beams);
 
     // the control's own short dwell makes its job's report visible
-    entry_dwell = kind == RAISE_NONE ? min_dwell(start_beams) - 8 : min_dwell(start_beams);
+    entry_dwell = kind inside {RAISE_NONE, RAISE_EDGE} ? min_dwell(start_beams) - 8
+                : min_dwell(start_beams);
 
     // limits crossed by the steepest element only at the raised dwell
     offset = MID_DELAY;
@@ -577,7 +584,7 @@ module steer_tb;
       offset = int'(D_MAX) - STEEPEST * raised + 1;
     end else if (kind == RAISE_PHASE) begin
       ratio = (1 << 18) / (STEEPEST * raised) + 1;
-    end else begin
+    end else if (kind == RAISE_NONE) begin
       offset = int'(D_MAX) - STEEPEST * raised;
       ratio = (1 << 18) / (STEEPEST * raised);
     end
@@ -598,7 +605,7 @@ module steer_tb;
 
     // calibration on a plain grid, so that R = x * SLOPE and every Draw is the offset
     for (int g = 0; g < ELEMENTS; g++) begin
-      cal_pos_x[g] = 32 * (g % 4) - 48;
+      cal_pos_x[g] = kind == RAISE_EDGE ? EDGE_X : 32 * (g % 4) - 48;
       cal_pos_y[g] = 32 * (g / 4) - 48;
       cal_delay[g] = offset;
       cal_gi[g] = 1024;
@@ -607,7 +614,7 @@ module steer_tb;
     carrier_ratio = 16'(ratio);
 
     flat = pack_entry(0, 0, 0, 0, 128, MIN_DWELL, 1'b0);
-    sloped = pack_entry(0, 0, SLOPE, 0, 128, entry_dwell, 1'b0);
+    sloped = pack_entry(0, 0, kind == RAISE_EDGE ? EDGE_RX : SLOPE, 0, 128, entry_dwell, 1'b0);
     if (request_first) begin
       traj_access(1'b1, 0, 0, sloped, read_back);
       traj_access(1'b1, 0, 1, flat, read_back);
@@ -623,12 +630,20 @@ module steer_tb;
     own = steer_point(sloped, longint'(ratio), start_beams);
     over_raised = steer_point(sloped, longint'(ratio), request_beams);
     checks++;
-    if (own.range_err || own.phase_err || own.dwell_err != (kind == RAISE_NONE)
+    if (own.range_err || own.phase_err || own.dwell_err != (kind inside {RAISE_NONE, RAISE_EDGE})
         || over_raised.dwell != longint'(raised) || !over_raised.dwell_err
         || over_raised.range_err != (kind == RAISE_RANGE)
         || over_raised.phase_err != (kind == RAISE_PHASE)) begin
       fail($sformatf("%s case: flags over dwell %0d and %0d do not differ as intended", name,
                      own.dwell, raised));
+    end
+    if (kind == RAISE_EDGE) begin
+      checks++;
+      if (raised != 48 || longint'(EDGE_X * EDGE_RX) * raised > (64'sd1 <<< 18)
+          || longint'(EDGE_X * EDGE_RX + 1) * raised <= (64'sd1 <<< 18)) begin
+        fail($sformatf("threshold case: |R| %0d over dwell %0d is not at the drift limit",
+                       EDGE_X * EDGE_RX, raised));
+      end
     end
 
     job_starts.delete();
@@ -962,6 +977,7 @@ module steer_tb;
     raise_case(1'b1, 4'b1100, RAISE_RANGE);
     raise_case(1'b1, 4'b0100, RAISE_PHASE);
     raise_case(1'b1, 4'b1100, RAISE_NONE);
+    raise_case(1'b0, 4'b0010, RAISE_EDGE);
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0) begin
       $error("steer_tb failed");
