@@ -285,7 +285,7 @@ partition's two runs pass in its own.
        scenarios STATUS is clear before the enable, and after the raised point RANGE_ERR or
        PHASE_ERR of beam 0 is set with DWELL_ERR and nothing else (on release 1.6's RTL both
        stayed clear)
-     - passes (run at c24d80d)
+     - passes (CI at dbfcf0f)
    * - reload
      - case enable, then beam 0 alone with its own D and W for every element, a calibration
        write during the first reload job, a disable, a job cut short by a second disable, a new
@@ -451,11 +451,11 @@ The simulations below are the project's own, and sign-off does not run them. All
    * - unit benches of the steering engine, APB slave and output stage
      - ``make unit-top``
      - CI, every landing
-     - passes with seeds 1 to 3 (CI at c24d80d)
+     - passes with seeds 1 to 3 (CI at dbfcf0f)
    * - reset step check
      - ``make reset-step``
      - CI, every landing
-     - passes on the RTL (run at c24d80d), netlists not run
+     - passes on the RTL (CI at dbfcf0f), netlists not run
    * - scan shift
      - ``make scan-shift``, ``make scan-shift-cases``
      - CI, every landing
@@ -633,7 +633,7 @@ only at a rising pclk edge. Four runs:
 On release 1.5's RTL the rst_n run found 220 pin changes off their clock edge, the presetn run
 23, and the shift run the read-after-write assertion 367 times. On release 1.6's RTL these three
 pass. On release 1.6's RTL the capture run stops at its first read and write of one word, 22
-cycles into capture (word 220 of u_part0's third delay RAM), and at c24d80d it passes with
+cycles into capture (word 220 of u_part0's third delay RAM), and at dbfcf0f it passes with
 18 such edges. Capture drops every other reload word, because the partitions take them only in
 phases 1 and 3, so a beam whose first point commits in capture can start from D_INT at its reset
 value of 0. The delays of a beam loaded before capture stay within 2 to 507, where the read slot

@@ -1,13 +1,12 @@
 Repairs after release 1.6: the flags of a raised point and the delay RAM assertion in capture
 ==============================================================================================
 
-Release 1.6 (commit 14f9a8f) is signed off at 150 and 160 MHz. Main repairs two rules of release
-1.6's function and was laid out again at both grades; its sign-off did not pass (Sign-off, below),
-so it is not a release yet, and "release 1.7" below names this candidate. The partition's
-netlist and layout are release 1.6's, byte for byte, because its only change is in an assertion.
-The top is a new layout with the same outline and pins (all 392 pins' layers and places, compared
-with release 1.6's DEF). Spare cells, reserved ports, revision ties and ID (0x44424603) are
-release 1.6's.
+Release 1.6 (commit 14f9a8f) is signed off at 150 and 160 MHz. Release 1.7 (commit dbfcf0f)
+repairs two rules of release 1.6's function and is signed off again at both grades. The
+partition's netlist and layout are release 1.6's, byte for byte, because its only change is in an
+assertion. The top is a new layout with the same outline and pins (every pin's layer and place,
+compared with a layout of release 1.6's commit). Spare cells, reserved ports, revision ties and ID (0x44424603)
+are release 1.6's.
 
 Faults and repairs
 ------------------
@@ -29,14 +28,16 @@ the flags over the effective dwell again and says when they are set, and the mod
 alone, while in capture the divided clock gates are held open and both ports of each delay RAM
 are clocked at every scan_clk edge. The partition has no scan_mode pin, so the assertion reads the
 top's pin by hierarchical name where DBF_TOP_SCAN_MODE is defined. The top's design description
-defines it, and the project's simulations of the whole top take their defines from there. The
-partition's own description is locked and cannot carry the define (the lock check failed on a
-try), so a partition simulated alone keeps scan_en low as func. The netlists do not change.
+lists it among its bench's defines, which the project's simulations of the whole top take, while
+the partition's model is compiled without it. The partition's own description is locked and cannot
+carry the define, so a partition simulated alone keeps scan_en low as func. The netlists do not
+change.
 
 Tests
 -----
 
-Each repair has a test that fails on release 1.6's RTL and passes on release 1.7's.
+Each repair has a test that fails on release 1.6's RTL and passes on release 1.7's, and the drift
+compare of the raised dwell has a test at its threshold.
 
 .. list-table::
    :header-rows: 1
@@ -62,6 +63,14 @@ Each repair has a test that fails on release 1.6's RTL and passes on release 1.7
        0 at none, expected at 16``
      - passes with seeds 1 to 3, the flags at the request on the first path and with the job's
        report on the second
+   * - drift compare at its threshold
+     - ``make unit-top``: a seventh directed case, every element at x = 127 and rx = 43 (|R| =
+       5,461, drift 262,128 over 48 samples), a point of 28 samples raised to 48 after its job
+       has reported; DWELL_ERR and no PHASE_ERR required
+     - not run on release 1.6's steer, since the case tests the repair's compare; with a compare of
+       at least the limit in place of above it in the repaired steer, every seed fails:
+       ``threshold case: PHASE_ERR of beam 0 at 8, expected at none``
+     - passes with seeds 1 to 3
    * - model
      - ``raised_point_flags_its_dwell_as_run`` in the model's self-checks, the two bench scenarios
      - fails
@@ -72,10 +81,9 @@ Each repair has a test that fails on release 1.6's RTL and passes on release 1.7
      - ``ram_2p: read and write of word 220 at one edge`` 22 cycles into capture, 18 times
      - passes, 18 reads and writes of one word in phase 3 seen
 
-The bench's twelve runs take 5.1 s together. The drift compare of the raised dwell is not tested
-at its edge, because the unit bench's element grid cannot place |R| · ρ exactly on 2^18 divided by
-the dwell, so a compare of at least the threshold in place of above it passes the unit bench.
-Without DBF_TOP_SCAN_MODE the capture run fails as on release 1.6, so a simulation of the top that
+The bench's twelve runs take 5.1 s together. The threshold case was run against the mutant once,
+by hand; that mutant is not part of the mutation runs, and the threshold is tested with the job
+reporting before the request only. Without DBF_TOP_SCAN_MODE the capture run fails as on release 1.6, so a simulation of the top that
 leaves out the design description's defines still stops there. In capture the partitions take
 every other reload word, because they accept words in phases 1 and 3 only, so a beam whose first
 point commits in capture can start from D_INT at its reset value of 0, and that is where the run
@@ -86,9 +94,9 @@ Layout
 ------
 
 The partition's netlist is release 1.6's, and its layout is release 1.6's byte for byte. The top's
-synthesis grows from 16,495 to 17,460 cells (647,994 to 660,905 µm²) with the raised-dwell logic.
-Four layouts of the top led to the release, each judged by sign-off's slack and electrical
-checks and the project's floorplan and routed-layout checks:
+synthesis grows from 16,495 to 17,482 cells (647,994 to 660,962 µm² with its RAMs) with the
+raised-dwell logic. Five layouts of the top led to the release, each judged by sign-off's slack
+and electrical checks and the project's floorplan and routed-layout checks:
 
 .. list-table::
    :header-rows: 1
@@ -118,11 +126,18 @@ checks and the project's floorplan and routed-layout checks:
      - +0.897 / +0.591
      - −0.003
      - scan_in[1] to spare_top_g092_sdfrbpq_1 misses shift hold at the fast corner
-   * - 5 (candidate)
+   * - 5 (release)
      - the scan inputs' input margin back
      - +0.595 / +0.289
      - +0.042
      - passes
+
+**Routing.** The top's final global route leaves 248 tracks over the derated capacity on 151
+gcell edges, 52 of them over their free tracks, with the tightest area near (4,348.8, 1,483.2) µm
+at 115% of what detailed routing can fill and 0.1% of the die above 100%; the partition's leaves
+1 track on 1 edge. The detailed router clears both, ending with 0 violations at both levels, and
+sign-off's DRC and routing checks pass. The run records of earlier releases give no overflow for
+the top, and their logs were not read again.
 
 **Spare flop clocks.** spare_top_g070_sdfrbpq_1 took the pclk tree at global placement, when six
 of its eight nearest registers were apb_slave's, but detailed placement moved converter input
@@ -157,39 +172,51 @@ compares the index with each slot, and the final netlist of layouts 4 and 5 is p
 Sign-off
 --------
 
-The run used one clean checkout (build folder empty). ``make signoff`` at acced4e laid out both
-levels and ended in SIGNOFF PASS on dbf_part and dbf_part_160 (29 checks each). Its top pair was
-stopped when the slot fix and the last layout change came in. The checkout then took c24d80d,
-laid out both levels again (the partition's netlist, DEF and GDS equal release 1.6's, byte for
-byte), and ran the top at both grades side by side. The top's pins and outline were compared with
-release 1.6's DEF and are equal. The project's scripts ran on the same top outputs and passed
-(flat timing, skew, windows, crossings, RAM skew, path classes, highest frequency, hold-buffer
-share, area, floorplan and route checks, scan shift, four-state reset, reset step check).
+The first sign-off of layout 5, at c24d80d, passed every check but two on the top at both grades,
+DRC and LVS included:
 
 ::
 
     SIGNOFF FAIL dbf_top (not signed off): 28 passed; failed: macros, levels
-    SIGNOFF FAIL dbf_top_160 (not signed off): 28 passed; failed: macros, levels
     error model/dbf_part: the model cannot be read: %Error: rtl/ram_2p.sv:101:15: Can't find
       definition of scope/variable: 'dbf_top'
     fail dbf_part: build/signoff/dbf_part/report.json says PASS, but changed since: rtl/steer.sv
 
-Every other check passed, DRC and LVS included: setup +0.595 ns at 150 MHz and +0.289 ns at
-160 MHz, hold +0.042 ns, 197.89 mW at 150 MHz against the goal of 220.8 mW and 210.26 mW at
-160 MHz. The macros check compiles the partition's model alone with the top's defines, so
-DBF_TOP_SCAN_MODE, which design.json lists among the design's defines, leaves the assertion's
-hierarchical name without a top there. The levels check counts the top's RTL among the
-partition run's inputs, so a partition run made before the slot fix in steer.sv does not serve.
-The next step is to move the define to the bench's defines, where the top's simulations read it,
-and to run ``make signoff`` whole at one commit. runs/signoff.csv and the crossing reports stay
-release 1.6's.
+The macros check compiles the partition's model alone with the top's design defines, where the
+assertion's hierarchical name has no top, and the levels check counts the top's RTL among the
+partition run's inputs, so partition runs made before the slot fix in steer.sv did not serve.
+DBF_TOP_SCAN_MODE moved to the bench's defines (2bdf8f3), and ``make signoff`` then ran whole on
+one clean checkout of dbfcf0f (build folder empty), which laid out both levels once and ended in
+SIGNOFF PASS on all four runs, each in its own folder, in 274 minutes: dbf_part and dbf_part_160
+(29 checks each), then dbf_top and dbf_top_160 (30 checks each). The layout's figures equal those
+of layout 5 at c24d80d. A checkout of release 1.6's commit (14f9a8f) laid out on the same machine
+through the top's floorplan gives the same partition netlist, DEF and GDS, byte for byte, and the
+same top outline and 392 pins, each pin's layers and place compared. The project's scripts then passed at both grades on the same run (flat
+timing, skew, windows, crossings, RAM skew, path classes, highest frequency, hold-buffer share,
+area, floorplan and route checks, scan shift, four-state reset, reset step check, power breakdown
+with its failing cases). runs/signoff.csv, runs/crossings.rst and runs/crossings_160.rst are this
+run's.
 
-.. list-table:: Release 1.6 against the candidate, each from its run
+::
+
+    SIGNOFF PASS dbf_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS dbf_part_160: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS dbf_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS dbf_top_160: 30 passed; not applicable: frozen, rebuilt, faults, record
+    dbf_top_160 setup: 0.28944 ns, scan_in[0] to u_apb_slave.read_data[14]$_DFFE_PP_/SCD
+    dbf_part_160 recovery: 0.17614 ns, rst_n to u_part_ctrl.g_shadow_beam[2].g_shadow_element[0].weight_q[11]$_DFF_PN0_/RESET_B
+    dbf_top hold: 0.04201 ns (shift, fast), scan_in[1] to spare_top_g092_sdfrbpq_1/SCD
+
+Each top's DRC took about three hours of the run (one thread for each deck). ``make handoff`` on
+the same build, with these crossing reports, collected both levels and passed all 72 checks of
+its SDC (two levels, three SDC files, three corners, four checks each).
+
+.. list-table:: Release 1.6 against release 1.7, each from its release run
    :header-rows: 1
 
    * - Figure
      - Release 1.6
-     - Candidate
+     - Release 1.7
    * - partition setup, 150 / 160 MHz (ns)
      - +0.382 / +0.176
      - +0.382 / +0.176 (the same layout)
@@ -210,7 +237,7 @@ release 1.6's.
      - 197.89 / 210.26
    * - top cells, synthesized / as placed
      - 16,495 / 22,936
-     - 17,460 / 23,973
+     - 17,482 / 23,973
    * - skew at the slow / fast corner, worst (ns)
      - 0.501 (clk_bf to clk_half) / 0.209
      - 0.559 (clk_bf) / 0.206
@@ -230,6 +257,5 @@ release 1.6's.
 .. image:: pictures/dbf_top_1_7.png
    :width: 480
 
-Not run or not checked: the drift compare of the raised dwell at its threshold, the power
-breakdown and the hand-off set of the candidate, and a simulation of the top in capture without
-DBF_TOP_SCAN_MODE, which fails as release 1.6 did.
+Not run or not checked: a simulation of the top in capture without DBF_TOP_SCAN_MODE, which fails
+as release 1.6 did, and the threshold case with the request before the job's report.

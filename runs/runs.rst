@@ -259,3 +259,15 @@ Runs
      - 0 (sign-off's DRC and the router's check)
      - 197.32 mW at 150 MHz, 209.66 mW at 160 MHz; hold buffers 0.133% and 1.347%; fmax 165.9 MHz
        (partition), 165.4 MHz (flat)
+   * - release 1.7 run (repair_1_7.rst)
+     - dbfcf0f
+     - both
+     - GDS, whole sign-off runs: SIGNOFF PASS on dbf_part, dbf_part_160, dbf_top, dbf_top_160
+     - 150 MHz: +0.382 (partition), +0.595 (top), +0.621 (flat); 160 MHz: +0.176, +0.289, +0.215
+     - 0
+     - +0.064 (partition), +0.042 (top), +0.051 (flat, fast, func), +0.013 (flat, fast, shift)
+     - partition 1 track on 1 gcell edge; top 248 tracks on 151 gcell edges over the derated
+       capacity, 52 edges over their free tracks; detailed routing ends with 0 violations
+     - 0 (sign-off's DRC and the router's check)
+     - 197.89 mW at 150 MHz, 210.26 mW at 160 MHz; hold buffers 0.133% and 1.011%; fmax 165.9 MHz
+       (partition), 165.9 MHz (flat)

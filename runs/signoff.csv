@@ -33,36 +33,36 @@ dbf_top,bench_beam_samples_per_kcycle,2000
 dbf_top,bench_latency_cycles,32
 dbf_top,bench_workload_end_ns,53431
 dbf_top,bench_workload_start_ns,15801
-dbf_top,cell_area_um2,396786
+dbf_top,cell_area_um2,411121
 dbf_top,core_area_um2,1.16426e+07
 dbf_top,die_area_um2,1.16968e+07
 dbf_top,excepted_endpoints,170
 dbf_top,exceptions,10
-dbf_top,hold_slack_ns,0.043711
+dbf_top,hold_slack_ns,0.04201
 dbf_top,max_delays_ns,6.666
 dbf_top,period_ns,6.666
-dbf_top,power_mw,197.321
-dbf_top,setup_slack_ns,0.440151
-dbf_top,synth_cells,16495
-dbf_top,timed_endpoints,15467
-dbf_top,wire_length_um,2.1448e+06
+dbf_top,power_mw,197.885
+dbf_top,setup_slack_ns,0.595444
+dbf_top,synth_cells,17482
+dbf_top,timed_endpoints,15889
+dbf_top,wire_length_um,2.15665e+06
 dbf_top_160,bench_beam_samples_per_kcycle,2000
 dbf_top_160,bench_latency_cycles,32
 dbf_top_160,bench_workload_end_ns,53431
 dbf_top_160,bench_workload_start_ns,15801
-dbf_top_160,cell_area_um2,396786
+dbf_top_160,cell_area_um2,411121
 dbf_top_160,core_area_um2,1.16426e+07
 dbf_top_160,die_area_um2,1.16968e+07
 dbf_top_160,excepted_endpoints,170
 dbf_top_160,exceptions,10
-dbf_top_160,hold_slack_ns,0.043711
+dbf_top_160,hold_slack_ns,0.04201
 dbf_top_160,max_delays_ns,6.25
 dbf_top_160,period_ns,6.25
-dbf_top_160,power_mw,209.66
-dbf_top_160,setup_slack_ns,0.134151
-dbf_top_160,synth_cells,16495
-dbf_top_160,timed_endpoints,15467
-dbf_top_160,wire_length_um,2.1448e+06
+dbf_top_160,power_mw,210.262
+dbf_top_160,setup_slack_ns,0.289444
+dbf_top_160,synth_cells,17482
+dbf_top_160,timed_endpoints,15889
+dbf_top_160,wire_length_um,2.15665e+06
 dbf_top_eco,bench_beam_samples_per_kcycle,2000
 dbf_top_eco,bench_latency_cycles,32
 dbf_top_eco,bench_workload_end_ns,53431
